@@ -1,0 +1,734 @@
+=======================
+Alvar-XDB specification
+=======================
+
+Alvar-XDB is one of the four cross-die bridges on each die of a switch whose
+packet pipeline is split across two dies. It takes 54 bytes of metadata per
+cycle from the egress pipeline, sends them to the partner die over a parallel
+die-to-die link, and delivers the partner's metadata to the ingress pipeline.
+The link has four modules, each with 16 data lanes and two spare lanes at
+8 Gb/s. The PHY sits outside the block on its south side, deserializes 8:1 and
+forwards one receive clock per module.
+
+Every 64-byte flit travels as four 16-byte slices, one per module. A slice
+carries 14 payload bytes and its own CRC-16. The partner's bytes arrive on four
+receive clocks, pass an elastic buffer per module into ``core_clk``, and are
+joined again into one flit by a single read control that serves all four
+buffers. A sequence number that both ends count implicitly, a cumulative ack
+in every flit, a 256-flit replay buffer and credits for a 512-entry receive
+buffer make the link lossless. The ports are listed in "Alvar-XDB interface".
+
+
+Levels, modes and clocks
+========================
+
+The block is built in ASAP7 as one top level that holds four copies of one
+hardened partition and twelve SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 20
+
+   * - level
+     - module
+     - instances
+     - planned cells
+   * - top
+     - ``alvar_xdb``
+     - 1
+     - 16,000 of its own
+   * - partition
+     - ``xdb_slice``
+     - ``u_slice_0`` to ``u_slice_3``, west to east
+     - 24,000 each
+
+The four copies are identical and have no parameters of their own. A copy
+learns its place from the ring address, never from a parameter. The modes are
+``func`` and ``shift``. In ``shift`` only ``scan_clk`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - clock
+     - period
+     - source
+     - clocks
+   * - ``core_clk``
+     - 1.000 ns
+     - local PLL (line rate / 8), also the PHY transmit word clock
+     - top datapath and control, SRAMs, each partition's transmit path,
+       buffer read and CRC check
+   * - ``rx_clk_0`` to ``rx_clk_3`` (``rx_clk`` in the partition)
+     - 0.9997 ns
+     - PHY receive clock of module N, 1 GHz ± 300 ppm
+     - capture, repair, deskew, buffer write
+   * - ``ring_clk``
+     - 5.0 ns
+     - management
+     - register ring
+   * - ``scan_clk``
+     - 10.0 ns
+     - tester, through a test mux at each clock root
+     - every register in ``shift``
+
+The receive periods are constrained at the fast end of the range. All four
+receive clocks are the partner's ``core_clk`` forwarded once per module, so
+they share one frequency and differ only in phase. Against the local
+``core_clk`` they drift by up to 600 ppm. The timing corner is SS, 0.63 V,
+100 C with 5% OCV, 30 ps of setup uncertainty and 8 ps of hold uncertainty.
+
+Signals that cross between clocks do so only in the ways below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 24 44
+
+   * - crossing
+     - from, to
+     - scheme
+   * - elastic-buffer write pointer, one Gray bus per partition
+     - partition ``rx_clk`` to top ``core_clk``
+     - two-stage synchronizer in the top, beside the read control
+   * - elastic-buffer words
+     - ``rx_clk`` to ``core_clk`` in the partition
+     - read only at entries that the synchronized pointer shows written
+   * - receive domain in reset, lanes aligned
+     - ``rx_clk`` to ``core_clk``
+     - two-stage synchronizer on a level, inside the partition
+   * - training request
+     - ``core_clk`` to ``rx_clk``
+     - two-stage synchronizer on a level that is held until seen
+   * - repair maps and deskew offsets
+     - ``ring_clk`` to ``rx_clk`` and ``core_clk``
+     - request and acknowledge, loaded into the using domain's copy only at
+       its training start
+   * - counters, found offsets, status
+     - ``rx_clk`` and ``core_clk`` to ``ring_clk``
+     - snapshot by request and acknowledge
+   * - counter clears
+     - ``ring_clk`` to the counter's domain
+     - carried by the snapshot handshake
+   * - resets
+     - pins to each domain
+     - two-stage reset synchronizer per domain
+
+
+Data flow
+=========
+
+Transmit
+--------
+
+A word taken from ``egress_valid`` and ``egress_data`` enters a two-entry skid
+buffer. The transmit builder picks what goes in each slot: a DATA flit from the
+skid buffer when it holds a word and the partner has credit, a flit from the
+replay buffer during a replay, or a CREDIT, IDLE, NAK, REPLAY, SKIP or TRAIN
+flit, or a MARKER or ZERO word during training. It writes each new sequenced
+flit into the replay buffer, puts the ack into the header last, and puts fresh
+credits only into new flits, because a replayed flit keeps the credits stored
+with it. The builder's register drives ``tx_slice_data`` into all four
+partitions. Each partition registers the slice, makes its CRC over the payload
+and the slot number, shifts the 16 lanes onto 18 by its transmit repair map,
+and drives the pin register.
+
+Receive
+-------
+
+In each partition the capture registers beside the pins take the 144 PHY bits
+on ``rx_clk``. The receive repair shifts 18 lanes onto 16 by the receive map,
+and the deskew applies each lane's bit slip and word delay. The aligned slice
+is written into the elastic buffer, one entry per ``rx_clk`` cycle. The top
+synchronizes the four write pointers and drives one read address into all four
+partitions. Each partition reads its entry, checks the CRC against the top's
+slot count and registers the result at its output. The link receive logic,
+beside ``u_slice_0``, merges the four CRC results, checks the sequence and
+decides ack or NAK in one cycle. An accepted DATA flit is written into the
+receive buffer. The receive buffer feeds a three-entry output queue that drives
+the ingress port, and each entry read out of the buffer frees one credit for
+the partner.
+
+
+Slice and flit format
+=====================
+
+A slice is 128 bits. Byte L travels on logical lane L, and bit b of byte L is
+slice bit ``8*L+b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - field
+     - slice bits
+     - content
+   * - payload
+     - ``[111:0]``
+     - bytes 0 to 13
+   * - CRC
+     - ``[127:112]``
+     - ``crc16_slice(slot[3:0], payload)``, or its inverse in a SKIP slice
+
+The CRC uses the polynomial 0x1021 and the start value 0xFFFF, with no final
+inversion. It runs MSB first over the 116 bits ``{slot[3:0], payload[111:0]}``,
+where ``slot`` is the slot number of the word. The non-zero start makes a dead
+module's all-zero slice fail. The slot bits make a slice from another slot
+fail, because the check is made after the buffer against the top's own slot
+count. A flit is accepted only when all four slices pass.
+
+A flit is four slices, slice k travelling in module k. Slice 0 carries the
+16-bit header in payload bits ``[15:0]`` and metadata bytes 0 to 11. Slices 1,
+2 and 3 carry metadata bytes 12 to 25, 26 to 39 and 40 to 53. The bit order of
+the metadata is given in "Alvar-XDB interface" under "Egress and ingress", and
+the header fields and type codes under "Link protocol".
+
+Every slice of a SKIP flit has a zero payload and the CRC
+``~crc16_slice(slot[3:0], 0)``. A partition reports ``rx_slice_skip_ok`` when
+the word it reads in a SKIP slot is exactly that.
+
+Slots
+-----
+
+Each end's transmitter counts slots from its own core reset, one slot per
+``core_clk`` cycle, in a free-running 10-bit counter. SKIP slots and the
+training frames fall at fixed slot numbers, given under "Link protocol". The
+receiver keeps its own count of the slots it reads, so it knows where each
+SKIP lies before the word arrives and needs no look-ahead flag.
+
+
+Training frames
+===============
+
+A training frame is 32 slots long. Its first word is a MARKER, in which every
+logical lane carries 0xFF, and fifteen ZERO words follow, in which every lane
+carries 0x00. Neither has a CRC. TRAIN flits fill the rest of the frame.
+
+Each partition finds, per lane, the bit slip at which the lane shows 0xFF
+followed by fifteen 0x00 words. It then delays the early lanes by whole words
+so that all 16 line up on the latest one, waits for the next MARKER on all 16
+lanes and writes it into entry 0 of its elastic buffer. The frame layout, the
+TRAIN flit fields and how the two ends come up are described in
+"Link protocol".
+
+.. include:: link.rst
+
+
+Elastic buffer and read control
+===============================
+
+Each partition holds ``EB_DEPTH`` entries of 128 bits, 8 as planned and 6 to
+12 allowed. The write side never stalls, because the PHY cannot be held, and
+so it has no read pointer. All read control sits in the top.
+
+Write side
+----------
+
+From each training start and from the receive reset until the marker is
+written, the write pointer holds ``eb_gray(2*EB_DEPTH-1)``. The marker is
+written into entry 0 and the pointer steps to ``eb_gray(0)`` on the same edge.
+From then on one entry is written on every ``rx_clk`` edge, and the pointer,
+which names the last entry written, advances with it. The pointer follows the
+cyclic Gray code of ``2*EB_DEPTH`` states, so exactly one bit changes per step,
+also across the wrap and at the marker. An entry is loaded only on its own
+write enable.
+
+Read control
+------------
+
+The top synchronizes each partition's pointer in two stages placed just north
+of that partition, beside the read control. The visible fill of a module is
+the number of entries that its synchronized pointer shows written and that have
+not been read. The latest module is the one with the smallest visible fill. In
+each cycle the read control does exactly one of the following:
+
+* It reads the next entry when the latest module's visible fill is one or
+  more.
+* It drops a SKIP when the next entry lies in a SKIP slot and the latest
+  module's visible fill is two or more. It then reads the entry after the SKIP,
+  and the read pointer and the slot count advance by two. In the first frame
+  after a start it drops ZERO words in the same way, as described below.
+* It inserts a bubble otherwise. ``eb_rd_en`` is low and the slot count stays.
+
+A SKIP that is not dropped is read like any other word, and each partition
+checks it. The read address, the slot number's low four bits and the SKIP flag
+go from top registers into all four partitions, and the result comes back
+registered one cycle later. A bubble only delays the receive side. It costs no
+flit, because a bubble occurs only when the partner's clock is the slower.
+
+Alignment on the marker
+-----------------------
+
+When training starts, the read control stops. It ignores ``eb_aligned`` for
+16 cycles, so that each partition has dropped its old alignment, and then
+waits until it has seen each ``eb_aligned`` low and all four high. It starts at entry 0, the marker, with its
+slot count at 0 modulo 32. During this first frame it also drops ZERO words
+(slots 1 to 14) while the latest module's visible fill is two or more, so that
+the latest module reaches the lowest fill before the first TRAIN flit. Later
+only SKIP slots are dropped.
+
+The slot count takes its upper bits from the number field of the first TRAIN
+flit that passes all four CRCs, and ``rx_aligned`` rises then. Until then no
+SKIP is dropped or checked, and a SKIP in slot 31 of a frame simply fails as a
+TRAIN flit.
+
+With a depth of 8 a frame of 32 words is a whole number of pointer cycles, so
+two partitions that catch the markers of different frames still hold the same
+slot in each entry. With a depth of 6 or 12 a one-frame difference shows up as
+a fill fault or as CRC failures, and training starts again.
+
+Faults
+------
+
+Outside the first frame after a start, the read control raises ``rx_fault``
+while any module's visible fill, taken modulo ``2*EB_DEPTH``, is above
+``EB_DEPTH - 2`` or has wrapped below zero, or while any ``eb_aligned`` is low.
+A fill above the limit means an overrun, and a wrapped fill means a pointer
+that moved back after a receive reset. The link then drops to training, as it
+does for a receive reset or a SKIP slot without a SKIP (see "Link protocol").
+
+An entry that is overwritten before its read holds a word ``EB_DEPTH`` slots
+later. Its CRC fails because no allowed depth is a multiple of 16, so an
+overrun shows as a CRC error and costs a replay.
+
+Skew tolerance
+--------------
+
+Module skew is the time by which the earliest module writes a word ahead of
+the latest module, counted in words. The read control waits for the latest
+module, so the earliest one must hold its word until the read. If the latest
+module writes word n at time t, the earliest writes word ``n + EB_DEPTH`` into
+the same entry at ``t + (EB_DEPTH - skew)`` words, and the read must sample the
+entry before then.
+
+The time from the latest module's write to the read sample is at most
+
+* the Gray bus delay, up to 0.8 ns, and 50 ps for a change that resolves one
+  edge late,
+* up to one cycle until the next ``core_clk`` edge (the phase),
+* three cycles for the second synchronizer stage, the read address register
+  and the partition's output register,
+* one cycle when two words became visible on one edge and the read runs one
+  entry behind, plus the drift until the next SKIP drop, at most
+  1,023 words x 600 ppm = 0.61 of a word.
+
+This is 5.46 ns. With 50 ps kept between the read sample and the overwriting
+write, the tolerance is ``EB_DEPTH - 5.51`` words. The model
+``model/eb_cycle_model.py`` steps both clocks through the synchronizer and the
+read rule, at 32 phases and -600, -300, 0, +300 and +600 ppm over 40,000
+cycles each, and finds the largest skew, in steps of 1/16 of a word, that never
+overwrites an entry before its read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - depth
+     - tolerance, 800 ps Gray bus
+     - whole words
+     - tolerance, 0 ps Gray bus
+     - ``EB_DEPTH - 4``
+   * - 6
+     - 0.44
+     - 0
+     - 1.25
+     - 2
+   * - 8
+     - 2.44
+     - 2
+     - 3.25
+     - 4
+   * - 12
+     - 6.44
+     - 6
+     - 7.25
+     - 8
+
+The model ends with FAIL, because the read rule above tolerates
+``EB_DEPTH - 6`` whole words, not the ``EB_DEPTH - 4`` that the requirements
+estimate ("Alvar-XDB requirements", section "Size (estimates)"). Even a Gray
+bus of no delay does not reach it, because the drift alone adds 0.61 of a word.
+Two ways close the gap:
+
+* A depth of 10 gives 4 whole words of tolerance with the rule unchanged.
+* The read control can count two more words as written than the pointer shows,
+  since the write side never stalls once the marker is in, and start at entry
+  2 instead of the marker. The model then gives
+  ``EB_DEPTH - 3.56`` words at 800 ps (``--read-ahead 2``, PASS), and the ack
+  latency drops by two cycles. The buffer words then need a maximum delay of
+  about 1.0 ns from the write to the read register, because a word can be
+  sampled 1.05 ns after its write.
+
+At the 200 ps to which the constraints hold each Gray bus (see "Gray pointer
+buses"), the model gives ``EB_DEPTH - 4.94`` words, 3 whole words at depth 8.
+Until one of the two ways is adopted, the tolerance of this design is
+``EB_DEPTH - 5`` whole words with the bus as constrained, and
+``EB_DEPTH - 6`` at the 800 ps limit.
+
+Gray pointer buses
+------------------
+
+Each bus runs from the pointer register in the partition to the first
+synchronizer stage in the top. Its delay must stay under 800 ps and its
+bit-to-bit skew within 150 ps. The constraints hold each path of the bus to
+200 ps from the pointer register's clock pin, 100 ps inside the partition and
+100 ps in the top, or 500 ps counted from the partition's ``rx_clk`` pin with
+up to 300 ps of its tree. With a clock to output of at least 50 ps every bit
+then arrives between 50 and 200 ps after its edge, which keeps the skew
+within 150 ps. Because consecutive pointer
+values are 1 ns apart, a skew under 150 ps means that a synchronizer never
+samples two changing bits. The model finds at most 3 words written that the
+read control cannot yet see (the Gray-bus age), and a visible fill of at most
+2 in the latest module. A skew within the tolerance adds at most
+``EB_DEPTH - 5`` words to that in the earliest module, so the fill fault limit
+of ``EB_DEPTH - 2`` is never reached in normal operation.
+
+
+Latency and throughput
+======================
+
+Ack latency by cycle
+--------------------
+
+The ack latency runs from the ``rx_clk`` edge after which the PHY presents the
+last slice of a flit on ``phy_rx_data_N`` to the ``core_clk`` edge after which
+``phy_tx_data_0`` carries the first header whose number field acknowledges that
+flit. It must not exceed 16 cycles. The worst case follows the latest module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 20 22
+
+   * - step
+     - register or delay
+     - clock
+     - cycles, worst
+   * - 1
+     - capture register beside the pins
+     - ``rx_clk``
+     - 1
+   * - 2
+     - receive repair and deskew
+     - ``rx_clk``
+     - 1
+   * - 3
+     - buffer entry and write pointer
+     - ``rx_clk``
+     - 1
+   * - 4
+     - Gray bus and late resolution
+     - none
+     - 0.85
+   * - 5
+     - phase to the next ``core_clk`` edge, first synchronizer stage
+     - ``core_clk``
+     - 1
+   * - 6
+     - second synchronizer stage
+     - ``core_clk``
+     - 1
+   * - 7
+     - read address register, and up to 0.61 of a cycle more while the read
+       runs one entry behind after a drift step
+     - ``core_clk``
+     - 1.61
+   * - 8
+     - partition read, CRC check and output register
+     - ``core_clk``
+     - 1
+   * - 9
+     - CRC merge, sequence check and ack decision
+     - ``core_clk``
+     - 1
+   * - 10
+     - ack written into the header of the builder's register
+     - ``core_clk``
+     - 1
+   * - 11
+     - partition input register
+     - ``core_clk``
+     - 1
+   * - 12
+     - CRC and transmit repair into the pin register
+     - ``core_clk``
+     - 1
+   * -
+     - total, rounded up to whole cycles
+     -
+     - 13 (12.46)
+
+This leaves 3 cycles of the 16, which cover the slots that cannot carry an
+ack (see "Link protocol"). Steps 5 and 7 together never exceed 2.61 cycles,
+because the read runs behind only right after two words became visible on one
+edge, when the phase wait is at its shortest.
+
+Throughput
+----------
+
+Each direction carries one flit per ``core_clk`` cycle less one SKIP slot in
+every 1,024, with both ends' clocks at the same frequency. A slower partner
+sends fewer flits, so throughput is measured at equal frequencies. The bench
+reports these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - figure
+     - limit
+     - measured as
+   * - ``tx_flits_per_1024_cycles``
+     - at least 1023
+     - DATA flits leaving ``phy_tx_data`` per 1,024 cycles with egress always
+       valid and the partner always ready
+   * - ``rx_flits_per_1024_cycles``
+     - at least 1023
+     - words taken from ingress per 1,024 cycles with the partner sending
+       at full rate and ``ingress_ready`` high
+   * - ``ack_latency_cycles``
+     - at most 16 in every run
+     - the largest ack latency of the run, as defined above
+
+
+Replay buffer and credits
+=========================
+
+A flit leaves the transmit builder, reaches the pins within 3 cycles, crosses
+the partner round trip of at most 160 cycles and the partner's ack latency of
+at most 16, and its ack reaches this end's replay control within another 13.
+With this end's 16-cycle budget standing for the 3 and the 13, a flit waits at
+most 192 cycles for its ack. At one flit per cycle 192 flits are then
+unacknowledged, so the window of 256 never stops the sender and leaves 64
+spare. The 1,024-value sequence space is four times the window.
+
+The receive buffer holds 512 entries in banks A (even entries) and B (odd
+entries) of four RAMs each, 256 entries per RAM. RAM k of a bank holds slice
+k's metadata, 96 bits for slice 0 and 112 for the others, so no write crosses
+between columns. A credit is owed when an entry is read out of the buffer, and
+it comes back used in a DATA flit after at most 192 cycles, by the same sum as
+above. The buffer therefore needs 192 entries to run at full rate, and the
+other 320 absorb a stall of the ingress pipeline of up to 320 cycles before the
+partner runs out of credit.
+
+The SRAM's read data is valid for one cycle, so the receive buffer reads only
+into a free entry of the three-entry output queue and never repeats a read.
+Three entries keep one word per cycle flowing behind a registered
+``ingress_ready``. A read has priority in its bank. A write that meets it
+waits in the one-entry staging register and retires in the next cycle, when
+the read has moved to the other bank, so one register absorbs every conflict.
+
+
+Lane repair and deskew
+======================
+
+Each direction of each module has its own repair map, an 18-bit mask of failed
+physical lanes with at most two bits set. Logical lane L travels on the L-th
+working physical lane in ascending order, so the lanes above a failed one shift
+up by one and the spares 16 and 17 take up the slack. A physical lane that
+carries no logical lane is driven with zeros. The receive map is used in
+``rx_clk`` and the transmit map in ``core_clk``. Chip software writes both
+ends' maps through their rings, so that a failed wire is left out at both ends.
+
+Deskew finds, per lane, a bit slip of 0 to 7 and a word delay of 0 to 2, which
+reaches 23 UI against the required 16 UI. You can read the found values and
+override them on the ring.
+
+Every map and override exists twice. The ring-side register holds what was
+last written, with a valid bit that a write sets and a ring reset clears. The
+using domain holds its own copy, which the data path uses. At each training
+start the using domain reloads its copy from the ring-side register if the
+valid bit is set, and keeps its copy otherwise. The receive domain's training
+start is the rising edge of ``eb_train_req`` in ``rx_clk``, and the core
+domain's is the start of each training of the link. A domain's own reset
+returns its copy to the default, no lane repaired and deskew from the search.
+Because the next training start reloads a valid ring-side value, a reset of
+one domain never leaves the link without its repair, and a write never changes
+the lanes in the middle of traffic.
+
+
+Idle power
+==========
+
+With the link trained and carrying only IDLE and SKIP flits, standard-cell
+power must stay at or below 20% of the workload run. No data is scrambled and
+idle payloads are zero, so the registers that carry metadata can stand still.
+
+* Each wide register bank is clocked only when its next word differs from the
+  word it holds. The comparison is made after the last multiplexer that selects
+  the bank's input, either at the bank itself or as a changed flag computed
+  from the bank's own next value. A flag made earlier would compare the wrong
+  words, for example an egress word against the previous egress word when an
+  IDLE flit lies between them, and a gated bank would then send zeros with a
+  good CRC.
+* Each elastic-buffer entry loads only on its own write enable, so one entry
+  in ``EB_DEPTH`` is clocked per cycle.
+* Header, type, flag and control registers stay on the ungated branch. The
+  top's root clock gates cover only the metadata branches and their SRAMs,
+  because the SRAM model charges clock energy whether or not it is enabled.
+* Each root-gate enable is computed one cycle ahead from its branch's own work
+  and registered beside the gate on a balanced clock.
+* The transmit branch runs while a sequenced flit is built and for one cycle
+  after, to load zeros.
+* The receive branch runs while a DATA flit is accepted or a write is staged,
+  while a read can be issued into a free output-queue entry, while a read is in
+  flight, and while the output queue holds data. ``ingress_ready`` plays no
+  part in the enable. An enable that waited for it could stop the queue with
+  its last word inside, or stop reads while credits are owed, and the link
+  would deadlock.
+
+
+Resets
+======
+
+Each reset pin is asynchronous and passes a two-stage synchronizer in its own
+domain, and all logic uses a synchronous reset. Count the rising edges of the
+domain's clock from the first one that the pin change meets with setup (edge
+1). When the pin falls, the synchronized reset is low after edge 2, and the
+registers take their reset values at edge 3. When the pin rises, the
+synchronized reset releases after edge 2, and edge 3 ends the first cycle
+after reset. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - reset alone
+     - what it does
+     - what the ports show meanwhile
+     - first cycle after it ends
+   * - ``core_rst_n``
+     - Clears the top's core domain and the partitions' transmit and read
+       sides. The skid, replay and receive buffers count as empty, sequence,
+       ack and credit state and the top's counters return to zero, the slot
+       counter restarts and the transmit maps return to the default. The end
+       counts as fresh until it has seen the partner up, and at the next
+       link-up both ends restart the sequence and the partner counts its
+       unacknowledged flits as lost.
+     - ``egress_ready`` and ``ingress_valid`` are low. ``phy_tx_data`` carries
+       zeros until training frames start.
+     - ``egress_ready`` and ``ingress_valid`` are still low. Training starts,
+       and the transmit maps reload from valid ring-side registers.
+   * - ``rx_rst_n_N``
+     - Clears module N's capture, repair, deskew and write side and its
+       receive map and offsets. The pointer holds
+       ``eb_gray(2*EB_DEPTH-1)``. The partition raises ``eb_rx_in_reset`` and
+       the link drops to training with sequence, replay and credit state kept.
+     - Words already in the receive buffer still leave through ingress. No new
+       flit is accepted. Egress fills the skid buffer and then holds
+       ``egress_ready`` low.
+     - The module waits for the next training start, which the link makes as
+       soon as no partition reports a receive reset, and then reloads valid
+       maps and offsets and searches the lanes. The link resumes with a replay
+       from the oldest unacknowledged flit, and no word is lost.
+   * - ``ring_rst_n``
+     - Clears the ring transport and the ring-side registers, which include
+       the valid bits of maps and overrides and the sticky error bits. The
+       data path and its map copies keep running, and the counters keep
+       counting in their own domains.
+     - Each node in ring reset forwards words with ``valid`` low, so
+       ``ring_out_valid`` is low and words entering are lost. Traffic goes on.
+     - A word presented at ``ring_in_*`` is performed. Counters and status
+       read 0 until the first snapshot after the reset.
+
+A core reset loses every word that its end holds in the skid, replay and
+receive buffers, including words taken at egress in the two cycles before the
+reset takes effect. Words already in the partner's receive buffer are still
+delivered by the partner, and no word is ever delivered twice.
+
+
+Clock trees
+===========
+
+``core_clk`` enters at the middle of the north edge. A test mux and then the
+root clock gates sit there. The gated branches feed the top's metadata
+datapaths and their SRAMs. The control logic and the partitions' ``core_clk``
+pins hang on the ungated branch. Every ``core_clk`` register of both levels
+has an insertion delay of at most 600 ps from the block pin, with the mean held
+near 600 ps to match the neighbouring pipelines. Skew is at most 80 ps within
+the top and 100 ps across the hierarchy. The top drives each partition pin
+earlier by the partition's published latency.
+
+Each ``rx_clk`` feeds a short tree of at most 350 ps from the partition pin with
+80 ps of skew. The PHY changes its data 350 ps after the pin edge, so the
+capture registers must be clocked by about 330 ps at the latest, which leaves
+room for 5% derate, the 8 ps hold uncertainty and the register's hold time.
+The target mean of the whole tree is about 250 ps, and the capture registers
+sit within 50 ps of that mean.
+
+Each SRAM's clock pin is balanced with its own input and output registers
+rather than hung on a tree of its own, and its input hold at the fast corner is
+met with the fewest delay cells. The number of hold buffers at each level is
+recorded with the cell count.
+
+In ``shift``, ``scan_clk`` reaches the ``core_clk`` and ``rx_clk`` trees at
+very different times. Each scan chain stays within one tree, and a lock-up
+latch goes wherever a chain must pass from one tree to another.
+
+
+Floorplan and derived sizes
+===========================
+
+The outline is a rectangle of about 2.5 to 1.
+
+* The four partitions stand in a row along the south edge, ``u_slice_0`` at
+  the west, with 10 um channels between them that hold no cells (at most
+  12 um). A strip of full-width rows along the die's south edge, outside every
+  macro halo, holds the top's port buffers.
+* Above partition k stand the receive-buffer RAMs ``u_rxbuf_a_ram_k`` and
+  ``u_rxbuf_b_ram_k``, mirrored so that their pin edges face a shared logic
+  channel. The replay pairs 0 and 1, and 2 and 3, stand between the columns in
+  the same way. SRAMs are placed in R0 and MY only. Every row segment between
+  SRAMs is at least 16 um long, because rows under 14 um beside a macro get no
+  taps, and a narrower gap is blocked.
+* The link receive control sits above ``u_slice_0``, because the ack loop runs
+  through slice 0. Replay, credit and receive-buffer control sit at the centre,
+  one register stage from every column.
+* Egress and ingress pins lie on the north edge, each slice's bytes above its
+  column. The ring enters at the west and leaves at the east. PHY pins lie on
+  the south edge under their partition in lane order, with the receive and
+  transmit bits of each lane side by side.
+* A partition has its PHY pins south, its top interface north and its ring
+  pins west and east. It routes M1 to M5, and the top routes M1 to M7.
+* SLVT cells are at most 35% of the cells at each level.
+
+The sizes follow from the planned cell counts. Until synthesis gives the real
+cell area, the estimate takes a mean of 0.13 um² per cell, which assumes about
+one cell in eight is a scan flop (``SDFHx1``, 0.36 um²) and the rest average
+0.09 um². Each SRAM is 16.72 x 84 um, 1,404 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - item
+     - derivation
+     - estimate
+   * - partition cell area
+     - 24,000 x 0.13 um²
+     - 3,120 um²
+   * - partition area at 58%
+     - 3,120 / 0.58
+     - 5,380 um², about 89 x 60 um
+   * - top cell and SRAM area
+     - 16,000 x 0.13 + 12 x 1,404 um²
+     - 18,930 um²
+   * - top free area at 52%
+     - 18,930 / 0.52
+     - 36,400 um²
+   * - channels
+     - 3 x 10 um x 60 um
+     - 1,800 um²
+   * - outline
+     - sum, at 2.5 to 1
+     - 59,700 um², about 386 x 155 um
+
+This agrees with the first estimate of about 400 x 160 um. The height must hold
+the south strip, a partition, an 84 um SRAM and the north port rows, which
+leaves about 10 um for the strips and halos at 155 um. If the synthesized
+partition comes out taller, the outline grows in height first. Utilization is
+measured after placement with the scan flops in, as the top's own cells and
+SRAMs over the core area less the partitions and channels.
+
+The static IR-drop limit of 3% per rail is shared out as 1.0% inside a
+partition and 2.0% at the top, because the two drops add. The analysis takes
+4 mW for each SRAM, all twelve being active at full load.
