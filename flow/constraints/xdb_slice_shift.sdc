@@ -1,0 +1,64 @@
+# Link partition, scan shift
+
+# Times in ps, capacitances in fF
+# Set TIMING_VIEW=1 in the environment to leave out the port drivers when the timing views are written.
+set timing_view [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW) eq "1"}]
+
+# Clock
+set scan_period 10000
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Shift mode
+# Hold test_mode high so that scan_clk drives every register through the three root muxes, the clock
+# gates stay open and the synchronized resets stay released.
+set_case_analysis 1 [get_ports test_mode]
+# Hold the functional clocks low while scan_clk shifts. Synthesis may build a root mux from gates that
+# keep an arc from the unselected clock, and the timer would trace it into the tree.
+set_case_analysis 0 [get_ports {rx_clk core_clk ring_clk}]
+# Hold scan_en high so that every scan cell takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Hold the raw resets released while the chains shift. test_mode overrides the synchronized resets anyway.
+set_case_analysis 1 [get_ports {rx_rst_n core_rst_n ring_rst_n}]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+if {!$timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+
+# Scan chains
+set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# Other ports
+# The tester holds or drives the functional ports against scan_clk while it shifts, and gives them the
+# same 3 ns as the scan ports.
+set other_inputs [get_ports {phy_rx_data* eb_rd_* eb_train_req tx_slice_* ring_in_*}]
+set other_outputs [get_ports {phy_tx_data* eb_wr_ptr_gray* eb_aligned eb_rx_in_reset rx_slice_* ring_out_*}]
+set_input_delay {*}$scan_outside -max 3000 $other_inputs
+set_input_delay {*}$scan_outside -min 0 $other_inputs
+set_output_delay {*}$scan_outside -max 3000 $other_outputs
+set_output_delay {*}$scan_outside -min 0 $other_outputs
+
+# Scan cell data inputs
+# scan_en selects every scan cell's scan input, but the cells keep their checks at the data input
+# whatever it holds. Those paths carry nothing while the chains shift, so they are cut, and the trees of
+# different clocks need not meet hold across them. Until the flow swaps in scan cells there are none.
+set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_cells]} {
+  set_false_path -to [get_pins -of_objects $scan_cells -filter "direction == input && lib_pin_name == D"]
+}
