@@ -14,7 +14,7 @@ package xdb_pkg;
   localparam int HEADER_BITS = 16;
 
   // Elastic buffer
-  localparam int EB_DEPTH = 8;
+  localparam int EB_DEPTH = 12;
   localparam int EB_AW = $clog2(EB_DEPTH);
   localparam int EB_PW = $clog2(2 * EB_DEPTH);
 
