@@ -7,6 +7,18 @@
   "rtl/xdb_clock_mux.sv",
   "rtl/xdb_clock_gate.sv",
   "rtl/xdb_sram_256x128.sv",
+  "rtl/xdb_change_bank.sv",
+  "rtl/xdb_crc16.sv",
+  "rtl/xdb_ring_node.sv",
+  "rtl/xdb_lane_capture.sv",
+  "rtl/xdb_rx_repair.sv",
+  "rtl/xdb_deskew.sv",
+  "rtl/xdb_rx_syndrome.sv",
+  "rtl/xdb_eb_store.sv",
+  "rtl/xdb_rx_status.sv",
+  "rtl/xdb_rx_check.sv",
+  "rtl/xdb_tx_path.sv",
+  "rtl/xdb_slice_regs.sv",
   "rtl/xdb_slice.sv"
  ],
  "inc": [],
@@ -52,19 +64,42 @@
  "bench": {
   "top": "alvar_xdb_tb",
   "files": [
+   "rtl/xdb_egress_skid.sv",
+   "rtl/xdb_ring_top.sv",
+   "rtl/xdb_rx_align.sv",
+   "rtl/xdb_rx_buffer.sv",
+   "rtl/xdb_top_clocks.sv",
    "rtl/alvar_xdb.sv",
+   "tb/xdb_tb_pkg.sv",
    "tb/fakeram_256x128.sv",
+   "tb/xdb_tb_clock.sv",
+   "tb/xdb_tb_channel.sv",
+   "tb/xdb_tb_deframer.sv",
+   "tb/xdb_tb_partner.sv",
+   "tb/xdb_tb_source.sv",
+   "tb/xdb_tb_sink.sv",
+   "tb/xdb_tb_scoreboard.sv",
    "tb/alvar_xdb_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases"
   ],
-  "instance": "dut.u_slice_0",
   "seconds": 40,
+  "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=idle",
+   "+test=ppm_fast",
+   "+test=ppm_slow",
+   "+test=errors",
+   "+test=credits",
+   "+test=repair",
+   "+test=resets",
+   "+test=retrain",
+   "+test=ring"
+  ],
+  "instance": "dut.u_slice_0"
  },
  "spec": "doc/spec.rst",
  "model": "model/xdb_ref.py",

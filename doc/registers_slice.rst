@@ -30,7 +30,7 @@ Register map
    * - 0x000
      - ``STATUS``
      - RO
-     - 0x0000_0800 at depth 8
+     - 0x0000_0C00 at depth 12
      - Receive domain in reset, alignment, training state, buffer depth
    * - 0x001
      - ``RX_REPAIR``
@@ -93,7 +93,7 @@ STATUS
      - ``eb_train_req`` is high.
    * - 3
      - ``rx_aligned``
-     - The receive domain has written the marker at buffer index 0 and writes every cycle.
+     - The receive domain has written the marker at buffer index 0 since its last training start.
    * - 6:4
      - ``rx_state``
      - Receive training state: 0 loading the maps and overrides, 1 bit search, 2 word delay
@@ -156,8 +156,9 @@ Each logical lane is deskewed by a bit slip of 0 to 7 and a word delay of 0 to 2
 s gives the word ``({raw[n], raw[n-1]} >> s)[7:0]`` of the repaired lane, so it equals the bit
 offset of the channel. The word delay then lines the lane up with the latest lane. Training finds
 both values from the 32-slot training frame. A lane is bit-aligned at slip s when it shows 0xFF
-followed by fifteen 0x00 words, and the word delays are measured from the arrival of the next
-0xFF on every lane.
+followed by fifteen 0x00 words. The word delays are then measured in the next frame from the last
+of those fifteen zero words on every lane, not from the 0xFF itself, because a byte of a TRAIN
+flit can also be 0xFF (the low byte of the slot number in slot 255, or a CRC byte).
 
 ``DESKEW_FOUND_n`` shows the values in use, whether searched or forced, in one byte per lane.
 
@@ -216,6 +217,25 @@ LANE_STATUS
      - Lane L has its bit slip, found by the search or fixed by an override.
    * - 31:16
      - Lane L is fixed by an override.
+
+Training start and buffer start
+-------------------------------
+
+Every rising edge of ``eb_train_req`` starts a training, however short the low time before it,
+and one ``core_clk`` cycle low is enough. The core domain passes the request on as a level that it
+holds until the receive domain has seen it, and a request that rises again before the receive
+domain has answered is followed by one more start. ``eb_aligned`` stays low from the cycle after
+the rising edge until the receive domain has written a new marker.
+
+After the marker (entry 0) and slot 1 (entry 1) the receive domain holds its writes, and the write
+pointer stays at ``eb_gray(1)``. The partition notes the first read that the top makes while
+``eb_aligned`` is high, and 11 ``rx_clk`` cycles after seeing it the receive domain writes again,
+from slot 2 of the next frame into entry 2. Slots 0 to 15 of every training frame are the same,
+so the buffer then reads as one unbroken frame. All four partitions see the first read at the same
+time, which is tied to the last marker written, so they all go on in the same frame even when
+they found their markers in different frames. This holds for a module skew of up to 8 words if the
+top makes its first read within 8 ``core_clk`` cycles after the last ``eb_aligned`` rises. The
+hold costs about one frame of training time.
 
 Error counts
 ------------

@@ -9,6 +9,7 @@ module xdb_deskew
 
   input  logic                  train_req,
   output logic                  train_start,
+  output logic                  train_seen,
   input  logic                  cfg_load,
   input  logic                  cfg_done,
   input  logic [3:0]            override_valid,
@@ -18,6 +19,7 @@ module xdb_deskew
   output logic [SLICE_BITS-1:0] deskewed,
   output logic                  marker,
   input  logic                  eb_aligned,
+  input  logic                  read_seen,
   output logic                  lanes_aligned,
   output logic                  in_reset,
 
@@ -34,6 +36,8 @@ module xdb_deskew
   localparam logic [2:0] ST_ALIGNED = 3'd4;
 
   localparam int LANE_STATE_BITS = 13;
+  localparam logic [4:0] RESUME_POSITION = 5'd2;
+  localparam logic [3:0] RELEASE_WAIT = 4'd11;
 
   logic                  train_prev;
   logic [2:0]            state_next;
@@ -43,6 +47,11 @@ module xdb_deskew
   logic                  all_seen;
   logic                  overflow;
   logic                  word_done;
+  logic [4:0]            position;
+  logic                  flowing;
+  logic                  release_now;
+  logic [3:0]            release_count;
+  logic                  released;
 
   logic [SLICE_BITS-1:0] previous;
   logic [SLICE_BITS-1:0] aligned;
@@ -62,6 +71,7 @@ module xdb_deskew
 
   // Detect a training start on the synchronized request
   assign train_start = rst_n && train_req && !train_prev;
+  assign train_seen = train_prev;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,6 +168,7 @@ module xdb_deskew
     logic                       checking_next;
     logic [3:0]                 count_next;
     logic                       seen_next;
+    logic [7:0]                 stream;
     logic [LANE_STATE_BITS-1:0] lane_state;
 
     assign window = {lanes[8*lane +: 8], previous[8*lane +: 8]};
@@ -181,7 +192,10 @@ module xdb_deskew
     end
 
     // Time the marker against the other lanes, taking a fixed lane after its own word delay
-    assign seen_now[lane] = fixed[lane] ? (deskew_next[8*lane +: 8] == 8'hFF) : (aligned[8*lane +: 8] == 8'hFF);
+    assign stream = fixed[lane] ? deskew_next[8*lane +: 8] : aligned[8*lane +: 8];
+
+    // Take the last of the fifteen zeros after the marker, because a TRAIN byte can also read 0xFF
+    assign seen_now[lane] = checking[lane] && (stream == 8'h00) && (count[lane] == 4'd14);
     assign late[lane] = seen[lane] && !fixed[lane] && (word[lane] == 2'd2);
 
     always_comb begin
@@ -204,6 +218,8 @@ module xdb_deskew
           seen_next = 1'b0;
           if (!fixed[lane]) begin
             word_next = 2'd0;
+          end else begin
+            checking_next = 1'b0;
           end
           if (!fixed[lane] && !found[lane]) begin
             if (!checking[lane]) begin
@@ -223,6 +239,14 @@ module xdb_deskew
           end
         end
         ST_WORD: begin
+          if (stream == 8'hFF) begin
+            checking_next = 1'b1;
+            count_next = 4'd0;
+          end else if (stream != 8'h00 || seen_now[lane]) begin
+            checking_next = 1'b0;
+          end else if (checking[lane]) begin
+            count_next = count[lane] + 4'd1;
+          end
           if (overflow) begin
             seen_next = 1'b0;
             if (!fixed[lane]) begin
@@ -322,7 +346,47 @@ module xdb_deskew
   end
 
   assign marker = &deskewed;
-  assign lanes_aligned = state == ST_MARKER;
+
+  // Count the frame position of the deskewed word from the marker
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else if (state == ST_MARKER && marker) begin
+      position <= 5'd1;
+    end else begin
+      position <= position + 5'd1;
+    end
+  end
+
+  // Release the writes a fixed time after the first read is seen.
+  // The first read is seen here 6 to 8 cycles after the latest partition's marker, and the wait moves the release
+  // to 17 to 19 cycles after it, clear of slot 2 in every partition for a module skew up to 8 words.
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_start || !read_seen) begin
+      release_count <= '0;
+    end else if (!released) begin
+      release_count <= release_count + 4'd1;
+    end
+  end
+
+  assign released = release_count == RELEASE_WAIT;
+
+  // Hold the writes after the marker and slot 1 until released, then go on from slot 2 of a later frame.
+  // Slots 0 to 15 of every training frame are the same, so the buffer then reads as if the marker of that frame had been written,
+  // and every partition lands on the same frame even when they aligned on different ones.
+  assign release_now = (position == RESUME_POSITION) ? released : flowing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_start) begin
+      flowing <= 1'b0;
+    end else if (state == ST_MARKER) begin
+      flowing <= 1'b1;
+    end else begin
+      flowing <= release_now;
+    end
+  end
+
+  assign lanes_aligned = (state == ST_MARKER) || (state == ST_ALIGNED && release_now);
   assign lane_found = found;
   assign lane_fixed = fixed;
 

@@ -34,8 +34,8 @@ module xdb_eb_store
     return shifted ^ (shifted >> 1);
   endfunction
 
-  // Write every cycle once aligned, and the marker first at index 0
-  assign write = aligned || (lanes_aligned && marker);
+  // Write the marker first at index 0, then every word that the deskew lets through
+  assign write = lanes_aligned && (aligned || marker);
   assign index_next = (index == PW'(LAST)) ? '0 : index + PW'(1);
   assign entry_next = (entry_index == AW'(DEPTH - 1)) ? '0 : entry_index + AW'(1);
 

@@ -54,7 +54,11 @@ module xdb_slice
   logic                          core_reset_n;
   logic                          ring_reset_n;
 
+  logic                          core_train_req;
   logic                          rx_train_req;
+  logic                          rx_train_seen;
+  logic                          core_reading;
+  logic                          rx_read_seen;
   logic                          rx_train_start;
   logic                          rx_cfg_load;
   logic                          rx_cfg_done;
@@ -137,8 +141,14 @@ module xdb_slice
   // Receive path
   xdb_sync u_train_sync (
     .clk      (rx_root),
-    .async_in (eb_train_req),
+    .async_in (core_train_req),
     .sync_out (rx_train_req)
+  );
+
+  xdb_sync u_read_sync (
+    .clk      (rx_root),
+    .async_in (core_reading),
+    .sync_out (rx_read_seen)
   );
 
   xdb_lane_capture u_capture (
@@ -166,6 +176,7 @@ module xdb_slice
     .test_mode      (test_mode),
     .train_req      (rx_train_req),
     .train_start    (rx_train_start),
+    .train_seen     (rx_train_seen),
     .cfg_load       (rx_cfg_load),
     .cfg_done       (rx_cfg_done),
     .override_valid (override_valid),
@@ -174,6 +185,7 @@ module xdb_slice
     .deskewed       (deskewed),
     .marker         (marker),
     .eb_aligned     (rx_aligned),
+    .read_seen      (rx_read_seen),
     .lanes_aligned  (lanes_aligned),
     .in_reset       (rx_in_reset),
     .lane_offset    (lane_offset),
@@ -206,11 +218,15 @@ module xdb_slice
     .rst_n          (core_reset_n),
     .rx_in_reset    (rx_in_reset),
     .rx_aligned     (rx_aligned),
+    .rx_request     (rx_train_seen),
     .train_req      (eb_train_req),
+    .read           (eb_rd_en),
     .eb_rx_in_reset (eb_rx_in_reset),
     .eb_aligned     (eb_aligned),
     .train_start    (core_train_start),
-    .training       (training)
+    .training       (training),
+    .request        (core_train_req),
+    .reading        (core_reading)
   );
 
   xdb_rx_check u_rx_check (
