@@ -83,10 +83,13 @@ load_ff = 5.0
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["eb_train_req"]
-to = ["u_train_sync.stage1"]
-modes = ["func"]
-reason = "the top holds the retrain request level from a core_clk register until the receive domain has seen it"
+from = ["u_rx_status.request", "u_rx_status.reading"]
+reason = "the training request and the first-read flag are core_clk levels held until the receive domain answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew.train_prev"]
+reason = "the receive domain's answer to the training request is a level that the core domain samples in u_rx_status"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,7 +109,7 @@ reason = "maps, offsets, snapshots and counter clears stay still from the reques
 [[crossing]]
 scheme = "other"
 from = ["u_eb_store.g_entry[*].stored"]
-reason = "buffer words are read only at entries that the top's synchronized write pointer shows written, two or more core cycles after the write, through eb_rd_addr from the top"
+reason = "buffer words are read only at entries that the top's synchronized write pointer shows written, through eb_rd_addr from the top, so each is still at least two core cycles old when sampled"
 
 [[crossing]]
 scheme = "reset"
