@@ -1,0 +1,27 @@
+# Settings shared by both levels
+
+export PLATFORM = asap7
+export XDB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export XDB_BUILD ?= $(XDB_ROOT)/build
+
+# Cell libraries
+# RVT comes first, so flops and clock buffers are RVT. LVT serves the late paths. Placement is timed
+# at the slow corner alone.
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+
+# Cells kept out of the layout
+# The platform sets this list itself, so the flow passes it on make's command line.
+# DFFHQx4 has no scan twin, and scan cells enter only through the swap after the floorplan.
+XDB_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan checks
+# Utilization after placement must land within this many points of the level's target.
+export XDB_UTILIZATION_TOLERANCE = 3
+
+# Scan
+export XDB_SCAN_SWAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFLQNx1:SDFLx1 DFFLQNx2:SDFLx2 DFFLQNx3:SDFLx3
+# Cells are matched by names without brackets. A chain never ends on a synchronizer's first stage, and
+# ends on the second stage of a reset synchronizer where it holds one, since reset sets that flop.
+export XDB_SYNC_FIRST_STAGES = *.stage1* *.stages0*
+export XDB_CHAIN_ENDS = *reset.stages1*
