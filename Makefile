@@ -24,7 +24,7 @@ LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan
   flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
 
 .PHONY: model model-test eb-test bench synth-slice place-slice views-slice equivalence-slice synth-top \
-  place-top early floorplan-check floorplan-check-slice floorplan-check-top signoff FORCE
+  place-top early floorplan-check place-check place-check-slice place-check-top floorplan-check-slice floorplan-check-top signoff FORCE
 
 model:
 	$(MAKE) -C model
@@ -127,6 +127,21 @@ endef
 XDB_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(ASAP7_USE_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(wildcard $(SLICE)/views/xdb_slice.lef)
+
+# Check the placed levels: constraints that match nothing, unconstrained endpoints, supplies, macros
+place-check: place-check-slice place-check-top
+
+place-check-slice: $(SLICE)/place.done
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/place_checks.tcl,place_checks_func,\
+	  XDB_CHECK_SDC=$(XDB_ROOT)/flow/constraints/xdb_slice_func.sdc XDB_CHECK_MODE=func)
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/place_checks.tcl,place_checks_shift,\
+	  XDB_CHECK_SDC=$(XDB_ROOT)/flow/constraints/xdb_slice_shift.sdc XDB_CHECK_MODE=shift)
+
+place-check-top: $(TOP)/place.done
+	$(call run_script,alvar_xdb,$(XDB_ROOT)/flow/place_checks.tcl,place_checks_func,\
+	  XDB_CHECK_SDC=$(XDB_ROOT)/flow/constraints/alvar_xdb_func.sdc XDB_CHECK_MODE=func)
+	$(call run_script,alvar_xdb,$(XDB_ROOT)/flow/place_checks.tcl,place_checks_shift,\
+	  XDB_CHECK_SDC=$(XDB_ROOT)/flow/constraints/alvar_xdb_shift.sdc XDB_CHECK_MODE=shift)
 
 # Check floorplan and scan targets
 floorplan-check: floorplan-check-slice floorplan-check-top
