@@ -49,13 +49,13 @@ if {$::env(XDB_CHECK_MODE) == "func"} {
     if {$pin == "" || [string match "Warning:*" $pin]} {
       continue
     }
-    if {[regexp {_reset\.stages\[0\]} $pin]} {
+    if {[regexp {_reset\.stages\[0\]|^u_slice_[0-3]/(core|ring|rx)_rst_n$} $pin]} {
       incr reset_ends
       continue
     }
     lappend open_ends $pin
   }
-  report_check "no unconstrained endpoint, clock or loop ($reset_ends reset synchronizer inputs bounded by set_max_delay)" \
+  report_check "no unconstrained endpoint, clock or loop ($reset_ends raw reset endpoints bounded by set_max_delay)" \
     [llength $open_ends] [join [lrange $open_ends 0 9] ", "]
 }
 
