@@ -23,7 +23,7 @@ TOP_RESULTS := $(call flow_results,alvar_xdb)
 LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
 
-.PHONY: model model-test eb-test bench synth-slice place-slice views-slice equivalence-slice synth-top \
+.PHONY: test model model-test eb-test bench synth-slice place-slice views-slice equivalence-slice synth-top \
   place-top early floorplan-check place-check place-check-slice place-check-top floorplan-check-slice floorplan-check-top signoff FORCE
 
 model:
@@ -166,3 +166,16 @@ signoff: place-slice equivalence-slice place-top floorplan-check
 	signoff run signoff/alvar_xdb.toml --early $(TOP_RESULTS)/3_place.def
 
 FORCE:
+
+# Continuous integration
+# The function checks need only the sources; the flow then runs both levels through placement, with
+# the placed checks, the partition's equivalence proof and the early sign-off of each level.
+CI_OUT = $(XDB_BUILD)/signoff
+test: model-test eb-test
+	signoff run signoff/xdb_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_slice_function
+	signoff run signoff/alvar_xdb.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_top_function
+	$(MAKE) place-slice equivalence-slice floorplan-check-slice place-check-slice views-slice
+	signoff run signoff/xdb_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/ci_slice_early
+	$(MAKE) place-top floorplan-check-top place-check-top
+	signoff run signoff/alvar_xdb.toml --early $(TOP_RESULTS)/3_place.def --out $(CI_OUT)/ci_top_early
+	@echo "test: every check passed"

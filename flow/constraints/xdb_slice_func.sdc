@@ -108,12 +108,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks rx_clk] -to [
 # The synchronizer takes any value and a buffer word stays still around its read, so hold is not checked.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
-# Retrain request, core_clk to rx_clk
-# eb_train_req is a level from a top register that u_train_sync takes into rx_clk. It is held until seen,
-# so one period bounds it. The bound counts from the top register and includes the 400 ps input budget.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports eb_train_req] -to [get_clocks rx_clk]
+# Training request and first-read flag, core_clk to rx_clk
+# u_rx_status holds each level in a core register until the receive domain answers through its own
+# synchronizer, so one period bounds the crossing into u_train_sync and u_read_sync.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # A held level needs no hold check at the synchronizer.
-set_false_path -hold -from [get_ports eb_train_req] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # Register handshakes, ring_clk to rx_clk and core_clk
 # Maps, offsets and snapshot requests go by request and acknowledge, with the data held from the request
