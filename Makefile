@@ -23,7 +23,7 @@ TOP_RESULTS := $(call flow_results,alvar_xdb)
 LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
 
-.PHONY: test model model-test eb-test bench synth-slice place-slice views-slice equivalence-slice synth-top \
+.PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice views-slice equivalence-slice synth-top \
   place-top early floorplan-check place-check place-check-slice place-check-top floorplan-check-slice floorplan-check-top signoff FORCE
 
 model:
@@ -167,11 +167,15 @@ signoff: place-slice equivalence-slice place-top floorplan-check
 
 FORCE:
 
+# Proofs behind timing exceptions
+exception-proofs:
+	$(PYTHON) tests/exceptions/scan_data_pins.py
+
 # Continuous integration
 # The function checks need only the sources; the flow then runs both levels through placement, with
 # the placed checks, the partition's equivalence proof and the early sign-off of each level.
 CI_OUT = $(XDB_BUILD)/signoff
-test: model-test eb-test
+test: model-test eb-test exception-proofs
 	signoff run signoff/xdb_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_slice_function
 	signoff run signoff/alvar_xdb.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_top_function
 	$(MAKE) place-slice equivalence-slice floorplan-check-slice place-check-slice views-slice

@@ -60,7 +60,8 @@ set_output_delay {*}$scan_outside -min 0 $other_outputs
 
 # Scan cell data inputs
 # scan_en selects every scan cell's scan input, but the cells keep their checks at the data input
-# whatever it holds. Those paths carry nothing while the chains shift, so they are cut, and the trees of
+# whatever it holds. Those paths carry nothing while the chains shift (tests/exceptions/scan_data_pins.py
+# proves it from every scan cell's next-state function), so they are cut, and the trees of
 # different clocks need not meet hold across them. Until the flow swaps in scan cells there are none.
 set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 if {[llength $scan_cells]} {
