@@ -5,19 +5,24 @@ Before any design work the plan was reviewed by reviewers who had only the
 requirements and the plan. Each worked concrete cases through it to find
 faults they could show, and the plan was then fixed. Rows R1 to R19 are their
 findings. Rows C1 to C5 are further failing cases of the detailed design,
-worked through in the same way.
+worked through in the same way. Rows D1 to D3 cover later changes to the
+design and a fault that is still open, reviewed the same way.
 
-Runs are named as the testbench takes them (``+test=NAME``). A run or check
-marked "planned" does not exist yet.
+The last column names the test or run that covers each row. Testbench runs
+are named as the testbench takes them (``+test=NAME``), and their results are
+those of the latest bench run at both levels. Every run named there passes
+except ``resets``, which ends in BENCH FAIL on the line quoted in the row. A
+check marked "planned" does not exist yet, mostly because it needs the clock
+tree or the routed design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 33 25
+   :widths: 5 28 7 32 28
 
    * - case
      - failing case
      - severity
-     - fix, or reason for none
+     - fix as built, or reason for none
      - test or run
    * - R1
      - With the latest module held at fill 4 of 8 and a module skew of 4
@@ -26,14 +31,14 @@ marked "planned" does not exist yet.
      - high
      - The read control holds the latest module at the lowest safe fill. It
        reads when that module's next word is visible, inserts a bubble
-       otherwise, and drops a SKIP only at a visible fill of two or more. The
-       cycle model shows that this rule tolerates ``EB_DEPTH - 5.51`` words
-       at an 800 ps Gray bus and ``EB_DEPTH - 4.94`` at the constrained
-       200 ps, not ``EB_DEPTH - 4`` (specification, "Skew tolerance"). Open: a depth of 10, or a
-       read two words ahead of the pointer, restores 4 words.
-     - ``model/eb_cycle_model.py`` (FAIL against ``EB_DEPTH - 4``);
-       ``tests/eb`` at depths 6, 8 and 12; ppm_fast, ppm_slow and workload at
-       module skew ``EB_DEPTH - 4``
+       otherwise, and drops a SKIP only at a visible fill of two or more.
+       The read is decided and sampled in one cycle (D1), and the depth is
+       12. The tolerance is ``EB_DEPTH - 3.94`` words, 8 whole words
+       (specification, "Skew tolerance").
+     - ``model/eb_cycle_model.py``, PASS at depths 6, 8 and 12;
+       ``tests/eb``, 90 of 90 pass at ``EB_DEPTH - 4``; workload, ppm_fast
+       and ppm_slow at module skew 7.75 words, largest ack latency 13
+       cycles in workload
    * - R2
      - A SKIP flag read in cycle c reaches the partitions in c+2, so the drop
        removes the wrong DATA flit and every later flit shifts silently, about
@@ -42,7 +47,8 @@ marked "planned" does not exist yet.
      - SKIP slots are fixed by the slot count, so no flag is needed. The top
        synchronizes all four pointers beside the read control and drives one
        read address. Each partition checks its own SKIP slice.
-     - ppm_fast, ppm_slow; errors (a corrupted SKIP slice in one module)
+     - ppm_fast (+300 ppm, SKIP drops) and ppm_slow (-300 ppm, bubbles),
+       data checked end to end; errors, with a corrupted SKIP slice in one module each way
    * - R3
      - A receive reset of one module in mid-traffic returns stale, then
        shifted entries with good CRCs, and mixed flits reach ingress. An
@@ -51,9 +57,12 @@ marked "planned" does not exist yet.
      - The CRC covers the low four bits of the slot number and is checked
        after the buffer. A receive reset, a fill fault or a SKIP slot without
        a SKIP takes the link to training.
-     - resets, each receive reset alone with an access in the first cycle
-       after it (planned); retrain, with one module's delay stepped by a word
-       (planned)
+     - resets: each receive reset alone in mid-traffic comes back without
+       loss, but the run fails after one module's delay is stepped by a word
+       (``ERROR the link needed 2 trainings to come up after a module delay
+       step``, see D3); ``tests/xcheck`` (every control output known after
+       each reset alone: pass on the placed partition, the top to be checked
+       again with its link logic placed)
    * - R4
      - After a core reset of one end the partner NAKs every TRAIN frame and
        never trains. If forced up, the fresh end takes 512 credits into a
@@ -62,10 +71,11 @@ marked "planned" does not exist yet.
      - TRAIN frames that arrive while up start training. TRAIN carries the
        fresh flag and the free receive-buffer entries. Without a fresh end
        both ends resume by replay, and with one both restart the sequence and
-       take the advertised credit.
-     - Murphi message model (``model/link_messages.m``); resets, core reset
-       of one end with the partner's ingress stalled (planned); retrain
-       (planned)
+       take the advertised credit. Every link-up opens with a REPLAY.
+     - ``model/link_messages.m`` (retraining and core reset); ``tests/link``
+       (retrain of one end in mid-traffic); retrain (partner core reset,
+       retrains at either end while the other comes up); resets (core reset
+       with the partner's ingress stalled, within the failing run)
    * - R5
      - A lost REPLAY makes the NAK repeat and the no-progress timer fire
        together. Two replays start and up to 16 flits are delivered twice
@@ -74,7 +84,8 @@ marked "planned" does not exist yet.
      - REPLAY(S) sets the receive count in every state, and lower flits are
        dropped with their credits. A replay restarts the timer, and a NAK for
        the same S within the guard time is ignored.
-     - Murphi message model; errors (a lost NAK and a lost REPLAY each way)
+     - ``model/link_messages.m`` and ``model/link_pipeline.m``
+       (``make model``); errors (a lost NAK and a lost REPLAY each way)
    * - R6
      - Both ingress pipelines stall, both ends reach zero credit and both
        egress pipelines are full, so both ends send IDLE for ever after the
@@ -82,7 +93,8 @@ marked "planned" does not exist yet.
      - high
      - A CREDIT flit goes whenever credits are owed and no DATA can go, and it
        needs neither an entry nor a credit.
-     - Murphi message model; credits
+     - ``model/link_messages.m`` (liveness); credits; ``tests/link``
+       (ingress stall until the buffer is full)
    * - R7
      - A ring reset clears the repair map while a lane is repaired, and every
        flit then fails its CRC. A live map write switches lanes within a
@@ -90,18 +102,22 @@ marked "planned" does not exist yet.
      - medium
      - A ring reset clears only the ring side. The data path keeps its own
        copies and loads them only at its training start.
-     - ring, ring reset alone in mid-traffic with a repaired lane and a map
-       write in mid-traffic (planned)
+     - repair (a map written in mid-traffic waits for the next training);
+       resets (ring reset alone in mid-traffic, then a retrain that must keep
+       the repaired lanes): the repair is kept, but the run fails on
+       ``ERROR the link needed 2 trainings to come up after a retrain after
+       the ring reset`` (D3)
    * - R8
      - IDLE flits keep a non-zero CRC and ack, so gating on non-zero never
        gates. Root gates that stop without DATA freeze acks, SKIPs and NAKs
        and cannot drain the receive buffer after backpressure.
      - high
      - Banks are clocked on change. Header, type, flag and control registers
-       stay ungated. The root gates cover metadata only, with enables from each
-       branch's own work, registered a cycle ahead.
-     - idle (acks within 16 cycles, SKIP spacing); credits; idle power against
-       workload on the routed design (planned)
+       stay ungated. The root gates cover metadata only, with enables from
+       each branch's own work, registered a cycle ahead.
+     - idle (only IDLE and SKIP after a burst, non-zero acks, SKIP spacing);
+       credits; idle power against the workload on the routed design
+       (planned)
    * - R9
      - If the PHY captured on the PLL edge at its own pin, transmit data from
        registers at 600 ps of insertion would miss the 350 ps budget by about
@@ -110,16 +126,17 @@ marked "planned" does not exist yet.
      - No change to the budget. Chip integration balances the PHY's clock pin
        with the block's registers at 600 ps, as the PHY timing view and the
        integration notes state.
-     - sign-off port budget from the mean clock arrival, with the PHY timing
-       view (planned)
+     - PHY timing view in ``views/``; sign-off port budget from the mean
+       clock arrival (planned)
    * - R10
      - Maps, offsets, counters and buffer words cross clocks too. A half
        updated map or a counter read mid-increment corrupts data.
      - medium
      - Every crossing is listed with its scheme in the specification under
        "Levels, modes and clocks".
-     - sign-off crossing check at both levels; per-bus Gray pointer report
-       (planned)
+     - ``flow/reports/gray_buses.py`` on placed layouts (pass, from
+       placement estimates); sign-off crossing check at both levels and the
+       per-bus report on the routed design (planned)
    * - R11
      - The SRAM's read data lasts one cycle, so a registered
        ``ingress_ready`` needs three output entries, and a re-read keeps a
@@ -128,51 +145,50 @@ marked "planned" does not exist yet.
      - A three-entry ingress output queue and a two-entry egress skid buffer.
        Reads go only into free queue entries and are never repeated. The SRAM
        simulation model writes plainly.
-     - workload (random ``ingress_ready``, rate and no loss); credits
+     - workload (1023 flits per 1,024 cycles, then random ``ingress_ready``
+       at both ends, no loss); credits
    * - R12
      - Slice 0 holds 96 metadata bits and slices 1 to 3 hold 112. Replay RAMs
        split by bit position would cross slices and columns.
      - low
      - RAM k holds slice k in both buffers.
-     - every bench run, with data checked end to end
+     - every testbench run, with data checked end to end
    * - R13
-     - A bench that gives the modules different frequencies overflows any
+     - A testbench that gives the modules different frequencies overflows any
        joint read decision within 7,000 cycles.
      - low
      - The four receive clocks share one frequency and differ in phase.
        Throughput is measured at equal frequencies.
-     - ppm_fast, ppm_slow (one offset for all four clocks)
+     - ppm_fast and ppm_slow (one offset for all four clocks, four phases)
    * - R14
      - A replayed flit rebuilt with fresh credits loses the credits of the
        lost original.
      - low
      - A replayed flit keeps its stored credits, and only its ack is
        rewritten.
-     - errors
+     - errors (all 512 credits back at the end); ``model/link_messages.m``
    * - R15
      - In ``shift`` a chain hop from an ``rx_clk`` flop to a ``core_clk``
        flop misses hold by about 280 ps at SS.
      - medium
-     - One chain per clock tree, with a lock-up latch at each hop that cannot
-       be avoided.
-     - shift-mode hold at SS and FF; scan shift simulation through every
-       chain (planned)
+     - One chain per clock tree. No chain needs a hop, so the netlists have
+       no lock-up latch.
+     - ``tests/scan`` (trace and shift of every chain, one tree per chain,
+       on the placed partition and an earlier placed top); shift-mode hold at SS and FF (planned)
    * - R16
      - The typical-only SRAM view keeps 50 ps of hold at FF, so each of the
        12 x 138 SRAM inputs may need hold buffers, 5,000 to 8,000 cells.
      - medium
      - Each SRAM's clock is balanced with its own registers, and the hold
        buffer count is recorded with the cell count.
-     - hold repair count after the clock tree; fast-corner hold at sign-off
-       (planned)
+     - hold repair count after the clock tree; sign-off hold at FF (planned)
    * - R17
      - SRAM pairs on a 102.5 um pitch leave rows under 14 um, which get no
        taps, and port-buffer rows can fall inside a macro halo.
      - medium
      - Every row segment between SRAMs is at least 16 um or blocked, and the
        south port-buffer strip lies outside every halo.
-     - floorplan check in CI (``flow/check_floorplan.py``); sign-off tap rule
-       at the top (planned)
+     - ``flow/check_floorplan.py``; sign-off tap rule at the top (planned)
    * - R18
      - Capture registers at 250 ps on a tree with 80 ps of skew can sit more
        than 50 ps from the tree mean and fail the port-register check.
@@ -186,48 +202,95 @@ marked "planned" does not exist yet.
      - low
      - The project's script measures utilization after placement, with scan
        flops in, by the stated formula.
-     - floorplan check in CI (``flow/check_floorplan.py``)
+     - ``flow/check_floorplan.py``
    * - C1
-     - A changed flag that travels with the egress word does not describe what
-       a gated bank holds. An egress word repeated after an IDLE gap is marked
-       unchanged, and the bank sends the IDLE's zeros with a good CRC.
+     - A changed flag made where the egress word enters, and carried with
+       it, compares the word with the previous egress word. When an IDLE flit
+       lies between two equal words, the second is marked unchanged, and the
+       gated bank sends the IDLE's zeros with a good CRC.
      - high
-     - The change is decided after the last selection point, against the
-       word the bank holds (a compare at the bank, or a flag from the bank's
-       own next value).
-     - idle, with the last burst word repeated after the idle gap (planned)
+     - Every gated bank is an ``xdb_change_bank``, which compares its next
+       word with the word it holds, after the last selection point. The
+       partition leaves ``tx_slice_changed`` unused.
+     - idle (the last burst word sent again after the idle gap);
+       ``tests/link`` (every sixteenth flit repeats the one before)
    * - C2
      - A receive root gate that waits for ``ingress_ready`` stops the output
-       queue with its last word inside or stops reads while credits are owed,
-       so ingress loses a word or the link deadlocks.
+       queue with its last word inside, or stops reads while credits are
+       owed, so a word is stuck or the link deadlocks.
      - high
-     - The receive enable ignores ``ingress_ready``. It runs while a write is
-       accepted or staged, a read can be issued into a free queue entry, a
-       read is in flight, or the queue holds data.
-     - credits; workload (random ``ingress_ready``); idle (ingress held)
+     - The receive enable has no ``ingress_ready`` term. It runs while a
+       DATA flit arrives, a write is staged, a read can be issued or is in
+       flight, or the queue holds data.
+     - credits (stall, then random ready, then a sink that waits for valid);
+       workload (random ``ingress_ready``); idle (ingress held)
    * - C3
      - One lost TRAIN frame hides a core reset of the partner. The other end
        resumes with its old sequence, the fresh end starts at zero, and the
        link hangs.
      - high
-     - Each end latches the partner's fresh flag until its own link-up, and a
-       fresh end stays fresh until it has seen the partner up.
-     - Murphi message model; resets, core reset with lost TRAIN frames
-       (planned)
+     - A fresh end keeps its flag until a good non-TRAIN flit shows the
+       partner up. Each end latches the partner's fresh flag until its own
+       link-up.
+     - ``model/link_messages.m`` (retraining and core reset); retrain
+       (partner core reset with its first TRAIN frame lost)
    * - C4
-     - Receive entries freed while training are credited twice or never after
-       a reset of one end, and the credit loop overflows or runs dry.
+     - Entries freed while the link trains are credited twice, or never,
+       after a reset of one end, and the credit loop overflows or runs dry.
      - high
-     - The free count is latched at the end of the first training state, and
-       entries freed from then on are counted separately and owed at link-up,
+     - The free count is latched when training starts and advertised. Entries
+       freed after the latch are counted separately and owed at link-up,
        fresh or not.
-     - Murphi message model; credits; resets and retrain (planned)
+     - ``model/link_messages.m``; credits; ``tests/link`` (every credit back
+       after a retrain); resets (core reset with the partner's ingress
+       stalled, within the failing run)
    * - C5
      - A reset of one domain returns its map copy to the default while a lane
        is repaired, and the link cannot train over the failed lane.
      - high
-     - Ring-side maps and offsets have valid bits that only a ring reset
+     - Ring-side maps and overrides have valid bits that only a ring reset
        clears. Every training start reloads the using domain's copy when the
-       valid bit is set, so a single-domain reset is repaired at the next
-       training.
-     - repair and resets, each reset alone with a repaired lane (planned)
+       valid bit is set, and a domain's own reset returns its copy to the
+       default, so the next training repairs it again.
+     - repair (new maps, fixed lanes, a cleared override); resets (each
+       reset alone with repaired lanes both ways), failing on the D3 line
+   * - D1
+     - Elastic-buffer read timing. With the read address registered in the
+       top, the cycle model gives ``EB_DEPTH - 4.94`` words at a 200 ps Gray
+       bus, one word short of ``EB_DEPTH - 4``. At a module skew of
+       ``EB_DEPTH - 4`` the earliest module is overwritten at +300 ppm (fill
+       ``EB_DEPTH + 1``).
+     - high
+     - The read control decides from the second synchronizer stage and drives
+       ``eb_rd_*`` in that cycle, and each partition samples the entry into
+       its output registers at the end of it. The tolerance becomes
+       ``EB_DEPTH - 3.94`` words and the ack one cycle shorter. The cost is
+       the path from the synchronizers to the partition pins, which synthesis
+       puts at about 395 ps of its 400 ps budget.
+     - ``model/eb_cycle_model.py`` (PASS, and FAIL with
+       ``--registered-address``); ``tests/eb``, 90 of 90 pass, 30 of 90 fail
+       at ``EB_DEPTH - 3``, 90 of 90 fail with a read rule that follows the
+       earliest module; timing of
+       ``eb_rd_*`` on the routed top (planned)
+   * - D2
+     - Depth 12. A 32-slot training frame is not a whole number of the 24
+       pointer states, so two partitions that find markers of different
+       frames hold every slot 8 entries apart, and one read address cannot
+       serve both. The CRC catches it, but the link fails to train in about
+       one training of three at full skew.
+     - high
+     - After the marker and slot 1 the write side holds until the top's
+       first read, then resumes from slot 2 of a later frame, the same frame
+       in all four partitions. The training request crosses by a four-phase
+       handshake, so any low time of ``eb_train_req`` works.
+     - workload, ppm_fast and ppm_slow (module skew 7.75 words, link up after
+       one training); retrain (8 link-ups, each after one training)
+   * - D3
+     - A partition with a repaired receive lane sometimes stays in the word
+       delay measurement, with every word delay at 0, until the link's
+       4,096-cycle training timeout. The second training comes up.
+     - medium
+     - Open. The cause has not been found yet.
+     - resets, failing on ``ERROR the link needed 2 trainings to come up
+       after a module delay step`` and after the retrain that follows the
+       ring reset

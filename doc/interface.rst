@@ -341,7 +341,7 @@ Clocks, resets, PHY, ring and test
 Elastic buffer, receive slice and status
 ----------------------------------------
 
-With the planned depth, ``EB_DEPTH`` is 8, ``EB_AW`` is 3 and ``EB_PW`` is 4.
+``EB_DEPTH`` is 12, so ``EB_AW`` is 4 and ``EB_PW`` is 5.
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +409,9 @@ With the planned depth, ``EB_DEPTH`` is 8, ``EB_AW`` is 3 and ``EB_PW`` is 4.
      - 1
      - in
      - ``core_clk`` level
-     - input 400 ps, and at most 1 ns into the ``rx_clk`` synchronizer
-     - Training request from the top. Its rising edge starts a lane search.
+     - input 400 ps
+     - Training request from the top. Every rising edge starts a training of
+       the receive domain and a lane search.
    * - ``eb_aligned``
      - 1
      - out
@@ -425,24 +426,31 @@ With the planned depth, ``EB_DEPTH`` is 8, ``EB_AW`` is 3 and ``EB_PW`` is 4.
      - output 600 ps
      - The receive domain is in reset. Synchronized inside.
 
-The three ``rx_slice_*`` outputs are registered and show the word whose read
-was requested by ``eb_rd_en`` in the previous cycle. In a cycle that follows
-no read, ``rx_slice_data`` holds its last value, so that an idle read path
-does not toggle, and ``rx_slice_crc_ok`` and ``rx_slice_skip_ok`` are low.
+The partition samples ``eb_rd_*`` at the end of the cycle in which they
+arrive and never registers them on entry, so the top drives them in the cycle
+of its read decision. The three ``rx_slice_*`` outputs are registered and show
+the word whose read was requested by ``eb_rd_en`` in the previous cycle. In a
+cycle that follows no read, ``rx_slice_data`` holds its last value, so that an
+idle read path does not toggle, and ``rx_slice_crc_ok`` and
+``rx_slice_skip_ok`` are low.
 
-The write side writes one entry on every ``rx_clk`` edge once the marker is
-found, and the pointer register changes on the same edge as the entry. From
-the receive reset and from every training start until the marker is written,
-the pointer holds ``eb_gray(2*EB_DEPTH-1)``. The marker goes into entry 0,
-after which the pointer reads ``eb_gray(0)``, so that step changes one bit. The
-whole path from the pointer register to the top's first synchronizer stage is
-one Gray bus, held to 200 ps, of which 100 ps lie inside the partition.
+The pointer register changes on the same edge as the entry that it names.
+From the receive reset and from every training start until the marker is
+written, the pointer holds ``eb_gray(2*EB_DEPTH-1)``. The marker goes into
+entry 0, after which the pointer reads ``eb_gray(0)``, so that step changes one
+bit. Slot 1 follows into entry 1, and the write side then holds until the top
+has made its first read. Once it resumes, it writes one entry on every
+``rx_clk`` edge. The hold and its timing are given below under "Training start
+and buffer start". The whole path from the pointer register to the top's first
+synchronizer stage is one Gray bus, held to 200 ps, of which 100 ps lie inside
+the partition.
 
 ``eb_aligned`` falls in the cycle after the partition first sees
 ``eb_train_req`` high, stays low until the receive domain has dropped its old
 alignment, and rises about 3 ``core_clk`` cycles after the marker is written.
-The top must hold ``eb_train_req`` low for at least 4 ``core_clk`` cycles, and
-through any core reset, before it rises, so that ``rx_clk`` sees the edge.
+``eb_train_req`` may stay low for as little as one ``core_clk`` cycle between
+two trainings, because the request crosses to ``rx_clk`` by a four-phase
+handshake.
 
 Transmit slice
 --------------
@@ -576,6 +584,12 @@ Where requests meet
    * - Retrain request while training
      - Training starts again from its first state, as a request does in any
        link state.
+   * - ``eb_train_req`` rises again before the receive domain has answered
+       the previous rise
+     - The partition holds the pending request until the receive domain has
+       seen it, then drops it and raises it once more. Every rise that came
+       meanwhile is served by that one further training, which starts after
+       the last of them.
    * - Retrain request, TRAIN frames from the partner and a module's
        receive reset in the same cycle
      - One training starts. It leaves its first state only when no partition

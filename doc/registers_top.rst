@@ -158,9 +158,8 @@ Bits that the tables do not list read 0.
      - A SKIP slot did not hold a SKIP slice.
    * - 2
      - ``fill_fault``
-     - An elastic buffer's visible fill left its range (0 to ``EB_DEPTH`` - 2 words), a
-       partition lost its alignment while the buffers were being read, or the partitions
-       aligned on different training frames.
+     - An elastic buffer's visible fill left its range (0 to ``EB_DEPTH`` - 2 words), or a
+       partition lost its alignment while the buffers were being read.
    * - 3
      - ``seq_drop``
      - A sequenced flit was dropped by the sequence check.

@@ -98,7 +98,12 @@ Signals that cross between clocks do so only in the ways below.
      - two-stage synchronizer on a level, inside the partition
    * - training request
      - ``core_clk`` to ``rx_clk``
-     - two-stage synchronizer on a level that is held until seen
+     - four-phase request and acknowledge, each level held until the other
+       side has seen it, so any low time of ``eb_train_req`` works
+   * - first read after alignment
+     - ``core_clk`` to ``rx_clk``
+     - two-stage synchronizer on a level that stays high until the next
+       training start
    * - repair maps and deskew offsets
      - ``ring_clk`` to ``rx_clk`` and ``core_clk``
      - request and acknowledge, loaded into the using domain's copy only at
@@ -138,7 +143,8 @@ Receive
 In each partition the capture registers beside the pins take the 144 PHY bits
 on ``rx_clk``. The receive repair shifts 18 lanes onto 16 by the receive map,
 and the deskew applies each lane's bit slip and word delay. The aligned slice
-is written into the elastic buffer, one entry per ``rx_clk`` cycle. The top
+is written into the elastic buffer, one entry per ``rx_clk`` cycle once
+training has started the buffer. The top
 synchronizes the four write pointers and drives one read address into all four
 partitions. Each partition reads its entry, checks the CRC against the top's
 slot count and registers the result at its output. The link receive logic,
@@ -206,9 +212,11 @@ carries 0x00. Neither has a CRC. TRAIN flits fill the rest of the frame.
 Each partition finds, per lane, the bit slip at which the lane shows 0xFF
 followed by fifteen 0x00 words. It then delays the early lanes by whole words
 so that all 16 line up on the latest one, waits for the next MARKER on all 16
-lanes and writes it into entry 0 of its elastic buffer. The frame layout, the
-TRAIN flit fields and how the two ends come up are described in
-"Link protocol".
+lanes and writes it into entry 0 of its elastic buffer, as described under
+"Write side". The frame layout, the TRAIN flit fields with their aligned,
+fresh, up, session and echo flags, and how the two ends come up are described
+in "Link protocol". Every link-up, fresh or not, opens the sequenced stream
+with a REPLAY.
 
 .. include:: link.rst
 
@@ -216,30 +224,72 @@ TRAIN flit fields and how the two ends come up are described in
 Elastic buffer and read control
 ===============================
 
-Each partition holds ``EB_DEPTH`` entries of 128 bits, 8 as planned and 6 to
-12 allowed. The write side never stalls, because the PHY cannot be held, and
-so it has no read pointer. All read control sits in the top.
+Each partition holds ``EB_DEPTH`` entries of 128 bits. The write side never
+stalls, because the PHY cannot be held, and so it has no read pointer. All
+read control sits in the top.
+
+Depth
+-----
+
+The requirements allow 6 to 12 entries and plan 8. The design uses 12, so
+``EB_AW`` is 4 and the pointer is 5 bits wide (``EB_PW``) in a cyclic Gray
+code of 24 states. The depth was chosen by cell count. Synthesis at SS with
+RVT cells gives the partition sizes below. Even the deepest buffer leaves the
+partition well under its planned size, and each entry adds a word of module
+skew tolerance and no latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``EB_DEPTH``
+     - partition cells
+     - registers
+   * - 6
+     - 14,034
+     - 2,967
+   * - 8
+     - 14,435
+     - 3,224
+   * - 12
+     - 15,063
+     - 3,738
 
 Write side
 ----------
 
-From each training start and from the receive reset until the marker is
+From the receive reset and from each training start until the marker is
 written, the write pointer holds ``eb_gray(2*EB_DEPTH-1)``. The marker is
 written into entry 0 and the pointer steps to ``eb_gray(0)`` on the same edge.
+Slot 1 of the frame follows into entry 1, and then the write side holds, with
+the pointer at ``eb_gray(1)``, until the top has made its first read. Writing
+resumes from slot 2 of a later frame into entry 2. Slots 0 to 15 of every
+training frame are the same, so the buffer reads as one unbroken frame. All
+four partitions see the first read at the same time and resume in the same
+frame, even when they found their markers in different frames. Without the
+hold, a partition that caught its marker one frame before another would hold
+every slot 8 entries away from the others (32 slots modulo 24 pointer
+states), and one read address could not serve both. The timing of the hold
+and the limit on the top's first read are given in "Alvar-XDB interface",
+section "Training start and buffer start".
+
 From then on one entry is written on every ``rx_clk`` edge, and the pointer,
-which names the last entry written, advances with it. The pointer follows the
-cyclic Gray code of ``2*EB_DEPTH`` states, so exactly one bit changes per step,
-also across the wrap and at the marker. An entry is loaded only on its own
-write enable.
+which names the newest entry written, advances with it. The pointer follows
+the cyclic Gray code of ``2*EB_DEPTH`` states, so exactly one bit changes per
+step, also across the wrap and at the marker. An entry is loaded only on its
+own write enable. Each entry holds the payload and, in place of the received
+CRC, its syndrome against the payload, so the read side compares the syndrome
+with ``crc16_slice(slot, 0)`` alone.
 
 Read control
 ------------
 
 The top synchronizes each partition's pointer in two stages placed just north
 of that partition, beside the read control. The visible fill of a module is
-the number of entries that its synchronized pointer shows written and that have
-not been read. The latest module is the one with the smallest visible fill. In
-each cycle the read control does exactly one of the following:
+the number of entries that its synchronized pointer shows written and that
+have not been read. The latest module is the one with the smallest visible
+fill. The read control decides from the second synchronizer stage, and in
+each cycle it does exactly one of the following:
 
 * It reads the next entry when the latest module's visible fill is one or
   more.
@@ -249,32 +299,39 @@ each cycle the read control does exactly one of the following:
   after a start it drops ZERO words in the same way, as described below.
 * It inserts a bubble otherwise. ``eb_rd_en`` is low and the slot count stays.
 
+The decision and the read are made in the same cycle. The top compares each
+synchronized Gray code with the codes of the next two entries, which it
+prepares in registers a cycle ahead, and drives ``eb_rd_en``, ``eb_rd_addr``,
+``eb_rd_slot`` and ``eb_rd_skip`` through that compare and one multiplexer.
+Each partition samples the selected entry, checks it and loads its registered
+``rx_slice_*`` outputs at the end of that cycle, so the result appears in the
+cycle after ``eb_rd_en``. A partition must never register ``eb_rd_*`` on
+entry, because that would add a cycle to the write-to-read lag below.
+
 A SKIP that is not dropped is read like any other word, and each partition
-checks it. The read address, the slot number's low four bits and the SKIP flag
-go from top registers into all four partitions, and the result comes back
-registered one cycle later. A bubble only delays the receive side. It costs no
-flit, because a bubble occurs only when the partner's clock is the slower.
+checks it. A bubble only delays the receive side. It costs no flit, because a
+bubble occurs only when the partner's clock is the slower.
 
 Alignment on the marker
 -----------------------
 
-When training starts, the read control stops. It ignores ``eb_aligned`` for
-16 cycles, so that each partition has dropped its old alignment, and then
-waits until it has seen each ``eb_aligned`` low and all four high. It starts at entry 0, the marker, with its
-slot count at 0 modulo 32. During this first frame it also drops ZERO words
-(slots 1 to 14) while the latest module's visible fill is two or more, so that
-the latest module reaches the lowest fill before the first TRAIN flit. Later
-only SKIP slots are dropped.
+When training starts (a rising ``train_active`` or ``eb_train_req``), the read
+control stops. It ignores ``eb_aligned`` for 16 cycles, so that each partition
+has dropped its old alignment. It then waits until it has seen each
+``eb_aligned`` low, all four high, and every synchronized pointer past its
+resting value. It starts at entry 0, the marker, with its slot count at 0
+modulo 32.
+
+During this first frame it also drops ZERO words (slots 1 to 14) while the
+latest module's visible fill is two or more, so that the latest module
+reaches the lowest fill before the first TRAIN flit. The first frame ends with
+its last ZERO word, or after one frame time if the reads stall. Later only SKIP
+slots are dropped.
 
 The slot count takes its upper bits from the number field of the first TRAIN
 flit that passes all four CRCs, and ``rx_aligned`` rises then. Until then no
 SKIP is dropped or checked, and a SKIP in slot 31 of a frame simply fails as a
 TRAIN flit.
-
-With a depth of 8 a frame of 32 words is a whole number of pointer cycles, so
-two partitions that catch the markers of different frames still hold the same
-slot in each entry. With a depth of 6 or 12 a one-frame difference shows up as
-a fill fault or as CRC failures, and training starts again.
 
 Faults
 ------
@@ -282,13 +339,15 @@ Faults
 Outside the first frame after a start, the read control raises ``rx_fault``
 while any module's visible fill, taken modulo ``2*EB_DEPTH``, is above
 ``EB_DEPTH - 2`` or has wrapped below zero, or while any ``eb_aligned`` is low.
-A fill above the limit means an overrun, and a wrapped fill means a pointer
-that moved back after a receive reset. The link then drops to training, as it
-does for a receive reset or a SKIP slot without a SKIP (see "Link protocol").
+The limit is the latest module's largest visible fill of 2 words plus the
+tolerated module skew of ``EB_DEPTH - 4`` words. A fill above it means an
+overrun, and a wrapped fill means a pointer that moved back after a receive
+reset. The link then drops to training, as it does for a receive reset or a
+SKIP slot without a SKIP (see "Link protocol").
 
 An entry that is overwritten before its read holds a word ``EB_DEPTH`` slots
-later. Its CRC fails because no allowed depth is a multiple of 16, so an
-overrun shows as a CRC error and costs a replay.
+later. Its CRC fails because 12 is not a multiple of 16, so an overrun shows
+as a CRC error and costs a replay.
 
 Skew tolerance
 --------------
@@ -300,69 +359,69 @@ module writes word n at time t, the earliest writes word ``n + EB_DEPTH`` into
 the same entry at ``t + (EB_DEPTH - skew)`` words, and the read must sample the
 entry before then.
 
-The time from the latest module's write to the read sample is at most
+The time from the latest module's write to the read sample is at most the sum
+of these:
 
-* the Gray bus delay, up to 0.8 ns, and 50 ps for a change that resolves one
-  edge late,
-* up to one cycle until the next ``core_clk`` edge (the phase),
-* three cycles for the second synchronizer stage, the read address register
-  and the partition's output register,
-* one cycle when two words became visible on one edge and the read runs one
-  entry behind, plus the drift until the next SKIP drop, at most
-  1,023 words x 600 ppm = 0.61 of a word.
+* the Gray bus delay, 200 ps as constrained (see "Gray pointer buses"), and
+  50 ps for a change that resolves one edge late,
+* up to one cycle until the next ``core_clk`` edge, where the first
+  synchronizer stage takes the pointer,
+* one cycle for the second synchronizer stage,
+* one cycle in which the read control decides and the partition samples the
+  entry at its end,
+* up to 0.61 of a cycle after a drift step, when two words became visible on
+  one edge and the read runs one entry behind until the next SKIP drop
+  (1,023 words at 600 ppm).
 
-This is 5.46 ns. With 50 ps kept between the read sample and the overwriting
-write, the tolerance is ``EB_DEPTH - 5.51`` words. The model
+This is 3.86 ns. With 50 ps kept between the read sample and the overwriting
+write, the tolerance is ``EB_DEPTH - 3.94`` words, counted in steps of 1/16 of
+a word. The model
 ``model/eb_cycle_model.py`` steps both clocks through the synchronizer and the
 read rule, at 32 phases and -600, -300, 0, +300 and +600 ppm over 40,000
-cycles each, and finds the largest skew, in steps of 1/16 of a word, that never
-overwrites an entry before its read.
+cycles each, and finds the largest skew that never overwrites an entry
+before its read. You run it as
+``python3 model/eb_cycle_model.py``. It ends with PASS against
+``EB_DEPTH - 4`` at every allowed depth.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 14 22 18 18 28
 
    * - depth
-     - tolerance, 800 ps Gray bus
+     - tolerance, words
      - whole words
-     - tolerance, 0 ps Gray bus
      - ``EB_DEPTH - 4``
+     - first plan, registered address
    * - 6
-     - 0.44
-     - 0
-     - 1.25
+     - 2.06
      - 2
+     - 2
+     - 1.06
    * - 8
-     - 2.44
-     - 2
-     - 3.25
+     - 4.06
      - 4
+     - 4
+     - 3.06
    * - 12
-     - 6.44
-     - 6
-     - 7.25
+     - 8.06
      - 8
+     - 8
+     - 7.06
 
-The model ends with FAIL, because the read rule above tolerates
-``EB_DEPTH - 6`` whole words, not the ``EB_DEPTH - 4`` that the requirements
-estimate ("Alvar-XDB requirements", section "Size (estimates)"). Even a Gray
-bus of no delay does not reach it, because the drift alone adds 0.61 of a word.
-Two ways close the gap:
+The first plan registered the read address in the top, so the partitions
+sampled the entry one cycle after the decision. That cycle is in the lag of
+every word, and the model gives that rule ``EB_DEPTH - 4.94`` words
+(``--registered-address``), one word short of ``EB_DEPTH - 4`` at every
+depth. The unit test of the buffer confirmed it, with one entry overwritten at
++300 ppm. Because the review's first finding asks for ``EB_DEPTH - 4`` words
+(see "Design review"), the register was taken out. The read now costs no cycle
+of its own, and the ack latency is one cycle shorter. The price is a tight
+path from the top's synchronizers through the read decision to the partition
+pins, which the budgets in "Alvar-XDB interface" bound.
 
-* A depth of 10 gives 4 whole words of tolerance with the rule unchanged.
-* The read control can count two more words as written than the pointer shows,
-  since the write side never stalls once the marker is in, and start at entry
-  2 instead of the marker. The model then gives
-  ``EB_DEPTH - 3.56`` words at 800 ps (``--read-ahead 2``, PASS), and the ack
-  latency drops by two cycles. The buffer words then need a maximum delay of
-  about 1.0 ns from the write to the read register, because a word can be
-  sampled 1.05 ns after its write.
-
-At the 200 ps to which the constraints hold each Gray bus (see "Gray pointer
-buses"), the model gives ``EB_DEPTH - 4.94`` words, 3 whole words at depth 8.
-Until one of the two ways is adopted, the tolerance of this design is
-``EB_DEPTH - 5`` whole words with the bus as constrained, and
-``EB_DEPTH - 6`` at the 800 ps limit.
+The tolerance rests on the 200 ps bound of the constraints and not only on the
+800 ps limit of the requirements. At an 800 ps Gray bus the same model gives
+``EB_DEPTH - 4.56`` words (``--gray-delay 0.8``), 7 whole words at depth 12.
 
 Gray pointer buses
 ------------------
@@ -374,13 +433,10 @@ bit-to-bit skew within 150 ps. The constraints hold each path of the bus to
 100 ps in the top, or 500 ps counted from the partition's ``rx_clk`` pin with
 up to 300 ps of its tree. With a clock to output of at least 50 ps every bit
 then arrives between 50 and 200 ps after its edge, which keeps the skew
-within 150 ps. Because consecutive pointer
-values are 1 ns apart, a skew under 150 ps means that a synchronizer never
-samples two changing bits. The model finds at most 3 words written that the
-read control cannot yet see (the Gray-bus age), and a visible fill of at most
-2 in the latest module. A skew within the tolerance adds at most
-``EB_DEPTH - 5`` words to that in the earliest module, so the fill fault limit
-of ``EB_DEPTH - 2`` is never reached in normal operation.
+within 150 ps. Because consecutive pointer values are 1 ns apart, a skew under
+150 ps means that a synchronizer never samples two changing bits. The model
+finds at most 3 words written that the read control cannot yet see (the
+Gray-bus age), and a visible fill of at most 2 in the latest module.
 
 
 Latency and throughput
@@ -407,34 +463,35 @@ flit. It must not exceed 16 cycles. The worst case follows the latest module.
      - ``rx_clk``
      - 1
    * - 2
-     - receive repair and deskew
+     - receive repair register
      - ``rx_clk``
      - 1
    * - 3
-     - buffer entry and write pointer
+     - bit slip and word delay register
      - ``rx_clk``
      - 1
    * - 4
+     - buffer entry and write pointer
+     - ``rx_clk``
+     - 1
+   * - 5
      - Gray bus and late resolution
      - none
-     - 0.85
-   * - 5
+     - 0.25
+   * - 6
      - phase to the next ``core_clk`` edge, first synchronizer stage
      - ``core_clk``
      - 1
-   * - 6
+   * - 7
      - second synchronizer stage
      - ``core_clk``
      - 1
-   * - 7
-     - read address register, and up to 0.61 of a cycle more while the read
-       runs one entry behind after a drift step
+   * - 8
+     - read decision, partition read, CRC check and output register, and up
+       to 0.61 of a cycle more while the read runs one entry behind after a
+       drift step
      - ``core_clk``
      - 1.61
-   * - 8
-     - partition read, CRC check and output register
-     - ``core_clk``
-     - 1
    * - 9
      - CRC merge, sequence check and ack decision
      - ``core_clk``
@@ -454,39 +511,48 @@ flit. It must not exceed 16 cycles. The worst case follows the latest module.
    * -
      - total, rounded up to whole cycles
      -
-     - 13 (12.46)
+     - 12 (11.86)
 
-This leaves 3 cycles of the 16, which cover the slots that cannot carry an
-ack (see "Link protocol"). Steps 5 and 7 together never exceed 2.61 cycles,
-because the read runs behind only right after two words became visible on one
-edge, when the phase wait is at its shortest.
+Steps 6 and 8 together never exceed 2.61 cycles, because the read runs behind
+only right after two words became visible on one edge, when the phase wait is
+at its shortest. A slot that cannot carry the ack (see "Ack latency" in "Link
+protocol") holds it back by one more cycle. One such slot gives 13 cycles, and
+two in a row give 14, which leaves 2 of the 16.
+
+The workload run of the testbench (``+test=workload``, module skew 7.75 words,
+0 ppm, a 160-cycle round trip) measures exactly this worst case with one SKIP
+slot in the path, as listed under "Throughput".
 
 Throughput
 ----------
 
 Each direction carries one flit per ``core_clk`` cycle less one SKIP slot in
 every 1,024, with both ends' clocks at the same frequency. A slower partner
-sends fewer flits, so throughput is measured at equal frequencies. The bench
-reports these figures.
+sends fewer flits, so throughput is measured at equal frequencies. The
+testbench reports these figures, and the last column gives the workload run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 12 44
+   :widths: 34 14 38 14
 
    * - figure
      - limit
      - measured as
+     - workload
    * - ``tx_flits_per_1024_cycles``
      - at least 1023
      - DATA flits leaving ``phy_tx_data`` per 1,024 cycles with egress always
        valid and the partner always ready
+     - 1023
    * - ``rx_flits_per_1024_cycles``
      - at least 1023
      - words taken from ingress per 1,024 cycles with the partner sending
        at full rate and ``ingress_ready`` high
+     - 1023
    * - ``ack_latency_cycles``
      - at most 16 in every run
      - the largest ack latency of the run, as defined above
+     - 13
 
 
 Replay buffer and credits
@@ -515,6 +581,14 @@ Three entries keep one word per cycle flowing behind a registered
 ``ingress_ready``. A read has priority in its bank. A write that meets it
 waits in the one-entry staging register and retires in the next cycle, when
 the read has moved to the other bank, so one register absorbs every conflict.
+
+Across a training the credits are counted in two parts. When training starts,
+at the end of the link's first training state, each end latches its free
+receive-buffer entries and advertises that number in its TRAIN flits. Entries
+freed after the latch are counted separately and owed to the partner at
+link-up, fresh or not. After a fresh restart the partner's credit is the
+advertised number, and the separate count returns the rest, so no entry is
+credited twice or never. The rules are given in "Link protocol".
 
 
 Lane repair and deskew
@@ -553,28 +627,30 @@ power must stay at or below 20% of the workload run. No data is scrambled and
 idle payloads are zero, so the registers that carry metadata can stand still.
 
 * Each wide register bank is clocked only when its next word differs from the
-  word it holds. The comparison is made after the last multiplexer that selects
-  the bank's input, either at the bank itself or as a changed flag computed
-  from the bank's own next value. A flag made earlier would compare the wrong
-  words, for example an egress word against the previous egress word when an
-  IDLE flit lies between them, and a gated bank would then send zeros with a
-  good CRC.
+  word it holds. Every gated bank is an ``xdb_change_bank``, which compares the
+  next word with the word that it holds after the last multiplexer that
+  selects its input. The link still drives ``tx_slice_changed`` to the
+  partitions, but they do not use it, because their own banks compare. A flag
+  made where the word enters the block and carried with it would describe the
+  wrong pair of words. For example, an egress word repeated after an IDLE flit
+  would be marked unchanged, and the gated bank would send the IDLE's zeros
+  with a good CRC.
 * Each elastic-buffer entry loads only on its own write enable, so one entry
   in ``EB_DEPTH`` is clocked per cycle.
 * Header, type, flag and control registers stay on the ungated branch. The
   top's root clock gates cover only the metadata branches and their SRAMs,
   because the SRAM model charges clock energy whether or not it is enabled.
 * Each root-gate enable is computed one cycle ahead from its branch's own work
-  and registered beside the gate on a balanced clock.
+  and registered beside the gate on a balanced clock. Both gates are held open
+  while the core domain is in reset, so that the gated banks clear.
 * The transmit branch runs while a sequenced flit is built and for one cycle
   after, to load zeros.
-* The receive branch runs while a DATA flit is accepted or a write is staged,
-  while a read can be issued into a free output-queue entry, while a read is in
-  flight, and while the output queue holds data. ``ingress_ready`` plays no
-  part in the enable. An enable that waited for it could stop the queue with
-  its last word inside, or stop reads while credits are owed, and the link
-  would deadlock.
-
+* The receive branch runs while a DATA flit reaches the receive stage (known
+  from its type field a cycle before the write), while a write waits in the
+  staging register, while a read can be issued into a free output-queue
+  entry, while a read is in flight, and while the queue holds data. ``ingress_ready`` plays no part in the enable. An enable that
+  waited for it could stop the queue with its last word inside, or stop reads
+  while credits are owed, and the link would deadlock.
 
 Resets
 ======
@@ -585,8 +661,15 @@ domain's clock from the first one that the pin change meets with setup (edge
 1). When the pin falls, the synchronized reset is low after edge 2, and the
 registers take their reset values at edge 3. When the pin rises, the
 synchronized reset releases after edge 2, and edge 3 ends the first cycle
-after reset. No port accepts a transfer while the
-logic behind it is in reset.
+after reset. You can assert and release each reset alone, at any time.
+
+No port accepts a transfer while the logic behind it is in reset.
+``egress_ready`` and ``ingress_valid`` are registers that the core reset
+clears. A ring node in reset forwards no valid word. While a receive domain is
+in reset its capture registers go on sampling the PHY, but nothing is written
+into its buffer and its pointer rests. While the core domain is in reset the
+top's read control holds ``eb_rd_en`` low, and the partition's read side, on
+the same reset, takes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -599,27 +682,32 @@ logic behind it is in reset.
    * - ``core_rst_n``
      - Clears the top's core domain and the partitions' transmit and read
        sides. The skid, replay and receive buffers count as empty, sequence,
-       ack and credit state and the top's counters return to zero, the slot
+       ack and credit state and the error counters of the top and the partitions
+       return to zero, the slot
        counter restarts and the transmit maps return to the default. The end
-       counts as fresh until it has seen the partner up, and at the next
-       link-up both ends restart the sequence and the partner counts its
-       unacknowledged flits as lost.
+       keeps its fresh flag until, after link-up, a good non-TRAIN flit shows
+       the partner up. The partner latches that flag from the TRAIN flits
+       until its own link-up, so a lost TRAIN frame cannot hide the reset.
+       At the next link-up both ends restart the sequence, and the partner
+       counts its unacknowledged flits as lost.
      - ``egress_ready`` and ``ingress_valid`` are low. ``phy_tx_data`` carries
        zeros until training frames start.
      - ``egress_ready`` and ``ingress_valid`` are still low. Training starts,
        and the transmit maps reload from valid ring-side registers.
    * - ``rx_rst_n_N``
-     - Clears module N's capture, repair, deskew and write side and its
-       receive map and offsets. The pointer holds
+     - Clears module N's repair, deskew and write side and returns its
+       receive map and offsets to the default. The pointer holds
        ``eb_gray(2*EB_DEPTH-1)``. The partition raises ``eb_rx_in_reset`` and
        the link drops to training with sequence, replay and credit state kept.
      - Words already in the receive buffer still leave through ingress. No new
        flit is accepted. Egress fills the skid buffer and then holds
        ``egress_ready`` low.
-     - The module waits for the next training start, which the link makes as
-       soon as no partition reports a receive reset, and then reloads valid
-       maps and offsets and searches the lanes. The link resumes with a replay
-       from the oldest unacknowledged flit, and no word is lost.
+     - ``eb_rx_in_reset`` is still high, because it crosses to ``core_clk``
+       through two stages. The module waits for the next training start,
+       which the link makes as soon as no partition reports a receive reset,
+       then reloads valid maps and offsets and searches the lanes. The link
+       resumes with a REPLAY from the oldest unacknowledged flit, and no word
+       is lost.
    * - ``ring_rst_n``
      - Clears the ring transport and the ring-side registers, which include
        the valid bits of maps and overrides and the sticky error bits. The
@@ -628,7 +716,8 @@ logic behind it is in reset.
      - Each node in ring reset forwards words with ``valid`` low, so
        ``ring_out_valid`` is low and words entering are lost. Traffic goes on.
      - A word presented at ``ring_in_*`` is performed. Counters and status
-       read 0 until the first snapshot after the reset.
+       read 0 until the first snapshot after the reset, whose timing the
+       register tables give.
 
 A core reset loses every word that its end holds in the skid, replay and
 receive buffers, including words taken at egress in the two cycles before the
