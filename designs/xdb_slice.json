@@ -69,6 +69,11 @@
    "rtl/xdb_rx_align.sv",
    "rtl/xdb_rx_buffer.sv",
    "rtl/xdb_top_clocks.sv",
+   "rtl/xdb_link.sv",
+   "rtl/xdb_link_rx.sv",
+   "rtl/xdb_link_train.sv",
+   "rtl/xdb_link_tx.sv",
+   "rtl/xdb_replay.sv",
    "rtl/alvar_xdb.sv",
    "tb/xdb_tb_pkg.sv",
    "tb/fakeram_256x128.sv",

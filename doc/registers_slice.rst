@@ -160,6 +160,14 @@ followed by fifteen 0x00 words. The word delays are then measured in the next fr
 of those fifteen zero words on every lane, not from the 0xFF itself, because a byte of a TRAIN
 flit can also be 0xFF (the low byte of the slot number in slot 255, or a CRC byte).
 
+The partition starts the bit search again when the word delay measurement has not ended within 64
+``rx_clk`` cycles, or when the marker has not appeared on every lane within 64 cycles after the
+measurement. ``STATUS.rx_state`` then returns to 1. This is part of normal training, because the
+search often starts while the partner still sends flits. The last data byte before the partner's
+zero words can read as 0xFF followed by fifteen 0x00 words at a wrong slip, and a lane that takes
+that slip never completes the measurement. Such a restart adds three frames (96 cycles) to the
+training.
+
 ``DESKEW_FOUND_n`` shows the values in use, whether searched or forced, in one byte per lane.
 
 .. list-table::
@@ -200,9 +208,7 @@ At a training start the receive domain loads the four lanes of every override re
 clear goes back to searching. Lanes of an override register whose ``valid`` is clear keep what they
 had. The search then lines the other lanes up on the latest lane, where a fixed lane counts with its
 own word delay. A fixed lane cannot be delayed further, so if you force a lane too early the
-marker never appears on all lanes together. The partition restarts the search whenever the marker
-has not appeared within 64 cycles of the word delay measurement, and ``STATUS.rx_state`` keeps
-returning to 1.
+marker never appears on all lanes together, and ``STATUS.rx_state`` keeps returning to 1.
 
 LANE_STATUS
 ~~~~~~~~~~~

@@ -103,7 +103,11 @@ module xdb_deskew
   assign all_seen = &(seen | seen_now);
   assign overflow = |late;
   assign word_done = all_seen && !overflow;
-  assign restart = (state == ST_MARKER) && !eb_aligned && (timer == 6'd63) && !marker;
+
+  // Restart the search when the word measurement or the marker wait reaches 64 cycles.
+  // The last data word before the partner's zero words can pass for a marker at a wrong slip, and such a lane never
+  // completes the measurement. With every slip right the measurement ends within 48 cycles, so the restart may take precedence.
+  assign restart = (timer == 6'd63) && ((state == ST_WORD) || (state == ST_MARKER && !eb_aligned && !marker));
 
   // Step the training state
   always_comb begin
@@ -120,7 +124,9 @@ module xdb_deskew
         end
       end
       ST_WORD: begin
-        if (word_done) begin
+        if (restart) begin
+          state_next = ST_SEARCH;
+        end else if (word_done) begin
           state_next = ST_MARKER;
         end
       end
@@ -146,7 +152,7 @@ module xdb_deskew
       timer <= '0;
     end else begin
       state <= state_next;
-      if (state == ST_MARKER) begin
+      if (state_next == state && (state == ST_WORD || state == ST_MARKER)) begin
         timer <= timer + 6'd1;
       end else begin
         timer <= '0;
@@ -261,12 +267,12 @@ module xdb_deskew
           end
         end
         default: begin
-          if (restart && !fixed[lane]) begin
-            found_next = 1'b0;
-            checking_next = 1'b0;
-          end
         end
       endcase
+      if (restart && !fixed[lane]) begin
+        found_next = 1'b0;
+        checking_next = 1'b0;
+      end
       if (train_start && !fixed[lane]) begin
         found_next = 1'b0;
         checking_next = 1'b0;

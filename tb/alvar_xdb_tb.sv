@@ -1,0 +1,2054 @@
+// Alvar-XDB top-level testbench
+
+module alvar_xdb_tb;
+
+  import xdb_tb_pkg::*;
+
+  localparam int EB_DEPTH = xdb_pkg::EB_DEPTH;
+
+  // Run settings
+  string   test_name;
+  int      seed;
+  real     period_ns;
+  int      ppm;
+  longint  core_period_fs;
+  longint  partner_period_fs;
+  longint  ring_period_fs;
+  longint  rx_offset_fs [4];
+  longint  partner_offset_fs;
+  int      rx_quarter [4];
+  int      errors;
+  int      watchdog_cycles;
+
+  // Clocks and resets
+  logic    core_clk;
+  logic    partner_clk;
+  logic    rx_clk_0;
+  logic    rx_clk_1;
+  logic    rx_clk_2;
+  logic    rx_clk_3;
+  logic    ring_clk;
+  logic    core_rst_n;
+  logic    rx_rst_n_0;
+  logic    rx_rst_n_1;
+  logic    rx_rst_n_2;
+  logic    rx_rst_n_3;
+  logic    ring_rst_n;
+  logic    partner_rst_n;
+
+  xdb_tb_clock u_core_clock (.period_fs(core_period_fs), .offset_fs(64'd0), .clk(core_clk));
+  xdb_tb_clock u_partner_clock (.period_fs(partner_period_fs), .offset_fs(partner_offset_fs), .clk(partner_clk));
+  xdb_tb_clock u_rx_clock_0 (.period_fs(partner_period_fs), .offset_fs(rx_offset_fs[0]), .clk(rx_clk_0));
+  xdb_tb_clock u_rx_clock_1 (.period_fs(partner_period_fs), .offset_fs(rx_offset_fs[1]), .clk(rx_clk_1));
+  xdb_tb_clock u_rx_clock_2 (.period_fs(partner_period_fs), .offset_fs(rx_offset_fs[2]), .clk(rx_clk_2));
+  xdb_tb_clock u_rx_clock_3 (.period_fs(partner_period_fs), .offset_fs(rx_offset_fs[3]), .clk(rx_clk_3));
+  xdb_tb_clock u_ring_clock (.period_fs(ring_period_fs), .offset_fs(64'd1250000), .clk(ring_clk));
+
+  // Design pins
+  logic [143:0] phy_rx_data [4];
+  logic [143:0] phy_tx_data [4];
+  logic         egress_valid;
+  logic [431:0] egress_data;
+  logic         egress_ready;
+  logic         ingress_valid;
+  logic [431:0] ingress_data;
+  logic         ingress_ready;
+  logic         ring_in_valid;
+  logic         ring_in_write;
+  logic [15:0]  ring_in_addr;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_write;
+  logic [15:0]  ring_out_addr;
+  logic [31:0]  ring_out_data;
+  logic [15:0]  scan_out;
+
+  alvar_xdb dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_clk_0       (rx_clk_0),
+    .rx_clk_1       (rx_clk_1),
+    .rx_clk_2       (rx_clk_2),
+    .rx_clk_3       (rx_clk_3),
+    .rx_rst_n_0     (rx_rst_n_0),
+    .rx_rst_n_1     (rx_rst_n_1),
+    .rx_rst_n_2     (rx_rst_n_2),
+    .rx_rst_n_3     (rx_rst_n_3),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .phy_rx_data_0  (phy_rx_data[0]),
+    .phy_rx_data_1  (phy_rx_data[1]),
+    .phy_rx_data_2  (phy_rx_data[2]),
+    .phy_rx_data_3  (phy_rx_data[3]),
+    .phy_tx_data_0  (phy_tx_data[0]),
+    .phy_tx_data_1  (phy_tx_data[1]),
+    .phy_tx_data_2  (phy_tx_data[2]),
+    .phy_tx_data_3  (phy_tx_data[3]),
+    .egress_valid   (egress_valid),
+    .egress_data    (egress_data),
+    .egress_ready   (egress_ready),
+    .ingress_valid  (ingress_valid),
+    .ingress_data   (ingress_data),
+    .ingress_ready  (ingress_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_write  (ring_in_write),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_write (ring_out_write),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (1'b0),
+    .scan_clk       (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  // Channel settings
+  int           rx_word_delay [4];
+  int           tx_word_delay;
+  logic [89:0]  rx_lane_delay [4];
+  logic [17:0]  rx_lane_failed [4];
+  logic [17:0]  tx_lane_failed [4];
+  logic [143:0] rx_flip_mask [4];
+  logic         rx_flip [4];
+  logic [143:0] tx_flip_mask [4];
+  logic         tx_flip [4] = '{default: 1'b0};
+  logic [31:0]  tx_flip_tag [4] = '{default: 32'd0};
+  logic [31:0]  tx_tag_now;
+  int           core_cycle = 0;
+
+  assign tx_tag_now = {1'b1, 31'(core_cycle)};
+
+  // Repair maps: the partner's transmit map matches the design's receive map and the other way round
+  logic [71:0]  partner_tx_map;
+  logic [71:0]  partner_rx_map;
+  logic [71:0]  monitor_map;
+
+  // Partner side of the link
+  logic [143:0] partner_tx [4];
+  logic [143:0] partner_rx [4];
+  logic [31:0]  partner_tag;
+  logic [31:0]  pin_tag [4];
+  logic [31:0]  unused_tag [4];
+  logic         partner_eg_valid;
+  logic [431:0] partner_eg_data;
+  logic         partner_eg_ready;
+  logic         partner_in_valid;
+  logic [431:0] partner_in_data;
+  logic         partner_in_ready;
+  logic         partner_retrain;
+  logic         partner_hold_acks;
+  logic         partner_ignore_acks;
+  logic         partner_inject;
+  logic [2:0]   partner_inject_type;
+  logic [1:0]   partner_inject_module;
+  int           partner_inject_count;
+  logic [2:0]   partner_state;
+  logic         partner_link_up;
+  int           partner_errors;
+
+  for (genvar k = 0; k < 4; k++) begin : g_module
+    logic rx_clk;
+    assign rx_clk = (k == 0) ? rx_clk_0 : (k == 1) ? rx_clk_1 : (k == 2) ? rx_clk_2 : rx_clk_3;
+
+    xdb_tb_channel u_channel_rx (
+      .clk           (rx_clk),
+      .tx_word       (partner_tx[k]),
+      .word_delay    (rx_word_delay[k]),
+      .lane_delay_ui (rx_lane_delay[k]),
+      .failed_lanes  (rx_lane_failed[k]),
+      .flip_mask     (rx_flip_mask[k]),
+      .flip          (rx_flip[k]),
+      .flip_tag      (32'd0),
+      .tx_tag        (partner_tag),
+      .rx_word       (phy_rx_data[k]),
+      .rx_tag        (pin_tag[k])
+    );
+
+    xdb_tb_channel u_channel_tx (
+      .clk           (core_clk),
+      .tx_word       (phy_tx_data[k]),
+      .word_delay    (tx_word_delay),
+      .lane_delay_ui (90'd0),
+      .failed_lanes  (tx_lane_failed[k]),
+      .flip_mask     (tx_flip_mask[k]),
+      .flip          (tx_flip[k]),
+      .flip_tag      (tx_flip_tag[k]),
+      .tx_tag        (tx_tag_now),
+      .rx_word       (partner_rx[k]),
+      .rx_tag        (unused_tag[k])
+    );
+  end
+
+  xdb_tb_partner u_partner (
+    .clk             (partner_clk),
+    .rst_n           (partner_rst_n),
+    .rx_clk          (core_clk),
+    .rx_phy_0        (partner_rx[0]),
+    .rx_phy_1        (partner_rx[1]),
+    .rx_phy_2        (partner_rx[2]),
+    .rx_phy_3        (partner_rx[3]),
+    .tx_phy_0        (partner_tx[0]),
+    .tx_phy_1        (partner_tx[1]),
+    .tx_phy_2        (partner_tx[2]),
+    .tx_phy_3        (partner_tx[3]),
+    .tx_tag          (partner_tag),
+    .tx_failed_next  (partner_tx_map),
+    .rx_failed_next  (partner_rx_map),
+    .eg_valid        (partner_eg_valid),
+    .eg_data         (partner_eg_data),
+    .eg_ready        (partner_eg_ready),
+    .in_valid        (partner_in_valid),
+    .in_data         (partner_in_data),
+    .in_ready        (partner_in_ready),
+    .retrain_request (partner_retrain),
+    .hold_acks       (partner_hold_acks),
+    .ignore_acks     (partner_ignore_acks),
+    .inject          (partner_inject),
+    .inject_type     (partner_inject_type),
+    .inject_module   (partner_inject_module),
+    .inject_count    (partner_inject_count),
+    .link_state      (partner_state),
+    .link_up         (partner_link_up),
+    .errors          (partner_errors)
+  );
+
+  // Traffic on both sides
+  logic egress_enable;
+  int   egress_rate;
+  int   egress_limit;
+  logic egress_repeat;
+  logic egress_fire;
+  int   egress_sent;
+  int   ingress_mode;
+  int   ingress_rate;
+  logic ingress_fire;
+  int   ingress_taken;
+  logic partner_egress_enable;
+  int   partner_egress_rate;
+  int   partner_egress_limit;
+  logic partner_egress_fire;
+  int   partner_egress_sent;
+  int   partner_ingress_mode;
+  int   partner_ingress_rate;
+  logic partner_ingress_fire;
+  int   partner_ingress_taken;
+  int   outbound_loss_mark;
+  int   inbound_loss_mark;
+  int   outbound_pushed;
+  int   inbound_pushed;
+  int   outbound_errors;
+  int   outbound_pending;
+  int   outbound_delivered;
+  int   outbound_lost;
+  int   inbound_errors;
+  int   inbound_pending;
+  int   inbound_delivered;
+  int   inbound_lost;
+
+  xdb_tb_source u_egress (
+    .clk          (core_clk),
+    .enable       (egress_enable),
+    .rate_percent (egress_rate),
+    .limit        (egress_limit),
+    .repeat_word  (egress_repeat),
+    .valid        (egress_valid),
+    .data         (egress_data),
+    .ready        (egress_ready),
+    .fire         (egress_fire),
+    .sent         (egress_sent)
+  );
+
+  xdb_tb_sink u_ingress (
+    .clk          (core_clk),
+    .mode         (ingress_mode),
+    .rate_percent (ingress_rate),
+    .valid        (ingress_valid),
+    .data         (ingress_data),
+    .ready        (ingress_ready),
+    .fire         (ingress_fire),
+    .taken        (ingress_taken)
+  );
+
+  xdb_tb_source u_partner_egress (
+    .clk          (partner_clk),
+    .enable       (partner_egress_enable),
+    .rate_percent (partner_egress_rate),
+    .limit        (partner_egress_limit),
+    .repeat_word  (1'b0),
+    .valid        (partner_eg_valid),
+    .data         (partner_eg_data),
+    .ready        (partner_eg_ready),
+    .fire         (partner_egress_fire),
+    .sent         (partner_egress_sent)
+  );
+
+  xdb_tb_sink u_partner_ingress (
+    .clk          (partner_clk),
+    .mode         (partner_ingress_mode),
+    .rate_percent (partner_ingress_rate),
+    .valid        (partner_in_valid),
+    .data         (partner_in_data),
+    .ready        (partner_in_ready),
+    .fire         (partner_ingress_fire),
+    .taken        (partner_ingress_taken)
+  );
+
+  xdb_tb_scoreboard #(.NAME("outbound")) u_outbound (
+    .push_clk     (core_clk),
+    .push         (egress_fire),
+    .push_data    (egress_data),
+    .pop_clk      (partner_clk),
+    .pop          (partner_ingress_fire),
+    .pop_data     (partner_in_data),
+    .loss_mark    (outbound_loss_mark),
+    .pushed       (outbound_pushed),
+    .errors       (outbound_errors),
+    .pending      (outbound_pending),
+    .delivered    (outbound_delivered),
+    .lost         (outbound_lost)
+  );
+
+  xdb_tb_scoreboard #(.NAME("inbound")) u_inbound (
+    .push_clk     (partner_clk),
+    .push         (partner_egress_fire),
+    .push_data    (partner_eg_data),
+    .pop_clk      (core_clk),
+    .pop          (ingress_fire),
+    .pop_data     (ingress_data),
+    .loss_mark    (inbound_loss_mark),
+    .pushed       (inbound_pushed),
+    .errors       (inbound_errors),
+    .pending      (inbound_pending),
+    .delivered    (inbound_delivered),
+    .lost         (inbound_lost)
+  );
+
+  // Flits at the design's transmit pins
+  logic         monitor_locked;
+  logic         monitor_valid;
+  logic [9:0]   monitor_slot;
+  logic [1:0]   monitor_kind;
+  logic [2:0]   monitor_type;
+  logic [2:0]   monitor_credit;
+  logic [9:0]   monitor_number;
+  logic [431:0] monitor_meta;
+  logic [7:0]   monitor_flags;
+  logic [9:0]   monitor_free;
+  logic [3:0]   monitor_crc_ok;
+  logic [3:0]   monitor_skip_ok;
+  logic         monitor_good;
+
+  xdb_tb_deframer u_monitor (
+    .clk          (core_clk),
+    .restart      (!core_rst_n),
+    .phy_0        (phy_tx_data[0]),
+    .phy_1        (phy_tx_data[1]),
+    .phy_2        (phy_tx_data[2]),
+    .phy_3        (phy_tx_data[3]),
+    .failed_lanes (monitor_map),
+    .locked       (monitor_locked),
+    .valid        (monitor_valid),
+    .slot         (monitor_slot),
+    .kind         (monitor_kind),
+    .flit_type    (monitor_type),
+    .credit       (monitor_credit),
+    .number       (monitor_number),
+    .meta         (monitor_meta),
+    .flags        (monitor_flags),
+    .free         (monitor_free),
+    .crc_ok       (monitor_crc_ok),
+    .skip_ok      (monitor_skip_ok),
+    .good         (monitor_good)
+  );
+
+  // Time the partner's sequenced flits at the receive pins
+  int     arrival_modules [1024] = '{default: 0};
+  logic [9:0] pending_seq [$];
+  real    pending_time [$];
+  real    now;
+  real    now_rx [4];
+  real    launch;
+  real    latency;
+  int     latency_cycles;
+  int     ack_latency_max = 0;
+  logic   latency_enable;
+
+  for (genvar k = 0; k < 4; k++) begin : g_arrival
+    logic rx_clk;
+    assign rx_clk = (k == 0) ? rx_clk_0 : (k == 1) ? rx_clk_1 : (k == 2) ? rx_clk_2 : rx_clk_3;
+
+    // Time a flit from the edge that presents its last slice, one edge before the design captures it
+    always @(posedge rx_clk) begin
+      if (pin_tag[k][31]) begin
+        arrival_modules[pin_tag[k][9:0]]++;
+        if (arrival_modules[pin_tag[k][9:0]] == 4) begin
+          arrival_modules[pin_tag[k][9:0]] = 0;
+          if (latency_enable) begin
+            now_rx[k] = $realtime;
+            pending_seq.push_back(pin_tag[k][9:0]);
+            pending_time.push_back(now_rx[k] - real'(partner_period_fs) * 1.0e-6);
+          end
+        end
+      end
+    end
+  end
+
+  // Acks, SKIP spacing and flit checks at the design's transmit pins
+  int   monitor_errors = 0;
+  int   skip_seen = 0;
+  int   slots_since_skip = 0;
+  int   tx_data_flits = 0;
+  int   tx_credit_flits = 0;
+  int   tx_idle_flits = 0;
+  int   tx_nak_flits = 0;
+  int   tx_replay_flits = 0;
+  int   tx_train_flits = 0;
+  int   tx_train_up_flits = 0;
+  int   tx_failed_slots = 0;
+  logic monitor_checks;
+  logic idle_only;
+  int   idle_violations = 0;
+  logic [9:0] last_ack = '0;
+
+  always @(posedge core_clk) begin
+    now = $realtime;
+    slots_since_skip++;
+    if (!core_rst_n) begin
+      skip_seen = 0;
+    end
+    if (monitor_valid && core_rst_n) begin
+      if (monitor_kind == K_SKIP) begin
+        skip_seen++;
+        if (monitor_checks && !(&monitor_skip_ok)) begin
+          monitor_errors++;
+          $display("%0t ERROR design sent a bad SKIP in slot %0d (slices %b)", now, monitor_slot, monitor_skip_ok);
+        end
+        if (monitor_checks && skip_seen > 1 && slots_since_skip != 1024) begin
+          monitor_errors++;
+          $display("%0t ERROR SKIP after %0d slots", now, slots_since_skip);
+        end
+        slots_since_skip = 0;
+      end else if (monitor_kind == K_FLIT && monitor_good) begin
+        case (monitor_type)
+          T_DATA: tx_data_flits++;
+          T_CREDIT: tx_credit_flits++;
+          T_IDLE: tx_idle_flits++;
+          T_NAK: tx_nak_flits++;
+          T_REPLAY: tx_replay_flits++;
+          T_TRAIN: begin
+            tx_train_flits++;
+            if (monitor_flags[F_UP]) begin
+              tx_train_up_flits++;
+            end
+          end
+          default: ;
+        endcase
+        if (idle_only && monitor_type != T_IDLE) begin
+          idle_violations++;
+          monitor_errors++;
+          $display("%0t ERROR %s flit while the link should be idle", now, tb_type_name(monitor_type));
+        end
+        if (idle_only && monitor_type == T_IDLE && monitor_number == 10'd0) begin
+          idle_violations++;
+          monitor_errors++;
+          $display("%0t ERROR IDLE flit with a zero ack after a burst", now);
+        end
+
+        // Match the ack against the partner's flits that have arrived
+        if (monitor_type == T_DATA || monitor_type == T_CREDIT || monitor_type == T_IDLE || monitor_type == T_NAK) begin
+          last_ack = monitor_number;
+          launch = now - 2.0 * period_ns;
+          while (pending_seq.size() > 0 && tb_seq_diff(monitor_number, pending_seq[0]) > 0 &&
+                 tb_seq_diff(monitor_number, pending_seq[0]) <= TB_WINDOW) begin
+            latency = (launch - pending_time[0]) / period_ns;
+            latency_cycles = int'($ceil(latency - 0.001));
+            if (latency_cycles > ack_latency_max) begin
+              ack_latency_max = latency_cycles;
+            end
+            void'(pending_seq.pop_front());
+            void'(pending_time.pop_front());
+          end
+        end
+      end else if (monitor_kind == K_FLIT) begin
+        tx_failed_slots++;
+        if (monitor_checks) begin
+          monitor_errors++;
+          $display("%0t ERROR design sent a flit with a bad CRC in slot %0d (slices %b)", now, monitor_slot, monitor_crc_ok);
+        end
+      end
+    end
+  end
+
+  // Ring access
+  int   ring_timeouts;
+
+  task automatic ring_access(input logic write, input int node, input int index, input logic [31:0] value,
+                             output logic [31:0] result);
+    int waited;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = write;
+    ring_in_addr = {4'(node), 12'(index)};
+    ring_in_data = value;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_data = '0;
+    waited = 0;
+    while (!(ring_out_valid && ring_out_addr[11:0] == 12'(index) && ring_out_addr[15:12] == 4'(node - 5)) && waited < 32) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (waited >= 32) begin
+      ring_timeouts++;
+      errors++;
+      $display("%0t ERROR ring access to node %0d index %h never came back", $realtime, node, index);
+      result = '0;
+    end else begin
+      result = ring_out_data;
+    end
+  endtask
+
+  task automatic ring_read(input int node, input int index, output logic [31:0] value);
+    ring_access(1'b0, node, index, 32'd0, value);
+  endtask
+
+  task automatic ring_write(input int node, input int index, input logic [31:0] value);
+    logic [31:0] unused;
+    ring_access(1'b1, node, index, value, unused);
+  endtask
+
+  task automatic ring_expect(input int node, input int index, input logic [31:0] mask, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] value;
+    ring_read(node, index, value);
+    if ((value & mask) !== (expected & mask)) begin
+      errors++;
+      $display("%0t ERROR %s: node %0d index %h reads %h, expected %h under mask %h", $realtime, what, node, index,
+               value, expected, mask);
+    end
+  endtask
+
+  // Top register node
+  localparam int TOP_NODE = 4;
+  localparam int LINK_CONTROL = 'h000;
+  localparam int LINK_STATUS = 'h001;
+  localparam int LINK_NUMBERS = 'h002;
+  localparam int RXBUF_STATUS = 'h003;
+  localparam int ERROR_STATUS = 'h004;
+  localparam int CRC_ERROR_COUNT = 'h008;
+  localparam int NAK_SENT_COUNT = 'h009;
+  localparam int REPLAY_COUNT = 'h00A;
+  localparam int SKIP_FAULT_COUNT = 'h00B;
+  localparam int FILL_FAULT_COUNT = 'h00C;
+  localparam int SEQ_DROP_COUNT = 'h00D;
+
+  // Partition register nodes
+  localparam int SLICE_STATUS = 'h000;
+  localparam int RX_REPAIR = 'h001;
+  localparam int TX_REPAIR = 'h002;
+  localparam int LANE_STATUS = 'h003;
+  localparam int SLICE_CRC_ERRORS = 'h004;
+  localparam int SLICE_SKIP_FAULTS = 'h005;
+  localparam int DESKEW_OVERRIDE = 'h008;
+  localparam int DESKEW_FOUND = 'h00C;
+
+  // Status snapshots may be ten ring cycles old, so wait that long before a read that must be current
+  task automatic read_fresh(input int node, input int index, output logic [31:0] value);
+    wait_ring(12);
+    ring_read(node, index, value);
+  endtask
+
+  task automatic design_retrain();
+    logic [31:0] value;
+    int tries;
+    ring_write(TOP_NODE, LINK_CONTROL, 32'd1);
+    tries = 0;
+    value = 32'd1;
+    while (value[0] && tries < 20) begin
+      ring_read(TOP_NODE, LINK_CONTROL, value);
+      tries++;
+    end
+    if (value[0]) begin
+      errors++;
+      $display("%0t ERROR retrain request never taken", $realtime);
+    end else begin
+      $display("%0t retrain request taken", $realtime);
+    end
+  endtask
+
+  // Check that the design's status agrees with the partner once the link is quiet
+  task automatic check_link_status(input string when);
+    logic [31:0] status;
+    logic [31:0] numbers;
+    logic [31:0] buffer;
+    read_fresh(TOP_NODE, LINK_STATUS, status);
+    ring_read(TOP_NODE, LINK_NUMBERS, numbers);
+    ring_read(TOP_NODE, RXBUF_STATUS, buffer);
+    $display("%0t status %s: up %0d state %0d fresh %0d partner_fresh %0d aligned %0d credits %0d, tx_seq %0d rx_expected %0d, free %0d",
+             $realtime, when, status[0], status[3:1], status[4], status[5], status[6], status[25:16], numbers[9:0],
+             numbers[25:16], buffer[9:0]);
+    if (!status[0] || status[3:1] != 3'd4 || !status[6] || status[10:7] != 4'd0) begin
+      errors++;
+      $display("ERROR link status %h %s", status, when);
+    end
+    if (numbers[9:0] != u_partner.rx_expected || numbers[25:16] != u_partner.tx_seq) begin
+      errors++;
+      $display("ERROR design numbers tx_seq %0d rx_expected %0d, partner expects %0d and sent %0d", numbers[9:0],
+               numbers[25:16], u_partner.rx_expected, u_partner.tx_seq);
+    end
+    if (int'(status[25:16]) != TB_RXBUF - u_partner.receive_buffer.size() - u_partner.owed) begin
+      errors++;
+      $display("ERROR design holds %0d credits, the partner has %0d free entries and owes %0d", status[25:16],
+               TB_RXBUF - u_partner.receive_buffer.size(), u_partner.owed);
+    end
+    if (int'(buffer[9:0]) != TB_RXBUF) begin
+      errors++;
+      $display("ERROR design receive buffer shows %0d free entries when empty", buffer[9:0]);
+    end
+  endtask
+
+  // Clear what training left in the sticky bits and counters
+  task automatic clear_status();
+    ring_write(TOP_NODE, ERROR_STATUS, 32'h1FF);
+    for (int index = CRC_ERROR_COUNT; index <= SEQ_DROP_COUNT; index++) begin
+      ring_write(TOP_NODE, index, 32'd0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k, SLICE_CRC_ERRORS, 32'd0);
+      ring_write(k, SLICE_SKIP_FAULTS, 32'd0);
+    end
+    wait_ring(12);
+  endtask
+
+  // Report the largest ack latency of the run; the limit holds in every run that measures it
+  task automatic report_latency();
+    $display("FIGURE ack_latency_cycles %0d", ack_latency_max);
+    if (ack_latency_max > 16 || ack_latency_max == 0) begin
+      errors++;
+      $display("ERROR largest ack latency %0d cycles", ack_latency_max);
+    end
+  endtask
+
+  // A run without injected faults must show none at either end
+  task automatic check_clean(input string when);
+    logic [31:0] value;
+    read_fresh(TOP_NODE, ERROR_STATUS, value);
+    if (value != 32'd0) begin
+      errors++;
+      $display("ERROR error status %h %s", value, when);
+    end
+    for (int index = CRC_ERROR_COUNT; index <= SEQ_DROP_COUNT; index++) begin
+      ring_expect(TOP_NODE, index, '1, 32'd0, $sformatf("counter %h %s", index, when));
+    end
+    for (int k = 0; k < 4; k++) begin
+      ring_expect(k, SLICE_CRC_ERRORS, '1, 32'd0, $sformatf("CRC errors of module %0d %s", k, when));
+      ring_expect(k, SLICE_SKIP_FAULTS, '1, 32'd0, $sformatf("SKIP faults of module %0d %s", k, when));
+    end
+    if (u_partner.crc_errors != 0 || u_partner.naks_sent != 0 || u_partner.retrains != 0 || u_partner.skip_faults != 0) begin
+      errors++;
+      $display("ERROR the partner saw %0d CRC errors, sent %0d NAKs and retrained %0d times %s", u_partner.crc_errors,
+               u_partner.naks_sent, u_partner.retrains, when);
+    end
+  endtask
+
+  // Repair register fields for a mask of at most two failed lanes
+  function automatic logic [31:0] repair_word(input logic [17:0] mask);
+    logic [31:0] word;
+    int count;
+    word = '0;
+    count = 0;
+    for (int lane = 0; lane < 18; lane++) begin
+      if (mask[lane]) begin
+        if (count == 0) begin
+          word[5:0] = {1'b1, 5'(lane)};
+        end else begin
+          word[13:8] = {1'b1, 5'(lane)};
+        end
+        count++;
+      end
+    end
+    return word;
+  endfunction
+
+  // Slip and word delay that each logical lane of a module needs for the channel's lane delays
+  task automatic expected_offsets(input int k, output int slip [16], output int word [16]);
+    int physical [16];
+    int latest;
+    int lane;
+    int delay;
+    lane = 0;
+    for (int p = 0; p < 18; p++) begin
+      if (!rx_lane_failed[k][p] && lane < 16) begin
+        physical[lane] = p;
+        lane++;
+      end
+    end
+    latest = 0;
+    for (int l = 0; l < 16; l++) begin
+      delay = int'(rx_lane_delay[k][5*physical[l] +: 5]);
+      slip[l] = delay % 8;
+      word[l] = delay / 8;
+      if (word[l] > latest) begin
+        latest = word[l];
+      end
+    end
+    for (int l = 0; l < 16; l++) begin
+      word[l] = latest - word[l];
+    end
+  endtask
+
+  // Compare the offsets that a partition uses with the channel's lane delays
+  task automatic check_found_offsets(input int k);
+    logic [31:0] value;
+    logic [31:0] lanes;
+    int slip [16];
+    int word [16];
+    expected_offsets(k, slip, word);
+    read_fresh(k, LANE_STATUS, lanes);
+    if (lanes[15:0] != 16'hFFFF) begin
+      errors++;
+      $display("ERROR module %0d lane status %h", k, lanes);
+    end
+    for (int n = 0; n < 4; n++) begin
+      ring_read(k, DESKEW_FOUND + n, value);
+      for (int i = 0; i < 4; i++) begin
+        if (int'(value[8*i +: 3]) != slip[4*n+i] || int'(value[8*i+3 +: 2]) != word[4*n+i]) begin
+          errors++;
+          $display("ERROR module %0d lane %0d uses slip %0d and word delay %0d where the channel needs %0d and %0d", k,
+                   4*n+i, value[8*i +: 3], value[8*i+3 +: 2], slip[4*n+i], word[4*n+i]);
+        end
+      end
+    end
+  endtask
+
+  // Show where a slow training stands: each module's state and the offsets of its lanes against the channel
+  task automatic report_alignment();
+    logic [31:0] status;
+    logic [31:0] value;
+    int slip [16];
+    int word [16];
+    for (int k = 0; k < 4; k++) begin
+      ring_read(k, SLICE_STATUS, status);
+      $display("%0t module %0d status %h (receive state %0d)", $realtime, k, status, status[6:4]);
+      if (status[6:4] != 3'd4) begin
+        expected_offsets(k, slip, word);
+        for (int n = 0; n < 4; n++) begin
+          ring_read(k, DESKEW_FOUND + n, value);
+          for (int i = 0; i < 4; i++) begin
+            $display("  lane %0d: slip %0d word delay %0d, the channel needs %0d and %0d", 4*n+i, value[8*i +: 3],
+                     value[8*i+3 +: 2], slip[4*n+i], word[4*n+i]);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Fail lanes in one module each way, and write both ends' maps before the next training
+  task automatic repair_lanes(input int rx_module, input logic [17:0] rx_mask, input int tx_module,
+                              input logic [17:0] tx_mask);
+    ring_write(rx_module, RX_REPAIR, repair_word(rx_mask));
+    ring_write(tx_module, TX_REPAIR, repair_word(tx_mask));
+    partner_tx_map[18*rx_module +: 18] = rx_mask;
+    partner_rx_map[18*tx_module +: 18] = tx_mask;
+    monitor_map[18*tx_module +: 18] = tx_mask;
+    rx_lane_failed[rx_module] = rx_mask;
+    tx_lane_failed[tx_module] = tx_mask;
+    ring_expect(rx_module, RX_REPAIR, '1, 32'h80000000 | repair_word(rx_mask), "receive map");
+    ring_expect(tx_module, TX_REPAIR, '1, 32'h80000000 | repair_word(tx_mask), "transmit map");
+    $display("%0t lanes %h of module %0d failed towards the design, lanes %h of module %0d towards the partner",
+             $realtime, rx_mask, rx_module, tx_mask, tx_module);
+  endtask
+
+  // Reference vectors
+  logic [131:0] crc_vectors [512];
+  logic [975:0] flit_vectors [256];
+  logic [23:0]  gray_vectors [256];
+
+  task automatic check_vectors();
+    int count;
+    int bad;
+    logic [511:0] slices;
+    bad = 0;
+
+    // Check the CRC
+    for (int i = 0; i < 512; i++) begin
+      crc_vectors[i] = '1;
+    end
+    $readmemh("tests/cases/crc_vectors.hex", crc_vectors);
+    count = 0;
+    for (int i = 0; i < 512 && crc_vectors[i] !== '1; i++) begin
+      count++;
+      if (tb_crc(crc_vectors[i][131:128], crc_vectors[i][127:16]) !== crc_vectors[i][15:0]) begin
+        bad++;
+      end
+    end
+    $display("vectors: %0d CRC vectors", count);
+    if (count == 0) begin
+      bad++;
+    end
+
+    // Check slice packing of whole flits
+    for (int i = 0; i < 256; i++) begin
+      flit_vectors[i] = '1;
+    end
+    $readmemh("tests/cases/flit_vectors.hex", flit_vectors);
+    count = 0;
+    for (int i = 0; i < 256 && flit_vectors[i] !== '1; i++) begin
+      count++;
+      slices = tb_encode(flit_vectors[i][969:960], K_FLIT, flit_vectors[i][959:944], flit_vectors[i][943:512], 8'd0, 10'd0);
+      if (slices !== flit_vectors[i][511:0]) begin
+        bad++;
+      end
+      if (tb_meta(slices[111:0], slices[239:128], slices[367:256], slices[495:384]) !== flit_vectors[i][943:512]) begin
+        bad++;
+      end
+    end
+    $display("vectors: %0d flit vectors", count);
+    if (count == 0) begin
+      bad++;
+    end
+
+    // Check the cyclic Gray code, also the package's at the planned depth
+    for (int i = 0; i < 256; i++) begin
+      gray_vectors[i] = '1;
+    end
+    $readmemh("tests/cases/gray_codes.hex", gray_vectors);
+    count = 0;
+    for (int i = 0; i < 256 && gray_vectors[i] !== '1; i++) begin
+      count++;
+      if (tb_gray(int'(gray_vectors[i][23:16]), int'(gray_vectors[i][15:8])) != int'(gray_vectors[i][7:0])) begin
+        bad++;
+      end
+      if (int'(gray_vectors[i][23:16]) == EB_DEPTH &&
+          int'(xdb_pkg::eb_gray(xdb_pkg::EB_PW'(gray_vectors[i][15:8]))) != int'(gray_vectors[i][7:0])) begin
+        bad++;
+      end
+    end
+    $display("vectors: %0d Gray codes", count);
+    if (count == 0) begin
+      bad++;
+    end
+
+    if (bad != 0) begin
+      errors += bad;
+      $display("ERROR %0d reference vectors do not match the testbench", bad);
+    end
+  endtask
+
+  // Port rules: no transfer while in reset or in the first cycle after it, ingress held until taken
+  int           port_errors = 0;
+  int           reset_low_edges = 0;
+  int           reset_high_edges = 0;
+  logic         last_ingress_valid = 1'b0;
+  logic         last_ingress_ready = 1'b0;
+  logic [431:0] last_ingress_data = '0;
+  int           egress_stall_cycles = 0;
+
+  // Count edges as the reset synchronizer does: the pin change meets edge 1, the registers reset at edge 3,
+  // and the first cycle after the reset ends at edge 3
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end else if (reset_low_edges >= 3) begin
+      reset_high_edges++;
+      if (reset_high_edges > 3) begin
+        reset_low_edges = 0;
+      end
+    end else begin
+      reset_low_edges = 0;
+    end
+    if ((reset_low_edges >= 4 || (reset_low_edges >= 3 && reset_high_edges > 0)) && (egress_ready || ingress_valid)) begin
+      port_errors++;
+      $display("%0t ERROR egress_ready %b ingress_valid %b in core reset or in the first cycle after it", $realtime,
+               egress_ready, ingress_valid);
+    end
+    if (core_rst_n && reset_low_edges == 0 && last_ingress_valid && !last_ingress_ready &&
+        (!ingress_valid || ingress_data !== last_ingress_data)) begin
+      port_errors++;
+      $display("%0t ERROR ingress word dropped or changed before it was taken", $realtime);
+    end
+    if (egress_valid && !egress_ready && core_rst_n) begin
+      egress_stall_cycles++;
+    end
+    last_ingress_valid <= ingress_valid && core_rst_n;
+    last_ingress_ready <= ingress_ready;
+    last_ingress_data <= ingress_data;
+  end
+
+  // Design flits to corrupt on their way to the partner
+  logic [2:0]   tx_corrupt_type;
+  int           tx_corrupt_module;
+  int           corrupt_requested;
+  int           corrupt_done = 0;
+
+  // Pick design flits of one type at the pins and corrupt them in the channel to the partner
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (corrupt_requested > corrupt_done && monitor_valid && monitor_good &&
+        ((monitor_kind == K_FLIT && monitor_type == tx_corrupt_type) ||
+         (monitor_kind == K_FLIT && tx_corrupt_type == 3'd7 && (monitor_type == T_DATA || monitor_type == T_CREDIT)) ||
+         (monitor_kind == K_SKIP && tx_corrupt_type == T_SKIP))) begin
+      tx_flip_tag[tx_corrupt_module] <= {1'b1, 31'(core_cycle - 1)};
+      tx_flip[tx_corrupt_module] <= 1'b1;
+      corrupt_done++;
+      $display("%0t corrupting a %s flit on its way to the partner", $realtime,
+               tb_type_name((monitor_kind == K_SKIP) ? T_SKIP : monitor_type));
+    end
+  end
+
+  // Waits
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ring(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  task automatic set_clocks(input int offset_ppm);
+    ppm = offset_ppm;
+    core_period_fs = longint'(period_ns * 1.0e6);
+    partner_period_fs = longint'(period_ns * 1.0e6 / (1.0 + real'(ppm) * 1.0e-6));
+    partner_period_fs -= partner_period_fs % 4;
+    ring_period_fs = 5 * core_period_fs;
+    partner_offset_fs = core_period_fs / 4;
+  endtask
+
+  // Lay out phases, skew and lane delays. The receive clocks take the four quarter phases, because edges that
+  // coincide cost no simulation time. A module on quarter 0 shares the partner's edge and samples its word a
+  // cycle late, so it counts as a phase of one whole word.
+  task automatic set_channel(input int round_trip, input int skew_words, input int lane_ui);
+    int skew [4];
+    int order [4];
+    real written [4];
+    real spread;
+    for (int k = 0; k < 4; k++) begin
+      order[k] = k;
+    end
+    order.shuffle();
+
+    // The latest module has the earliest phase and the earliest module the next one, so the skew stays just
+    // under the word count asked for
+    if (skew_words > 0) begin
+      skew[order[0]] = skew_words;
+      rx_quarter[order[0]] = 1;
+      skew[order[1]] = 0;
+      rx_quarter[order[1]] = 2;
+      skew[order[2]] = $urandom % skew_words;
+      skew[order[3]] = $urandom % skew_words;
+      rx_quarter[order[2]] = ($urandom % 2 == 0) ? 3 : 0;
+      rx_quarter[order[3]] = 3 - rx_quarter[order[2]];
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        skew[k] = 0;
+        rx_quarter[order[k]] = k;
+      end
+    end
+
+    tx_word_delay = round_trip / 2 - 4;
+    for (int k = 0; k < 4; k++) begin
+      rx_offset_fs[k] = partner_offset_fs + longint'(rx_quarter[k]) * (partner_period_fs / 4);
+      rx_word_delay[k] = round_trip - round_trip / 2 - 4 - skew_words - (lane_ui + 7) / 8 + skew[k];
+      if (rx_quarter[k] == 0) begin
+        rx_word_delay[k]--;
+      end
+      written[k] = real'(skew[k]) + ((rx_quarter[k] == 0) ? 1.0 : real'(rx_quarter[k]) / 4.0);
+
+      // Give a random data lane and both spares the largest delay, so every module lines up on it whatever
+      // lanes are repaired
+      for (int lane = 0; lane < 18; lane++) begin
+        rx_lane_delay[k][5*lane +: 5] = 5'(lane_ui > 0 ? $urandom % (lane_ui + 1) : 0);
+      end
+      rx_lane_delay[k][5*($urandom % 16) +: 5] = 5'(lane_ui);
+      rx_lane_delay[k][89:80] = {5'(lane_ui), 5'(lane_ui)};
+    end
+    spread = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (written[i] - written[j] > spread) begin
+          spread = written[i] - written[j];
+        end
+      end
+    end
+    $display("channel: round trip %0d cycles, module delays %0d %0d %0d %0d words at quarters %0d %0d %0d %0d (skew %0.2f words), lanes up to %0d UI, %0d ppm",
+             round_trip, skew[0], skew[1], skew[2], skew[3], rx_quarter[0], rx_quarter[1], rx_quarter[2], rx_quarter[3],
+             spread, lane_ui, ppm);
+  endtask
+
+  // Change every reset pin on a falling edge of its own clock, so that the rising edge after it is edge 1
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    rx_rst_n_0 = 1'b0;
+    rx_rst_n_1 = 1'b0;
+    rx_rst_n_2 = 1'b0;
+    rx_rst_n_3 = 1'b0;
+    ring_rst_n = 1'b0;
+    partner_rst_n = 1'b0;
+    wait_core(20);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+  endtask
+
+  task automatic release_all();
+    @(negedge rx_clk_0);
+    rx_rst_n_0 = 1'b1;
+    @(negedge rx_clk_1);
+    rx_rst_n_1 = 1'b1;
+    @(negedge rx_clk_2);
+    rx_rst_n_2 = 1'b1;
+    @(negedge rx_clk_3);
+    rx_rst_n_3 = 1'b1;
+    wait_core(3);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge partner_clk);
+    partner_rst_n = 1'b1;
+
+    // Take ingress words only once the core reset has acted, since the ports mean nothing before it
+    ingress_mode = 0;
+  endtask
+
+  // Wait for a link-up after the given count of partner link-ups, with the design seen up too. A training that
+  // times out and starts again means that an end failed to align, which no legal channel should cause.
+  task automatic wait_link(input int timeout, input string what, input int ups_before, input int trainings = 1);
+    int waited;
+    waited = 0;
+    while (!(u_partner.link_ups > ups_before && u_partner.state == 4 && u_partner.partner_up) && waited < timeout) begin
+      wait_core(1);
+      waited++;
+      if (waited == 3000) begin
+        report_alignment();
+      end
+    end
+    if (waited >= timeout) begin
+      errors++;
+      $display("%0t ERROR link not up %0d cycles after %s (partner state %0d)", $realtime, timeout, what, u_partner.state);
+    end else begin
+      $display("%0t link up, %0d cycles after %s", $realtime, waited, what);
+      monitor_checks = 1'b1;
+      if (u_partner.last_up_trainings > trainings) begin
+        errors++;
+        $display("%0t ERROR the link needed %0d trainings to come up after %s", $realtime, u_partner.last_up_trainings,
+                 what);
+      end
+    end
+  endtask
+
+  task automatic traffic(input int rate, input int partner_rate);
+    egress_rate = rate;
+    partner_egress_rate = partner_rate;
+    egress_limit = -1;
+    partner_egress_limit = -1;
+    egress_enable = rate > 0;
+    partner_egress_enable = partner_rate > 0;
+  endtask
+
+  task automatic drain(input int timeout);
+    int waited;
+    egress_enable = 1'b0;
+    partner_egress_enable = 1'b0;
+    ingress_mode = 0;
+    partner_ingress_mode = 0;
+    waited = 0;
+    while ((egress_valid || partner_eg_valid || outbound_pending != 0 || inbound_pending != 0) && waited < timeout) begin
+      wait_core(1);
+      waited++;
+    end
+    if (waited >= timeout) begin
+      errors++;
+      $display("%0t ERROR %0d outbound and %0d inbound words still outstanding after %0d cycles", $realtime,
+               outbound_pending, inbound_pending, timeout);
+    end
+
+    // Let both ends return every credit and acknowledge every flit
+    waited = 0;
+    while ((u_partner.credits != TB_RXBUF || u_partner.owed != 0 || u_partner.tx_seq != u_partner.ack_base) &&
+           waited < 2000) begin
+      wait_core(1);
+      waited++;
+    end
+    if (u_partner.credits != TB_RXBUF) begin
+      errors++;
+      $display("%0t ERROR the partner holds %0d credits of %0d once the link is quiet", $realtime, u_partner.credits,
+               TB_RXBUF);
+    end
+    $display("%0t drained: %0d words out, %0d words in (%0d DATA at the pins)", $realtime, outbound_delivered, inbound_delivered, tx_data_flits);
+  endtask
+
+  // Drive controls on the falling edge, away from the edges that sample them
+  task automatic partner_injection(input logic [2:0] kind, input int module_index, input int count);
+    @(negedge partner_clk);
+    partner_inject_type = kind;
+    partner_inject_module = 2'(module_index);
+    partner_inject_count = count;
+    partner_inject = 1'b1;
+    @(negedge partner_clk);
+    partner_inject = 1'b0;
+  endtask
+
+  task automatic design_injection(input logic [2:0] kind, input int module_index, input int count);
+    @(negedge core_clk);
+    tx_corrupt_type = kind;
+    tx_corrupt_module = module_index;
+    corrupt_requested = corrupt_done + count;
+  endtask
+
+  task automatic partner_retrain_request();
+    @(negedge partner_clk);
+    partner_retrain = 1'b1;
+    @(negedge partner_clk);
+    partner_retrain = 1'b0;
+    partner_hold_acks = 1'b0;
+    partner_ignore_acks = 1'b0;
+  endtask
+
+  // Flip one random bit of one word in the channel to the design, on a lane that module k uses
+  task automatic rx_bit_error(input int k);
+    rx_flip_mask[k] = 144'(1) << ($urandom % 128);
+    case (k)
+      0: begin
+        @(negedge rx_clk_0);
+        rx_flip[0] = 1'b1;
+        @(negedge rx_clk_0);
+        rx_flip[0] = 1'b0;
+      end
+      1: begin
+        @(negedge rx_clk_1);
+        rx_flip[1] = 1'b1;
+        @(negedge rx_clk_1);
+        rx_flip[1] = 1'b0;
+      end
+      2: begin
+        @(negedge rx_clk_2);
+        rx_flip[2] = 1'b1;
+        @(negedge rx_clk_2);
+        rx_flip[2] = 1'b0;
+      end
+      default: begin
+        @(negedge rx_clk_3);
+        rx_flip[3] = 1'b1;
+        @(negedge rx_clk_3);
+        rx_flip[3] = 1'b0;
+      end
+    endcase
+  endtask
+
+  task automatic rx_reset_pulse(input int k, input int cycles);
+    case (k)
+      0: begin
+        @(negedge rx_clk_0);
+        rx_rst_n_0 = 1'b0;
+        repeat (cycles) @(negedge rx_clk_0);
+        rx_rst_n_0 = 1'b1;
+      end
+      1: begin
+        @(negedge rx_clk_1);
+        rx_rst_n_1 = 1'b0;
+        repeat (cycles) @(negedge rx_clk_1);
+        rx_rst_n_1 = 1'b1;
+      end
+      2: begin
+        @(negedge rx_clk_2);
+        rx_rst_n_2 = 1'b0;
+        repeat (cycles) @(negedge rx_clk_2);
+        rx_rst_n_2 = 1'b1;
+      end
+      default: begin
+        @(negedge rx_clk_3);
+        rx_rst_n_3 = 1'b0;
+        repeat (cycles) @(negedge rx_clk_3);
+        rx_rst_n_3 = 1'b1;
+      end
+    endcase
+    $display("%0t receive reset %0d released", $realtime, k);
+  endtask
+
+  task automatic summary();
+    $display("design sent: %0d DATA, %0d CREDIT, %0d IDLE, %0d NAK, %0d REPLAY, %0d TRAIN, %0d SKIP, %0d failed",
+             tx_data_flits, tx_credit_flits, tx_idle_flits, tx_nak_flits, tx_replay_flits, tx_train_flits, skip_seen,
+             tx_failed_slots);
+    $display("partner: %0d DATA sent, %0d received, %0d NAKs, %0d REPLAYs, %0d CRC errors, %0d copies dropped, %0d SKIP faults, %0d retrains, %0d link-ups (%0d fresh)",
+             u_partner.data_sent, u_partner.data_received, u_partner.naks_sent, u_partner.replays_sent,
+             u_partner.crc_errors, u_partner.seq_drops, u_partner.skip_faults, u_partner.retrains, u_partner.link_ups,
+             u_partner.fresh_restarts);
+    $display("scoreboards: outbound %0d delivered, %0d lost, %0d errors; inbound %0d delivered, %0d lost, %0d errors",
+             outbound_delivered, outbound_lost, outbound_errors, inbound_delivered, inbound_lost, inbound_errors);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    summary();
+    total = errors + outbound_errors + inbound_errors + partner_errors + monitor_errors + port_errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d in the run, %0d outbound, %0d inbound, %0d at the partner, %0d at the pins, %0d at the ports",
+               errors, outbound_errors, inbound_errors, partner_errors, monitor_errors, port_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Workload: sustained traffic both ways at equal frequencies and the longest round trip
+  task automatic run_workload();
+    int tx_start;
+    int rx_start;
+    int window;
+    set_clocks(0);
+    set_channel(160, EB_DEPTH - 4, 16);
+    reset_all();
+    release_all();
+    wait_link(6000, "reset", 0);
+    clear_status();
+    latency_enable = 1'b1;
+    traffic(100, 100);
+    wait_core(2048);
+
+    // Measure both directions over whole SKIP periods
+    window = 8 * 1024;
+    tx_start = tx_data_flits;
+    rx_start = ingress_taken;
+    wait_core(window);
+    $display("FIGURE tx_flits_per_1024_cycles %0d", (tx_data_flits - tx_start) * 1024 / window);
+    $display("FIGURE rx_flits_per_1024_cycles %0d", (ingress_taken - rx_start) * 1024 / window);
+    if ((tx_data_flits - tx_start) * 1024 / window < 1023 || (ingress_taken - rx_start) * 1024 / window < 1023) begin
+      errors++;
+      $display("ERROR throughput below 1023 flits per 1024 cycles");
+    end
+
+    // Egress backpressure from random ready on both ingress ports
+    latency_enable = 1'b0;
+    traffic(80, 80);
+    ingress_mode = 1;
+    ingress_rate = 60;
+    partner_ingress_mode = 1;
+    partner_ingress_rate = 50;
+    wait_core(3000);
+    if (egress_stall_cycles == 0) begin
+      errors++;
+      $display("ERROR egress never saw backpressure");
+    end
+    drain(4000);
+    check_clean("after the workload");
+    report_latency();
+  endtask
+
+  // Idle: after a burst, egress empty and ingress held, the design sends only IDLE and SKIP
+  task automatic run_idle();
+    real idle_start;
+    real idle_end;
+    set_clocks(0);
+    set_channel(100, 2, 8);
+    reset_all();
+    release_all();
+    wait_link(6000, "reset", 0);
+    clear_status();
+
+    // Send a burst each way while the design's ingress is held
+    latency_enable = 1'b1;
+    ingress_mode = 2;
+    egress_limit = 300;
+    partner_egress_limit = 200;
+    egress_rate = 100;
+    partner_egress_rate = 100;
+    egress_enable = 1'b1;
+    partner_egress_enable = 1'b1;
+    wait_core(1500);
+    egress_enable = 1'b0;
+    partner_egress_enable = 1'b0;
+    latency_enable = 1'b0;
+    if (outbound_pending != 0 || inbound_delivered != 0) begin
+      errors++;
+      $display("ERROR burst not settled: %0d outbound outstanding, %0d inbound delivered", outbound_pending,
+               inbound_delivered);
+    end
+
+    // Watch the idle link for three SKIP periods
+    idle_only = 1'b1;
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0d", int'(idle_start));
+    wait_core(3 * 1024 + 100);
+    idle_end = $realtime;
+    $display("FIGURE idle_end_ns %0d", int'(idle_end));
+    idle_only = 1'b0;
+    $display("idle: last ack %0d, %0d SKIPs seen", last_ack, skip_seen);
+
+    // Send the last burst word again after the gap; a bank that missed the change would send zeros
+    egress_repeat = 1'b1;
+    egress_limit = 301;
+    egress_enable = 1'b1;
+    wait_core(400);
+    egress_enable = 1'b0;
+    egress_repeat = 1'b0;
+    ingress_mode = 0;
+    drain(3000);
+    if (outbound_delivered != 301) begin
+      errors++;
+      $display("ERROR %0d words delivered to the partner, 301 sent", outbound_delivered);
+    end
+    check_clean("after the idle run");
+    report_latency();
+  endtask
+
+  // One offset for all four receive clocks, largest module skew
+  task automatic run_ppm(input int offset_ppm);
+    int partner_slots;
+    int core_cycles;
+    set_clocks(offset_ppm);
+    set_channel(120, EB_DEPTH - 4, 16);
+    reset_all();
+    release_all();
+    wait_link(6000, "reset", 0);
+    clear_status();
+    latency_enable = 1'b1;
+    traffic(100, 100);
+    partner_slots = u_partner.slots_sent;
+    core_cycles = core_cycle;
+    wait_core(12000);
+    ingress_mode = 1;
+    ingress_rate = 90;
+    wait_core(2000);
+    partner_slots = u_partner.slots_sent - partner_slots;
+    core_cycles = core_cycle - core_cycles;
+    $display("%0t the partner sent %0d slots in %0d core cycles: %0d SKIP drops or %0d bubbles were needed",
+             $realtime, partner_slots, core_cycles, (partner_slots > core_cycles) ? partner_slots - core_cycles : 0,
+             (partner_slots < core_cycles) ? core_cycles - partner_slots : 0);
+    latency_enable = 1'b0;
+    drain(4000);
+    check_clean("after the ppm run");
+    report_latency();
+  endtask
+
+  // Errors on every flit type in both directions
+  task automatic run_errors();
+    logic [31:0] value;
+    int drops;
+    int ups;
+    int naks;
+    int replays;
+    set_clocks(0);
+    set_channel(120, 2, 12);
+    reset_all();
+    release_all();
+    wait_link(6000, "reset", 0);
+    clear_status();
+    naks = tx_nak_flits;
+    replays = tx_replay_flits;
+    traffic(40, 40);
+    ingress_mode = 1;
+    ingress_rate = 85;
+    wait_core(600);
+
+    // Into the design: one flit of each type, then two DATA flits in a row
+    partner_injection(T_DATA, 0, 1);
+    wait_core(600);
+    partner_injection(T_CREDIT, 1, 1);
+    wait_core(600);
+    partner_injection(T_IDLE, 2, 1);
+    wait_core(600);
+    partner_injection(T_DATA, 3, 2);
+    wait_core(600);
+
+    // Into the partner: one flit of each type
+    design_injection(T_DATA, 0, 1);
+    wait_core(600);
+    design_injection(T_CREDIT, 1, 1);
+    wait_core(600);
+    design_injection(T_IDLE, 2, 1);
+    wait_core(600);
+
+    // A lost NAK each way: the NAK timer or the no-progress timer must recover
+    design_injection(T_NAK, 3, 1);
+    partner_injection(T_DATA, 1, 1);
+    wait_core(1500);
+    partner_injection(T_NAK, 2, 1);
+    design_injection(T_DATA, 2, 1);
+    wait_core(1500);
+
+    // A lost REPLAY each way, with the REPLAY picked once the flit error has gone out
+    design_injection(T_DATA, 1, 1);
+    wait (corrupt_done == corrupt_requested);
+    design_injection(T_REPLAY, 0, 1);
+    wait_core(1500);
+    partner_injection(T_DATA, 0, 1);
+    wait (u_partner.injections_left == 0);
+    partner_injection(T_REPLAY, 1, 1);
+    wait_core(1500);
+    if (corrupt_done != corrupt_requested || u_partner.injections_left != 0) begin
+      errors++;
+      $display("ERROR not every requested flit was corrupted (%0d, %0d left)", corrupt_requested - corrupt_done,
+               u_partner.injections_left);
+    end
+
+    // Acks held back until the no-progress timer replays, then let past the replay pointer, each way
+    drops = u_partner.seq_drops;
+    partner_hold_acks = 1'b1;
+    wait_core(700);
+    partner_hold_acks = 1'b0;
+    wait_core(1500);
+    if (u_partner.seq_drops == drops) begin
+      errors++;
+      $display("ERROR held acks started no replay of acknowledged flits");
+    end
+    drops = u_partner.replays_by_timer;
+    partner_ignore_acks = 1'b1;
+    wait_core(700);
+    partner_ignore_acks = 1'b0;
+    wait_core(1500);
+    if (u_partner.replays_by_timer == drops) begin
+      errors++;
+      $display("ERROR ignored acks started no replay at the partner");
+    end
+
+    // Check the design's counts before the retraining below adds to them
+    read_fresh(TOP_NODE, CRC_ERROR_COUNT, value);
+    if (value != 32'd9) begin
+      errors++;
+      $display("ERROR CRC error count %0d after 9 failed flits", value);
+    end
+    ring_expect(TOP_NODE, NAK_SENT_COUNT, '1, 32'(tx_nak_flits - naks), "NAK count against the NAKs at the pins");
+    ring_expect(0, SLICE_CRC_ERRORS, '1, 32'd2, "CRC errors of module 0");
+    ring_expect(1, SLICE_CRC_ERRORS, '1, 32'd3, "CRC errors of module 1");
+    ring_expect(2, SLICE_CRC_ERRORS, '1, 32'd2, "CRC errors of module 2");
+    ring_expect(3, SLICE_CRC_ERRORS, '1, 32'd2, "CRC errors of module 3");
+    ring_read(TOP_NODE, REPLAY_COUNT, value);
+    if (int'(value) < tx_replay_flits - replays) begin
+      errors++;
+      $display("ERROR %0d replays counted, %0d REPLAY flits sent", value, tx_replay_flits - replays);
+    end
+    ring_read(TOP_NODE, SEQ_DROP_COUNT, value);
+    $display("%0t %0d NAKs and %0d REPLAYs sent, %0d copies dropped", $realtime, tx_nak_flits - naks,
+             tx_replay_flits - replays, value);
+    if (value == 32'd0) begin
+      errors++;
+      $display("ERROR the design dropped no copy after the partner's acks overtook its replay");
+    end
+
+    // A corrupted SKIP slice in one module each way, and TRAIN flits lost in the retraining that follows
+    ups = u_partner.link_ups;
+    partner_injection(T_SKIP, 2, 1);
+    wait (u_partner.injections_left == 0);
+    partner_injection(T_TRAIN, 1, 3);
+    wait_link(6000, "a SKIP fault in module 2", ups);
+    wait_core(1000);
+    ring_expect(TOP_NODE, SKIP_FAULT_COUNT, '1, 32'd1, "SKIP fault count");
+    ring_expect(2, SLICE_SKIP_FAULTS, '1, 32'd1, "SKIP faults of module 2");
+    ring_expect(1, SLICE_SKIP_FAULTS, '1, 32'd0, "SKIP faults of module 1");
+    ups = u_partner.link_ups;
+    design_injection(T_SKIP, 3, 1);
+    wait (corrupt_done == corrupt_requested);
+    design_injection(T_TRAIN, 0, 3);
+    wait_link(6000, "a SKIP fault at the partner", ups);
+    wait_core(1000);
+    read_fresh(TOP_NODE, ERROR_STATUS, value);
+    if ((value[4:0] & 5'b10111) != 5'b10011) begin
+      errors++;
+      $display("ERROR error status %h after the error run", value);
+    end
+
+    // Single bit errors in the channel at random places and times
+    for (int i = 0; i < 6; i++) begin
+      rx_bit_error($urandom % 4);
+      wait_core(600 + $urandom % 400);
+    end
+    wait_core(1000);
+    drain(5000);
+    if (corrupt_done != 11) begin
+      errors++;
+      $display("ERROR %0d design flits corrupted, 11 requested", corrupt_done);
+    end
+    check_link_status("after the errors");
+  endtask
+
+  // Credits: both ingress pipelines stalled until both ends run out of credit, then released
+  task automatic run_credits();
+    int sent_before;
+    set_clocks(0);
+    set_channel(140, 2, 16);
+    reset_all();
+    release_all();
+    wait_link(6000, "reset", 0);
+    clear_status();
+    latency_enable = 1'b1;
+    traffic(100, 100);
+    ingress_mode = 2;
+    partner_ingress_mode = 2;
+    wait_core(2500);
+    sent_before = egress_sent;
+    wait_core(500);
+    if (egress_sent != sent_before || u_partner.credits != 0) begin
+      errors++;
+      $display("ERROR egress still flowing with both ingress ports stalled (%0d words, partner credits %0d)",
+               egress_sent - sent_before, u_partner.credits);
+    end
+    if (u_partner.receive_buffer.size() != TB_RXBUF) begin
+      errors++;
+      $display("ERROR partner receive buffer holds %0d of %0d entries", u_partner.receive_buffer.size(), TB_RXBUF);
+    end
+
+    // Release both, then random ready, then a sink that waits for valid
+    ingress_mode = 0;
+    partner_ingress_mode = 0;
+    wait_core(2000);
+    ingress_mode = 1;
+    ingress_rate = 40;
+    partner_ingress_mode = 1;
+    partner_ingress_rate = 70;
+    wait_core(3000);
+    ingress_mode = 3;
+    ingress_rate = 80;
+    traffic(60, 60);
+    wait_core(3000);
+    latency_enable = 1'b0;
+    drain(5000);
+    check_clean("after the credit run");
+    report_latency();
+  endtask
+
+  // Retraining in mid-traffic from either end, and a partner core reset whose first TRAIN frame is lost
+  task automatic run_retrain();
+    int ups;
+    int fresh;
+    int going_up;
+    set_clocks(0);
+    set_channel(120, 2, 10);
+    reset_all();
+    release_all();
+    wait_link(6000, "reset", 0);
+    traffic(90, 90);
+    ingress_mode = 1;
+    ingress_rate = 80;
+    partner_ingress_mode = 1;
+    partner_ingress_rate = 80;
+    wait_core(1500);
+
+    // Retrain from the ring, and a second request while training, which is ignored
+    ups = u_partner.link_ups;
+    fresh = u_partner.fresh_restarts;
+    design_retrain();
+    ring_write(TOP_NODE, LINK_CONTROL, 32'd1);
+    wait_link(6000, "a retrain request on the ring", ups);
+    wait_core(1500);
+    if (u_partner.link_ups != ups + 1 || u_partner.fresh_restarts != fresh) begin
+      errors++;
+      $display("ERROR %0d link-ups (%0d fresh) after one retrain request", u_partner.link_ups - ups,
+               u_partner.fresh_restarts - fresh);
+    end
+
+    // Retrain from the partner
+    ups = u_partner.link_ups;
+    partner_retrain_request();
+    wait_link(6000, "a retrain request at the partner", ups);
+    wait_core(1500);
+    if (u_partner.fresh_restarts != fresh) begin
+      errors++;
+      $display("ERROR a retrain without a reset restarted the sequence");
+    end
+
+    // The first sequenced flit after a link-up fails, in each direction
+    ups = u_partner.link_ups;
+    design_retrain();
+    design_injection(3'd7, 1, 1);
+    wait (u_partner.state != 4);
+    partner_injection(3'd7, 2, 1);
+    wait_link(6000, "a retrain with the first flits failing", ups);
+    wait_core(1500);
+    if (corrupt_done != corrupt_requested || u_partner.injections_left != 0) begin
+      errors++;
+      $display("ERROR no sequenced flit after the link-up to corrupt");
+    end
+
+    // A retrain at the partner while the design comes up, then one at the design while the partner comes up
+    ups = u_partner.link_ups;
+    design_retrain();
+    going_up = tx_train_up_flits;
+    wait (tx_train_up_flits != going_up);
+    partner_retrain_request();
+    wait_link(6000, "a partner retrain while the design came up", ups, 2);
+    wait_core(1500);
+    ups = u_partner.link_ups;
+    partner_retrain_request();
+    wait (u_partner.state == 3);
+    ring_write(TOP_NODE, LINK_CONTROL, 32'd1);
+    wait_link(6000, "a design retrain while the partner came up", ups, 2);
+    wait_core(1500);
+    if (u_partner.fresh_restarts != fresh) begin
+      errors++;
+      $display("ERROR a retrain without a reset restarted the sequence");
+    end
+
+    // Partner core reset with its first TRAIN frame lost. Words sent before the reset by the partner and before
+    // the link-up by the design may be lost, but never repeated or reordered.
+    ups = u_partner.link_ups;
+    @(negedge partner_clk);
+    partner_rst_n = 1'b0;
+    repeat (10) @(negedge partner_clk);
+    partner_rst_n = 1'b1;
+    inbound_loss_mark = inbound_pushed;
+    partner_injection(T_TRAIN, 0, 16);
+    wait_link(6000, "a partner core reset", ups);
+    outbound_loss_mark = outbound_pushed;
+    if (u_partner.fresh_restarts != fresh + 1) begin
+      errors++;
+      $display("ERROR the partner's core reset did not give a fresh restart");
+    end
+    wait_core(2000);
+    drain(5000);
+    check_link_status("after the retrains");
+  endtask
+
+  // Each clock domain's reset alone in mid-traffic, with repaired lanes in both directions
+  task automatic run_resets();
+    logic [31:0] value;
+    int ups;
+    int crc;
+    set_clocks(0);
+    set_channel(100, 2, 12);
+    reset_all();
+    repair_lanes(1, 18'h00020, 2, 18'h00400);
+    release_all();
+    wait_link(6000, "reset", 0);
+    clear_status();
+    traffic(90, 90);
+    ingress_mode = 1;
+    ingress_rate = 85;
+    wait_core(1000);
+
+    // Each receive domain alone: the link retrains and resumes without loss
+    for (int k = 0; k < 4; k++) begin
+      ups = u_partner.link_ups;
+      rx_reset_pulse(k, 12);
+      wait_link(6000, $sformatf("receive reset %0d", k), ups);
+      wait_core(800);
+    end
+    read_fresh(TOP_NODE, ERROR_STATUS, value);
+    if (value[8:5] != 4'hF || !value[4]) begin
+      errors++;
+      $display("ERROR error status %h after four receive resets", value);
+    end
+
+    // One module one word later, then back
+    ups = u_partner.link_ups;
+    rx_word_delay[2] = rx_word_delay[2] + 1;
+    wait_link(8000, "a module delay step", ups);
+    wait_core(800);
+    ups = u_partner.link_ups;
+    rx_word_delay[2] = rx_word_delay[2] - 1;
+    wait_link(8000, "a module delay step back", ups);
+    wait_core(800);
+
+    // Core reset alone with the partner's ingress stalled. Words taken by the design before the reset ends and
+    // words sent by the partner before the link is up again may be lost.
+    partner_ingress_mode = 2;
+    wait_core(600);
+    ups = u_partner.link_ups;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_core(12);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    outbound_loss_mark = outbound_pushed;
+    wait_link(6000, "a core reset", ups);
+    inbound_loss_mark = inbound_pushed;
+    wait_core(1000);
+    partner_ingress_mode = 1;
+    partner_ingress_rate = 70;
+    wait_core(1500);
+
+    // Ring reset alone: traffic goes on, a word in the first cycle after it is performed, and a later
+    // training keeps the repaired lanes although the ring-side maps are gone
+    crc = u_partner.crc_errors;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    wait_ring(10);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_read(TOP_NODE, LINK_STATUS, value);
+    wait_core(1000);
+    read_fresh(TOP_NODE, ERROR_STATUS, value);
+    if (value != 32'd0 || u_partner.crc_errors != crc) begin
+      errors++;
+      $display("ERROR error status %h and %0d CRC errors at the partner after a ring reset", value,
+               u_partner.crc_errors - crc);
+    end
+    ups = u_partner.link_ups;
+    design_retrain();
+    wait_link(6000, "a retrain after the ring reset", ups);
+    wait_core(1000);
+    drain(5000);
+    check_link_status("after the resets");
+  endtask
+
+  // Register ring: all five nodes, ring timing, sticky bits and counters
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    int naks;
+    set_clocks(0);
+    set_channel(80, 1, 6);
+    reset_all();
+
+    // A word sampled at edge k leaves after edge k+4, and every node passes it
+    ring_timing_check();
+    for (int node = 0; node < 16; node++) begin
+      ring_access(1'b0, node, 'h7FF, 32'hC0DE0000 + 32'(node), value);
+      if (value != ((node < 5) ? 32'd0 : 32'hC0DE0000 + 32'(node))) begin
+        errors++;
+        $display("ERROR read of the unused index in node %0d gave %h", node, value);
+      end
+    end
+    ring_write(TOP_NODE, 'h7FF, 32'hFFFFFFFF);
+    ring_expect(TOP_NODE, 'h7FF, '1, 32'd0, "a write to an unused index");
+    ring_back_to_back();
+
+    // Partition status while the receive domains are held in reset, and a write and read in consecutive cycles
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core(100);
+    read_fresh(TOP_NODE, LINK_STATUS, value);
+    if (value[10:7] != 4'hF || value[0]) begin
+      errors++;
+      $display("ERROR link status %h with every receive domain in reset", value);
+    end
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k, SLICE_STATUS, 32'hFFFFFFFF);
+      read_fresh(k, SLICE_STATUS, value);
+      if (value[15:8] != 8'(EB_DEPTH) || !value[0] || value[31:16] != 16'd0) begin
+        errors++;
+        $display("ERROR module %0d status %h in reset", k, value);
+      end
+      ring_write_read(k, RX_REPAIR, 32'h00000000, value);
+      if (value != 32'h80000000) begin
+        errors++;
+        $display("ERROR module %0d map read right after its write gave %h", k, value);
+      end
+    end
+
+    release_all();
+    wait_link(6000, "reset", 0);
+    traffic(80, 80);
+    wait_core(1000);
+    check_status_bits();
+    for (int k = 0; k < 4; k++) begin
+      read_fresh(k, SLICE_STATUS, value);
+      if (value[6:0] != 7'b1001010 || value[15:8] != 8'(EB_DEPTH)) begin
+        errors++;
+        $display("ERROR module %0d status %h with the link up", k, value);
+      end
+    end
+
+    // Sticky bits: a CRC error sets one, reads keep it, a zero write keeps it and a one clears it
+    ring_write(TOP_NODE, ERROR_STATUS, 32'h1FF);
+    ring_expect(TOP_NODE, ERROR_STATUS, '1, 32'd0, "error status after clearing");
+    ring_write(TOP_NODE, CRC_ERROR_COUNT, 32'd0);
+    ring_write(TOP_NODE, NAK_SENT_COUNT, 32'd0);
+    ring_write(TOP_NODE, REPLAY_COUNT, 32'd0);
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k, SLICE_CRC_ERRORS, 32'd0);
+    end
+    wait_ring(12);
+    naks = tx_nak_flits;
+    for (int i = 0; i < 3; i++) begin
+      partner_injection(T_DATA, i, 1);
+      wait_core(1200);
+    end
+    read_fresh(TOP_NODE, ERROR_STATUS, first);
+    ring_read(TOP_NODE, ERROR_STATUS, second);
+    if (!first[0] || !second[0]) begin
+      errors++;
+      $display("ERROR crc_error bit reads %b then %b after three CRC errors", first[0], second[0]);
+    end
+    ring_write(TOP_NODE, ERROR_STATUS, 32'd0);
+    ring_expect(TOP_NODE, ERROR_STATUS, 32'h1, 32'h1, "crc_error after writing zero");
+    ring_write(TOP_NODE, ERROR_STATUS, 32'h1);
+    ring_expect(TOP_NODE, ERROR_STATUS, 32'h1, 32'h0, "crc_error after writing one");
+
+    // Counters: three isolated errors count three, and each NAK sent counts once
+    ring_expect(TOP_NODE, CRC_ERROR_COUNT, '1, 32'd3, "CRC error count");
+    ring_expect(TOP_NODE, NAK_SENT_COUNT, '1, 32'(tx_nak_flits - naks), "NAK count against the NAKs at the pins");
+    for (int k = 0; k < 4; k++) begin
+      ring_expect(k, SLICE_CRC_ERRORS, '1, (k < 3) ? 32'd1 : 32'd0, $sformatf("CRC errors of module %0d", k));
+    end
+    ring_read(TOP_NODE, REPLAY_COUNT, value);
+    $display("%0t replays started %0d, REPLAY flits received %0d", $realtime, value, u_partner.replays_sent);
+    ring_write(TOP_NODE, CRC_ERROR_COUNT, 32'h1234);
+    read_fresh(TOP_NODE, CRC_ERROR_COUNT, value);
+    if (value != 32'd0) begin
+      errors++;
+      $display("ERROR CRC error count %0d after a clear", value);
+    end
+
+    // A zero write to the link control does nothing
+    ring_write(TOP_NODE, LINK_CONTROL, 32'd0);
+    ring_expect(TOP_NODE, LINK_CONTROL, '1, 32'd0, "link control after writing zero");
+    drain(4000);
+    check_link_status("in the ring run");
+  endtask
+
+  // Time one read through the ring in edges
+  task automatic ring_timing_check();
+    int edges;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b0;
+    ring_in_addr = {4'(TOP_NODE), 12'(LINK_STATUS)};
+    ring_in_data = 32'd0;
+    @(posedge ring_clk);
+    edges = 0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    while (!ring_out_valid && edges < 16) begin
+      @(posedge ring_clk);
+      edges++;
+    end
+    if (edges != 5 || ring_out_addr != {4'hF, 12'(LINK_STATUS)}) begin
+      errors++;
+      $display("ERROR ring word left after %0d edges with address %h", edges, ring_out_addr);
+    end
+  endtask
+
+  // A write and a read of one register in consecutive ring cycles
+  task automatic ring_write_read(input int node, input int index, input logic [31:0] data, output logic [31:0] value);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b1;
+    ring_in_addr = {4'(node), 12'(index)};
+    ring_in_data = data;
+    @(negedge ring_clk);
+    ring_in_write = 1'b0;
+    ring_in_data = 32'd0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    value = 32'hDEADDEAD;
+    repeat (8) begin
+      @(posedge ring_clk);
+      if (ring_out_valid && !ring_out_write && ring_out_addr == {4'(node - 5), 12'(index)}) begin
+        value = ring_out_data;
+      end
+    end
+  endtask
+
+  // Two words in consecutive cycles come out in consecutive cycles and in order
+  task automatic ring_back_to_back();
+    logic [15:0] first_addr;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b0;
+    ring_in_addr = {4'(7), 12'h011};
+    ring_in_data = 32'h11111111;
+    @(negedge ring_clk);
+    ring_in_addr = {4'(8), 12'h022};
+    ring_in_data = 32'h22222222;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    while (!ring_out_valid) begin
+      @(posedge ring_clk);
+    end
+    first_addr = ring_out_addr;
+    @(posedge ring_clk);
+    if (first_addr != {4'(2), 12'h011} || !ring_out_valid || ring_out_addr != {4'(3), 12'h022} ||
+        ring_out_data != 32'h22222222) begin
+      errors++;
+      $display("ERROR back-to-back ring words came out as %h then %b %h", first_addr, ring_out_valid, ring_out_addr);
+    end
+  endtask
+
+  task automatic check_status_bits();
+    logic [31:0] value;
+    read_fresh(TOP_NODE, LINK_STATUS, value);
+    if (value[31:26] != 6'd0 || value[15:11] != 5'd0) begin
+      errors++;
+      $display("ERROR unlisted bits set in link status %h", value);
+    end
+  endtask
+
+  // Lane repair and deskew: failed lanes both ways, lanes at 0 and 16 UI, a map written in mid-traffic
+  task automatic run_repair();
+    logic [31:0] found;
+    logic [31:0] value;
+    int ups;
+    int crc;
+    int naks;
+    set_clocks(0);
+    set_channel(100, 1, 16);
+    for (int k = 0; k < 4; k++) begin
+      for (int lane = 0; lane < 18; lane++) begin
+        rx_lane_delay[k][5*lane +: 5] = (lane % 2 == 1) ? 5'd16 : 5'd0;
+      end
+    end
+    reset_all();
+    repair_lanes(1, 18'h00810, 0, 18'h10080);
+    repair_lanes(3, 18'h20000, 2, 18'h00001);
+    release_all();
+    wait_link(6000, "reset", 0);
+    clear_status();
+    traffic(90, 90);
+    wait_core(1500);
+    for (int k = 0; k < 4; k++) begin
+      check_found_offsets(k);
+    end
+
+    // A map written in mid-traffic waits for the next training
+    crc = u_partner.crc_errors;
+    naks = tx_nak_flits;
+    ring_write(0, RX_REPAIR, repair_word(18'h00200));
+    partner_tx_map[17:0] = 18'h00200;
+    wait_core(1500);
+    if (u_partner.crc_errors != crc || tx_nak_flits != naks) begin
+      errors++;
+      $display("ERROR a map write in mid-traffic disturbed the link");
+    end
+    ups = u_partner.link_ups;
+    design_retrain();
+    wait_link(6000, "a retrain for the new map", ups);
+    rx_lane_failed[0] = 18'h00200;
+    naks = tx_nak_flits;
+    wait_core(1500);
+    if (tx_nak_flits != naks) begin
+      errors++;
+      $display("ERROR the design NAKed with lane 9 of module 0 failed and repaired");
+    end
+    check_found_offsets(0);
+
+    // Fix lanes 0 to 3 of module 1 at their found values, then hand them back to the search
+    ring_read(1, DESKEW_FOUND, found);
+    ring_write(1, DESKEW_OVERRIDE, found | 32'h20202020);
+    ups = u_partner.link_ups;
+    design_retrain();
+    wait_link(6000, "a retrain with lanes fixed", ups);
+    wait_core(1000);
+    read_fresh(1, LANE_STATUS, value);
+    if (value != 32'h000FFFFF) begin
+      errors++;
+      $display("ERROR module 1 lane status %h with lanes 0 to 3 fixed", value);
+    end
+    ring_write(1, DESKEW_OVERRIDE, 32'd0);
+    ups = u_partner.link_ups;
+    design_retrain();
+    wait_link(6000, "a retrain with the override cleared", ups);
+    wait_core(1000);
+    read_fresh(1, LANE_STATUS, value);
+    if (value != 32'h0000FFFF) begin
+      errors++;
+      $display("ERROR module 1 lane status %h after the override was cleared", value);
+    end
+    check_found_offsets(1);
+    drain(5000);
+    check_link_status("after the repairs");
+  endtask
+
+  // Run selection
+  initial begin
+    errors = 0;
+    seed = 1;
+    period_ns = 1.0;
+    ppm = 0;
+    core_period_fs = 0;
+    partner_period_fs = 0;
+    ring_period_fs = 0;
+    for (int k = 0; k < 4; k++) begin
+      rx_offset_fs[k] = 0;
+      rx_word_delay[k] = 8;
+      rx_lane_delay[k] = '0;
+      rx_lane_failed[k] = '0;
+      tx_lane_failed[k] = '0;
+      rx_flip_mask[k] = '0;
+      rx_flip[k] = 1'b0;
+      tx_flip_mask[k] = 144'(1) << 43;
+    end
+    tx_word_delay = 8;
+    partner_tx_map = '0;
+    partner_rx_map = '0;
+    monitor_map = '0;
+    core_rst_n = 1'b0;
+    rx_rst_n_0 = 1'b0;
+    rx_rst_n_1 = 1'b0;
+    rx_rst_n_2 = 1'b0;
+    rx_rst_n_3 = 1'b0;
+    ring_rst_n = 1'b0;
+    partner_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    partner_retrain = 1'b0;
+    partner_hold_acks = 1'b0;
+    partner_ignore_acks = 1'b0;
+    partner_inject = 1'b0;
+    partner_inject_type = '0;
+    partner_inject_module = '0;
+    partner_inject_count = 0;
+    egress_enable = 1'b0;
+    egress_rate = 0;
+    egress_limit = -1;
+    egress_repeat = 1'b0;
+    ingress_mode = 2;
+    ingress_rate = 100;
+    partner_egress_enable = 1'b0;
+    partner_egress_rate = 0;
+    partner_egress_limit = -1;
+    partner_ingress_mode = 0;
+    partner_ingress_rate = 100;
+    outbound_loss_mark = 0;
+    inbound_loss_mark = 0;
+    tx_corrupt_type = '0;
+    tx_corrupt_module = 0;
+    corrupt_requested = 0;
+
+    monitor_checks = 1'b0;
+    idle_only = 1'b0;
+    latency_enable = 1'b0;
+    ring_timeouts = 0;
+    watchdog_cycles = 60000;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      period_ns = 1.0;
+    end
+    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+
+    check_vectors();
+
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "ppm_fast": run_ppm(300);
+      "ppm_slow": run_ppm(-300);
+      "errors": run_errors();
+      "credits": run_credits();
+      "retrain": run_retrain();
+      "resets": run_resets();
+      "ring": run_ring();
+      "repair": run_repair();
+      default: begin
+        errors++;
+        $display("ERROR unknown run %s", test_name);
+      end
+    endcase
+    finish_run();
+  end
+
+  // Stop a run that hangs
+  initial begin
+    wait (core_period_fs > 0);
+    repeat (watchdog_cycles) @(posedge core_clk);
+    $display("%0t ERROR watchdog: run %s did not finish in %0d cycles", $realtime, test_name, watchdog_cycles);
+    summary();
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
