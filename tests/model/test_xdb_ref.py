@@ -1,5 +1,6 @@
 # Reference model checks
 
+import re
 import random
 import shutil
 import subprocess
@@ -462,9 +463,9 @@ def simulator_command(build, sources, depth):
 @pytest.mark.parametrize("depth", [6, 8, 12])
 def test_package_against_model(tmp_path, depth):
     package = (ROOT / "rtl" / "xdb_pkg.sv").read_text()
-    pattern = "localparam int EB_DEPTH = 8;"
-    assert pattern in package, "EB_DEPTH declaration not found in rtl/xdb_pkg.sv"
-    (tmp_path / "xdb_pkg.sv").write_text(package.replace(pattern, f"localparam int EB_DEPTH = {depth};"))
+    declaration = re.compile(r"localparam int EB_DEPTH = \d+;")
+    assert declaration.search(package), "EB_DEPTH declaration not found in rtl/xdb_pkg.sv"
+    (tmp_path / "xdb_pkg.sv").write_text(declaration.sub(f"localparam int EB_DEPTH = {depth};", package))
     sources = [tmp_path / "xdb_pkg.sv", Path(__file__).with_name("xdb_pkg_harness.sv")]
 
     command = simulator_command(tmp_path, sources, depth)
