@@ -105,22 +105,23 @@ if {$chain_ends} {
 }
 
 # Gray write pointers, rx_clk_N to core_clk
-# Each partition's pointer bus runs from its pin to the two-stage synchronizer just north of it. Leaving
-# out clock latency also leaves out the tree inside the partition's view, so the bound covers each bit
-# from its pointer register to its synchronizer: 100 ps inside the partition and 100 ps here. That keeps
-# the specification's 800 ps delay, and holds bit-to-bit skew within 150 ps after a clock to output of
-# at least 50 ps.
-set_max_delay -ignore_clock_latency 200 -through [get_pins u_slice_*/eb_wr_ptr_gray*]
+# Each partition's pointer bus runs from its pin to the two-stage synchronizer just north of it. The
+# bound covers each bit from its pointer register to its synchronizer: 120 ps inside the partition and
+# 80 ps here, which gives the buffer's skew tolerance its 200 ps bus and keeps the specification's 800 ps
+# delay and 150 ps bit-to-bit skew. Leaving out clock latency does not leave out the receive clock tree
+# inside a partition's view, whose arcs start at its rx_clk pin, so the bound adds the tree's insertion
+# at the pointer registers that the partition's view step publishes (none before the tree is built).
+set slice_rx_latency 0
+set latency_file [file join [file dirname [info script]] .. .. build xdb_slice views xdb_slice_latency.tcl]
+if {[info exists ::env(XDB_SLICE_LATENCY)]} {
+  set latency_file $::env(XDB_SLICE_LATENCY)
+}
+if {[file exists $latency_file]} {
+  source $latency_file
+}
+set_max_delay -ignore_clock_latency [expr {200 + $slice_rx_latency}] -through [get_pins u_slice_*/eb_wr_ptr_gray*]
 # The synchronizers take any value, so the pointers keep no hold check.
 set_false_path -hold -through [get_pins u_slice_*/eb_wr_ptr_gray*]
-
-# Retrain request, core_clk to rx_clk_N
-# The only paths from core_clk into the receive clocks carry eb_train_req, a level from a core_clk
-# register here that each partition takes into its rx_clk domain by a synchronizer. It is held until
-# seen, so one period bounds it.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks rx_clk_*]
-# A held level needs no hold check at the synchronizer.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_*]
 
 # Ring registers, core_clk and ring_clk
 # The ring registers reach the core domain by request and acknowledge with held data, and core status

@@ -15,17 +15,24 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Functional mode
-# Hold test_mode low so that each root mux passes its functional clock, the clock gates follow their enables
-# and the reset synchronizers act.
-set_case_analysis 0 [get_ports test_mode]
-# Hold scan_en low because the chains only shift in the shift mode, which times them.
-set_case_analysis 0 [get_ports scan_en]
-# Hold the scan inputs low as well. The scan cells keep their checks at the scan input whatever scan_en
-# holds, so a free scan input would start paths that no functional data takes.
-set_case_analysis 0 [get_ports scan_in*]
-# Hold scan_clk low as the tester does outside test. Synthesis may build a root mux from gates that
-# keep an arc from the unselected clock, and the timer would trace scan_clk into the tree through it.
-set_case_analysis 0 [get_ports scan_clk]
+# The timing views serve the top in both modes, so they are written with the test inputs free and
+# scan_clk running: each root mux then passes both clocks, and the view keeps the arcs from scan_clk
+# that the top's shift mode times, the rx chain's end among them.
+if {$timing_view} {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+} else {
+  # Hold test_mode low so that each root mux passes its functional clock, the clock gates follow their
+  # enables and the reset synchronizers act.
+  set_case_analysis 0 [get_ports test_mode]
+  # Hold scan_en low because the chains only shift in the shift mode, which times them.
+  set_case_analysis 0 [get_ports scan_en]
+  # Hold the scan inputs low as well. The scan cells keep their checks at the scan input whatever scan_en
+  # holds, so a free scan input would start paths that no functional data takes.
+  set_case_analysis 0 [get_ports scan_in*]
+  # Hold scan_clk low as the tester does outside test. Synthesis may build a root mux from gates that
+  # keep an arc from the unselected clock, and the timer would trace scan_clk into the tree through it.
+  set_case_analysis 0 [get_ports scan_clk]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -88,15 +95,16 @@ set chain_ends 0
 foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only -flat] {
   incr chain_ends [get_property $pin is_register_clock]
 }
-if {$chain_ends} {
+if {$chain_ends && !$timing_view} {
   set_false_path -to [get_ports scan_out*]
 }
 
 # Gray write pointer
 # The pointer crosses to the top's core_clk synchronizers, so it has no clocked budget. Each bit goes from
-# its rx_clk register straight to the pin within 100 ps, and the top keeps its own part within 100 ps, so
-# that a path of at most 200 ps after a clock to output of at least 50 ps holds bit-to-bit skew within 150 ps.
-set_max_delay -ignore_clock_latency 100 -to [get_ports eb_wr_ptr_gray*]
+# its rx_clk register straight to the pin within 120 ps (the scan twin's inverted output, an inverter
+# and the port buffer), and the top keeps its own part within 80 ps, so that a path of at most 200 ps
+# holds bit-to-bit skew within 150 ps.
+set_max_delay -ignore_clock_latency 120 -to [get_ports eb_wr_ptr_gray*]
 # The synchronizers in the top take any value, so the pointer keeps no hold check.
 set_false_path -hold -to [get_ports eb_wr_ptr_gray*]
 
