@@ -25,17 +25,25 @@ endef
 # Results folder of the stock flow
 flow_results = $(XDB_BUILD)/$(1)/results/asap7/$(1)/base
 
+# Tree builder options
+# The tree builder spends skew on data paths unless a bound is given. 40 ps leaves room under the 80 ps
+# limit for routing and for the SRAM pins hung on the tree afterwards. Left to itself it filled leaf
+# clusters to about 16 registers, which took the partition's rx_clk tree to ten levels and 362 ps.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -sink_clustering_size $(XDB_CTS_CLUSTER_SIZE)
+
 # Run the stock flow of a level
-# Arguments: level, constraints, make targets. The router takes the stock flow's commands, and the
-# synthesized files are passed to make as old, so the stock synthesis never runs over them.
+# Arguments: level, constraints, make targets, further variables. The router takes the stock flow's
+# commands, and the synthesized files are passed to make as old, so the stock synthesis never runs over
+# them. The constraints go in twice, since the stock flow drops SDC_FILE after placement.
 define run_flow
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(XDB_ROOT)/flow/$(1)/config.mk WORK_HOME=$(XDB_BUILD)/$(1) \
 	  XDB_BUILD=$(XDB_BUILD) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
-	  SDC_FILE=$(abspath $(2)) 'DONT_USE_CELLS=$(XDB_DONT_USE)' \
-	  SYNTH_NETLIST_FILES=$(XDB_BUILD)/$(1)/synth/$(1).v \
+	  SDC_FILE=$(abspath $(2)) XDB_SDC=$(abspath $(2)) 'DONT_USE_CELLS=$(XDB_DONT_USE)' \
+	  'CTS_ARGS=$(PNR_CTS_ARGS)' SYNTH_NETLIST_FILES=$(XDB_BUILD)/$(1)/synth/$(1).v \
 	  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc \
-	  $(3)
+	  $(4) $(3)
 endef
 
 # Run a script of OpenROAD commands in the router
