@@ -22,9 +22,15 @@ SLICE_RESULTS := $(call flow_results,xdb_slice)
 TOP_RESULTS := $(call flow_results,alvar_xdb)
 LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
+CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl
+ROUTE_SCRIPTS := flow/route_check.tcl flow/image.tcl
 
-.PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice views-slice equivalence-slice synth-top \
-  place-top early floorplan-check place-check place-check-slice place-check-top floorplan-check-slice floorplan-check-top signoff FORCE
+# The partition's views come from its routed layout once that exists, and from its placement before
+SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE)/route.done),6_final,3_place)
+
+.PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
+  equivalence-slice synth-top place-top cts-top route-top gds early floorplan-check place-check place-check-slice \
+  place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top FORCE
 
 model:
 	$(MAKE) -C model
@@ -51,17 +57,33 @@ $(SLICE)/place.stamp: $(SLICE)/synth.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(SLICE)/synth/xdb_slice.v $(SLICE_SDC) flow/xdb_slice/config.mk \
 	  flow/xdb_slice/pins.tcl flow/xdb_slice/pdn.tcl $(LAYOUT_SCRIPTS)
 
+$(SLICE)/cts.stamp: $(SLICE)/place.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) flow/xdb_slice/config.mk $(CLOCK_SCRIPTS)
+
+$(SLICE)/route.stamp: $(SLICE)/cts.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc $(SLICE_SDC) flow/xdb_slice/config.mk \
+	  $(ROUTE_SCRIPTS)
+
 $(SLICE)/views.stamp: $(SLICE)/place.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) flow/xdb_slice/views.tcl
+	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) flow/xdb_slice/views.tcl
 
 $(TOP)/synth.stamp: $(SLICE)/views.done FORCE
 	@$(PYTHON) flow/stamp.py $@ design.json $(TOP_FILES) $(TOP_SDC) tools/synth.tcl flow/common.mk \
-	  $(SLICE)/views/xdb_slice_slow.lib "value:$(ASAP7_USE_VT)"
+	  $(SLICE)/views/xdb_slice_slow.lib $(SLICE)/views/xdb_slice_latency.tcl "value:$(ASAP7_USE_VT)"
 
 $(TOP)/place.stamp: $(TOP)/synth.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP)/synth/alvar_xdb.v $(TOP_SDC) flow/alvar_xdb/config.mk \
 	  flow/alvar_xdb/pins.tcl flow/alvar_xdb/macros.tcl flow/alvar_xdb/pdn.tcl \
-	  $(SLICE)/views/xdb_slice.lef $(SLICE)/views/xdb_slice_slow.lib $(LAYOUT_SCRIPTS)
+	  $(SLICE)/views/xdb_slice.lef $(SLICE)/views/xdb_slice_slow.lib $(SLICE)/views/xdb_slice_latency.tcl \
+	  $(LAYOUT_SCRIPTS)
+
+$(TOP)/cts.stamp: $(TOP)/place.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/alvar_xdb/config.mk $(CLOCK_SCRIPTS) \
+	  $(SLICE)/views/xdb_slice_slow.lib $(SLICE)/views/xdb_slice_fast.lib
+
+$(TOP)/route.stamp: $(TOP)/cts.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SDC) flow/alvar_xdb/config.mk \
+	  $(ROUTE_SCRIPTS) $(SLICE_RESULTS)/6_final.gds
 
 # Partition
 synth-slice: $(SLICE)/synth.done
@@ -76,6 +98,20 @@ $(SLICE)/place.done: $(SLICE)/place.stamp
 	$(call place_level,xdb_slice,$(SLICE_SDC),)
 	@touch $@
 
+cts-slice: $(SLICE)/cts.done
+
+$(SLICE)/cts.done: $(SLICE)/cts.stamp
+	$(call run_flow,xdb_slice,$(SLICE_SDC),do-cts,$(LATE_STAGES))
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/shift_hold.tcl,4_2_shift_hold,$(LATE_STAGES))
+	@grep -q "^shift:" $(SLICE)/reports/asap7/xdb_slice/base/clock_summary.txt
+	@touch $@
+
+route-slice: $(SLICE)/route.done
+
+$(SLICE)/route.done: $(SLICE)/route.stamp
+	$(call route_level,xdb_slice,$(SLICE_SDC))
+	@touch $@
+
 views-slice: $(SLICE)/views.done
 
 $(SLICE)/views.done: $(SLICE)/views.stamp
@@ -84,11 +120,13 @@ $(SLICE)/views.done: $(SLICE)/views.stamp
 	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_typical,$(call view_corner,typical,TC))
 	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_fast,$(call view_corner,fast,BC))
 	@test -s $(SLICE)/views/xdb_slice.lef && test -s $(SLICE)/views/xdb_slice_slow.lib \
-	  && test -s $(SLICE)/views/xdb_slice_typical.lib && test -s $(SLICE)/views/xdb_slice_fast.lib
+	  && test -s $(SLICE)/views/xdb_slice_typical.lib && test -s $(SLICE)/views/xdb_slice_fast.lib \
+	  && test -s $(SLICE)/views/xdb_slice_latency.tcl
 	@touch $@
 
 # One corner's libraries in each session, and constraints without driving cells
-view_corner = CORNER=$(2) XDB_VIEW_CORNER=$(1) XDB_VIEW_SDC=$(abspath $(SLICE_SDC)) TIMING_VIEW=1
+view_corner = CORNER=$(2) XDB_VIEW_CORNER=$(1) XDB_VIEW_SDC=$(abspath $(SLICE_SDC)) TIMING_VIEW=1 \
+  XDB_VIEW_STAGE=$(SLICE_VIEW_STAGE)
 
 equivalence-slice: $(SLICE)/place.done
 	$(call prove_partition,$(SLICE)/equivalence,$(SLICE_FILES))
@@ -108,11 +146,51 @@ $(TOP)/place.done: $(TOP)/place.stamp
 	$(call place_level,alvar_xdb,$(TOP_SDC),--partition-lef $(SLICE)/views/xdb_slice.lef,$(TOP_DETAIL))
 	@touch $@
 
+cts-top: $(TOP)/cts.done
+
+$(TOP)/cts.done: $(TOP)/cts.stamp
+	$(call run_flow,alvar_xdb,$(TOP_SDC),do-cts,$(LATE_STAGES))
+	$(call run_script,alvar_xdb,$(XDB_ROOT)/flow/shift_hold.tcl,4_2_shift_hold,$(LATE_STAGES))
+	@grep -q "^shift:" $(TOP)/reports/asap7/alvar_xdb/base/clock_summary.txt
+	@touch $@
+
+route-top: $(TOP)/route.done
+
+$(TOP)/route.done: $(TOP)/route.stamp
+	$(call route_level,alvar_xdb,$(TOP_SDC),XDB_DETAIL_IMAGE=$(XDB_ROOT)/doc/images/alvar_xdb_routed_west.png \
+	  XDB_DETAIL_HIDDEN=Nets/Signal)
+	@touch $@
+
+# Both levels to GDS, the partition first
+# The top is built on the routed partition's views, so its synthesis waits for them.
+gds:
+	$(MAKE) route-slice
+	$(MAKE) views-slice
+	$(MAKE) route-top
+
+# Stages after placement are repaired at both corners
+LATE_STAGES = CORNERS="$(XDB_CORNERS)"
+
+# Route a level, stream its GDS and draw it
+# Arguments: level, constraints, further variables for the picture. The run stops after global routing
+# when the level's limits on overflow and setup slack are passed.
+define route_level
+	@echo "route: $(1)"
+	$(call run_flow,$(1),$(2),do-5_1_grt,$(LATE_STAGES))
+	$(call run_flow,$(1),$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(LATE_STAGES))
+	@test -s $(call flow_results,$(1))/6_final.def && test -s $(call flow_results,$(1))/6_final.gds
+	QT_QPA_PLATFORM=offscreen XDB_DEF=$(call flow_results,$(1))/6_final.def \
+	  XDB_IMAGE=$(XDB_ROOT)/doc/images/$(1)_routed.png XDB_LEFS="$(XDB_IMAGE_LEFS)" $(3) \
+	  openroad -exit -no_splash -no_init flow/image.tcl > $(XDB_BUILD)/$(1)/image_routed.log 2>&1 \
+	  || (tail -20 $(XDB_BUILD)/$(1)/image_routed.log; false)
+endef
+
 # Place a level and draw it
 define place_level
 	@echo "place: $(1)"
 	$(PYTHON) flow/floorplan.py $(1) --netlist $(XDB_BUILD)/$(1)/synth/$(1).v --out $(XDB_BUILD)/$(1) $(3)
-	@rm -rf $(XDB_BUILD)/$(1)/results $(XDB_BUILD)/$(1)/logs $(XDB_BUILD)/$(1)/reports $(XDB_BUILD)/$(1)/objects
+	@rm -rf $(XDB_BUILD)/$(1)/results $(XDB_BUILD)/$(1)/logs $(XDB_BUILD)/$(1)/reports $(XDB_BUILD)/$(1)/objects \
+	  $(XDB_BUILD)/$(1)/cts.done $(XDB_BUILD)/$(1)/route.done
 	@mkdir -p $(call flow_results,$(1))
 	@cp $(XDB_BUILD)/$(1)/synth/$(1).v $(call flow_results,$(1))/1_2_yosys.v
 	@cp $(XDB_BUILD)/$(1)/synth/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc
@@ -159,11 +237,20 @@ early: place-slice synth-top
 	signoff run signoff/xdb_slice.toml --early $(SLICE_RESULTS)/3_place.def
 	signoff run signoff/alvar_xdb.toml --early $(TOP)/synth/alvar_xdb.v
 
-# Sign-off so far
-# The flow ends at placement for now, so this runs the early sign-off on both placed levels.
-signoff: place-slice equivalence-slice place-top floorplan-check
-	signoff run signoff/xdb_slice.toml --early $(SLICE_RESULTS)/3_place.def
-	signoff run signoff/alvar_xdb.toml --early $(TOP_RESULTS)/3_place.def
+# Sign-off of both levels, the partition first
+# Each sign-off run keeps its own folder under build/signoff, and the project's checks keep theirs
+# under build/checks.
+signoff: gds
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+
+signoff-slice:
+	$(MAKE) equivalence-slice floorplan-check-slice place-check-slice scan-check-slice xcheck-slice
+	signoff run signoff/xdb_slice.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/xdb_slice
+
+signoff-top:
+	$(MAKE) floorplan-check-top place-check-top scan-check-top xcheck-top gray-report
+	signoff run signoff/alvar_xdb.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb
 
 FORCE:
 

@@ -4,11 +4,24 @@ export PLATFORM = asap7
 export XDB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export XDB_BUILD ?= $(XDB_ROOT)/build
 
+# The partition's rx_clk insertion at its pointer registers, which the top's constraints add to the
+# bound on each pointer bit
+export XDB_SLICE_LATENCY ?= $(XDB_BUILD)/xdb_slice/views/xdb_slice_latency.tcl
+
 # Cell libraries
 # RVT comes first, so flops and clock buffers are RVT. LVT serves the late paths. Placement is timed
-# at the slow corner alone.
+# at the slow corner alone, and the stages from the clock tree on are repaired at both corners.
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
+XDB_CORNERS = slow fast
+
+# Clock tree
+# Each leaf buffer drives up to 32 registers, which keeps the rx_clk tree of the partition at seven
+# levels and under its 350 ps.
+XDB_CTS_CLUSTER_SIZE = 32
+
+# Delay cells for hold repair after the tree
+export XDB_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Cells kept out of the layout
 # The platform sets this list itself, so the flow passes it on make's command line.

@@ -13,7 +13,8 @@ export XDB_PLANNED_CELLS = 16000
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(XDB_PARTITION_VIEWS)/xdb_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(XDB_PARTITION_VIEWS)/xdb_slice_slow.lib
-export GDS_ALLOW_EMPTY = fakeram.* xdb_slice
+export ADDITIONAL_GDS = $(XDB_BUILD)/xdb_slice/results/asap7/xdb_slice/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Floorplan
 # Utilization counts the top's own cells and the SRAMs over the core less partitions and channels.
@@ -53,3 +54,28 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XDB_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(XDB_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(XDB_ROOT)/flow/place_report.tcl
 export XDB_SCAN_CHAINS = core_clk:12,13,14 ring_clk:15
+
+# Clock tree
+# core_clk aims at a mean of 560 ps at the top's registers at the slow corner, which keeps every
+# register under 600 ps, and is padded at its port if the tree comes in earlier. The partitions publish
+# their own tree in their views, so the builder drives their core_clk pins that much earlier. The SRAM
+# clock pins are hung on the register tree after the build.
+export PRE_CTS_TCL = $(XDB_ROOT)/flow/clock_prepare.tcl
+export POST_CTS_TCL = $(XDB_ROOT)/flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export XDB_SHIFT_SDC = $(XDB_ROOT)/flow/constraints/alvar_xdb_shift.sdc
+export XDB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export XDB_CLOCK_AIMS = core_clk:560
+export XDB_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export XDB_SRAM_CLOCK_DRIVER = BUFx12f_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 15
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(XDB_PARTITION_VIEWS)/xdb_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(XDB_PARTITION_VIEWS)/xdb_slice_fast.lib
+
+# Routing
+# The run stops after global routing when it overflows or misses setup by more than these.
+export POST_GLOBAL_ROUTE_TCL = $(XDB_ROOT)/flow/route_check.tcl
+export XDB_OVERFLOW_LIMIT = 10
+export XDB_SETUP_LIMIT = 30

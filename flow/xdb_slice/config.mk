@@ -30,3 +30,25 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XDB_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(XDB_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(XDB_ROOT)/flow/place_report.tcl
 export XDB_SCAN_CHAINS = rx_clk:0 core_clk:1 ring_clk:2
+
+# Clock tree
+# The tree is built for rx_clk, core_clk, ring_clk and scan_clk behind the root muxes. rx_clk aims at
+# a mean of 250 ps at the slow corner and is padded at its port if the tree comes in earlier. It must
+# stay below the 350 ps at which the PHY data changes. core_clk keeps the tree's own insertion, which
+# the partition's views publish to the top.
+export PRE_CTS_TCL = $(XDB_ROOT)/flow/clock_prepare.tcl
+export POST_CTS_TCL = $(XDB_ROOT)/flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export XDB_SHIFT_SDC = $(XDB_ROOT)/flow/constraints/xdb_slice_shift.sdc
+export XDB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export XDB_CLOCK_AIMS = rx_clk:250
+export XDB_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 15
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Routing
+# The run stops after global routing when it overflows or misses setup by more than these.
+export POST_GLOBAL_ROUTE_TCL = $(XDB_ROOT)/flow/route_check.tcl
+export XDB_OVERFLOW_LIMIT = 10
+export XDB_SETUP_LIMIT = 30

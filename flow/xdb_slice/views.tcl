@@ -4,14 +4,23 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set views $::env(XDB_BUILD)/xdb_slice/views
 set corner $::env(XDB_VIEW_CORNER)
+set stage $::env(XDB_VIEW_STAGE)
 
-# Load the placed partition with constraints that name no driving cell
+# Load the partition with constraints that name no driving cell
 # A driving cell on the clock port would be counted into every arc of the model, so the constraints
-# are read with TIMING_VIEW set, which leaves the drivers out.
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(XDB_VIEW_SDC)
+# are read with TIMING_VIEW set, which leaves the drivers out. A routed partition is read with its
+# built tree and extracted wires, so the arcs carry the tree's own insertion.
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage == "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(XDB_VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_sdc $::env(XDB_VIEW_SDC)
+  estimate_parasitics -placement
+}
 
 # Write one corner's timing model, and the abstract once
 set_clock_latency -source 0 [all_clocks]
@@ -19,4 +28,26 @@ write_timing_model -library_name xdb_slice_$corner $views/xdb_slice_$corner.lib
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/xdb_slice.lef
 }
-puts "views: wrote the $corner view of xdb_slice"
+
+# Publish the rx_clk insertion at the pointer registers
+# The top's bound on each Gray pointer bit starts at the partition's rx_clk pin, since the view's arcs
+# carry the tree, so it adds this latest arrival at the slow corner. A placed partition has no tree.
+if {$corner == "slow"} {
+  set latency 0.0
+  if {$stage == "6_final"} {
+    foreach pin [get_fanin -to [get_ports eb_wr_ptr_gray*] -startpoints_only -flat] {
+      with_output_to_variable text [list report_arrival -digits 3 $pin]
+      set head "(rx_clk ^) r "
+      set at [string first $head $text]
+      if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+        set latency [expr {max($latency, $late)}]
+      }
+    }
+  }
+  set channel [open $views/xdb_slice_latency.tcl w]
+  puts $channel "# rx_clk insertion at the Gray pointer registers, ps, slow corner"
+  puts $channel [format "set slice_rx_latency %.1f" $latency]
+  close $channel
+  puts [format "views: rx_clk reaches the pointer registers at %.1f ps" $latency]
+}
+puts "views: wrote the $corner view of xdb_slice from $stage"

@@ -1,0 +1,166 @@
+Runs
+====
+
+Each row is one build of a level. Slack is the flow's own figure at the slow corner for setup and at
+the fast corner for hold, at the last stage reached, unless the note names sign-off. Overflow is the
+number of tracks over capacity after the last global route. Cells and area leave out fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC count
+     - cells
+     - area um2
+     - note
+   * - first-placement
+     - 2026-12-20
+     - top
+     - placement
+     - -4.8
+     - -4.8
+     - not timed
+     - not run
+     - not run
+     - 30,588
+     - 4,354
+     - views from the placed partition
+   * - first-placement
+     - 2026-12-20
+     - partition
+     - placement
+     - +3.1
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 16,570
+     - 2,703
+     -
+   * - partition-clock-tree
+     - 2026-12-20
+     - partition
+     - GDS
+     - -4.5
+     - -21.3
+     - +13.7
+     - 4
+     - 0
+     - not recorded
+     - 2,908
+     - first tree and route; rx_clk at 358 to 365 ps on the next netlist
+   * - partition-route
+     - 2026-12-20
+     - partition
+     - GDS
+     - -4.2
+     - -19.9
+     - +10.6
+     - 4
+     - 0
+     - not recorded
+     - 2,908
+     - sign-off slack, electrical and clocks: port buffers and shift hold fail
+   * - partition-route
+     - 2026-12-20
+     - partition
+     - GDS
+     - +4.0
+     - 0
+     - +15.0
+     - 3
+     - 0
+     - 18,336
+     - 2,894
+     - port buffers, shift hold repair, 120 ps pointer bound; hold buffers 886 at the tree, 63 for shift, 273 at global route; sign-off slack, electrical and clocks pass (setup +9.5, hold +8.8)
+   * - top-clock-tree
+     - 2026-12-20
+     - top
+     - global route
+     - -106.5
+     - -1,831.1
+     - +5.5
+     - 0
+     - not run
+     - 39,413 at the tree
+     - not recorded
+     - SRAM clocks on leaf nets; stopped at the setup limit
+   * - top-clock-tree
+     - 2026-12-20
+     - top
+     - global route
+     - -82.0
+     - -1,504.3
+     - +6.8
+     - 0
+     - not run
+     - 39,422 at the tree
+     - not recorded
+     - SRAM buffer beside the branch; stopped at the setup limit
+   * - top-clock-tree
+     - 2026-12-20
+     - top
+     - global route
+     - -77.2
+     - -1,133.2
+     - +12.9
+     - 0
+     - not run
+     - 38,500 at the tree
+     - not recorded
+     - strong SRAM buffer, second pass; stopped at the setup limit
+   * - top-clock-tree
+     - 2026-12-20
+     - top
+     - GDS
+     - -68.3
+     - -572.7
+     - +9.5
+     - 0
+     - 0
+     - 44,701
+     - 5,422
+     - the same run routed past the stop for its router figures and picture; hold buffers 6,407 at the tree, 781 for shift, 3,704 at global route; timing open
+   * - top-clock-tree
+     - 2026-12-20
+     - top
+     - global route
+     - -106.3
+     - -2,348.5
+     - +15.1
+     - 0
+     - not run
+     - 37,747 at the tree
+     - not recorded
+     - partition views with delay cells in its global-route repair; top registers at 644 to 663 ps, over the limit
+   * - top-clock-tree
+     - 2026-12-20
+     - top
+     - GDS
+     - -105.6
+     - -1,691.9
+     - +24.8
+     - 0
+     - 0
+     - 45,476
+     - 5,440
+     - views with scan_clk kept; registers at 611 to 644 ps; hold buffers 6,314 at the tree, 6,773 for shift, 1,947 at global route; routed past the stop; timing open
+   * - top-clock-tree
+     - 2026-12-20
+     - top
+     - GDS
+     - -97.0
+     - -1,364.2
+     - not recorded
+     - 0
+     - 0
+     - 46,837
+     - 5,546
+     - BUFx16f at the bare input ports for scan_clk; 6,621 shift hold buffers against 6,773, so the change was dropped
