@@ -28,6 +28,8 @@ module alvar_xdb_tb;
   logic    rx_clk_2;
   logic    rx_clk_3;
   logic    ring_clk;
+  logic    ring_clock_free;
+  logic    ring_clock_on = 1'b1;
   logic    core_rst_n;
   logic    rx_rst_n_0;
   logic    rx_rst_n_1;
@@ -42,7 +44,10 @@ module alvar_xdb_tb;
   xdb_tb_clock u_rx_clock_1 (.period_fs(partner_period_fs), .offset_fs(rx_offset_fs[1]), .clk(rx_clk_1));
   xdb_tb_clock u_rx_clock_2 (.period_fs(partner_period_fs), .offset_fs(rx_offset_fs[2]), .clk(rx_clk_2));
   xdb_tb_clock u_rx_clock_3 (.period_fs(partner_period_fs), .offset_fs(rx_offset_fs[3]), .clk(rx_clk_3));
-  xdb_tb_clock u_ring_clock (.period_fs(ring_period_fs), .offset_fs(64'd1250000), .clk(ring_clk));
+  xdb_tb_clock u_ring_clock (.period_fs(ring_period_fs), .offset_fs(64'd1250000), .clk(ring_clock_free));
+
+  // The ring clock can be stopped, and changes only while it is low
+  assign ring_clk = ring_clock_free && ring_clock_on;
 
   // Design pins
   logic [143:0] phy_rx_data [4];
@@ -148,6 +153,25 @@ module alvar_xdb_tb;
   logic [2:0]   partner_state;
   logic         partner_link_up;
   int           partner_errors;
+  int           partner_round_trip_min;
+  int           partner_nak_limit;
+
+  // Shortest and longest channel round trip in words, without the pipelines at either end
+  always_comb begin
+    partner_round_trip_min = tx_word_delay + rx_word_delay[0];
+    partner_nak_limit = tx_word_delay + rx_word_delay[0];
+    for (int k = 1; k < 4; k++) begin
+      if (tx_word_delay + rx_word_delay[k] < partner_round_trip_min) begin
+        partner_round_trip_min = tx_word_delay + rx_word_delay[k];
+      end
+      if (tx_word_delay + rx_word_delay[k] > partner_nak_limit) begin
+        partner_nak_limit = tx_word_delay + rx_word_delay[k];
+      end
+    end
+
+    // Allow for both ends' pipelines, the ack latency and the start of the replay
+    partner_nak_limit = partner_nak_limit + 64;
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_module
     logic rx_clk;
@@ -210,6 +234,8 @@ module alvar_xdb_tb;
     .inject_type     (partner_inject_type),
     .inject_module   (partner_inject_module),
     .inject_count    (partner_inject_count),
+    .round_trip_min  (partner_round_trip_min),
+    .nak_answer_limit (partner_nak_limit),
     .link_state      (partner_state),
     .link_up         (partner_link_up),
     .errors          (partner_errors)
@@ -340,6 +366,7 @@ module alvar_xdb_tb;
   logic [3:0]   monitor_crc_ok;
   logic [3:0]   monitor_skip_ok;
   logic         monitor_good;
+  logic         monitor_stray;
 
   xdb_tb_deframer u_monitor (
     .clk          (core_clk),
@@ -361,7 +388,8 @@ module alvar_xdb_tb;
     .free         (monitor_free),
     .crc_ok       (monitor_crc_ok),
     .skip_ok      (monitor_skip_ok),
-    .good         (monitor_good)
+    .good         (monitor_good),
+    .stray        (monitor_stray)
   );
 
   // Time the partner's sequenced flits at the receive pins
@@ -408,6 +436,7 @@ module alvar_xdb_tb;
   int   tx_train_flits = 0;
   int   tx_train_up_flits = 0;
   int   tx_failed_slots = 0;
+  int   tx_training_words = 0;
   logic monitor_checks;
   logic idle_only;
   int   idle_violations = 0;
@@ -418,6 +447,14 @@ module alvar_xdb_tb;
     slots_since_skip++;
     if (!core_rst_n) begin
       skip_seen = 0;
+    end
+    if (monitor_valid && core_rst_n && monitor_checks && monitor_good && monitor_stray) begin
+      monitor_errors++;
+      $display("%0t ERROR design drives an unused transmit lane in slot %0d", now, monitor_slot);
+    end
+    if (monitor_valid && core_rst_n && (monitor_kind == K_MARKER || monitor_kind == K_ZERO ||
+                                        (monitor_kind == K_FLIT && monitor_good && monitor_type == T_TRAIN))) begin
+      tx_training_words++;
     end
     if (monitor_valid && core_rst_n) begin
       if (monitor_kind == K_SKIP) begin
@@ -484,10 +521,17 @@ module alvar_xdb_tb;
 
   // Ring access
   int   ring_timeouts;
+  logic status_watch = 1'b0;
+  logic status_driving = 1'b0;
 
   task automatic ring_access(input logic write, input int node, input int index, input logic [31:0] value,
                              output logic [31:0] result);
     int waited;
+
+    // Let the status watch release the ring inputs first
+    while (status_driving) begin
+      @(negedge ring_clk);
+    end
     @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_write = write;
@@ -555,6 +599,34 @@ module alvar_xdb_tb;
   localparam int SLICE_SKIP_FAULTS = 'h005;
   localparam int DESKEW_OVERRIDE = 'h008;
   localparam int DESKEW_FOUND = 'h00C;
+
+  // Read every partition's status back to back while a training runs. Each snapshot is taken in one rx_clk cycle,
+  // so a state code outside the register table can show up here even when it lasts a single cycle.
+  int   status_module = 0;
+
+  always @(negedge ring_clk) begin
+    if (status_watch) begin
+      ring_in_valid = 1'b1;
+      ring_in_write = 1'b0;
+      ring_in_addr = {4'(status_module), 12'(SLICE_STATUS)};
+      ring_in_data = '0;
+      status_module = (status_module + 1) % 4;
+      status_driving = 1'b1;
+    end else if (status_driving) begin
+      ring_in_valid = 1'b0;
+      ring_in_addr = '0;
+      status_driving = 1'b0;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid && !ring_out_write && ring_out_addr[11:0] == 12'(SLICE_STATUS) && ring_out_addr[15:12] >= 4'd11 &&
+        ring_out_addr[15:12] <= 4'd14 && ring_out_data[6:4] > 3'd4) begin
+      errors++;
+      $display("%0t ERROR module %0d reports receive state %0d", $realtime, int'(ring_out_addr[15:12]) - 11,
+               ring_out_data[6:4]);
+    end
+  end
 
   // Status snapshots may be ten ring cycles old, so wait that long before a read that must be current
   task automatic read_fresh(input int node, input int index, output logic [31:0] value);
@@ -1019,13 +1091,16 @@ module alvar_xdb_tb;
   task automatic wait_link(input int timeout, input string what, input int ups_before, input int trainings = 1);
     int waited;
     waited = 0;
+    status_watch = 1'b1;
     while (!(u_partner.link_ups > ups_before && u_partner.state == 4 && u_partner.partner_up) && waited < timeout) begin
       wait_core(1);
       waited++;
       if (waited == 3000) begin
+        status_watch = 1'b0;
         report_alignment();
       end
     end
+    status_watch = 1'b0;
     if (waited >= timeout) begin
       errors++;
       $display("%0t ERROR link not up %0d cycles after %s (partner state %0d)", $realtime, timeout, what, u_partner.state);
@@ -1612,6 +1687,7 @@ module alvar_xdb_tb;
     set_channel(100, 2, 12);
     reset_all();
     repair_lanes(1, 18'h00020, 2, 18'h00400);
+    repair_lanes(0, 18'h00100, 3, 18'h00008);
     release_all();
     wait_link(6000, "reset", 0);
     clear_status();
@@ -1681,6 +1757,15 @@ module alvar_xdb_tb;
     ups = u_partner.link_ups;
     design_retrain();
     wait_link(6000, "a retrain after the ring reset", ups);
+    wait_core(1000);
+
+    // A receive reset returns the module's map to the default, and with the ring-side map gone no training reloads
+    // it, so the failed lane must come back into use
+    rx_lane_failed[0] = '0;
+    partner_tx_map[17:0] = '0;
+    ups = u_partner.link_ups;
+    rx_reset_pulse(0, 12);
+    wait_link(6000, "a receive reset with no valid map", ups);
     wait_core(1000);
     drain(5000);
     check_link_status("after the resets");
@@ -1789,9 +1874,78 @@ module alvar_xdb_tb;
     // A zero write to the link control does nothing
     ring_write(TOP_NODE, LINK_CONTROL, 32'd0);
     ring_expect(TOP_NODE, LINK_CONTROL, '1, 32'd0, "link control after writing zero");
+    ring_late_answer();
     drain(4000);
     check_link_status("in the ring run");
   endtask
+
+  // New maps for every module, with the ring clock stopped over a training start. Each domain waits 128 cycles for
+  // the ring side to answer, so an answer that arrives about 105 cycles after the start must still load the maps.
+  task automatic ring_late_answer();
+    int ups;
+    int words;
+    int crc;
+    int naks;
+    real started;
+    logic [17:0] receive_mask;
+    logic [17:0] transmit_mask;
+    for (int k = 0; k < 4; k++) begin
+      receive_mask = 18'(1) << (2 + k);
+      transmit_mask = 18'(1) << (10 + k);
+      ring_write(k, RX_REPAIR, repair_word(receive_mask));
+      ring_write(k, TX_REPAIR, repair_word(transmit_mask));
+      partner_tx_map[18*k +: 18] = receive_mask;
+      partner_rx_map[18*k +: 18] = transmit_mask;
+    end
+    wait_ring(2);
+
+    // Stop the ring and let the partner start a training, which the design joins
+    monitor_checks = 1'b0;
+    @(negedge ring_clock_free);
+    ring_clock_on = 1'b0;
+    ups = u_partner.link_ups;
+    words = tx_training_words;
+    partner_retrain_request();
+    wait (tx_training_words != words);
+
+    // The training start follows the first training word at the pins by the 8 cycles of START, less the transmit
+    // pipeline. The ring side answers about three ring cycles after its clock runs again.
+    started = $realtime + 4.0 * period_ns;
+    while ($realtime < started + 93.0 * period_ns) begin
+      @(negedge ring_clock_free);
+    end
+    ring_clock_on = 1'b1;
+    monitor_map = partner_rx_map;
+    $display("%0t ring clock running again, %0d ns after the estimated training start", $realtime, int'(($realtime - started)));
+    wait_link(8000, "a training with the ring clock stopped", ups);
+    wait_core(500);
+
+    // Maps written again, and the ring clock stopped until the link is up on the maps in use. The answer that
+    // comes after the time-out must change no lane, so the link carries on without a CRC error.
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k, RX_REPAIR, 32'd0);
+      ring_write(k, TX_REPAIR, 32'd0);
+    end
+    wait_ring(2);
+    @(negedge ring_clock_free);
+    ring_clock_on = 1'b0;
+    ups = u_partner.link_ups;
+    partner_retrain_request();
+    wait_link(8000, "a training with the ring clock stopped throughout", ups);
+    wait_core(200);
+    crc = u_partner.crc_errors;
+    naks = tx_nak_flits;
+    @(negedge ring_clock_free);
+    ring_clock_on = 1'b1;
+    $display("%0t ring clock running again with the link up", $realtime);
+    wait_core(1500);
+    if (u_partner.crc_errors != crc || tx_nak_flits != naks || u_partner.link_ups != ups + 1 || u_partner.state != 4) begin
+      errors++;
+      $display("%0t ERROR an answer after the time-out disturbed the link: %0d CRC errors at the partner, %0d NAKs, %0d link-ups",
+               $realtime, u_partner.crc_errors - crc, tx_nak_flits - naks, u_partner.link_ups - ups);
+    end
+  endtask
+
 
   // Time one read through the ring in edges
   task automatic ring_timing_check();
@@ -1870,6 +2024,48 @@ module alvar_xdb_tb;
     end
   endtask
 
+  // Physical receive lane that carries logical lane L of module k
+  function automatic int receive_lane(input int k, input int logical);
+    int lane;
+    int found;
+    lane = 0;
+    found = 17;
+    for (int p = 0; p < 18; p++) begin
+      if (!rx_lane_failed[k][p]) begin
+        if (lane == logical) begin
+          found = p;
+        end
+        lane++;
+      end
+    end
+    return found;
+  endfunction
+
+  // Force every lane of every module to the offsets that it uses now, and read each override back
+  task automatic fix_all_lanes();
+    logic [31:0] found;
+    logic [31:0] word;
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < 4; n++) begin
+        ring_read(k, DESKEW_FOUND + n, found);
+        word = (found & 32'h1F1F1F1F) | 32'h20202020;
+        ring_write(k, DESKEW_OVERRIDE + n, word);
+        ring_expect(k, DESKEW_OVERRIDE + n, '1, 32'h80000000 | word, $sformatf("override %0d of module %0d", n, k));
+      end
+    end
+  endtask
+
+  task automatic check_lane_status(input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      read_fresh(k, LANE_STATUS, value);
+      if (value != expected) begin
+        errors++;
+        $display("%0t ERROR module %0d lane status %h %s, expected %h", $realtime, k, value, when, expected);
+      end
+    end
+  endtask
+
   // Lane repair and deskew: failed lanes both ways, lanes at 0 and 16 UI, a map written in mid-traffic
   task automatic run_repair();
     logic [31:0] found;
@@ -1887,6 +2083,13 @@ module alvar_xdb_tb;
     reset_all();
     repair_lanes(1, 18'h00810, 0, 18'h10080);
     repair_lanes(3, 18'h20000, 2, 18'h00001);
+    repair_lanes(2, 18'h00004, 3, 18'h02000);
+    repair_lanes(0, 18'h00000, 1, 18'h08000);
+
+    // Put logical lane 3 of every module on a lane without delay, ready for a step of two unit intervals
+    for (int k = 0; k < 4; k++) begin
+      rx_lane_delay[k][5*receive_lane(k, 3) +: 5] = 5'd0;
+    end
     release_all();
     wait_link(6000, "reset", 0);
     clear_status();
@@ -1941,6 +2144,48 @@ module alvar_xdb_tb;
       $display("ERROR module 1 lane status %h after the override was cleared", value);
     end
     check_found_offsets(1);
+
+    // Fix every lane of every module
+    fix_all_lanes();
+    ups = u_partner.link_ups;
+    design_retrain();
+    wait_link(6000, "a retrain with every lane fixed", ups);
+    wait_core(1000);
+    check_lane_status(32'hFFFFFFFF, "with every lane fixed");
+
+    // Delay logical lane 3 of every module by two more unit intervals, which changes only bit 1 of its slip, and
+    // follow it with the override
+    for (int k = 0; k < 4; k++) begin
+      ring_read(k, DESKEW_OVERRIDE, value);
+      value[26:24] = value[26:24] ^ 3'd2;
+      ring_write(k, DESKEW_OVERRIDE, value);
+    end
+    ups = u_partner.link_ups;
+    design_retrain();
+    for (int k = 0; k < 4; k++) begin
+      rx_lane_delay[k][5*receive_lane(k, 3) +: 5] = 5'd2;
+    end
+    wait_link(6000, "a retrain with lane 3 moved by two unit intervals", ups);
+    wait_core(1000);
+    check_lane_status(32'hFFFFFFFF, "with lane 3 moved");
+    for (int k = 0; k < 4; k++) begin
+      check_found_offsets(k);
+    end
+
+    // Hand every lane back to the search
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < 4; n++) begin
+        ring_write(k, DESKEW_OVERRIDE + n, 32'd0);
+      end
+    end
+    ups = u_partner.link_ups;
+    design_retrain();
+    wait_link(6000, "a retrain with every override cleared", ups);
+    wait_core(1000);
+    check_lane_status(32'h0000FFFF, "after every override was cleared");
+    for (int k = 0; k < 4; k++) begin
+      check_found_offsets(k);
+    end
     drain(5000);
     check_link_status("after the repairs");
   endtask

@@ -32,6 +32,8 @@ module xdb_tb_partner (
   input  logic [2:0]   inject_type,
   input  logic [1:0]   inject_module,
   input  int           inject_count,
+  input  int           round_trip_min,
+  input  int           nak_answer_limit,
 
   output logic [2:0]   link_state,
   output logic         link_up,
@@ -101,7 +103,8 @@ module xdb_tb_partner (
     .free         (rx_free),
     .crc_ok       (rx_crc_ok),
     .skip_ok      (rx_skip_ok),
-    .good         (rx_good)
+    .good         (rx_good),
+    .stray        ()
   );
 
   // Hand every decoded slot to the core clock in order
@@ -159,6 +162,14 @@ module xdb_tb_partner (
   logic         nak_pending;
   int           nak_timer;
   logic [431:0] receive_buffer [$];
+
+  // Protocol checks on the design's flits: nothing sequenced before the design can have seen this end up, and a
+  // REPLAY soon after every NAK that reached it
+  logic         design_training_seen;
+  int           up_sent_slot;
+  int           nak_watch;
+  logic [9:0]   last_replay_number;
+  int           last_replay_slot;
 
   // Event counts
   int           naks_sent;
@@ -227,10 +238,13 @@ module xdb_tb_partner (
     replaying = 1'b0;
     replay_flit_due = 1'b0;
     nak_pending = 1'b0;
+    up_sent_slot = -1;
+    nak_watch = 0;
   endtask
 
   task automatic link_up_now();
     link_ups++;
+    up_sent_slot = slots_sent;
     last_up_trainings = trainings_since_up;
     trainings_since_up = 0;
     if (fresh || partner_fresh) begin
@@ -267,6 +281,25 @@ module xdb_tb_partner (
     crc_errors++;
   endtask
 
+  // The design may send NAK, REPLAY, DATA and CREDIT only once a non-TRAIN flit of this end has reached it, so none
+  // can arrive here sooner than a channel round trip after this end came up
+  task automatic check_design_order(input arrival_t flit);
+    if (flit.kind != K_FLIT || !flit.good) begin
+      return;
+    end
+    if (flit.flit_type == T_TRAIN) begin
+      design_training_seen = 1'b1;
+    end else if (design_training_seen && (flit.flit_type == T_DATA || flit.flit_type == T_CREDIT ||
+                                          flit.flit_type == T_NAK || flit.flit_type == T_REPLAY)) begin
+      if (up_sent_slot < 0 || slots_sent - up_sent_slot < round_trip_min) begin
+        errors++;
+        $display("%0t ERROR partner: design sent %s before it could have seen this end up (%0d slots after the switch)",
+                 $realtime, tb_type_name(flit.flit_type), (up_sent_slot < 0) ? -1 : slots_sent - up_sent_slot);
+      end
+      design_training_seen = 1'b0;
+    end
+  endtask
+
   task automatic receive_up(input arrival_t flit);
     logic sequenced;
     int distance;
@@ -281,6 +314,9 @@ module xdb_tb_partner (
       if (partner_up) begin
         failed_flit();
       end
+
+      // A corrupted flit may have been the REPLAY that answers a NAK
+      nak_watch = 0;
       return;
     end
     if (flit.flit_type == T_TRAIN) begin
@@ -310,6 +346,9 @@ module xdb_tb_partner (
       T_REPLAY: begin
         rx_incoming = flit.number;
         rx_state = NORMAL;
+        nak_watch = 0;
+        last_replay_number = flit.number;
+        last_replay_slot = slots_sent;
       end
       default: ;
     endcase
@@ -414,6 +453,11 @@ module xdb_tb_partner (
     injections_left = 0;
     injection_type = '0;
     injection_module = '0;
+    design_training_seen = 1'b0;
+    up_sent_slot = -1;
+    nak_watch = 0;
+    last_replay_number = '0;
+    last_replay_slot = -1000;
   end
 
   always @(posedge clk) begin
@@ -450,6 +494,10 @@ module xdb_tb_partner (
       rx_expected = '0;
       nak_pending = 1'b0;
       nak_timer = 0;
+      design_training_seen = 1'b0;
+      up_sent_slot = -1;
+      nak_watch = 0;
+      last_replay_slot = -1000;
       receive_buffer.delete();
       egress_queue.delete();
       arrivals.delete();
@@ -494,6 +542,7 @@ module xdb_tb_partner (
       // Receive every slot that has arrived
       while (arrivals.size() > 0) begin
         arrival = arrivals.pop_front();
+        check_design_order(arrival);
         if (state == UP) begin
           receive_up(arrival);
         end else begin
@@ -535,6 +584,14 @@ module xdb_tb_partner (
           end
         end else if (tx_seq == ack_base) begin
           progress_timer = 0;
+        end
+        if (nak_watch > 0) begin
+          nak_watch--;
+          if (nak_watch == 0) begin
+            errors++;
+            $display("%0t ERROR partner: no REPLAY within %0d cycles of a NAK(%0d) that reached the design", $realtime,
+                     nak_answer_limit, rx_expected);
+          end
         end
         if (rx_state == WAIT_REPLAY) begin
           nak_timer++;
@@ -632,6 +689,10 @@ module xdb_tb_partner (
            (out_kind == K_FLIT && injection_type == 3'd7 && (out_header[15:13] == T_DATA || out_header[15:13] == T_CREDIT)))) begin
         out_slices[128*injection_module + 40] = ~out_slices[128*injection_module + 40];
         injections_left--;
+      end else if (out_kind == K_FLIT && out_header[15:13] == T_NAK &&
+                   !(out_header[9:0] == last_replay_number && slots_sent - last_replay_slot < 256)) begin
+        // Expect a REPLAY for an intact NAK, unless the design's 256-cycle replay guard may still hold its S
+        nak_watch = nak_answer_limit;
       end
       if (state == START) begin
         tx_failed = tx_failed_next;

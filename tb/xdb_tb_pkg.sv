@@ -98,6 +98,22 @@ package xdb_tb_pkg;
     return logical;
   endfunction
 
+  // Physical lanes that the map leaves unused, failed or spare, must carry zero
+  function automatic logic tb_unused_lanes_busy(input logic [143:0] physical, input logic [17:0] failed);
+    int lane;
+    logic busy;
+    busy = 1'b0;
+    lane = 0;
+    for (int p = 0; p < 18; p++) begin
+      if (!failed[p] && lane < 16) begin
+        lane++;
+      end else if (physical[8*p +: 8] != 8'h00) begin
+        busy = 1'b1;
+      end
+    end
+    return busy;
+  endfunction
+
   // Four slices of one slot, slice 0 in the low bits
   function automatic logic [511:0] tb_encode(input logic [9:0] slot, input logic [1:0] kind, input logic [15:0] header,
                                              input logic [431:0] meta, input logic [7:0] flags, input logic [9:0] free);
