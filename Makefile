@@ -259,12 +259,12 @@ exception-proofs:
 	$(PYTHON) tests/exceptions/scan_data_pins.py
 
 # Continuous integration
-# The function checks need only the sources; the flow then runs both levels through placement, with
+# The function checks (with coverage and mutants) need only the sources; the flow then runs both levels through placement, with
 # the placed checks, the partition's equivalence proof and the early sign-off of each level.
 CI_OUT = $(XDB_BUILD)/signoff
 test: model-test eb-test exception-proofs
-	signoff run signoff/xdb_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_slice_function
-	signoff run signoff/alvar_xdb.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_top_function
+	signoff run signoff/xdb_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_slice_function
+	signoff run signoff/alvar_xdb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
 	$(MAKE) place-slice equivalence-slice floorplan-check-slice place-check-slice views-slice
 	signoff run signoff/xdb_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/ci_slice_early
 	$(MAKE) place-top floorplan-check-top place-check-top
