@@ -22,6 +22,10 @@ set_case_analysis 1 [get_ports {rx_rst_n_* core_rst_n ring_rst_n}]
 # keep an arc from the unselected clock, and the partitions' timing views cannot show their own muxes,
 # so the timer would trace these clocks into the trees.
 set_case_analysis 0 [get_ports {core_clk ring_clk rx_clk_*}]
+# Hold the partitions' functional clock pins still. In test mode each partition's root muxes select its
+# scan_clk pin, so these pins clock nothing while the chains shift, and their views' arcs would otherwise
+# time every boundary pin against the top's trees as well.
+set_case_analysis 0 [get_pins {u_slice_*/core_clk u_slice_*/ring_clk}]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
