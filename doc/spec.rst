@@ -303,6 +303,11 @@ The decision and the read are made in the same cycle. The top compares each
 synchronized Gray code with the codes of the next two entries, which it
 prepares in registers a cycle ahead, and drives ``eb_rd_en``, ``eb_rd_addr``,
 ``eb_rd_slot`` and ``eb_rd_skip`` through that compare and one multiplexer.
+Because the two codes differ in one bit, the pointer shows both entries
+exactly when it differs from the first code in a bit where the two codes
+agree. Each module's compare has its own copy of these registers, and each
+partition has its own copy of the read registers and of the multiplexer, so
+only the compare results cross the width of the block in that cycle.
 Each partition samples the selected entry, checks it and loads its registered
 ``rx_slice_*`` outputs at the end of that cycle, so the result appears in the
 cycle after ``eb_rd_en``. A partition must never register ``eb_rd_*`` on
@@ -343,7 +348,9 @@ The limit is the latest module's largest visible fill of 2 words plus the
 tolerated module skew of ``EB_DEPTH - 4`` words. A fill above it means an
 overrun, and a wrapped fill means a pointer that moved back after a receive
 reset. The link then drops to training, as it does for a receive reset or a
-SKIP slot without a SKIP (see "Link protocol").
+SKIP slot without a SKIP (see "Link protocol"). The fill checks and the start
+condition take each synchronized pointer one cycle after the read decision
+does, so that the second synchronizer stage drives only the read compare.
 
 An entry that is overwritten before its read holds a word ``EB_DEPTH`` slots
 later. Its CRC fails because 12 is not a multiple of 16, so an overrun shows
@@ -627,7 +634,8 @@ power must stay at or below 20% of the workload run. No data is scrambled and
 idle payloads are zero, so the registers that carry metadata can stand still.
 
 * Each wide register bank is clocked only when its next word differs from the
-  word it holds. Every gated bank is an ``xdb_change_bank``, which compares the
+  word it holds. Apart from the egress skid buffer and the receive buffer's
+  capture bank, every gated bank is an ``xdb_change_bank``, which compares the
   next word with the word that it holds after the last multiplexer that
   selects its input. The link still drives ``tx_slice_changed`` to the
   partitions, but they do not use it, because their own banks compare. A flag
@@ -635,6 +643,17 @@ idle payloads are zero, so the registers that carry metadata can stand still.
   wrong pair of words. For example, an egress word repeated after an IDLE flit
   would be marked unchanged, and the gated bank would send the IDLE's zeros
   with a good CRC.
+* The egress skid buffer loads its spare entry on every accepted transfer,
+  and its head entry on every transfer that goes straight into it, without a
+  compare. A compare of ``egress_data`` would leave too little of the 500 ps
+  input budget for the enable of the bank's clock gate. A refill of the head
+  from the spare entry still compares, because a register precedes it. An
+  idle egress port accepts nothing, so both entries stand still while the
+  link carries only IDLE and SKIP flits.
+* The receive buffer's capture bank loads the metadata of every DATA flit
+  that reaches the receive stage, without a compare, because the partitions'
+  outputs arrive too late in the cycle for one. IDLE and SKIP flits never
+  load it.
 * Each elastic-buffer entry loads only on its own write enable, so one entry
   in ``EB_DEPTH`` is clocked per cycle.
 * Header, type, flag and control registers stay on the ungated branch. The

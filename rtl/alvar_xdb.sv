@@ -60,10 +60,10 @@ module alvar_xdb
 
   // Partition boundary
   logic [EB_PW-1:0]        eb_wr_ptr_gray [SLICES];
-  logic                    eb_rd_en;
-  logic [EB_AW-1:0]        eb_rd_addr;
-  logic [3:0]              eb_rd_slot;
-  logic                    eb_rd_skip;
+  logic [SLICES-1:0]       eb_rd_en;
+  logic [SLICES*EB_AW-1:0] eb_rd_addr;
+  logic [SLICES*4-1:0]     eb_rd_slot;
+  logic [SLICES-1:0]       eb_rd_skip;
   logic                    eb_train_req;
   logic [SLICES-1:0]       eb_rx_in_reset;
   logic [SLICES-1:0]       eb_aligned;
@@ -146,10 +146,10 @@ module alvar_xdb
     .phy_rx_data      (phy_rx_data_0),
     .phy_tx_data      (phy_tx_data_0),
     .eb_wr_ptr_gray   (eb_wr_ptr_gray[0]),
-    .eb_rd_en         (eb_rd_en),
-    .eb_rd_addr       (eb_rd_addr),
-    .eb_rd_slot       (eb_rd_slot),
-    .eb_rd_skip       (eb_rd_skip),
+    .eb_rd_en         (eb_rd_en[0]),
+    .eb_rd_addr       (eb_rd_addr[0*EB_AW +: EB_AW]),
+    .eb_rd_slot       (eb_rd_slot[0*4 +: 4]),
+    .eb_rd_skip       (eb_rd_skip[0]),
     .eb_train_req     (eb_train_req),
     .eb_rx_in_reset   (eb_rx_in_reset[0]),
     .eb_aligned       (eb_aligned[0]),
@@ -185,10 +185,10 @@ module alvar_xdb
     .phy_rx_data      (phy_rx_data_1),
     .phy_tx_data      (phy_tx_data_1),
     .eb_wr_ptr_gray   (eb_wr_ptr_gray[1]),
-    .eb_rd_en         (eb_rd_en),
-    .eb_rd_addr       (eb_rd_addr),
-    .eb_rd_slot       (eb_rd_slot),
-    .eb_rd_skip       (eb_rd_skip),
+    .eb_rd_en         (eb_rd_en[1]),
+    .eb_rd_addr       (eb_rd_addr[1*EB_AW +: EB_AW]),
+    .eb_rd_slot       (eb_rd_slot[1*4 +: 4]),
+    .eb_rd_skip       (eb_rd_skip[1]),
     .eb_train_req     (eb_train_req),
     .eb_rx_in_reset   (eb_rx_in_reset[1]),
     .eb_aligned       (eb_aligned[1]),
@@ -224,10 +224,10 @@ module alvar_xdb
     .phy_rx_data      (phy_rx_data_2),
     .phy_tx_data      (phy_tx_data_2),
     .eb_wr_ptr_gray   (eb_wr_ptr_gray[2]),
-    .eb_rd_en         (eb_rd_en),
-    .eb_rd_addr       (eb_rd_addr),
-    .eb_rd_slot       (eb_rd_slot),
-    .eb_rd_skip       (eb_rd_skip),
+    .eb_rd_en         (eb_rd_en[2]),
+    .eb_rd_addr       (eb_rd_addr[2*EB_AW +: EB_AW]),
+    .eb_rd_slot       (eb_rd_slot[2*4 +: 4]),
+    .eb_rd_skip       (eb_rd_skip[2]),
     .eb_train_req     (eb_train_req),
     .eb_rx_in_reset   (eb_rx_in_reset[2]),
     .eb_aligned       (eb_aligned[2]),
@@ -263,10 +263,10 @@ module alvar_xdb
     .phy_rx_data      (phy_rx_data_3),
     .phy_tx_data      (phy_tx_data_3),
     .eb_wr_ptr_gray   (eb_wr_ptr_gray[3]),
-    .eb_rd_en         (eb_rd_en),
-    .eb_rd_addr       (eb_rd_addr),
-    .eb_rd_slot       (eb_rd_slot),
-    .eb_rd_skip       (eb_rd_skip),
+    .eb_rd_en         (eb_rd_en[3]),
+    .eb_rd_addr       (eb_rd_addr[3*EB_AW +: EB_AW]),
+    .eb_rd_slot       (eb_rd_slot[3*4 +: 4]),
+    .eb_rd_skip       (eb_rd_skip[3]),
     .eb_train_req     (eb_train_req),
     .eb_rx_in_reset   (eb_rx_in_reset[3]),
     .eb_aligned       (eb_aligned[3]),

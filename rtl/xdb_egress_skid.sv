@@ -19,6 +19,7 @@ module xdb_egress_skid
   logic                 push;
   logic                 take;
   logic                 head_valid;
+  logic                 head_free;
   logic                 head_load;
   logic                 head_valid_next;
   logic [META_BITS-1:0] head_next;
@@ -32,7 +33,8 @@ module xdb_egress_skid
   assign take = eg_pop && head_valid;
 
   // Refill the head from the spare entry first, else straight from the port
-  assign head_load = (take || !head_valid) && (spare_valid || push);
+  assign head_free = take || !head_valid;
+  assign head_load = head_free && (spare_valid || push);
   assign head_next = spare_valid ? spare_data : egress_data;
 
   assign head_valid_next = head_load || (head_valid && !take);
@@ -50,30 +52,63 @@ module xdb_egress_skid
     end
   end
 
-  // Store one bank per slice column
+  // Store one bank pair per slice column
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
     localparam int LOW = (k == 0) ? 0 : PAYLOAD_BITS * k - HEADER_BITS;
     localparam int WIDTH = (k == 0) ? PAYLOAD_BITS - HEADER_BITS : PAYLOAD_BITS;
 
-    // Write the spare on every accepted word, since the port never pushes while it is full.
-    // Both banks follow egress_data in reset instead of clearing, because the valid bits guard them.
-    xdb_change_bank #(.WIDTH(WIDTH), .CLEAR(1'b0)) u_spare (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .load      (push),
-      .d         (egress_data[LOW +: WIDTH]),
-      .q         (spare_data[LOW +: WIDTH])
+    logic             column_ready;
+    logic             spare_enable;
+    logic             spare_clk;
+    logic [WIDTH-1:0] spare_word;
+    logic             head_changed;
+    logic             head_enable;
+    logic             head_clk;
+    logic [WIDTH-1:0] head_word;
+
+    // Copy egress_ready for each column, so that egress_valid meets it at the last gate before each clock gate
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_ready <= 1'b0;
+      end else begin
+        column_ready <= !(head_valid_next && spare_valid_next);
+      end
+    end
+
+    // Clock the spare on every accepted word, which keeps the port's 112 bits out of the gate enable.
+    // An idle port accepts nothing, so the bank stands still without a compare.
+    // Both banks follow their inputs in reset instead of clearing, because the valid bits guard them.
+    assign spare_enable = !rst_n || (column_ready && egress_valid);
+
+    xdb_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_enable),
+      .test_enable (test_mode),
+      .gated_clk   (spare_clk)
     );
 
-    xdb_change_bank #(.WIDTH(WIDTH), .CLEAR(1'b0)) u_head (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .load      (head_load),
-      .d         (head_next[LOW +: WIDTH]),
-      .q         (head_data[LOW +: WIDTH])
+    always_ff @(posedge spare_clk) begin
+      spare_word <= egress_data[LOW +: WIDTH];
+    end
+
+    assign spare_data[LOW +: WIDTH] = spare_word;
+
+    // Compare only a refill from the spare, where a register precedes the compare
+    assign head_changed = spare_word != head_word;
+    assign head_enable = !rst_n || (head_free && (spare_valid ? head_changed : (column_ready && egress_valid)));
+
+    xdb_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_enable),
+      .test_enable (test_mode),
+      .gated_clk   (head_clk)
     );
+
+    always_ff @(posedge head_clk) begin
+      head_word <= head_next[LOW +: WIDTH];
+    end
+
+    assign head_data[LOW +: WIDTH] = head_word;
   end
 
   assign eg_valid = head_valid;

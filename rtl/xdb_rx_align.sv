@@ -14,10 +14,10 @@ module xdb_rx_align
   input  logic                    train_active,
   input  logic                    eb_train_req,
 
-  output logic                    eb_rd_en,
-  output logic [EB_AW-1:0]        eb_rd_addr,
-  output logic [3:0]              eb_rd_slot,
-  output logic                    eb_rd_skip,
+  output logic [SLICES-1:0]       eb_rd_en,
+  output logic [SLICES*EB_AW-1:0] eb_rd_addr,
+  output logic [SLICES*4-1:0]     eb_rd_slot,
+  output logic [SLICES-1:0]       eb_rd_skip,
 
   input  logic [HEADER_BITS-1:0]  rx_header,
   input  logic [SLICES-1:0]       rx_crc_ok,
@@ -60,15 +60,19 @@ module xdb_rx_align
 
   logic [EB_PW-1:0]     gray_pointer [SLICES];
   logic [EB_PW-1:0]     gray_synced [SLICES];
+  logic [EB_PW-1:0]     gray_held [SLICES];
   logic [EB_PW-1:0]     write_index [SLICES];
   logic [EB_PW-1:0]     fill [SLICES];
   logic [SLICES-1:0]    next_visible;
   logic [SLICES-1:0]    second_visible;
   logic [SLICES-1:0]    fill_in_range;
   logic [SLICES-1:0]    start_ready;
-  logic [EB_PW-1:0]     code_before;
-  logic [EB_PW-1:0]     code_here;
+  logic [EB_PW-1:0]     code_before [SLICES];
+  logic [EB_PW-1:0]     code_agree [SLICES];
+  logic [EB_PW-1:0]     code_difference [SLICES];
   logic                 may_drop;
+  logic [EB_PW-1:0]     code_before_next;
+  logic [EB_PW-1:0]     code_agree_next;
 
   logic                 train_active_seen;
   logic                 train_req_seen;
@@ -87,19 +91,17 @@ module xdb_rx_align
   logic [EB_PW-1:0]     read_pointer_next;
   logic [SLOT_BITS-1:0] slot_count;
   logic [SLOT_BITS-1:0] slot_count_next;
-  logic                 skip_here;
-  logic                 skip_after;
   logic                 skip_here_next;
   logic                 catch_up_next;
-  logic [EB_AW-1:0]     address_here;
-  logic [EB_AW-1:0]     address_after;
-  logic [3:0]           slot_after;
+  logic [EB_AW-1:0]     address_here_next;
+  logic [EB_AW-1:0]     address_after_next;
+  logic                 may_drop_next;
 
   logic                 read;
   logic                 drop;
   logic [SLOT_BITS-1:0] read_slot;
   logic                 learn;
-  logic [SLOT_BITS-1:0] slot_offset;
+  logic [SLOT_BITS-1:0] slot_step;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic                 unused_header;
@@ -118,14 +120,22 @@ module xdb_rx_align
       .sync_out (gray_synced[k])
     );
 
-    // Check the visible fill, which counts from one past the newest word written
-    assign write_index[k] = eb_ungray(gray_synced[k]);
+    // Check the visible fill, which counts from one past the newest word written.
+    // The checks take the pointer a cycle late from a copy register, which leaves the second stage to drive the read compare alone.
+    always_ff @(posedge clk) begin
+      gray_held[k] <= gray_synced[k];
+    end
+
+    assign write_index[k] = eb_ungray(gray_held[k]);
     assign fill[k] = pointer_sub(pointer_add(write_index[k], EB_PW'(1)), read_pointer);
     assign fill_in_range[k] = fill[k] <= EB_PW'(FILL_LIMIT);
 
-    // Compare the synchronized Gray code with the codes of the two entries before the next read, kept in registers
-    assign next_visible[k] = gray_synced[k] != code_before;
-    assign second_visible[k] = next_visible[k] && (gray_synced[k] != code_here);
+    // Compare the synchronized Gray code with the code of the entry before the next read.
+    // That code and the next one differ in one bit, so two entries are visible exactly when the pointer also differs where both codes agree.
+    // Each module has its own copy of these registers, so that the compare can sit beside its synchronizer.
+    assign code_difference[k] = gray_synced[k] ^ code_before[k];
+    assign next_visible[k] = code_difference[k] != '0;
+    assign second_visible[k] = (code_difference[k] & code_agree[k]) != '0;
 
     // Start only once every partition shows the marker entry, so that the read never overtakes a write.
     // Indices up to the depth plus four are words past the marker; higher ones are the resting pointer or a partition still short of the marker slot.
@@ -142,29 +152,26 @@ module xdb_rx_align
   assign read = running && (&next_visible);
   assign drop = may_drop && (&second_visible);
 
-  assign eb_rd_en = read;
-  assign eb_rd_addr = drop ? address_after : address_here;
-  assign eb_rd_slot = drop ? slot_after : slot_count[3:0];
-  assign eb_rd_skip = drop ? skip_after : skip_here;
   assign read_slot = slot_count + {{(SLOT_BITS-1){1'b0}}, drop};
 
   // Credit bits are not needed here
   assign unused_header = ^rx_header[12:10];
 
-  // Learn the upper slot bits from the first good TRAIN flit and correct every slot in flight
+  // Learn the upper slot bits from the first good TRAIN flit and correct every slot in flight.
+  // The flit was read in the previous cycle, so the slot count is its slot plus one and the corrected count is its number plus one.
+  // Taking the number directly keeps a subtraction off the path from the partition outputs.
   assign learn = running && !learned && rx_valid && (&rx_crc_ok) && (rx_header[15:13] == TYPE_TRAIN);
-  assign slot_offset = learn ? (rx_header[SLOT_BITS-1:0] - rx_slot) : '0;
+  assign slot_step = read ? (drop ? SLOT_BITS'(2) : SLOT_BITS'(1)) : '0;
 
   // Step the read pointer and slot count
   always_comb begin
     running_next = running;
     read_pointer_next = read_pointer;
-    slot_count_next = slot_count + slot_offset;
+    slot_count_next = learn ? (rx_header[SLOT_BITS-1:0] + slot_step + SLOT_BITS'(1)) : (slot_count + slot_step);
     learned_next = learned || learn;
     first_frame_next = first_frame;
     if (read) begin
       read_pointer_next = pointer_add(read_pointer, drop ? EB_PW'(2) : EB_PW'(1));
-      slot_count_next = slot_count + (drop ? SLOT_BITS'(2) : SLOT_BITS'(1)) + slot_offset;
     end
 
     // End the first frame at its last ZERO word, or after one frame time if the reads stall
@@ -188,6 +195,11 @@ module xdb_rx_align
   // Mark the slot positions of the next cycle ahead of time
   assign skip_here_next = learned_next && (slot_count_next == SKIP_SLOT);
   assign catch_up_next = first_frame_next && (slot_count_next[4:0] >= 5'd1) && (slot_count_next[4:0] <= 5'd14);
+  assign may_drop_next = running_next && (skip_here_next || catch_up_next);
+  assign code_before_next = eb_gray(pointer_sub(read_pointer_next, EB_PW'(1)));
+  assign code_agree_next = ~(code_before_next ^ eb_gray(read_pointer_next));
+  assign address_here_next = pointer_address(read_pointer_next);
+  assign address_after_next = pointer_address(pointer_add(read_pointer_next, EB_PW'(1)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,14 +213,11 @@ module xdb_rx_align
       frame_count <= '0;
       read_pointer <= '0;
       slot_count <= '0;
-      code_before <= eb_gray(EB_PW'(2 * EB_DEPTH - 1));
-      code_here <= eb_gray('0);
+      for (int k = 0; k < SLICES; k++) begin
+        code_before[k] <= eb_gray(EB_PW'(2 * EB_DEPTH - 1));
+        code_agree[k] <= ~(eb_gray(EB_PW'(2 * EB_DEPTH - 1)) ^ eb_gray('0));
+      end
       may_drop <= 1'b0;
-      skip_here <= 1'b0;
-      skip_after <= 1'b0;
-      address_here <= '0;
-      address_after <= '0;
-      slot_after <= '0;
     end else begin
       train_active_seen <= train_active;
       train_req_seen <= eb_train_req;
@@ -236,15 +245,54 @@ module xdb_rx_align
       first_frame <= first_frame_next;
       read_pointer <= read_pointer_next;
       slot_count <= slot_count_next;
-      code_before <= eb_gray(pointer_sub(read_pointer_next, EB_PW'(1)));
-      code_here <= eb_gray(read_pointer_next);
-      may_drop <= running_next && (skip_here_next || catch_up_next);
-      skip_here <= skip_here_next;
-      skip_after <= learned_next && (slot_count_next == SKIP_SLOT - SLOT_BITS'(1));
-      address_here <= pointer_address(read_pointer_next);
-      address_after <= pointer_address(pointer_add(read_pointer_next, EB_PW'(1)));
-      slot_after <= slot_count_next[3:0] + 4'd1;
+      for (int k = 0; k < SLICES; k++) begin
+        code_before[k] <= code_before_next;
+        code_agree[k] <= code_agree_next;
+      end
+      may_drop <= may_drop_next;
     end
+  end
+
+  // Drive each partition from its own copy of the read registers and multiplexer, so that only the compare results cross the block
+  for (genvar k = 0; k < SLICES; k++) begin : g_column
+    logic             column_running;
+    logic             column_may_drop;
+    logic             column_drop;
+    logic [EB_AW-1:0] column_address_here;
+    logic [EB_AW-1:0] column_address_after;
+    logic [3:0]       column_slot_here;
+    logic [3:0]       column_slot_after;
+    logic             column_skip_here;
+    logic             column_skip_after;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_running <= 1'b0;
+        column_may_drop <= 1'b0;
+        column_address_here <= '0;
+        column_address_after <= '0;
+        column_slot_here <= '0;
+        column_slot_after <= '0;
+        column_skip_here <= 1'b0;
+        column_skip_after <= 1'b0;
+      end else begin
+        column_running <= running_next;
+        column_may_drop <= may_drop_next;
+        column_address_here <= address_here_next;
+        column_address_after <= address_after_next;
+        column_slot_here <= slot_count_next[3:0];
+        column_slot_after <= slot_count_next[3:0] + 4'd1;
+        column_skip_here <= skip_here_next;
+        column_skip_after <= learned_next && (slot_count_next == SKIP_SLOT - SLOT_BITS'(1));
+      end
+    end
+
+    assign column_drop = column_may_drop && (&second_visible);
+
+    assign eb_rd_en[k] = column_running && (&next_visible);
+    assign eb_rd_addr[k*EB_AW +: EB_AW] = column_drop ? column_address_after : column_address_here;
+    assign eb_rd_slot[k*4 +: 4] = column_drop ? column_slot_after : column_slot_here;
+    assign eb_rd_skip[k] = column_drop ? column_skip_after : column_skip_here;
   end
 
   // Give the link the slot of each word that the partitions present in the next cycle
@@ -257,8 +305,8 @@ module xdb_rx_align
       rx_fault <= 1'b0;
     end else begin
       rx_valid <= read;
-      rx_slot <= read_slot + slot_offset;
-      rx_skip_slot <= eb_rd_skip;
+      rx_slot <= learn ? (rx_header[SLOT_BITS-1:0] + {{(SLOT_BITS-1){1'b0}}, drop} + SLOT_BITS'(1)) : read_slot;
+      rx_skip_slot <= eb_rd_skip[0];
       rx_aligned <= running && learned_next && !restart;
       rx_fault <= !restart && running && !first_frame && ((~fill_in_range != '0) || (~eb_aligned != '0));
     end

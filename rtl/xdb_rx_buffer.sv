@@ -173,16 +173,28 @@ module xdb_rx_buffer
     localparam int LOW = (k == 0) ? 0 : PAYLOAD_BITS * k - HEADER_BITS;
     localparam int WIDTH = (k == 0) ? PAYLOAD_BITS - HEADER_BITS : PAYLOAD_BITS;
 
+    logic             capture_enable;
+    logic             capture_clk;
+    logic [WIDTH-1:0] capture_word;
+
     // Hold the metadata of a DATA flit until rx_accept decides on it.
     // Capture, staging and backing banks follow their input in reset rather than clear, which saves a gate a bit, because a count or valid bit guards every read of them.
-    xdb_change_bank #(.WIDTH(WIDTH), .CLEAR(1'b0)) u_capture (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .load      (data_arriving),
-      .d         (arriving_meta[LOW +: WIDTH]),
-      .q         (capture_data[LOW +: WIDTH])
+    // The capture bank loads on every DATA flit without comparing, because the partition outputs arrive too late for a 112-bit compare ahead of the clock gate.
+    // Only DATA flits load it, so it stands still on an idle link.
+    assign capture_enable = !rst_n || data_arriving;
+
+    xdb_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture_enable),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk)
     );
+
+    always_ff @(posedge capture_clk) begin
+      capture_word <= arriving_meta[LOW +: WIDTH];
+    end
+
+    assign capture_data[LOW +: WIDTH] = capture_word;
 
     xdb_change_bank #(.WIDTH(WIDTH), .CLEAR(1'b0)) u_staging (
       .clk       (meta_clk),

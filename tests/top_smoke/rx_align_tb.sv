@@ -19,6 +19,20 @@ module rx_align_tb;
   logic [EB_AW-1:0]     eb_rd_addr;
   logic [3:0]           eb_rd_slot;
   logic                 eb_rd_skip;
+  logic [SLICES-1:0]       col_en;
+  logic [SLICES*EB_AW-1:0] col_addr;
+  logic [SLICES*4-1:0]     col_slot;
+  logic [SLICES-1:0]       col_skip;
+  int col_mismatch = 0;
+  assign eb_rd_en = col_en[0];
+  assign eb_rd_addr = col_addr[EB_AW-1:0];
+  assign eb_rd_slot = col_slot[3:0];
+  assign eb_rd_skip = col_skip[0];
+  always @(negedge core_clk) begin
+    for (int c = 1; c < SLICES; c++) begin
+      if (col_en[c] != col_en[0] || (col_en[0] && (col_addr[c*EB_AW +: EB_AW] != col_addr[EB_AW-1:0] || col_slot[c*4 +: 4] != col_slot[3:0] || col_skip[c] != col_skip[0]))) col_mismatch++;
+    end
+  end
   logic [HEADER_BITS-1:0] rx_header;
   logic [SLICES-1:0]    rx_crc_ok;
   logic                 rx_valid;
@@ -99,10 +113,10 @@ module rx_align_tb;
     .eb_aligned       (eb_aligned),
     .train_active     (train_active),
     .eb_train_req     (train_active),
-    .eb_rd_en         (eb_rd_en),
-    .eb_rd_addr       (eb_rd_addr),
-    .eb_rd_slot       (eb_rd_slot),
-    .eb_rd_skip       (eb_rd_skip),
+    .eb_rd_en         (col_en),
+    .eb_rd_addr       (col_addr),
+    .eb_rd_slot       (col_slot),
+    .eb_rd_skip       (col_skip),
     .rx_header        (rx_header),
     .rx_crc_ok        (rx_crc_ok),
     .rx_valid         (rx_valid),
@@ -237,6 +251,10 @@ module rx_align_tb;
     end
     if (skips_dropped + skips_read < CYCLES / 1024 - 1) begin
       $error("too few SKIP slots seen");
+      errors++;
+    end
+    if (col_mismatch != 0) begin
+      $error("partition columns disagree in %0d cycles", col_mismatch);
       errors++;
     end
     if (errors == 0) begin
