@@ -6,12 +6,11 @@ requirements and the plan. Each worked concrete cases through it to find
 faults they could show, and the plan was then fixed. Rows R1 to R19 are their
 findings. Rows C1 to C5 are further failing cases of the detailed design,
 worked through in the same way. Rows D1 to D3 cover later changes to the
-design and a fault that is still open, reviewed the same way.
+design and a fault found by the testbench, reviewed the same way.
 
 The last column names the test or run that covers each row. Testbench runs
 are named as the testbench takes them (``+test=NAME``), and their results are
-those of the latest bench run at both levels. Every run named there passes
-except ``resets``, which ends in BENCH FAIL on the line quoted in the row. A
+those of the latest bench run at both levels, in which every run passes. A
 check marked "planned" does not exist yet, mostly because it needs the clock
 tree or the routed design.
 
@@ -253,7 +252,7 @@ tree or the routed design.
        valid bit is set, and a domain's own reset returns its copy to the
        default, so the next training repairs it again.
      - repair (new maps, fixed lanes, a cleared override); resets (each
-       reset alone with repaired lanes both ways), failing on the D3 line
+       reset alone with repaired lanes both ways)
    * - D1
      - Elastic-buffer read timing. With the read address registered in the
        top, the cycle model gives ``EB_DEPTH - 4.94`` words at a 200 ps Gray
@@ -290,7 +289,11 @@ tree or the routed design.
        delay measurement, with every word delay at 0, until the link's
        4,096-cycle training timeout. The second training comes up.
      - medium
-     - Open. The cause has not been found yet.
-     - resets, failing on ``ERROR the link needed 2 trainings to come up
-       after a module delay step`` and after the retrain that follows the
-       ring reset
+     - The bit search starts while the partner still sends flits, and the
+       last data byte before its ZERO words can read as the pattern at a
+       wrong slip. The 64-cycle restart, which covered only the marker wait,
+       now also covers the word measurement and restarts the search.
+     - resets and repair (the bench counts a link-up that needs a second
+       training as an error): 55 of 60 runs over seeds 1 to 6 before the
+       fix, 60 of 60 after, and 102 of 102 runs of resets, repair and
+       retrain over seeds 7 to 40
