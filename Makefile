@@ -22,7 +22,7 @@ SLICE_RESULTS := $(call flow_results,xdb_slice)
 TOP_RESULTS := $(call flow_results,alvar_xdb)
 LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
-CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl
+CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl flow/partition_branch.tcl
 ROUTE_SCRIPTS := flow/route_check.tcl flow/image.tcl
 
 # The partition's views come from its routed layout once that exists, and from its placement before

@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(XDB_ROOT)/flow/partition_branch.tcl
 
 # Read the constraints again with the tree built
 # The port budgets then count from the mean arrival at the registers.
@@ -64,16 +65,6 @@ proc branch_root {net} {
     }
   }
   return $net
-}
-
-proc pin_arrival {pin clock corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return {}
-  }
-  expr {($early + $late) / 2}
 }
 
 proc driver_pin {net} {
@@ -225,7 +216,9 @@ puts "clock repair: $port_buffers input ports buffered"
 
 # Delay the clock roots to their planned insertion
 # A clock whose mean arrival at the slow corner falls short of its aim gets buffers at its port, ahead
-# of the root mux, so every register of the tree and every partition pin moves by the same time.
+# of the root mux, so every register of the tree and every partition pin moves by the same time. The
+# clock whose partition pins hang on a branch of their own is delayed behind its root mux instead,
+# where the branch does not see it.
 proc mean_arrival {clock} {
   set found [::clock_arrival::sinks $clock]
   set pins [dict get $found [lindex [dict keys $found] 0]]
@@ -236,6 +229,10 @@ foreach aim [expr {[info exists ::env(XDB_CLOCK_AIMS)] ? $::env(XDB_CLOCK_AIMS) 
   lassign [split $aim :] clock target
   set port [get_ports $clock]
   set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {[info exists ::root_clock_pin] && $clock == $::env(XDB_ROOT_CLOCK)} {
+    lassign $::root_clock_pin root_name root_pin
+    set net [[[$block findInst $root_name] findITerm $root_pin] getNet]
+  }
   set mean [mean_arrival $clock]
   set added 0
   while {$mean < $target - 10 && $added < 40} {
@@ -246,6 +243,34 @@ foreach aim [expr {[info exists ::env(XDB_CLOCK_AIMS)] ? $::env(XDB_CLOCK_AIMS) 
     set mean [mean_arrival $clock]
   }
   puts [format "clock repair: %s mean arrival %.1f ps after %d delay buffers, aim %s ps" $clock $mean $added $target]
+}
+
+# Hang the partitions' clock pins on a branch of their own
+# Each pin is driven earlier than the mean arrival at the top's registers by the insertion that the
+# partition's view publishes, so both levels meet at that mean. The branch leaves the root mux.
+set slice_core_latency 0.0
+set slice_core_range {0.0 0.0}
+if {[file exists $::env(XDB_SLICE_LATENCY)]} {
+  source $::env(XDB_SLICE_LATENCY)
+}
+set partition_report {}
+if {[info exists ::partition_clock_pins] && [llength $::partition_clock_pins]} {
+  set clock $::env(XDB_ROOT_CLOCK)
+  set corner [[lindex [sta::scenes] 0] name]
+  lassign $::root_clock_pin root_name root_pin
+  set root_iterm [[$block findInst $root_name] findITerm $root_pin]
+  set target [expr {[mean_arrival $clock] - $slice_core_latency}]
+  set iterms {}
+  foreach name $::partition_clock_pins {
+    set iterm [[$block findInst $name] findITerm $clock]
+    $iterm connect [$root_iterm getNet]
+    lappend iterms $iterm
+  }
+  partition_trunk $iterms [pin_place $root_iterm] partition_clock
+  set partition_report [partition_delays [lmap iterm $iterms {list $iterm $target}] $clock $corner partition_clock]
+  foreach line $partition_report {
+    puts "clock repair: $line"
+  }
 }
 
 read_sdc $::env(XDB_SDC)
@@ -312,16 +337,38 @@ if {[llength $capture] && "rx_clk" in $clocks} {
   }
 }
 
-# Report the arrival at the partitions' clock pins
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] != "xdb_slice"} {
-    continue
+# Report the partitions' registers through their published insertion, and core_clk over both levels
+# The published figures are taken at the slow corner.
+set partition_names [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != "xdb_slice"} continue
+  $inst getName
+}]
+if {[llength $partition_names]} {
+  set corner [[lindex [sta::scenes] 0] name]
+  set values {}
+  dict for {pin time} [dict get [::clock_arrival::sinks core_clk] $corner] {
+    if {![string match fakeram* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+      lappend values $time
+    }
   }
-  set pin [get_pins [$inst getName]/core_clk]
-  foreach scene [sta::scenes] {
-    lappend summary [format "partition pin %s/core_clk %s: arrival %.1f ps" [$inst getName] [$scene name] \
-      [pin_arrival $pin core_clk [$scene name]]]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  foreach name $partition_names {
+    set pin [get_pins $name/core_clk]
+    foreach scene [sta::scenes] {
+      lappend summary [format "partition pin %s/core_clk %s: arrival %.1f ps" $name [$scene name] \
+        [pin_arrival $pin core_clk [$scene name]]]
+    }
+    set arrival [pin_arrival $pin core_clk $corner]
+    set first [expr {$arrival + [lindex $slice_core_range 0]}]
+    set last [expr {$arrival + [lindex $slice_core_range 1]}]
+    set low [expr {min($low, $first)}]
+    set high [expr {max($high, $last)}]
+    lappend summary [format "partition core_clk %s %s: registers at %.1f to %.1f ps, mean %.1f ps" \
+      $name $corner $first $last [expr {$arrival + $slice_core_latency}]]
   }
+  lappend summary [format "core_clk %s over both levels: %.1f to %.1f ps, skew %.1f ps" \
+    $corner $low $high [expr {$high - $low}]]
 }
 
 # Report slack, SRAM clocks and counts

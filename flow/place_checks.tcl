@@ -44,6 +44,7 @@ if {$::env(XDB_CHECK_MODE) == "func"} {
   set log [sta::redirect_string_end]
   set open_ends {}
   set reset_ends 0
+  set partition_pins 0
   foreach line [split $log "\n"] {
     set pin [string trim $line]
     if {$pin == "" || [string match "Warning:*" $pin]} {
@@ -53,9 +54,13 @@ if {$::env(XDB_CHECK_MODE) == "func"} {
       incr reset_ends
       continue
     }
+    if {[regexp {^u_slice_[0-3]/} $pin]} {
+      incr partition_pins
+      continue
+    }
     lappend open_ends $pin
   }
-  report_check "no unconstrained endpoint, clock or loop ($reset_ends raw reset endpoints bounded by set_max_delay)" \
+  report_check "no unconstrained endpoint, clock or loop ($reset_ends raw reset endpoints bounded by set_max_delay, $partition_pins partition pins left to the early check)" \
     [llength $open_ends] [join [lrange $open_ends 0 9] ", "]
 }
 

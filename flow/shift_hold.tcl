@@ -14,6 +14,70 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Drive scan_clk from buffers of its own
+# In the functional mode scan_clk is held still, so the tree builder leaves it as one net from a port
+# buffer to both root muxes and the four partitions. With a slew of 300 to 670 ps on that net the muxes
+# passed scan_clk 218 and 374 ps late, and the top's registers shifted about 300 ps after the
+# partitions' registers. The port buffer is made strong, each root mux gets a buffer beside it, and
+# the partitions hang on a branch that brings scan_clk to each partition when core_clk reaches it in
+# the functional mode.
+if {[info exists ::env(XDB_BRANCH_CELL)]} {
+  source $::env(XDB_ROOT)/flow/partition_branch.tcl
+  set block [ord::get_db_block]
+  set corner [[lindex [sta::scenes] 0] name]
+
+  # Strengthen the port buffer
+  set scan_net [[$block findBTerm scan_clk] getNet]
+  set port_place {}
+  foreach iterm [$scan_net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $::env(XDB_BRANCH_CELL)]
+      set scan_net [[[$iterm getInst] findITerm Y] getNet]
+      set port_place [pin_place $iterm]
+    }
+  }
+
+  # Sort the loads into root muxes and partitions
+  set root_pins [dict create]
+  set root_places [dict create]
+  set partition_iterms {}
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] == "xdb_slice"} {
+      lappend partition_iterms $iterm
+    } else {
+      dict lappend root_pins [$inst getName] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      dict set root_places [$inst getName] [pin_place $iterm]
+    }
+  }
+
+  # Split the partitions off beside the port, then buffer each root mux beside it
+  if {[llength $partition_iterms]} {
+    partition_trunk $partition_iterms $port_place scan
+  }
+  dict for {inst pins} $root_pins {
+    insert_buffer -buffer_cell $::env(XDB_BRANCH_CELL) -load_pins $pins -location [dict get $root_places $inst] \
+      -buffer_name scan_root -net_name scan_root
+  }
+
+  # Delay each partition pin to the arrival on its core_clk pin
+  estimate_parasitics -placement
+  set entries [lmap iterm $partition_iterms {
+    list $iterm [pin_arrival [get_pins [[$iterm getInst] getName]/core_clk] scan_clk $corner]
+  }]
+  foreach line [partition_delays $entries scan_clk $corner scan] {
+    puts "shift: $line"
+  }
+  dict for {inst pins} $root_pins {
+    puts [format "shift: root mux %s at %.1f ps" $inst [pin_arrival [lindex $pins 0] scan_clk $corner]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Leave the functional inputs to the functional repair
 # In shift the tester drives every input against the mean arrival of scan_clk over all trees. Padding
 # the inputs whose registers lie on later trees took about 3,000 buffers at the top, all of them on
@@ -32,14 +96,48 @@ set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 set hold_cells [get_lib_cells [lmap name $::env(XDB_HOLD_CELLS) {string cat */ $name}]]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Delay the scan inputs of the cells that miss hold
+# The tester drives scan_in against the mean arrival of scan_clk, so the first cell of a chain on the
+# ring tree or behind a gate sees the input change up to 110 ps early. Repair strung 530 buffers for
+# one such end of one build, so each scan input and each partition's scan_in pin that misses gets
+# delay cells right at the pin instead.
+set margin $::env(HOLD_SLACK_MARGIN)
+set entry_cell [lindex $::env(XDB_HOLD_CELLS) end]
+set entries 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set iterm [$block findITerm $name]
+  if {$iterm == "NULL" || !([string match */SI $name] || [string match */scan_in* $name])} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set place [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  set slack [get_property $path slack]
+  set added 0
+  while {$slack < $margin && $added < 12} {
+    insert_buffer -buffer_cell $entry_cell -load_pins $pin -location $place \
+      -buffer_name scan_entry_delay -net_name scan_entry_delay
+    incr added
+    incr entries
+    estimate_parasitics -placement
+    set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+  }
+  puts [format "shift: %s after %d delay cells, hold slack %.1f ps" $name $added $slack]
+}
+
+# Repair the rest only where it misses
+# Every buffer on a functional path in shift also lengthens that path in the functional mode.
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
 # Save the tree stage again with the shift buffers in it
 set added [expr {[llength [$block getInsts]] - $before}]
-set summary [format "shift: %d hold buffers, worst hold slack %.1f ps" $added [sta::worst_slack -min]]
+set summary [format "shift: %d hold buffers, %d of them at chain inputs, worst hold slack %.1f ps" $added $entries \
+  [sta::worst_slack -min]]
 puts $summary
 set channel [open $::env(REPORTS_DIR)/clock_summary.txt a]
 puts $channel $summary

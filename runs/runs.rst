@@ -164,3 +164,51 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 46,837
      - 5,546
      - BUFx16f at the bare input ports for scan_clk; 6,621 shift hold buffers against 6,773, so the change was dropped
+   * - top-clock-roots
+     - 2026-12-20
+     - top
+     - global route
+     - -56.8
+     - -553.6
+     - +23.0
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - flow as it was, RTL with the egress fix in progress; 3,608 shift hold buffers; core_clk 527 to 582 ps over both levels
+   * - top-clock-roots
+     - 2026-12-20
+     - partition
+     - GDS
+     - +13.7
+     - 0
+     - +11.1
+     - 1
+     - 0
+     - 17,753
+     - 2,812
+     - final flow; 16 shift hold buffers, 4 of them delay cells at chain inputs
+   * - top-clock-roots
+     - 2026-12-20
+     - top
+     - global route
+     - -41.2
+     - -214.8
+     - +18.5
+     - 0
+     - not run
+     - 40,572 at the tree
+     - not recorded
+     - final flow on the committed RTL; root gates at the core_clk pin, partitions on their own branch; core_clk 521 to 562 ps over both levels; 7 shift hold buffers; stopped at the setup limit
+   * - top-clock-roots
+     - 2026-12-20
+     - top
+     - GDS
+     - -21.5
+     - -78.0
+     - +4.2
+     - 0
+     - 0
+     - 40,197
+     - 5,042
+     - the same run routed past the stop; 4,402 functional hold buffers at the tree; sign-off slack fails (setup -22.5 ps SS on eb_rd_addr, shift hold -137.8 ps on the 576 PHY inputs), clocks pass

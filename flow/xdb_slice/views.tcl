@@ -44,10 +44,24 @@ if {$corner == "slow"} {
       }
     }
   }
+  # Publish the core_clk insertion at the partition's registers, which the top subtracts when it
+  # drives each partition's core_clk pin
+  set core {0.0 0.0 0.0}
+  if {$stage == "6_final"} {
+    set times [dict values [lindex [::clock_arrival::sinks core_clk] 1]]
+    set core [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [tcl::mathfunc::max {*}$times]]
+  }
+
   set channel [open $views/xdb_slice_latency.tcl w]
   puts $channel "# rx_clk insertion at the Gray pointer registers, ps, slow corner"
   puts $channel [format "set slice_rx_latency %.1f" $latency]
+  puts $channel "# core_clk insertion at the core registers, ps, slow corner: mean, then least and most"
+  puts $channel [format "set slice_core_latency %.1f" [lindex $core 1]]
+  puts $channel [format "set slice_core_range {%.1f %.1f}" [lindex $core 0] [lindex $core 2]]
   close $channel
   puts [format "views: rx_clk reaches the pointer registers at %.1f ps" $latency]
+  puts [format "views: core_clk reaches the core registers at %.1f to %.1f ps, mean %.1f ps" \
+    [lindex $core 0] [lindex $core 2] [lindex $core 1]]
 }
 puts "views: wrote the $corner view of xdb_slice from $stage"
