@@ -1,8 +1,10 @@
 Partition sign-off
 ==================
 
-The routed partition, rebuilt from the committed files with ``make route-slice views-slice``, was
-run through the whole sign-off with ``signoff run signoff/xdb_slice.toml -j 8 --record``. The first
+The routed partition, rebuilt from the committed files with ``make gds``, was run through the whole
+sign-off with ``signoff run signoff/xdb_slice.toml -j 8 --record``. The figures below are from the
+last of three such runs, on the layout that the top's views come from (after the shift-mode clock
+root change). The first
 whole run, before the testbench's new checks and the allowance for the unread
 ``tx_slice_changed`` input, had failed on that input, on the then empty mutant row and on the
 missing run record. The second run passed every check that applies:
@@ -29,23 +31,23 @@ missing run record. The second run passed every check that applies:
    * - setup slack, func, SS
      - +14.2 ps
    * - hold slack, func, FF
-     - +10.8 ps
+     - +10.4 ps
    * - hold slack, shift, FF
-     - +11.2 ps
+     - +11.5 ps
    * - rx_clk mean arrival, SS
-     - 297 ps (capture registers within 6.9 ps of it)
+     - 296 ps (capture registers within 7 ps of it)
    * - core_clk mean arrival, SS
-     - 253 ps
+     - 251 ps
    * - clock skew, worst clock and mode
-     - 80.8 ps
+     - 79.1 ps
    * - clock slew, TT
-     - 30.5 ps
+     - 30.8 ps
    * - placed cells (no fill or taps), cell area
-     - 17,761, 2,812 um2
+     - 17,753, 2,812 um2
    * - utilization (sign-off's figure, taps included)
      - 60.9%
    * - power in the workload run, static drop
-     - 6.45 mW, 0.16% of the supply
+     - 6.45 mW, 0.16% of the supply (limit 1.0%)
    * - lines, branches covered
      - 97.7%, 93.8%
    * - mutants caught, all and control
