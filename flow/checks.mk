@@ -6,6 +6,7 @@ CHECKS_BUILD = $(XDB_BUILD)/checks
 GRAY_SPEF ?=
 
 .PHONY: scan-check scan-check-slice scan-check-top xcheck xcheck-slice xcheck-top gray-report
+.PHONY: flat-timing idle-power vt-share
 
 # Scan shift
 # The second run of each level breaks a copy of the netlist and must see the check fail.
@@ -32,3 +33,15 @@ xcheck-top: $(XDB_BUILD)/alvar_xdb/place.done
 gray-report: $(XDB_BUILD)/xdb_slice/place.done $(XDB_BUILD)/alvar_xdb/place.done
 	$(PYTHON) flow/reports/gray_buses.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/gray \
 	  --router "$(PNR_EXE)" $(foreach entry,$(GRAY_SPEF),--spef $(entry))
+
+# Flat timing of the routed top with its partitions
+flat-timing: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+	$(PYTHON) flow/reports/flat_timing.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/flat
+
+# Idle power of the routed partition as u_slice_0 of the top
+idle-power: $(XDB_BUILD)/xdb_slice/route.done
+	$(PYTHON) flow/reports/idle_power.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/power
+
+# Threshold mix of both routed levels
+vt-share: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+	$(PYTHON) flow/reports/vt_share.py --build $(XDB_BUILD)
