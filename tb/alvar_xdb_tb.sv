@@ -603,9 +603,11 @@ module alvar_xdb_tb;
   // Read every partition's status back to back while a training runs. Each snapshot is taken in one rx_clk cycle,
   // so a state code outside the register table can show up here even when it lasts a single cycle.
   int   status_module = 0;
+  logic status_issued = 1'b0;
 
   always @(negedge ring_clk) begin
     if (status_watch) begin
+      status_issued = 1'b1;
       ring_in_valid = 1'b1;
       ring_in_write = 1'b0;
       ring_in_addr = {4'(status_module), 12'(SLICE_STATUS)};
@@ -620,7 +622,9 @@ module alvar_xdb_tb;
   end
 
   always @(posedge ring_clk) begin
-    if (ring_out_valid && !ring_out_write && ring_out_addr[11:0] == 12'(SLICE_STATUS) && ring_out_addr[15:12] >= 4'd11 &&
+    // Judge only words that the watch itself sent, never the ring's state before its reset has acted
+    if (status_issued && ring_out_valid && !ring_out_write && ring_out_addr[11:0] == 12'(SLICE_STATUS) &&
+        ring_out_addr[15:12] >= 4'd11 &&
         ring_out_addr[15:12] <= 4'd14 && ring_out_data[6:4] > 3'd4) begin
       errors++;
       $display("%0t ERROR module %0d reports receive state %0d", $realtime, int'(ring_out_addr[15:12]) - 11,
