@@ -87,19 +87,19 @@ reason = "the layout flow swaps in scan flops after the floorplan and stitches o
 
 # Supply
 # The chip's grid joins the top's M7 straps from above. Feed points stand on every fourth strap pair
-# (43.2 um apart) across the whole die width, in three rows 50 um apart, which stands for a bump pitch
-# of about 50 um. The straps start 1.0 um into the core (core origin 0.864 um), 0.544 um wide with
+# (43.2 um apart) across the die, and on the last strap pair at the east edge, in three rows 50 um
+# apart, which stands for a bump pitch of about 50 um. The straps start 1.0 um into the core (core origin 0.864 um), 0.544 um wide with
 # 0.128 um between VDD and VSS, so each point lies on its strap.
 [power]
 sources.VDD = [
-  ["M7", 2.352, 25.0], ["M7", 45.552, 25.0], ["M7", 88.752, 25.0], ["M7", 131.952, 25.0], ["M7", 175.152, 25.0], ["M7", 218.352, 25.0], ["M7", 261.552, 25.0], ["M7", 304.752, 25.0], ["M7", 347.952, 25.0],
-  ["M7", 2.352, 75.0], ["M7", 45.552, 75.0], ["M7", 88.752, 75.0], ["M7", 131.952, 75.0], ["M7", 175.152, 75.0], ["M7", 218.352, 75.0], ["M7", 261.552, 75.0], ["M7", 304.752, 75.0], ["M7", 347.952, 75.0],
-  ["M7", 2.352, 125.0], ["M7", 45.552, 125.0], ["M7", 88.752, 125.0], ["M7", 131.952, 125.0], ["M7", 175.152, 125.0], ["M7", 218.352, 125.0], ["M7", 261.552, 125.0], ["M7", 304.752, 125.0], ["M7", 347.952, 125.0],
+  ["M7", 2.352, 25.0], ["M7", 45.552, 25.0], ["M7", 88.752, 25.0], ["M7", 131.952, 25.0], ["M7", 175.152, 25.0], ["M7", 218.352, 25.0], ["M7", 261.552, 25.0], ["M7", 304.752, 25.0], ["M7", 347.952, 25.0], ["M7", 380.352, 25.0],
+  ["M7", 2.352, 75.0], ["M7", 45.552, 75.0], ["M7", 88.752, 75.0], ["M7", 131.952, 75.0], ["M7", 175.152, 75.0], ["M7", 218.352, 75.0], ["M7", 261.552, 75.0], ["M7", 304.752, 75.0], ["M7", 347.952, 75.0], ["M7", 380.352, 75.0],
+  ["M7", 2.352, 125.0], ["M7", 45.552, 125.0], ["M7", 88.752, 125.0], ["M7", 131.952, 125.0], ["M7", 175.152, 125.0], ["M7", 218.352, 125.0], ["M7", 261.552, 125.0], ["M7", 304.752, 125.0], ["M7", 347.952, 125.0], ["M7", 380.352, 125.0],
 ]
 sources.VSS = [
-  ["M7", 3.024, 25.0], ["M7", 46.224, 25.0], ["M7", 89.424, 25.0], ["M7", 132.624, 25.0], ["M7", 175.824, 25.0], ["M7", 219.024, 25.0], ["M7", 262.224, 25.0], ["M7", 305.424, 25.0], ["M7", 348.624, 25.0],
-  ["M7", 3.024, 75.0], ["M7", 46.224, 75.0], ["M7", 89.424, 75.0], ["M7", 132.624, 75.0], ["M7", 175.824, 75.0], ["M7", 219.024, 75.0], ["M7", 262.224, 75.0], ["M7", 305.424, 75.0], ["M7", 348.624, 75.0],
-  ["M7", 3.024, 125.0], ["M7", 46.224, 125.0], ["M7", 89.424, 125.0], ["M7", 132.624, 125.0], ["M7", 175.824, 125.0], ["M7", 219.024, 125.0], ["M7", 262.224, 125.0], ["M7", 305.424, 125.0], ["M7", 348.624, 125.0],
+  ["M7", 3.024, 25.0], ["M7", 46.224, 25.0], ["M7", 89.424, 25.0], ["M7", 132.624, 25.0], ["M7", 175.824, 25.0], ["M7", 219.024, 25.0], ["M7", 262.224, 25.0], ["M7", 305.424, 25.0], ["M7", 348.624, 25.0], ["M7", 381.024, 25.0],
+  ["M7", 3.024, 75.0], ["M7", 46.224, 75.0], ["M7", 89.424, 75.0], ["M7", 132.624, 75.0], ["M7", 175.824, 75.0], ["M7", 219.024, 75.0], ["M7", 262.224, 75.0], ["M7", 305.424, 75.0], ["M7", 348.624, 75.0], ["M7", 381.024, 75.0],
+  ["M7", 3.024, 125.0], ["M7", 46.224, 125.0], ["M7", 89.424, 125.0], ["M7", 132.624, 125.0], ["M7", 175.824, 125.0], ["M7", 219.024, 125.0], ["M7", 262.224, 125.0], ["M7", 305.424, 125.0], ["M7", 348.624, 125.0], ["M7", 381.024, 125.0],
 ]
 
 [routing]
