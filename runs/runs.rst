@@ -212,3 +212,27 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 40,197
      - 5,042
      - the same run routed past the stop; 4,402 functional hold buffers at the tree; sign-off slack fails (setup -22.5 ps SS on eb_rd_addr, shift hold -137.8 ps on the 576 PHY inputs), clocks pass
+   * - partition-signoff
+     - 2026-12-20
+     - partition
+     - GDS, whole sign-off
+     - +14.3
+     - 0
+     - +10.4
+     - 1
+     - 0
+     - 17,753
+     - 2,812
+     - sign-off figures; SIGNOFF PASS
+   * - top-signoff
+     - 2026-12-20
+     - top
+     - GDS, whole sign-off
+     - -22.5
+     - -72.2
+     - +9.3 func, -81.5 shift
+     - 0
+     - 0
+     - 40,197
+     - 5,042
+     - sign-off figures; SIGNOFF FAIL on slack, ir, gatesim, crossings and record; gatesim and crossings fixed and passed alone
