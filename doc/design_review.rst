@@ -269,8 +269,8 @@ tree or the routed design.
      - ``model/eb_cycle_model.py`` (PASS, and FAIL with
        ``--registered-address``); ``tests/eb``, 90 of 90 pass, 30 of 90 fail
        at ``EB_DEPTH - 3``, 90 of 90 fail with a read rule that follows the
-       earliest module; timing of
-       ``eb_rd_*`` on the routed top (planned)
+       earliest module; timing of ``eb_rd_*`` on the routed top: 4 ends miss
+       setup by up to 22.5 ps in the top's sign-off, open
    * - D2
      - Depth 12. A 32-slot training frame is not a whole number of the 24
        pointer states, so two partitions that find markers of different
