@@ -62,6 +62,13 @@ set_input_delay {*}$scan_outside -min 0 $other_inputs
 set_output_delay {*}$scan_outside -max 3000 $other_outputs
 set_output_delay {*}$scan_outside -min 0 $other_outputs
 
+# PHY receive data
+# Each bit reaches only a capture scan cell's data input and the compare behind its bank's clock gate
+# enable. Shifting holds scan_en and test_mode high, so the cells take their scan inputs and every gate
+# is open, and these inputs carry nothing (tests/exceptions/shift_inputs.py proves it on the
+# partition's layout). The partitions' views cannot show it, so the paths are cut here.
+set_false_path -from [get_ports phy_rx_data_*]
+
 # Scan cell data inputs
 # scan_en selects every scan cell's scan input, but the cells keep their checks at the data input
 # whatever it holds. Those paths carry nothing while the chains shift (tests/exceptions/scan_data_pins.py
