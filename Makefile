@@ -22,7 +22,8 @@ SLICE_RESULTS := $(call flow_results,xdb_slice)
 TOP_RESULTS := $(call flow_results,alvar_xdb)
 LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
-CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl flow/partition_branch.tcl
+CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/register_vt.tcl flow/shift_hold.tcl \
+  flow/partition_branch.tcl
 ROUTE_SCRIPTS := flow/route_check.tcl flow/image.tcl
 
 # The partition's views come from its routed layout once that exists, and from its placement before
@@ -30,7 +31,7 @@ SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE)/route.done),6_final,3_place)
 
 .PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
   equivalence-slice synth-top place-top cts-top route-top gds early floorplan-check place-check place-check-slice \
-  place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top FORCE
+  place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top shift-input-proof FORCE
 
 model:
 	$(MAKE) -C model
@@ -58,7 +59,8 @@ $(SLICE)/place.stamp: $(SLICE)/synth.done FORCE
 	  flow/xdb_slice/pins.tcl flow/xdb_slice/pdn.tcl $(LAYOUT_SCRIPTS)
 
 $(SLICE)/cts.stamp: $(SLICE)/place.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) flow/xdb_slice/config.mk $(CLOCK_SCRIPTS)
+	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) flow/constraints/xdb_slice_shift.sdc \
+	  flow/xdb_slice/config.mk $(CLOCK_SCRIPTS)
 
 $(SLICE)/route.stamp: $(SLICE)/cts.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc $(SLICE_SDC) flow/xdb_slice/config.mk \
@@ -78,7 +80,8 @@ $(TOP)/place.stamp: $(TOP)/synth.done FORCE
 	  $(LAYOUT_SCRIPTS)
 
 $(TOP)/cts.stamp: $(TOP)/place.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/alvar_xdb/config.mk $(CLOCK_SCRIPTS) \
+	@$(PYTHON) flow/stamp.py $@ $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/constraints/alvar_xdb_shift.sdc \
+	  flow/alvar_xdb/config.mk $(CLOCK_SCRIPTS) \
 	  $(SLICE)/views/xdb_slice_slow.lib $(SLICE)/views/xdb_slice_fast.lib
 
 $(TOP)/route.stamp: $(TOP)/cts.done FORCE
@@ -249,7 +252,7 @@ signoff-slice:
 	signoff run signoff/xdb_slice.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/xdb_slice
 
 signoff-top:
-	$(MAKE) floorplan-check-top place-check-top scan-check-top xcheck-top gray-report
+	$(MAKE) shift-input-proof floorplan-check-top place-check-top scan-check-top xcheck-top gray-report
 	signoff run signoff/alvar_xdb.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb
 
 FORCE:
@@ -257,6 +260,12 @@ FORCE:
 # Proofs behind timing exceptions
 exception-proofs:
 	$(PYTHON) tests/exceptions/scan_data_pins.py
+	! $(PYTHON) tests/exceptions/scan_data_pins.py tests/cases/scan_cell_bad.lib
+	! $(PYTHON) tests/exceptions/shift_inputs.py tests/cases/shift_inputs_bad.def
+
+# The PHY receive inputs of the top's shift mode, proved on the partition's latest layout
+shift-input-proof: $(SLICE)/place.done
+	$(PYTHON) tests/exceptions/shift_inputs.py $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).def
 
 # Continuous integration
 # The function checks (with coverage and mutants) need only the sources; the flow then runs both levels through placement, with
@@ -265,7 +274,7 @@ CI_OUT = $(XDB_BUILD)/signoff
 test: model-test eb-test exception-proofs
 	signoff run signoff/xdb_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_slice_function
 	signoff run signoff/alvar_xdb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
-	$(MAKE) place-slice equivalence-slice floorplan-check-slice place-check-slice views-slice
+	$(MAKE) place-slice shift-input-proof equivalence-slice floorplan-check-slice place-check-slice views-slice
 	signoff run signoff/xdb_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/ci_slice_early
 	$(MAKE) place-top floorplan-check-top place-check-top
 	signoff run signoff/alvar_xdb.toml --early $(TOP_RESULTS)/3_place.def --out $(CI_OUT)/ci_top_early

@@ -225,8 +225,10 @@ proc mean_arrival {clock} {
   expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}
 }
 
+set aims [dict create]
 foreach aim [expr {[info exists ::env(XDB_CLOCK_AIMS)] ? $::env(XDB_CLOCK_AIMS) : {}}] {
   lassign [split $aim :] clock target
+  dict set aims $clock $target
   set port [get_ports $clock]
   set net [[$block findBTerm [get_full_name $port]] getNet]
   if {[info exists ::root_clock_pin] && $clock == $::env(XDB_ROOT_CLOCK)} {
@@ -246,8 +248,10 @@ foreach aim [expr {[info exists ::env(XDB_CLOCK_AIMS)] ? $::env(XDB_CLOCK_AIMS) 
 }
 
 # Hang the partitions' clock pins on a branch of their own
-# Each pin is driven earlier than the mean arrival at the top's registers by the insertion that the
-# partition's view publishes, so both levels meet at that mean. The branch leaves the root mux.
+# Each pin is driven earlier than the top's aim by the insertion that the partition's view publishes,
+# so both levels meet at the aim. The top's mean still rises by about 10 ps in the repairs that
+# follow, and a target taken from the mean at this point left the partitions' registers that much
+# early. The branch leaves the root mux.
 set slice_core_latency 0.0
 set slice_core_range {0.0 0.0}
 if {[file exists $::env(XDB_SLICE_LATENCY)]} {
@@ -259,7 +263,8 @@ if {[info exists ::partition_clock_pins] && [llength $::partition_clock_pins]} {
   set corner [[lindex [sta::scenes] 0] name]
   lassign $::root_clock_pin root_name root_pin
   set root_iterm [[$block findInst $root_name] findITerm $root_pin]
-  set target [expr {[mean_arrival $clock] - $slice_core_latency}]
+  set mean [expr {[dict exists $aims $clock] ? [dict get $aims $clock] : [mean_arrival $clock]}]
+  set target [expr {$mean - $slice_core_latency}]
   set iterms {}
   foreach name $::partition_clock_pins {
     set iterm [[$block findInst $name] findITerm $clock]
@@ -278,6 +283,7 @@ estimate_parasitics -placement
 
 # Repair setup, then hold with its margin
 set before [llength [$block getInsts]]
+source $::env(XDB_ROOT)/flow/register_vt.tcl
 repair_timing_helper -setup
 set after_setup [llength [$block getInsts]]
 
