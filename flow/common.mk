@@ -34,7 +34,8 @@ export XDB_UTILIZATION_TOLERANCE = 3
 
 # Scan
 export XDB_SCAN_SWAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFLQNx1:SDFLx1 DFFLQNx2:SDFLx2 DFFLQNx3:SDFLx3
-# Cells are matched by names without brackets. A chain never ends on a synchronizer's first stage, and
-# ends on the second stage of a reset synchronizer where it holds one, since reset sets that flop.
+# Cells are matched by names without brackets. A chain never ends on a synchronizer's first stage.
+# Every chain ends on a flop that reset sets, by default a reset synchronizer's second stage, and the
+# stitch stops where a tree has fewer such flops than chains.
 export XDB_SYNC_FIRST_STAGES = *.stage1* *.stages0*
 export XDB_CHAIN_ENDS = *reset.stages1*

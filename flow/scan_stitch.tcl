@@ -148,35 +148,50 @@ if {[llength $strays] > 0} {
 }
 
 # Split a tree over its chains by x, then order each chain
+# Every chain ends on a flop that reset sets, so that scan_out is known after a reset in the functional
+# mode as well. Each chain's band takes the nearest such flop to its middle as its end.
 set scan_enable [port_net scan_en]
 dict for {port indices} $chain_plan {
-  set members [dict get $flops $port]
   set by_x {}
-  foreach inst $members {
+  foreach inst [dict get $flops $port] {
     set box [$inst getBBox]
     lappend by_x [list $inst [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
   set by_x [lsort -real -increasing -index 1 $by_x]
-  set share [expr {int(ceil([llength $by_x] / double([llength $indices])))}]
+  set count [llength $indices]
+  set ends {}
+  for {set part 0} {$part < $count} {incr part} {
+    set middle [lindex $by_x [expr {int(([llength $by_x] * ($part + 0.5)) / $count)}] 1]
+    set nearest {}
+    foreach point $by_x {
+      set inst [lindex $point 0]
+      if {[name_matches $inst $::env(XDB_CHAIN_ENDS)] && [lsearch -exact $ends $inst] < 0 &&
+          ($nearest == {} || abs([lindex $point 1] - $middle) < abs([lindex $nearest 1] - $middle))} {
+        set nearest $point
+      }
+    }
+    if {$nearest == {}} {
+      error "scan stitch: the $port tree has too few flops that reset sets to end its $count chains"
+    }
+    lappend ends [lindex $nearest 0]
+  }
+  set rest {}
+  foreach point $by_x {
+    if {[lsearch -exact $ends [lindex $point 0]] < 0} {
+      lappend rest $point
+    }
+  }
+  set by_x $rest
+  set share [expr {int(ceil([llength $by_x] / double($count)))}]
   set part 0
   foreach index $indices {
     set chain {}
     foreach point [lrange $by_x [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
       lappend chain [lindex $point 0]
     }
-    incr part
     set chain [serpentine $chain]
-
-    # End the chain on a flop that reset sets, where the chain holds one
-    # Then scan_out is known after a reset in the functional mode as well.
-    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
-      if {[name_matches [lindex $chain $position] $::env(XDB_CHAIN_ENDS)]} {
-        set moved [lindex $chain $position]
-        set chain [lreplace $chain $position $position]
-        lappend chain $moved
-        break
-      }
-    }
+    lappend chain [lindex $ends $part]
+    incr part
 
     # Keep a synchronizer's first stage off the end of the chain
     set last [expr {[llength $chain] - 1}]

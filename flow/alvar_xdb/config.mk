@@ -54,6 +54,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XDB_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(XDB_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(XDB_ROOT)/flow/place_report.tcl
 export XDB_SCAN_CHAINS = core_clk:12,13,14 ring_clk:15
+# The core_clk tree has one reset synchronizer for its three chains, so the transmit builder's slot and
+# mode registers, which core reset clears, end the other two.
+export XDB_CHAIN_ENDS = *reset.stages1* u_link.u_tx.tx_slice_slot* u_link.u_tx.tx_slice_mode*
 
 # Clock tree
 # The core_clk root mux and root gates are placed beside the core_clk pin, and the tree's mean at the
