@@ -86,20 +86,20 @@ stage = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan and stitches one chain for each clock tree"
 
 # Supply
-# The chip's grid joins the top's M7 straps from above. Feed points stand on every fourth strap pair
-# (43.2 um apart) across the die, and on the last strap pair at the east edge, in three rows 50 um
-# apart, which stands for a bump pitch of about 50 um. The straps start 1.0 um into the core (core origin 0.864 um), 0.544 um wide with
-# 0.128 um between VDD and VSS, so each point lies on its strap.
+# The chip's grid joins the top's M7 straps from above. Its M8 straps are taken to run east to west
+# along the bump rows, 50 um apart, and to join every M7 strap where they cross, so a feed point stands
+# on every strap at y = 25, 75 and 125 um. The straps are 1.088 um wide, VSS centered at 1.864 um plus
+# multiples of 10.8 um, VDD 1.216 um east of it.
 [power]
 sources.VDD = [
-  ["M7", 2.352, 25.0], ["M7", 45.552, 25.0], ["M7", 88.752, 25.0], ["M7", 131.952, 25.0], ["M7", 175.152, 25.0], ["M7", 218.352, 25.0], ["M7", 261.552, 25.0], ["M7", 304.752, 25.0], ["M7", 347.952, 25.0], ["M7", 380.352, 25.0],
-  ["M7", 2.352, 75.0], ["M7", 45.552, 75.0], ["M7", 88.752, 75.0], ["M7", 131.952, 75.0], ["M7", 175.152, 75.0], ["M7", 218.352, 75.0], ["M7", 261.552, 75.0], ["M7", 304.752, 75.0], ["M7", 347.952, 75.0], ["M7", 380.352, 75.0],
-  ["M7", 2.352, 125.0], ["M7", 45.552, 125.0], ["M7", 88.752, 125.0], ["M7", 131.952, 125.0], ["M7", 175.152, 125.0], ["M7", 218.352, 125.0], ["M7", 261.552, 125.0], ["M7", 304.752, 125.0], ["M7", 347.952, 125.0], ["M7", 380.352, 125.0],
+  ["M7", 3.080, 25.0], ["M7", 13.880, 25.0], ["M7", 24.680, 25.0], ["M7", 35.480, 25.0], ["M7", 46.280, 25.0], ["M7", 57.080, 25.0], ["M7", 67.880, 25.0], ["M7", 78.680, 25.0], ["M7", 89.480, 25.0], ["M7", 100.280, 25.0], ["M7", 111.080, 25.0], ["M7", 121.880, 25.0], ["M7", 132.680, 25.0], ["M7", 143.480, 25.0], ["M7", 154.280, 25.0], ["M7", 165.080, 25.0], ["M7", 175.880, 25.0], ["M7", 186.680, 25.0], ["M7", 197.480, 25.0], ["M7", 208.280, 25.0], ["M7", 219.080, 25.0], ["M7", 229.880, 25.0], ["M7", 240.680, 25.0], ["M7", 251.480, 25.0], ["M7", 262.280, 25.0], ["M7", 273.080, 25.0], ["M7", 283.880, 25.0], ["M7", 294.680, 25.0], ["M7", 305.480, 25.0], ["M7", 316.280, 25.0], ["M7", 327.080, 25.0], ["M7", 337.880, 25.0], ["M7", 348.680, 25.0], ["M7", 359.480, 25.0], ["M7", 370.280, 25.0], ["M7", 381.080, 25.0],
+  ["M7", 3.080, 75.0], ["M7", 13.880, 75.0], ["M7", 24.680, 75.0], ["M7", 35.480, 75.0], ["M7", 46.280, 75.0], ["M7", 57.080, 75.0], ["M7", 67.880, 75.0], ["M7", 78.680, 75.0], ["M7", 89.480, 75.0], ["M7", 100.280, 75.0], ["M7", 111.080, 75.0], ["M7", 121.880, 75.0], ["M7", 132.680, 75.0], ["M7", 143.480, 75.0], ["M7", 154.280, 75.0], ["M7", 165.080, 75.0], ["M7", 175.880, 75.0], ["M7", 186.680, 75.0], ["M7", 197.480, 75.0], ["M7", 208.280, 75.0], ["M7", 219.080, 75.0], ["M7", 229.880, 75.0], ["M7", 240.680, 75.0], ["M7", 251.480, 75.0], ["M7", 262.280, 75.0], ["M7", 273.080, 75.0], ["M7", 283.880, 75.0], ["M7", 294.680, 75.0], ["M7", 305.480, 75.0], ["M7", 316.280, 75.0], ["M7", 327.080, 75.0], ["M7", 337.880, 75.0], ["M7", 348.680, 75.0], ["M7", 359.480, 75.0], ["M7", 370.280, 75.0], ["M7", 381.080, 75.0],
+  ["M7", 3.080, 125.0], ["M7", 13.880, 125.0], ["M7", 24.680, 125.0], ["M7", 35.480, 125.0], ["M7", 46.280, 125.0], ["M7", 57.080, 125.0], ["M7", 67.880, 125.0], ["M7", 78.680, 125.0], ["M7", 89.480, 125.0], ["M7", 100.280, 125.0], ["M7", 111.080, 125.0], ["M7", 121.880, 125.0], ["M7", 132.680, 125.0], ["M7", 143.480, 125.0], ["M7", 154.280, 125.0], ["M7", 165.080, 125.0], ["M7", 175.880, 125.0], ["M7", 186.680, 125.0], ["M7", 197.480, 125.0], ["M7", 208.280, 125.0], ["M7", 219.080, 125.0], ["M7", 229.880, 125.0], ["M7", 240.680, 125.0], ["M7", 251.480, 125.0], ["M7", 262.280, 125.0], ["M7", 273.080, 125.0], ["M7", 283.880, 125.0], ["M7", 294.680, 125.0], ["M7", 305.480, 125.0], ["M7", 316.280, 125.0], ["M7", 327.080, 125.0], ["M7", 337.880, 125.0], ["M7", 348.680, 125.0], ["M7", 359.480, 125.0], ["M7", 370.280, 125.0], ["M7", 381.080, 125.0],
 ]
 sources.VSS = [
-  ["M7", 3.024, 25.0], ["M7", 46.224, 25.0], ["M7", 89.424, 25.0], ["M7", 132.624, 25.0], ["M7", 175.824, 25.0], ["M7", 219.024, 25.0], ["M7", 262.224, 25.0], ["M7", 305.424, 25.0], ["M7", 348.624, 25.0], ["M7", 381.024, 25.0],
-  ["M7", 3.024, 75.0], ["M7", 46.224, 75.0], ["M7", 89.424, 75.0], ["M7", 132.624, 75.0], ["M7", 175.824, 75.0], ["M7", 219.024, 75.0], ["M7", 262.224, 75.0], ["M7", 305.424, 75.0], ["M7", 348.624, 75.0], ["M7", 381.024, 75.0],
-  ["M7", 3.024, 125.0], ["M7", 46.224, 125.0], ["M7", 89.424, 125.0], ["M7", 132.624, 125.0], ["M7", 175.824, 125.0], ["M7", 219.024, 125.0], ["M7", 262.224, 125.0], ["M7", 305.424, 125.0], ["M7", 348.624, 125.0], ["M7", 381.024, 125.0],
+  ["M7", 1.864, 25.0], ["M7", 12.664, 25.0], ["M7", 23.464, 25.0], ["M7", 34.264, 25.0], ["M7", 45.064, 25.0], ["M7", 55.864, 25.0], ["M7", 66.664, 25.0], ["M7", 77.464, 25.0], ["M7", 88.264, 25.0], ["M7", 99.064, 25.0], ["M7", 109.864, 25.0], ["M7", 120.664, 25.0], ["M7", 131.464, 25.0], ["M7", 142.264, 25.0], ["M7", 153.064, 25.0], ["M7", 163.864, 25.0], ["M7", 174.664, 25.0], ["M7", 185.464, 25.0], ["M7", 196.264, 25.0], ["M7", 207.064, 25.0], ["M7", 217.864, 25.0], ["M7", 228.664, 25.0], ["M7", 239.464, 25.0], ["M7", 250.264, 25.0], ["M7", 261.064, 25.0], ["M7", 271.864, 25.0], ["M7", 282.664, 25.0], ["M7", 293.464, 25.0], ["M7", 304.264, 25.0], ["M7", 315.064, 25.0], ["M7", 325.864, 25.0], ["M7", 336.664, 25.0], ["M7", 347.464, 25.0], ["M7", 358.264, 25.0], ["M7", 369.064, 25.0], ["M7", 379.864, 25.0],
+  ["M7", 1.864, 75.0], ["M7", 12.664, 75.0], ["M7", 23.464, 75.0], ["M7", 34.264, 75.0], ["M7", 45.064, 75.0], ["M7", 55.864, 75.0], ["M7", 66.664, 75.0], ["M7", 77.464, 75.0], ["M7", 88.264, 75.0], ["M7", 99.064, 75.0], ["M7", 109.864, 75.0], ["M7", 120.664, 75.0], ["M7", 131.464, 75.0], ["M7", 142.264, 75.0], ["M7", 153.064, 75.0], ["M7", 163.864, 75.0], ["M7", 174.664, 75.0], ["M7", 185.464, 75.0], ["M7", 196.264, 75.0], ["M7", 207.064, 75.0], ["M7", 217.864, 75.0], ["M7", 228.664, 75.0], ["M7", 239.464, 75.0], ["M7", 250.264, 75.0], ["M7", 261.064, 75.0], ["M7", 271.864, 75.0], ["M7", 282.664, 75.0], ["M7", 293.464, 75.0], ["M7", 304.264, 75.0], ["M7", 315.064, 75.0], ["M7", 325.864, 75.0], ["M7", 336.664, 75.0], ["M7", 347.464, 75.0], ["M7", 358.264, 75.0], ["M7", 369.064, 75.0], ["M7", 379.864, 75.0],
+  ["M7", 1.864, 125.0], ["M7", 12.664, 125.0], ["M7", 23.464, 125.0], ["M7", 34.264, 125.0], ["M7", 45.064, 125.0], ["M7", 55.864, 125.0], ["M7", 66.664, 125.0], ["M7", 77.464, 125.0], ["M7", 88.264, 125.0], ["M7", 99.064, 125.0], ["M7", 109.864, 125.0], ["M7", 120.664, 125.0], ["M7", 131.464, 125.0], ["M7", 142.264, 125.0], ["M7", 153.064, 125.0], ["M7", 163.864, 125.0], ["M7", 174.664, 125.0], ["M7", 185.464, 125.0], ["M7", 196.264, 125.0], ["M7", 207.064, 125.0], ["M7", 217.864, 125.0], ["M7", 228.664, 125.0], ["M7", 239.464, 125.0], ["M7", 250.264, 125.0], ["M7", 261.064, 125.0], ["M7", 271.864, 125.0], ["M7", 282.664, 125.0], ["M7", 293.464, 125.0], ["M7", 304.264, 125.0], ["M7", 315.064, 125.0], ["M7", 325.864, 125.0], ["M7", 336.664, 125.0], ["M7", 347.464, 125.0], ["M7", 358.264, 125.0], ["M7", 369.064, 125.0], ["M7", 379.864, 125.0],
 ]
 
 [routing]

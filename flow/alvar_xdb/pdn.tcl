@@ -6,13 +6,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay rails on M1 and M2 and straps on M5, M6 and M7
-# The M7 straps are the block's supply pins.
+# The M7 straps are the block's supply pins. The chip's grid joins them only along its own straps, so
+# current spreads along M7 and across M6 for up to 40 um. Straps of 0.544 um on M7 and 0.288 um on M6
+# dropped 1.96% of VDD with every M7 strap fed, against the top's 2.0%, so both are twice as wide. They
+# take 21% of M7 and 23% of M6, where signals used 7% and 14%.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
