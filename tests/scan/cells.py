@@ -107,11 +107,11 @@ def is_negative_edge(master):
 
 
 def is_buffer(master):
-    return re.match(r"(BUFx|HBx)", master) is not None
+    return re.match(r"(BUFx|HB\d+x)", master) is not None
 
 
 def is_inverter(master):
-    return re.match(r"INVx", master) is not None
+    return re.match(r"(INVx|CKINVDCx)", master) is not None
 
 
 def is_clock_gate(master):

@@ -503,6 +503,5 @@ def write_verilog(module, path, children=None):
         out.write("endmodule\n")
 
 
-def newest(paths):
-    found = [path for path in paths if os.path.exists(path)]
-    return max(found, key=os.path.getmtime) if found else None
+def routed_netlist(build, level):
+    return os.path.join(build, level, "results", "asap7", level, "base", "6_final.v")

@@ -15,7 +15,7 @@ sys.path.insert(0, HERE)
 
 import chains  # noqa: E402
 import cells  # noqa: E402
-from netlist import newest, read_netlist, write_verilog  # noqa: E402
+from netlist import read_netlist, routed_netlist, write_verilog  # noqa: E402
 
 LEVELS = ("xdb_slice", "alvar_xdb")
 TAG = "scan"
@@ -25,12 +25,6 @@ SEED = 7
 
 def say(message):
     print(f"{TAG}: {message}", flush=True)
-
-
-def default_netlist(build, level):
-    results = os.path.join(build, level, "results", "asap7", level, "base")
-    names = ["6_final.v", "6_final.def", "3_place.v", "3_place.def"]
-    return newest([os.path.join(results, name) for name in names])
 
 
 def read_level(path, level, library, children=None):
@@ -234,8 +228,8 @@ def break_netlist(level, mode, folder):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("level", choices=LEVELS)
-    parser.add_argument("--netlist", help="placed or routed netlist, Verilog or DEF")
-    parser.add_argument("--partition", help="partition netlist, for the top")
+    parser.add_argument("--netlist", help="netlist, Verilog or DEF, in place of the routed 6_final.v")
+    parser.add_argument("--partition", help="partition netlist for the top, in place of its routed 6_final.v")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--work", help="folder for the bench and logs")
     parser.add_argument("--broken", action="store_true",
@@ -244,15 +238,15 @@ def main():
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     work = args.work or os.path.join(args.build, "checks", "scan", args.level)
-    path = args.netlist or default_netlist(args.build, args.level)
+    path = args.netlist or routed_netlist(args.build, args.level)
     partition_path = args.partition
     if args.level == "alvar_xdb" and partition_path is None:
-        partition_path = default_netlist(args.build, "xdb_slice")
-    if path is None or not os.path.exists(path):
-        say(f"FAIL no netlist of {args.level} ({path or 'none under ' + args.build})")
+        partition_path = routed_netlist(args.build, "xdb_slice")
+    if not os.path.exists(path):
+        say(f"FAIL no netlist of {args.level} at {path}; route the level or name one with --netlist")
         return 1
-    if args.level == "alvar_xdb" and (partition_path is None or not os.path.exists(partition_path)):
-        say(f"FAIL no partition netlist for the top ({partition_path or 'none under ' + args.build})")
+    if args.level == "alvar_xdb" and not os.path.exists(partition_path):
+        say(f"FAIL no partition netlist for the top at {partition_path}; route the partition or name one with --partition")
         return 1
 
     try:
