@@ -91,10 +91,95 @@ def slacks(text):
     return found
 
 
-def annotation_gaps(text):
-    """Nets that the parasitics left out, as the timer counts them."""
-    match = re.search(r"Found\s+(\d+)\s+unannotated", text)
-    return int(match.group(1)) if match else None
+def annotation(path):
+    """Drivers that the parasitics leave out: those excused, by reason, and those with loads."""
+    excused = {"no load": 0, "tie cell": 0}
+    missing = []
+    with open(path) as handle:
+        for line in handle:
+            kind, pin, master, loads = line.rstrip("\n").split("\t")
+            if kind == "none" and master.startswith("TIE"):
+                excused["tie cell"] += 1
+            elif kind == "none" and int(loads) == 0:
+                excused["no load"] += 1
+            else:
+                missing.append(f"{pin} ({master}, {loads} loads{', in part' if kind == 'partial' else ''})")
+    return excused, missing
+
+
+def spef_nets(path):
+    """Names of a SPEF file's ports, of its nets and of the instance pins that its nets reach."""
+    names = {}
+    ports = set()
+    nets = set()
+    pins = set()
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET "):
+                section = "net"
+                key = line.split()[1]
+                nets.add(names.get(key, key))
+            elif line[:1] == "*" and line[1:2].isdigit() and section in ("map", "ports"):
+                key, _, rest = line.rstrip("\n").partition(" ")
+                if section == "map":
+                    names[key] = rest.replace("\\", "")
+                else:
+                    ports.add(names.get(key, key))
+            elif section == "ports" and line.strip() and line[:1] != "*":
+                ports.add(line.split()[0])
+            elif line.startswith("*I ") and section == "net":
+                instance, _, pin = line.split()[1].rpartition(":")
+                pins.add((names.get(instance, instance), pin))
+    return ports, nets, pins
+
+
+def boundary_gaps(top_spef, slice_spef):
+    """Partition pins whose net lacks its piece in either file."""
+    ports, nets, _ = spef_nets(slice_spef)
+    _, _, pins = spef_nets(top_spef)
+    gaps = [f"{port} has no net in the partition's file" for port in sorted(ports - nets)]
+    for k in range(PARTITIONS):
+        reached = {pin for instance, pin in pins if instance == f"u_slice_{k}"}
+        gaps += [f"u_slice_{k}/{port} is on no net of the top's file" for port in sorted(ports - reached)]
+    return len(ports), gaps
+
+
+def drop_net(spef, net, folder):
+    """A copy of a SPEF file without the net of this name or of this driver pin (INSTANCE/PIN)."""
+    os.makedirs(folder, exist_ok=True)
+    copy = os.path.join(folder, os.path.basename(spef))
+    names = {}
+    dropped = False
+    block = []
+    with open(spef) as source, open(copy, "w") as target:
+        for line in source:
+            if line[:1] == "*" and line[1:2].isdigit() and not block:
+                key, _, name = line.rstrip("\n").partition(" ")
+                names.setdefault(key, name.replace("\\", ""))
+            if line.startswith("*D_NET "):
+                block = [line]
+                continue
+            if not block:
+                target.write(line)
+                continue
+            block.append(line)
+            if line.startswith("*END"):
+                key = block[0].split()[1]
+                drivers = [entry.split()[1] for entry in block if entry.startswith("*I ") and entry.split()[2] == "O"]
+                drivers = ["/".join(names.get(part, part) for part in driver.rsplit(":", 1)) for driver in drivers]
+                if net == names.get(key, key) or net in drivers:
+                    dropped = True
+                else:
+                    target.writelines(block)
+                block = []
+    if not dropped:
+        raise Missing(f"no net {net} in {spef}")
+    return copy
 
 
 def boundary_paths(path):
@@ -133,6 +218,11 @@ def main():
     parser.add_argument("--timer", default=os.environ.get("XDB_TIMER", "openroad"),
                         help="command of the timer, which runs the script of OpenSTA commands")
     parser.add_argument("--jobs", type=int, default=2, help="timing sessions run side by side")
+    parser.add_argument("--only", action="append", metavar="MODE_CORNER",
+                        help="run only these sessions, such as func_SS")
+    parser.add_argument("--drop-net", action="append", metavar="NET",
+                        help="leave the partition's net of this name or driver pin (INSTANCE/PIN) out of its "
+                             "parasitics, which must fail the check")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -152,6 +242,29 @@ def main():
     say(f"top {top_netlist}")
     say(f"partition {slice_netlist}, {PARTITIONS} copies")
     say(f"thresholds {' '.join(families)}; report in {work}")
+    for number, net in enumerate(args.drop_net or []):
+        try:
+            slice_spef = drop_net(slice_spef, net, os.path.join(work, f"dropped_{number}"))
+        except (Missing, OSError) as error:
+            say(f"FAIL {error}")
+            return 1
+        say(f"partition parasitics without net {net}: {slice_spef}")
+
+    # Check that each net through a partition pin has its piece in both files
+    # The timer joins the two pieces at the pin, and it still counts the driver as annotated when the
+    # partition's piece is missing, so a missing piece shows only here.
+    ports, gaps = boundary_gaps(top_spef, slice_spef)
+    if gaps:
+        say(f"FAIL {len(gaps)} partition pins lack a piece of their net, such as")
+        for gap in gaps[:10]:
+            say(f"  {gap}")
+        misses += 1
+    else:
+        say(f"every net through the {ports} pins of each partition has its piece in both files")
+    sessions = [entry for entry in SESSIONS if not args.only or f"{entry[0]}_{entry[1]}" in args.only]
+    if not sessions:
+        say(f"FAIL no session among {', '.join(args.only)}")
+        return 1
 
     # Run one session for each mode and corner
     def session(entry):
@@ -172,7 +285,7 @@ def main():
         return folder, run_session(args.timer, env, folder)
 
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [(entry, pool.submit(session, entry)) for entry in SESSIONS]
+        futures = [(entry, pool.submit(session, entry)) for entry in sessions]
         outcomes = []
         for entry, future in futures:
             try:
@@ -187,15 +300,19 @@ def main():
     for (mode, corner, judged), folder, text in outcomes:
         try:
             found = slacks(text)
-            gaps = annotation_gaps(text)
-            if gaps:
-                say(f"{mode} {corner}: {gaps} nets without parasitics")
+            excused, missing = annotation(os.path.join(folder, "unannotated.tsv"))
+            say(f"{mode} {corner}: drivers without parasitics excused: {excused['no load']} without a load, "
+                f"{excused['tie cell']} tie cells")
+            if missing:
+                say(f"FAIL {mode} {corner}: {len(missing)} drivers with loads lack parasitics, such as")
+                for name in missing[:10]:
+                    say(f"  {name}")
             good = found[judged][0] >= 0
-            misses += not good
+            misses += (not good) + bool(missing)
             setup, hold = found["setup"], found["hold"]
             print(f"  {mode:<6}{corner:<7}{setup[0]:>11.2f}{setup[1]:>12.2f}{hold[0]:>10.2f}{hold[1]:>11.2f}"
-                  f"  {judged} {'PASS' if good else 'FAIL'}", flush=True)
-        except Missing as error:
+                  f"  {judged} {'PASS' if good else 'FAIL'}, parasitics {'FAIL' if missing else 'PASS'}", flush=True)
+        except (Missing, OSError, ValueError) as error:
             say(f"FAIL {mode} {corner}: {error}")
             misses += 1
 

@@ -31,6 +31,38 @@ foreach entry $::env(XDB_FLAT_SPEF) {
 report_parasitic_annotation
 report_parasitic_annotation -report_unannotated > $out/unannotated.rpt
 
+# List each driver left out with its master and its loads
+# A net that crosses a partition pin is one flat net with a piece in each file, so its loads are counted
+# over the flat design and not over the hierarchical net, which ends at the pin.
+set channel [open $out/unannotated.rpt]
+set lines [split [read $channel] \n]
+close $channel
+set table [open $out/unannotated.tsv w]
+set kind none
+foreach line $lines {
+  if {[regexp {^Found [0-9]+ (partially )?unannotated} $line -> partial]} {
+    set kind [expr {$partial eq "" ? "none" : "partial"}]
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts $table "$kind\t$name\tunknown\t-1"
+    continue
+  }
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set loads 0
+  foreach object [get_fanout -from $pin -pin_levels 1] {
+    if {[string first / [get_full_name $object]] < 0 || [get_property $object direction] eq "input"} {
+      incr loads
+    }
+  }
+  puts $table "$kind\t[get_full_name $pin]\t$master\t$loads"
+}
+close $table
+
 # Read the constraints with the tree built
 # The top's constraints bound each Gray pointer bit by 200 ps plus the partition view's rx_clk insertion.
 # Flat timing starts the bit at its own register, so the insertion is left out (XDB_SLICE_LATENCY names
@@ -49,6 +81,21 @@ if {$mode eq "func"} {
       set_max_delay -ignore_clock_latency 1000 -from [get_clocks $from] -to [get_clocks $to]
       set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
+  }
+}
+
+# Give each raw reset into a partition the shares of both levels
+# The top's constraints bound a raw reset by half a period of its domain up to the partition pin, and the
+# partition's own give it the other half from there. Flat, a reset into a partition crosses both levels,
+# so its bound is the whole period.
+if {$mode eq "func"} {
+  foreach k {0 1 2 3} {
+    set period [get_property [get_clocks rx_clk_$k] period]
+    set_max_delay -ignore_clock_latency $period -from [get_ports rx_rst_n_$k] -through [get_pins u_slice_$k/rx_rst_n]
+  }
+  foreach {port clock} {core_rst_n core_clk ring_rst_n ring_clk} {
+    set period [get_property [get_clocks $clock] period]
+    set_max_delay -ignore_clock_latency $period -from [get_ports $port] -through [get_pins u_slice_*/$port]
   }
 }
 

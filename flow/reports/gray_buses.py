@@ -34,23 +34,20 @@ def results(build, level):
 
 
 def layout(build, level, spef_given):
-    """The newest placed or routed DEF of a level, its constraints and its extracted SPEF if any."""
+    """The newest placed or routed DEF of a level, whether it is routed, and its extracted SPEF if any."""
     folder = results(build, level)
     found = [os.path.join(folder, f"{stem}.def") for stem in ("6_final", "3_place")]
     found = [path for path in found if os.path.exists(path)]
     if not found:
         raise Missing(f"{level}: no placed or routed DEF in {folder}")
     def_file = max(found, key=os.path.getmtime)
-    stem = os.path.basename(def_file)[:-len(".def")]
-    sdc = os.path.join(folder, f"{stem}.sdc")
-    if not os.path.exists(sdc):
-        raise Missing(f"{level}: {def_file} has no constraints beside it ({sdc})")
+    routed = os.path.basename(def_file) == "6_final.def"
     spef = spef_given.get(level)
-    if spef is None and stem == "6_final" and os.path.exists(os.path.join(folder, "6_final.spef")):
+    if spef is None and routed and os.path.exists(os.path.join(folder, "6_final.spef")):
         spef = os.path.join(folder, "6_final.spef")
     if spef is not None and not os.path.exists(spef):
         raise Missing(f"{level}: no SPEF {spef}")
-    return def_file, sdc, spef
+    return def_file, routed, spef
 
 
 def corner_files(flow_home, build, level, corner, word, with_view):
@@ -124,7 +121,7 @@ def bit_delay(check, reference):
             raise Missing(f"path to {check['endpoint']} does not pass {reference}")
         start = points[0]["arrival"]
     delay = (end - start) * 1e12
-    if delay <= 0:
+    if delay < 0:
         raise Missing(f"path to {check['endpoint']} reads {delay:.1f} ps, which cannot be")
     return delay
 
@@ -235,7 +232,8 @@ def main():
                 missing = [name for name in ("xdb_slice", "alvar_xdb") if name not in written]
                 if missing:
                     raise Missing("no netlist from the level run of " + " and ".join(missing))
-            def_file, sdc, spef = layout(args.build, top, spef_given)
+            def_file, routed, spef = layout(args.build, top, spef_given)
+            sdc = os.path.join(ROOT, "flow", "constraints", f"{top}_func.sdc")
             parasitics = f"extracted {spef}" if spef else "estimated from placement"
             if mode == "flat":
                 parasitics = "levels: " + ", ".join(f"{name} {written[name][1]}" for name in ("alvar_xdb", "xdb_slice"))
@@ -251,7 +249,8 @@ def main():
                 env.update({
                     "XDB_GRAY_MODE": mode, "XDB_GRAY_LEVEL": top, "XDB_GRAY_OUT": folder,
                     "XDB_GRAY_LEFS": " ".join(lefs), "XDB_GRAY_LIBS": " ".join(libs),
-                    "XDB_GRAY_SDC": sdc, "XDB_GRAY_DEF": def_file,
+                    "XDB_GRAY_SDC": sdc, "XDB_GRAY_DEF": def_file, "XDB_GRAY_TREE": "1" if routed else "0",
+                    "XDB_SLICE_LATENCY": os.path.join(args.build, "xdb_slice", "views", "xdb_slice_latency.tcl"),
                     "XDB_GRAY_RC": os.path.join(flow_home, "platforms", "asap7", "setRC.tcl"),
                     "XDB_GRAY_WRITE": "1" if mode == "level" and number == 0 else "0",
                     "XDB_GRAY_SPEF": spef or "",

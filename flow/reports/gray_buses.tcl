@@ -21,7 +21,6 @@ if {$::env(XDB_GRAY_MODE) eq "flat"} {
 } else {
   read_def $::env(XDB_GRAY_DEF)
 }
-read_sdc $::env(XDB_GRAY_SDC)
 
 # Annotate the wires
 # Each partition's own file goes in under its instance, so the flat design is timed with the wires of
@@ -51,6 +50,24 @@ if {$::env(XDB_GRAY_WRITE) eq "1"} {
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$level.v
 }
 
+# Read the project's constraints, with the tree built on a routed layout
+# The flow's own constraints name the slow library in each driving cell, so they cannot be read at the
+# other corners. The project's name the cell alone.
+set ::clock_tree_built $::env(XDB_GRAY_TREE)
+read_sdc $::env(XDB_GRAY_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Take back the pointers' hold exception
+# The synchronizers take any value, so the constraints keep no hold check on the pointers. Without it
+# the timer finds no early path, which the skew needs.
+if {$::env(XDB_GRAY_MODE) eq "level" && $level eq "xdb_slice"} {
+  unset_path_exceptions -hold -to [get_ports eb_wr_ptr_gray*]
+} else {
+  unset_path_exceptions -hold -through [get_pins u_slice_*/eb_wr_ptr_gray*]
+}
+
 # Find the register inputs that a pin reaches through buffers and inverters
 proc capture_pins {pin} {
   set found {}
@@ -67,8 +84,9 @@ proc capture_pins {pin} {
 }
 
 # Report each pointer bit, late and early
-# The pointer has no hold check, so the early paths are searched as unconstrained ones. A partition's
-# output pin cannot be named as a point of a path at the top, so its paths are found by their ends.
+# No check ends at the partition's pointer pins, so the paths are searched as unconstrained ones too. A
+# partition's output pin cannot be named as a point of a path at the top, so its paths are found by their
+# ends.
 if {$::env(XDB_GRAY_MODE) eq "flat"} {
   set bits [get_pins u_slice_*/eb_wr_ptr_gray*]
 } elseif {$level eq "xdb_slice"} {
