@@ -1,17 +1,35 @@
-# Partition power from a simulated window
+# Standard-cell power from a simulated window
 
 set out $::env(XDB_POWER_OUT)
 
-# Read the routed partition at one corner
+# Read one corner
 foreach lef $::env(XDB_POWER_LEFS) {
   read_lef $lef
 }
 foreach lib $::env(XDB_POWER_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(XDB_POWER_NETLIST)
-link_design xdb_slice
-read_spef $::env(XDB_POWER_SPEF)
+
+# Link the netlists
+foreach netlist $::env(XDB_POWER_NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $::env(XDB_POWER_TOP)
+puts "power: linked at [clock format [clock seconds] -format %T]"
+set leaves [get_cells -hierarchical *]
+puts "power: [llength $leaves] cells linked"
+
+# Annotate the wires of every level
+foreach entry $::env(XDB_POWER_SPEF) {
+  lassign [split $entry =] instance file
+  if {$instance eq ""} {
+    read_spef $file
+  } else {
+    read_spef -path $instance $file
+  }
+}
+report_parasitic_annotation
+report_parasitic_annotation -report_unannotated > $out/parasitics.txt
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
@@ -21,12 +39,14 @@ set_propagated_clock [all_clocks]
 # Annotate the activity of the window
 # Count the drivers, cell outputs and input ports, that take no activity from the dump. A load takes
 # its driver's activity, so the loads are left out of the count.
+puts "power: reading the dump at [clock format [clock seconds] -format %T]"
 read_vcd -scope $::env(XDB_POWER_SCOPE) $::env(XDB_POWER_VCD)
 report_activity_annotation
-report_activity_annotation -report_unannotated > $out/unannotated.txt
-set drivers [expr {[llength [get_pins -hierarchical * -filter "direction == output"]] + [llength [all_inputs]]}]
+report_activity_annotation -report_unannotated > $out/activity.txt
+set outputs [get_pins -of_objects $leaves -filter "direction == output"]
+set drivers [expr {[llength $outputs] + [llength [all_inputs]]}]
 set missing 0
-set channel [open $out/unannotated.txt]
+set channel [open $out/activity.txt]
 foreach line [split [read $channel] "\n"] {
   set name [string trim $line]
   if {[string first / $name] >= 0} {
@@ -48,5 +68,11 @@ puts $text
 foreach line [split $text "\n"] {
   if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage sum]} {
     puts "POWER total $internal $switching $leakage $sum"
+  } elseif {[regexp {^(Sequential|Combinational|Clock|Macro|Pad)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage sum]} {
+    puts "POWER group $group $internal $switching $leakage $sum"
   }
 }
+
+# Write the power of every cell
+puts "power: writing the cell table at [clock format [clock seconds] -format %T]"
+report_power -instances $leaves -format json -digits 6 > $out/instances.json
