@@ -8,7 +8,8 @@ checks their crossings, layout and testbench. The rest is left to the
 project's own scripts: every scan chain shifts, no control output is unknown
 after a reset, every Gray write-pointer bus keeps its skew and delay, the
 levels meet timing when read flat, the idle link's standard-cell power stays
-within 20% of full load, and the SLVT share stays within 35%. Each script reads the newest placed or routed
+within 20% of full load, the routed block acknowledges a flit within 16
+cycles, and the SLVT share stays within 35%. Each script reads a placed or routed
 layout of a level, prints each check as it runs, and exits with a non-zero
 code on any miss and on any input that it cannot read.
 
@@ -16,8 +17,9 @@ code on any miss and on any input that it cannot read.
 Running the checks
 ==================
 
-You run the checks from the repository root. Each target places the levels
-that it reads if they are not placed yet.
+You run the checks from the repository root. Each target builds the levels
+that it reads if they are not built yet. The Gray report needs placed
+levels, and every other target needs routed ones.
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +30,10 @@ that it reads if they are not placed yet.
      - what it reads
    * - ``make scan-check``
      - ``tests/scan/scan_check.py``
-     - the netlist of each level, then a broken copy of it
+     - the routed netlist of each level, then broken copies of it
    * - ``make xcheck``
      - ``tests/xcheck/xcheck.py``
-     - the netlist of each level
+     - the routed netlist of each level, then a broken copy of it
    * - ``make gray-report``
      - ``flow/reports/gray_buses.py`` and ``gray_buses.tcl``
      - the layout, constraints and parasitics of both levels
@@ -40,19 +42,31 @@ that it reads if they are not placed yet.
      - the routed netlists and parasitics of both levels
    * - ``make idle-power``
      - ``flow/reports/idle_power.py`` and ``idle_power.tcl``
+     - the routed netlists and parasitics of both levels, with the testbench
+   * - ``make idle-power-slice``
+     - ``flow/reports/idle_power.py`` and ``idle_power.tcl``
      - the routed partition, with the top's RTL and testbench
+   * - ``make ack-latency``
+     - ``flow/reports/block_ack_latency.py``
+     - the routed netlists of both levels, with the testbench
    * - ``make vt-share``
      - ``flow/reports/vt_share.py``
      - the routed DEF of each level
+   * - ``make clock-report``
+     - ``flow/reports/clock_tree.py`` and ``clock_tree.tcl``
+     - the routed netlists and parasitics of both levels and the
+       partition's timing views
 
-The simulations take the newest of ``6_final.v``, ``6_final.def``,
-``3_place.v`` and ``3_place.def`` in the results folder of each level under
-``build/``, and the Gray report takes the newer of the two DEF files. The top
-is read together with the partition's netlist. You can
-name the netlists yourself, as Verilog or DEF::
+The two simulations read the routed ``6_final.v`` in the results folder of
+each level under ``build/`` and fail when it is missing. The Gray report
+takes the newer of ``3_place.def`` and ``6_final.def``. The top is read
+together with the partition's netlist. You can point the scripts at another
+build folder with ``--build``, or name the netlists yourself, as Verilog or
+DEF, which is how you check a placed level::
 
+  python3 tests/scan/scan_check.py alvar_xdb --build OTHER_BUILD
   python3 tests/scan/scan_check.py alvar_xdb --netlist TOP.def --partition SLICE.def
-  python3 tests/xcheck/xcheck.py xdb_slice --netlist SLICE.v
+  python3 tests/xcheck/xcheck.py xdb_slice --netlist SLICE_PLACED.def
   python3 flow/reports/gray_buses.py xdb_slice --router ROUTER --spef xdb_slice=SLICE.spef
 
 Benches, logs and reports go to ``build/checks``. The two simulations run the
@@ -64,7 +78,9 @@ function does not depend on the threshold. A cell with neither a model nor a
 twin stops the check. The SRAMs run the project's own model
 ``tb/fakeram_256x128.sv``.
 
-Each check takes a few seconds a level on the current netlists.
+On the routed netlists the scan check takes 2 s for the partition and 6 s
+for the top, and 7 s and 22 s with ``--broken``. The reset check takes 2 s
+and 7 s a run.
 
 
 Scan shift
@@ -72,7 +88,9 @@ Scan shift
 
 ``scan_check.py`` first traces every chain in the netlist. It starts at
 ``scan_in[i]`` and follows the ``SI`` pins of the scan cells through
-buffers and inverters until it reaches ``scan_out[i]``. At the top it enters
+buffers and inverters until it reaches ``scan_out[i]``. The buffers include
+the hold buffers (``HB1xp67`` to ``HB4xp67``) that the flow puts on scan
+paths to meet hold in the shift mode. At the top it enters
 each partition at its ``scan_in`` pin and continues from its ``scan_out``
 pin with the partition's own trace. ASAP7's scan cells have only a ``QN``
 output, so each cell inverts, and the trace counts the inversion parity of
@@ -123,6 +141,92 @@ does not capture or measure test coverage. Negative-edge scan cells and
 lock-up latches are reported as faults, because the trace does not model
 them, and the current netlists have none.
 
+Scan results
+------------
+
+The routed layouts of the build from commit fdf43e5 were checked on
+2026-12-20: the partition routed at 20:55 UTC and the top routed at
+20:58 UTC on that partition. Both levels pass, and every broken copy fails.
+
+.. list-table:: Scan chains of the routed levels
+   :header-rows: 1
+   :widths: 22 22 14 12 30
+
+   * - level
+     - chain
+     - clock tree
+     - cells
+     - parity
+   * - partition
+     - 0
+     - ``rx_clk``
+     - 2,732
+     - same
+   * - partition
+     - 1
+     - ``core_clk``
+     - 509
+     - inverted
+   * - partition
+     - 2
+     - ``ring_clk``
+     - 515
+     - inverted
+   * - top
+     - 0 to 11
+     - through ``u_slice_0`` to ``u_slice_3``
+     - as above
+     - as above
+   * - top
+     - 12, 13
+     - ``core_clk``
+     - 1,585 each
+     - inverted
+   * - top
+     - 14
+     - ``core_clk``
+     - 1,584
+     - same
+   * - top
+     - 15
+     - ``ring_clk``
+     - 227
+     - inverted
+
+.. list-table:: Scan shift results
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - level
+     - scan cells
+     - shift cycles
+     - result
+   * - partition
+     - 3,756
+     - 2,796
+     - pass, every chain shifts at its traced length and parity
+   * - partition, broken
+     -
+     -
+     - both fail: the swap leaves chain 0 with 1,821 cells and 2,845 bits
+       shifted, and the cut stops chain 0 after 1,366 cells, so its pattern
+       never comes out (1,024 bits shifted)
+   * - top
+     - 20,005
+     - 2,796
+     - pass, every chain shifts at its traced length and parity
+   * - top, broken
+     -
+     -
+     - both fail: the swap leaves chain 12 with 1,057 cells and 19,477 bits
+       shifted, and the cut stops chain 12 after 792 cells (18,420 bits
+       shifted)
+
+The top holds 4,981 scan cells of its own and 3,756 in each partition. The
+``rx_clk`` chains set the shift length of 2,732 cycles (27.3 us at
+100 MHz). Each partition chain passes its pattern whole through the top,
+and no chain holds cells of two clock trees.
+
 
 Unknown outputs after reset
 ===========================
@@ -145,6 +249,11 @@ windows after a reset. The first window must show unknown control outputs,
 or the start was not unknown and the run proves nothing. The wide data buses
 are left out and reported for information only.
 
+With ``--broken`` the script drives ``scan_out[0]`` of a copy of the netlist
+from an added scan cell on ``core_clk`` that no reset reaches, and passes
+only if that copy fails on ``scan_out`` and on no other output.
+``make xcheck`` runs this after the check of each level.
+
 .. list-table:: Outputs
    :header-rows: 1
    :widths: 16 50 34
@@ -164,12 +273,77 @@ are left out and reported for information only.
        ``scan_out``
      - ``ingress_data``, ``phy_tx_data_0`` to ``_3``
 
-Note that ``scan_out`` counts as a control output. In functional mode it
-shows the last cell of each chain, so a chain that ends on a register that no
-reset clears makes it unknown. The check says whether an output is known,
+Note that ``scan_out`` counts as a control output. In functional mode each
+bit shows the last cell of its chain. Chip integration can share these pins
+with functional ones or feed them to a test controller that also runs in
+functional mode, and an unknown value there spreads into the chip's own
+simulation. Each chain must therefore end on a register that a reset clears.
+The check says whether an output is known,
 not whether its value is right, which is the testbench's work. The cell
 models are pessimistic where an unknown meets a clock gate or a mux, so a
 miss can also come from the models and must be read in the waveform.
+
+Reset results
+-------------
+
+The routed levels of the scan results above were checked on 2026-12-20.
+Both levels pass, and both broken copies fail on ``scan_out`` alone, with
+one bit unknown after every reset.
+
+.. list-table:: Unknown bits after reset, routed levels
+   :header-rows: 1
+   :widths: 14 24 34 28
+
+   * - level
+     - resets
+     - control outputs
+     - data outputs, not checked
+   * - partition
+     - all, ``core_rst_n``, ``ring_rst_n``, ``rx_rst_n``
+     - pass: 10 outputs, 62 bits, known after every reset
+     - ``phy_tx_data`` (144) and ``rx_slice_data`` (112) known
+   * - top
+     - all, ``core_rst_n``, ``ring_rst_n``, ``rx_rst_n_0`` to ``_3``
+     - pass: 7 outputs, 68 bits, known after every reset
+     - ``ingress_data`` (432) and ``phy_tx_data_0`` to ``_3`` (144 each)
+       known
+
+Every control output of both levels is unknown before the first reset
+except ``rx_slice_crc_ok`` and ``rx_slice_skip_ok``, so the start is
+unknown. The ``scan_out`` bits are known because every chain ends on a
+register that a reset clears:
+
+.. list-table:: Last cell of each chain
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - chain
+     - last cell
+     - placed there by
+   * - partition 0, 1, 2
+     - ``u_rx_reset``, ``u_core_reset`` and ``u_ring_reset``, each
+       ``stages[1]``
+     - the stitch's end rule
+   * - top 12
+     - ``u_link.u_tx.tx_slice_changed[0]``
+     - the placement order
+   * - top 13
+     - ``u_clocks.u_core_reset.stages[1]``
+     - the stitch's end rule
+   * - top 14
+     - ``u_link.u_tx.tx_slice_data2[24]``
+     - the placement order
+   * - top 15
+     - ``u_clocks.u_ring_reset.stages[1]``
+     - the stitch's end rule
+
+The stitch ends a chain on the second stage of its tree's reset
+synchronizer where the chain holds one. The top has one such register for
+its three ``core_clk`` chains, so chains 12 and 14 end where the placement
+order leaves them. Both cells happen to be cleared by the core reset. Other
+``core_clk`` registers of the top have no reset, such as the receive
+buffer's backing entries and the transmit stage's metadata, so another
+placement can end chain 12 or 14 on one of them and fail the check.
 
 
 Gray pointer buses
@@ -178,9 +352,10 @@ Gray pointer buses
 Each partition's ``eb_wr_ptr_gray`` crosses from its ``rx_clk`` register to
 a two-stage synchronizer in the top. The limits on delay and bit-to-bit skew
 are those of "Alvar-XDB specification", section "Gray pointer buses"
-(800 ps and 150 ps). ``gray_buses.py`` runs ``gray_buses.tcl`` in the router
-once for each corner, with the SS, TT and FF libraries of the thresholds that
-the flow uses, and prints a table for each bus. It times three views:
+(800 ps and 150 ps), and hold at every corner. ``gray_buses.py`` runs
+``gray_buses.tcl`` in the router once for each corner, with the SS, TT and
+FF libraries of the thresholds that the flow uses, and prints a table for
+each bus. It times three views:
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +375,10 @@ the flow uses, and prints a table for each bus. It times three views:
      - the ``D`` pin of the first synchronizer stage
 
 Only the flat view covers the whole bus that the limits apply to. The other
-two show how each level spends it. The flat view links both netlists, which
+two show how each level spends it. The top is timed with the partition's
+timing view of the same corner, or with the slow one where no other is
+built, which only sets the slew at the pins. The flat view links both
+netlists, which
 the level runs write from their layouts, and reads each level's parasitics,
 the partition's under each of its four instances.
 
@@ -208,15 +386,78 @@ For every bit the report gives the late and early delay from the launching
 clock pin, or from the partition pin at the top. The skew of a bus is its
 latest late delay less its earliest early delay over all bits, and its delay
 is the latest late delay. The bus passes when the skew is at most 150 ps and
-the delay is under 800 ps at every corner. The constraints take the hold
-check off these paths, so the early paths are found as unconstrained ones.
+the delay is under 800 ps at every corner. A top delay of 0.0 ps is real
+where the synchronizer stands at the pin.
+
+Every session reads the project's functional constraints of its level
+(``xdb_slice_func.sdc`` or ``alvar_xdb_func.sdc``). The flow's own
+``6_final.sdc`` cannot serve, because its driving cells name the slow
+library, which is not loaded at TT and FF. The constraints take the hold
+check off the pointers, so the script takes that exception back after
+reading them and the timer reports the early paths. On a routed level the
+clocks are propagated, and on a placed one they are ideal.
 
 A placed level is timed with parasitics estimated from its placement. A
 routed level beside a ``6_final.spef`` is timed with that file, and you can
-give any extracted file with ``--spef LEVEL=FILE`` or ``GRAY_SPEF``. The top
-runs at TT with the partition's slow timing view where no typical one is
-built, which only sets the slew at the pins. Clocks are ideal or propagated
-as the level's constraints say. The report leaves out crosstalk.
+give any extracted file with ``--spef LEVEL=FILE`` or ``GRAY_SPEF``. The
+report leaves out crosstalk.
+
+Gray bus results
+----------------
+
+The report was run on 2026-12-20 on the routed layouts of commit
+``4e9a067`` (partition routed at 22:30 UTC, top routed at 22:33 UTC on
+that partition), with both levels' ``6_final.spef``. Every bus passes at
+every corner. The rows give the delay and skew in ps.
+
+.. list-table:: Gray pointer buses, routed layouts of 4e9a067
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - bus
+     - corner
+     - partition delay / skew
+     - top delay / skew
+     - flat delay / skew
+   * - ``u_slice_0``
+     - SS
+     - 107.4 / 17.7
+     - 3.8 / 2.5
+     - 112.0 / 21.6
+   * - ``u_slice_1``
+     - SS
+     - 107.4 / 17.7
+     - 0.4 / 0.3
+     - 104.5 / 18.1
+   * - ``u_slice_2``
+     - SS
+     - 107.4 / 17.7
+     - 5.0 / 5.0
+     - 114.6 / 28.8
+   * - ``u_slice_3``
+     - SS
+     - 107.4 / 17.7
+     - 0.4 / 0.4
+     - 104.5 / 18.5
+   * - worst bus
+     - TT
+     - 73.9 / 11.8
+     - 4.8 / 4.8
+     - 79.3 / 19.5 (``u_slice_2``)
+   * - worst bus
+     - FF
+     - 55.4 / 9.1
+     - 4.7 / 4.7
+     - 59.6 / 14.5 (``u_slice_2``)
+
+The partition spends almost the whole bus. Its pointer register, inverter
+and port buffer take about 107 ps at SS, and the top's wire to each
+synchronizer adds at most 5 ps. The flat delay of a bit differs from the sum
+of the two levels by a few ps, because the partition run loads each pin with
+the constraints' 5 fF and the flat run with the top's real wire. The worst
+bus uses 14% of the delay limit and 19% of the skew limit. The placed
+layouts of the same commit give 142.9 ps and 65.9 ps at SS on
+``u_slice_2``, with ideal clocks and estimated wires.
 
 
 Flat timing
@@ -229,8 +470,9 @@ and its four partitions as one design. It links ``6_final.v`` of the top
 over ``6_final.v`` of the partition, reads the top's ``6_final.spef`` and
 the partition's ``6_final.spef`` under each of ``u_slice_0`` to
 ``u_slice_3``, and reads the top's constraints of the mode with every clock
-propagated. Four sessions of ``flat_timing.tcl`` run in OpenROAD, one for
-each mode and corner, two at a time with four threads each:
+propagated. ``make flat-timing`` runs four sessions of ``flat_timing.tcl``
+in the router's timer, one for each mode and corner, two at a time with
+four threads each:
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +501,7 @@ each mode and corner, two at a time with four threads each:
 
 The other check of each session is printed too, for information. The
 derates (5% on cells and nets, 10% on the SRAM) and uncertainties are those
-of the constraints. Two things differ from the top's own timing:
+of the constraints. Three things differ from the top's own timing:
 
 * The Gray pointer bound is taken without the partition's published
   ``rx_clk`` insertion, so each bit must reach its first synchronizer stage
@@ -270,6 +512,25 @@ of the constraints. Two things differ from the top's own timing:
   script sets the same exceptions on the flat clocks (one core period with
   clock latency left out, no hold check) between each ``rx_clk_N`` and
   ``core_clk`` and between each ``rx_clk_N`` and ``ring_clk``, both ways.
+* Each level bounds a raw reset by half a period of its domain, the top up
+  to the partition pin and the partition from there. In the functional
+  mode a reset that enters a partition is bounded by the whole period
+  (1,000 ps for ``core_rst_n``, 999.7 ps for ``rx_rst_n_N`` and 5,000 ps for
+  ``ring_rst_n``), and a reset into the top's own synchronizers keeps the
+  top's half.
+
+Every net with a load must be annotated. A net that crosses a partition pin
+has a piece in each file, and the timer joins the two pieces at the pin.
+The script checks two things:
+
+* Before the sessions, every port of the partition must have its net in
+  the partition's file, and every pin of each partition instance must lie on
+  a net of the top's file. The timer counts a driver as annotated when only
+  the top's piece of its net is there, so this is the only check that finds
+  a missing piece of the partition.
+* In each session the timer lists the drivers that have no parasitics, or
+  only some of their loads. The script excuses drivers without a load and
+  tie cells, prints both counts, and fails on any other driver.
 
 Besides the worst slack and the total negative slack, the report lists the
 ten worst paths through a pin of a partition instance, and the ``core_clk``
@@ -277,17 +538,129 @@ arrival at every rising-edge register of both levels, SRAMs and clock
 gates left out. Each register is taken midway between its early and late
 arrival. The insertion must be at most 600 ps at every register and the
 skew, the latest less the earliest over both levels, at most 100 ps. Full
-path reports are kept in ``build/checks/flat/MODE_CORNER``.
+path reports and the list of unannotated drivers (``unannotated.tsv``)
+are kept in ``build/checks/flat/MODE_CORNER``.
 
 You can name other results folders, for example a top from an earlier
-build with the partition that it was built on::
+build with the partition that it was built on, or run some sessions
+alone::
 
-  python3 flow/reports/flat_timing.py --top TOP_RESULTS --partition SLICE_RESULTS
+  python3 flow/reports/flat_timing.py --top TOP_RESULTS --partition SLICE_RESULTS --timer ROUTER
+  python3 flow/reports/flat_timing.py --only func_SS --timer ROUTER
 
-The four sessions take about 13 minutes in all. The script fails on any
-session that does not finish, on a negative judged slack and on an
-insertion or skew over its limit. The timer counts
-the nets that the parasitics leave out, and the script prints that count.
+``--drop-net NAME`` writes a copy of the partition's parasitics without the
+net of that name or of that driver pin (``INSTANCE/PIN``) and times with
+the copy. ``make flat-timing`` runs the full report, and then the func SS
+session without the net of ``u_eb_store.wr_ptr_gray[0]$_DFFE_PP_/QN`` and
+without that of the pin ``eb_wr_ptr_gray[1]``, which must fail on both with
+exit code 1.
+
+The four sessions take about 17 s in all. The script fails on any session
+that does not finish, on a negative judged slack, on a driver with a load
+but no parasitics, and on an insertion or skew over its limit.
+
+Note that OpenSTA in OpenROAD (26Q2) loses the partition's piece of every
+net that crosses a partition pin, so under ``--timer openroad`` the
+parasitics check fails on about 2,400 drivers.
+
+Flat timing results
+-------------------
+
+The report was run on 2026-12-20 on the routed layouts of commit
+``4e9a067`` (partition routed at 22:30 UTC, top routed at 22:33 UTC on
+that partition). Every net with a load is annotated. Each session excuses
+1,082 drivers without a load (848 unused full-adder carry outputs and 234
+unused SRAM outputs) and 4 tie cells. The check fails on shift-mode hold
+at FF.
+
+.. list-table:: Flat timing, routed layouts of 4e9a067, in ps
+   :header-rows: 1
+   :widths: 12 10 16 16 14 14 18
+
+   * - mode
+     - corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+     - result
+   * - func
+     - SS
+     - 16.2
+     - 0
+     - 28.4
+     - 0
+     - setup passes
+   * - func
+     - FF
+     - 121.7
+     - 0
+     - 9.4
+     - 0
+     - hold passes
+   * - shift
+     - SS
+     - 5,291.3
+     - 0
+     - -8.5
+     - -73.8
+     - setup passes
+   * - shift
+     - FF
+     - 6,146.5
+     - 0
+     - -18.6
+     - -2,281.9
+     - hold fails
+
+The worst functional setup path runs from ``sync_out[3]`` of the pointer
+synchronizer of ``u_slice_0`` in ``u_align`` to ``skip_ok`` in
+``u_slice_3/u_rx_check`` (16.2 ps). Functional hold keeps 9.4 ps at FF, on
+``ring_in_data[10]`` into the override registers of ``u_slice_0``.
+
+In the shift mode 268 outputs miss hold at FF (``ingress_data``, 267 bits,
+and ``egress_ready``, down to -18.6 ps), and 29 bits of ``ingress_data``
+at SS (down to -8.5 ps). Their budget counts from the mean ``scan_clk``
+arrival, and flat that mean takes in the partitions' registers, whose
+``rx_clk`` trees shift about 60 ps after the top's ``core_clk`` tree (see
+"Clock tree results"). The budget's reference register is then
+``u_slice_0/u_regs.u_rx_snap_req_sync.sync_out`` at 351.3 ps at FF, while
+the launching registers of the top see ``scan_clk`` at about 270 ps. The
+top's own timing takes the mean over its own registers only.
+
+.. list-table:: core_clk insertion, in ps
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - level
+     - registers
+     - least
+     - mean
+     - most
+   * - top, SS
+     - 4,754
+     - 509.4
+     - 525.0
+     - 538.5
+   * - partitions, SS
+     - 509 each
+     - 525.8
+     - 534.6 to 537.2
+     - 543.2
+   * - all, SS
+     - 6,790
+     - 509.4
+     - 528.3
+     - 543.2
+   * - all, FF
+     - 6,790
+     - 273.9
+     - 287.4
+     - 299.5
+
+The skew across the hierarchy is 33.8 ps at SS and 25.6 ps at FF, and the
+latest register is 56.8 ps under the 600 ps limit. Both pass. Crosstalk is
+left out.
 
 
 Idle power
@@ -295,17 +668,20 @@ Idle power
 
 "Alvar-XDB specification" sets the standard-cell power of a trained link
 that carries only IDLE and SKIP flits to at most 20% of the power under the
-sustained workload. ``idle_power.py`` measures this ratio on the routed
-partition, tested where it stands. It compiles the top's RTL and testbench
-with ``u_slice_0`` taken from the partition's ``6_final.v``, so the other
-three partitions stay RTL. The netlist runs on the kit's models of the
-combinational cells. The kit's sequential models use state tables that the
-compiled simulator cannot run, so the script writes a plain model of each
-scan flop and clock gate that the netlist uses, and wrappers for the LVT
-cells as the scan check does.
+sustained workload. ``idle_power.py`` measures this ratio on the whole
+routed block. It compiles the testbench over the top's ``6_final.v`` and
+the partition's ``6_final.v``, which stands for each of ``u_slice_0`` to
+``u_slice_3``. The SRAMs run the testbench's model
+``tb/fakeram_256x128.sv``. The netlists run on the kit's models of the
+combinational cells under the simulator command in ``tools/sim.sh``, with
+every cell a zero-delay function, and with wrappers for the LVT cells as
+the scan check writes them. The kit's sequential models turn a clock edge
+from an unknown enable into an unknown output, so a change bank that starts
+unknown would never load. The script therefore writes a plain model of each
+scan flop and clock gate, which loads on every rising edge as the RTL does.
 
-The testbench runs twice, and each run dumps the nets of ``u_slice_0`` for
-one window:
+The testbench runs twice, and each run dumps the nets of both netlist levels
+and the pins of their cells for one window:
 
 .. list-table::
    :header-rows: 1
@@ -320,16 +696,179 @@ one window:
      - from ``FIGURE idle_start_ns`` to ``FIGURE idle_end_ns``, three SKIP
        periods of an idle link with a non-zero ack
 
-``idle_power.tcl`` then reads the netlist with its ``6_final.spef`` at the
-typical corner and the partition's functional constraints, annotates the
-dump of the window and reports the power. The run fails when the
-testbench reports an error, when a window does not open and close, when
-less than 95% of the drivers (cell outputs and input ports) get their
-activity from the dump, and when the ratio exceeds 20%. Each load takes the
-activity of its driver. The bench build takes about 13 minutes and the two
-runs with their power another 4. The partition holds no SRAM, so its whole
-power is standard-cell power. A top run would need the SRAMs taken out of
-the total.
+``idle_power.tcl`` then weighs both windows side by side in OpenROAD at
+the typical corner. It links the top over the partition, reads the top's
+``6_final.spef`` and the partition's ``6_final.spef`` under each partition
+instance (``read_spef -path``), reads the top's functional constraints with
+every clock propagated, and annotates the dump. The power of the SRAM
+macros, the Macro group of the report, is left out of every figure, because
+the limit counts standard cells only. The script prints:
+
+* the totals of both runs and their ratio;
+* the power of the top's own cells and of each partition, split into clock
+  tree and other cells;
+* the fifteen units that take the most idle power. The full list goes to
+  ``build/checks/power/units.tsv``.
+
+A clock tree cell is one that a clock port reaches through buffers,
+inverters, muxes and clock gates, and the sum of these cells is printed
+beside the timer's own Clock group. Registers and clock gates keep their RTL
+path in the netlist, and a unit is that path without the bit, with
+generate indices merged (``u_eb_store.g_entry[*]``). Every other cell goes
+to the unit of the nearest register, clock gate, SRAM or pin that its
+output reaches. The port buffers form a unit of their own, and cells that
+feed only the scan inputs count as ``scan and test``.
+
+The check fails when the testbench reports an error, when a window does not
+open and close, when any driver (cell output or input port) takes no
+activity from the dump, when the cells do not add up to the total within
+1%, and when the ratio exceeds 20%. It also fails on a pin without
+parasitics, except on a net that crosses a partition pin, which the two
+parasitic files cover in two pieces, and on an output without a load. The
+two simulations take about two minutes and the two power sessions about ten,
+in about 5 GB of memory. The workload's dump takes 2.2 GB of disk.
+
+You can keep the earlier measurement of one partition, which runs the top's
+RTL with ``u_slice_0`` taken from the routed netlist, with
+``make idle-power-slice`` (``--level partition``).
+
+Idle power results
+------------------
+
+The check was last run on 2026-12-20 on the routed layouts that ``make gds``
+built from the tree of commit fdf43e5: the partition routed at 20:55 UTC and
+the top routed at 20:58 UTC over it. The testbench passed both runs on the
+routed netlists (seed 1), and every one of the 116,015 drivers took its
+activity from the dump in both windows. The parasitics left out 4,045 pins
+on nets that cross a partition pin and 1,090 outputs without a load, and no
+other pin.
+
+.. list-table:: Standard-cell power of the routed block, TT, in mW
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - part
+     - kind
+     - workload
+     - idle
+     - idle/workload
+     - share of idle
+   * - top
+     - clock tree
+     - 3.45
+     - 1.24
+     - 35.8%
+     - 12.7%
+   * - top
+     - other cells
+     - 19.75
+     - 1.32
+     - 6.7%
+     - 13.5%
+   * - four partitions
+     - clock tree
+     - 4.83
+     - 2.53
+     - 52.3%
+     - 26.0%
+   * - four partitions
+     - other cells
+     - 25.01
+     - 4.64
+     - 18.5%
+     - 47.7%
+   * - block
+     - all
+     - 53.03
+     - 9.72
+     - 18.3%
+     - 100%
+
+The windows are 3,114 to 11,306 ns for the workload and 2,441 to 5,613 ns
+for the idle run. The idle run takes 18.3% of the workload's standard-cell
+power, so the check passes with 1.7 points to spare. The SRAM macros, left
+out, took 33.93 mW in the workload window and 23.06 mW in the idle one.
+Each partition takes the same 1.79 mW when idle. Under the workload
+``u_slice_0`` takes 7.16 mW and the others 7.56 mW, because slice 0 carries
+the header and only 96 bits of metadata.
+
+The partition on its own idles at 24.6% of its own workload, the same
+figure that the earlier measurement of ``u_slice_0`` gave
+(``make idle-power-slice`` still prints 7.37 and 1.81 mW). The block passes
+because the top's own cells other than its clock tree fall to 6.7% of
+their workload power, since the root gates stop its metadata branches. The
+largest idle units are:
+
+.. list-table:: Largest idle units of the routed block, TT, in mW
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - unit
+     - workload
+     - idle
+     - share of idle
+   * - ``rx_clk`` trees of the four partitions
+     - 3.31
+     - 1.79
+     - 18.4%
+   * - the top's ``core_clk`` tree
+     - 3.38
+     - 1.18
+     - 12.1%
+   * - elastic-buffer entries (``u_eb_store.g_entry[*]``), four partitions
+     - 4.32
+     - 1.14
+     - 11.7%
+   * - ``core_clk`` trees of the four partitions
+     - 1.45
+     - 0.66
+     - 6.8%
+   * - transmit pin registers (``u_tx_path.g_pins[*].u_bank``), four partitions
+     - 3.02
+     - 0.49
+     - 5.0%
+
+The receive clocks never stop, and in each partition 56 large leaf buffers
+(BUFx12f and BUFx16f) of the ``rx_clk`` tree alone take 0.2 mW. The
+elastic buffer loads one whole 128-bit entry on every ``rx_clk`` edge,
+whatever it holds, because the stored CRC syndrome follows the slot number
+even when the payload stays zero. The transmit pin registers change on
+every IDLE flit, whose CRC and ack fields change.
+
+
+Ack latency
+===========
+
+"Alvar-XDB specification" limits the time from a flit's last slice at the
+PHY pins to its ack on the transmit pins to 16 core cycles. The testbench
+measures it at the pins in every run with traffic. ``make ack-latency``
+runs ``block_ack_latency.py``, which compiles the same bench on the routed
+block as the idle-power check, runs ``+test=workload`` and reads its
+figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - limit
+     - routed block
+   * - ``ack_latency_cycles``
+     - at most 16
+     - 13
+   * - ``tx_flits_per_1024_cycles``
+     - at least 1,023
+     - 1,023
+   * - ``rx_flits_per_1024_cycles``
+     - at least 1,023
+     - 1,023
+
+The figures are from the routed block of the idle-power results, seed 1.
+The check fails on any testbench error and on a missing or failing figure.
+The cells run without delays, so the figure counts the cycles of the
+routed logic, and the sign-off timing covers whether each cycle is met. The
+run takes about half a minute. ``idle_power.py`` prints the same three
+figures from its own workload run.
 
 
 Threshold mix
@@ -344,274 +883,153 @@ each level. You can name the files yourself, as DEF or netlist::
   python3 flow/reports/vt_share.py xdb_slice=SLICE.def alvar_xdb=TOP.def
 
 
-Results
-=======
+Clock trees
+===========
 
-The checks were last run on 2026-12-20 on placed layouts (``3_place.def``).
-The partition is the layout placed at 18:11 UTC from the partition RTL of
-that afternoon, with a 12-entry buffer and a 5-bit pointer. The top is the
-layout placed at 17:06 UTC, which holds the partition of 17:05 UTC (8
-entries, 4-bit pointer) and a stand-in for the link logic. Its figures show
-that the scripts work on a top, not how the final top behaves. The flat Gray
-report needs both levels from one build, so it was run on the pair of 17:05
-and 17:06 UTC.
+The sign-off command measures the clock trees of one level at a time, so
+its figures leave out the registers of the other level. ``clock_tree.py``
+measures every tree of the partition, the top and the flat hierarchy, and
+judges them against the limits of "Alvar-XDB specification", section
+"Clock trees". You run the whole report, or a part of it, with::
 
-.. list-table:: Scan shift
-   :header-rows: 1
-   :widths: 22 14 30 34
+  make clock-report
+  python3 flow/reports/clock_tree.py --timer ROUTER --levels flat --corners SS --modes func
 
-   * - level
-     - scan cells
-     - chains
-     - result
-   * - partition, 18:11
-     - 3,756
-     - 2,732, 509 and 515
-     - pass, lengths and parity as traced
-   * - partition, broken copies
-     -
-     -
-     - both fail: the swap leaves 2,845 bits shifted, the cut leaves chain 0
-       unknown from cell 1,366 on and 1,024 bits shifted
-   * - top, 17:06
-     - 14,734
-     - 12 through the partitions (2,205, 504 and 515 each), 596, 596, 596
-       and 50
-     - pass, lengths and parity as traced
-   * - top, broken copies
-     -
-     -
-     - both fail: 14,535 and 14,138 bits shifted
+The script runs ``clock_tree.tcl`` in the router's timer, which ``make``
+passes as ``--timer``, once for each level, mode (func and shift) and
+corner (SS, TT and FF), with one corner's libraries in each session. The
+partition is read alone with its own constraints, the top with the
+partition's timing view of the corner, and the flat hierarchy as flat
+timing reads it, with the top's constraints. Every clock is propagated.
+The 18 sessions run two at a time with four threads each and take about
+25 s.
 
-Chain 0 of the partition (``rx_clk``) holds nearly three quarters of its
-scan cells, so it sets the shift time of 2,732 cycles (27 us at 100 MHz).
+The parasitics are checked as in "Flat timing". A flat run stops when a
+partition pin lacks a piece of its net in either file, and a session stops
+when a driver with a load has no parasitics. OpenSTA cannot run the report,
+because in the shift mode it carries only the falling edge of ``scan_clk``
+through an ``ICGx2`` gate whose test enable is held at 1, so most
+registers get no rising arrival.
 
-.. list-table:: Unknown bits after reset
-   :header-rows: 1
-   :widths: 20 42 38
+Each register is taken midway between the early and late arrival of its
+rising clock edge, as the sign-off clock check takes it. SRAMs and clock
+gates are not counted as registers. Insertion is counted from the block
+pin, except that ``rx_clk`` is counted from the partition pin (read flat,
+from the first cell behind ``u_slice_k/rx_clk``). The limits are judged
+at SS, and TT and FF are printed for information:
 
-   * - level
-     - control outputs
-     - data outputs, not checked
-   * - partition, 18:11
-     - pass: all 10 known after every reset
-     - ``phy_tx_data`` and ``rx_slice_data`` known
-   * - top, 17:06
-     - fail: ``scan_out`` bits 1, 4, 7, 10, 12, 13 and 14 unknown after
-       every reset, the other 6 outputs known
-     - ``ingress_data`` 432 of 432 and each ``phy_tx_data`` 128 of 144 bits
-       unknown
+.. table::
 
-The unknown ``scan_out`` bits are the ``core_clk`` chains. In that build
-they end on transmit data registers of the stand-in (``tx_data``) and, in
-each partition, on the transmit pin bank that these registers feed. No reset
-clears either, and nothing loads them while no flit is sent. The scan stitch
-has since been changed to end each chain on the second stage of its tree's
-reset synchronizer where the chain holds one, which all partition chains and
-two of the top's do. The other two top ``core_clk`` chains can still end on
-a register that no reset clears, so the check must be run again on the first
-placed top with the link logic.
+   ==========================================================  =================  ======================================
+   item                                                        limit              judged in
+   ==========================================================  =================  ======================================
+   ``rx_clk`` insertion, latest register                       350 ps             partition, flat for each ``u_slice_k``
+   ``rx_clk`` skew                                             80 ps              partition, flat for each ``u_slice_k``
+   capture registers (``u_capture``) off the ``rx_clk`` mean   50 ps              partition, flat for each ``u_slice_k``
+   ``core_clk`` insertion, latest register                     600 ps             top, flat over both levels
+   ``core_clk`` skew within the top                            80 ps              top, flat
+   ``core_clk`` skew across the hierarchy                      100 ps             flat
+   ``ring_clk`` and ``scan_clk`` arrival, rising               at every register  every session
+   ==========================================================  =================  ======================================
 
-.. list-table:: Gray pointer buses, in ps
-   :header-rows: 1
-   :widths: 28 18 18 18 18
+The report also lists the top's arrival at each partition clock pin with
+the insertion that the view gives behind it, each SRAM clock pin against
+the mean of the registers that feed it and take its outputs, and the hold
+repair cells of each level (cells named ``hold*``, and other cells of the
+kit's ``HB*`` masters, which also serve as port buffers and as delay cells
+at scan inputs). These have no limit.
 
-   * - bus, corner
-     - partition delay / skew
-     - top delay / skew
-     - flat delay / skew
-     - result
-   * - partition of 18:11, SS
-     - 96.5 / 15.9
-     -
-     -
-     - pass
-   * - partition of 18:11, TT
-     - 67.4 / 10.9
-     -
-     -
-     - pass
-   * - partition of 18:11, FF
-     - 51.1 / 8.5
-     -
-     -
-     - pass
-   * - ``u_slice_0``, SS
-     - 104.6 / 22.6
-     - 59.6 / 58.6
-     - 166.3 / 84.0
-     - pass
-   * - ``u_slice_1``, SS
-     - 104.6 / 22.6
-     - 55.7 / 10.5
-     - 162.6 / 34.4
-     - pass
-   * - ``u_slice_2``, SS
-     - 104.6 / 22.6
-     - 64.4 / 63.8
-     - 163.6 / 83.3
-     - pass
-   * - ``u_slice_3``, SS
-     - 104.6 / 22.6
-     - 62.1 / 61.8
-     - 163.8 / 84.6
-     - pass
+The script exits with code 1 on a missed limit, and with code 2 when a
+file is missing, a session fails or the parasitics are incomplete. Logs
+and ``clock_tree.json`` go to ``build/checks/clocks``. ``--case FILE``
+sources a Tcl file after the constraints of each session. After the full
+report, ``make clock-report`` runs ``tests/cases/clock_late_partition_pin.tcl``
+on the flat hierarchy at SS. It sets the first cell behind
+``u_slice_1/core_clk`` to 150 ps, and the run must exit with code 1.
 
-The rows of the four buses are from the pair of 17:05 and 17:06 UTC, at its
-worst corner. Every bus passes at TT and FF too, with less delay and skew.
-In ``u_slice_0``, ``u_slice_2`` and ``u_slice_3`` some bits pass a buffer in
-the top that the others do not, which gives their flat skew of about 84 ps. All figures rest on parasitics estimated from placement, with ideal
-clocks, so they are estimates. No routed or extracted layout has been
-checked yet.
+Clock tree results
+------------------
+
+The report was run on 2026-12-20 on the routed layouts of commit
+``4e9a067`` (partition routed at 22:30 UTC, top routed at 22:33 UTC on
+that partition), the layouts of "Flat timing results". All 78 items pass.
+The tables are at SS, in ps.
+
+.. table:: ``rx_clk`` from the partition pin
+
+   ============================  =========  ========  =====  ======  =====  ================
+   run                           registers  earliest  mean   latest  skew   capture off mean
+   ============================  =========  ========  =====  ======  =====  ================
+   partition                     2,732      279.4     295.4  303.7   24.3   2.8
+   flat, each ``u_slice_k``      2,732      278.6     294.7  303.0   24.3   2.8
+   ============================  =========  ========  =====  ======  =====  ================
+
+The mean lies about 45 ps above the clock plan's aim of 250 ps and leaves
+47 ps to the limit. At FF the flat trees run from 152.6 to 165.9 ps.
+
+.. table:: ``core_clk`` from the block pin
+
+   ================================  =========  ==============  ==============  ==============  =====
+   registers of                      registers  earliest        mean            latest          skew
+   ================================  =========  ==============  ==============  ==============  =====
+   top                               4,754      509.4           525.0           538.5           29.1
+   each partition, flat              509        525.8 to 528.4  534.6 to 537.2  540.6 to 543.2  14.8
+   both levels, flat                 6,790      509.4           528.3           543.2           33.8
+   partition alone, from its pin     509        253.0           261.8           267.8           14.8
+   ================================  =========  ==============  ==============  ==============  =====
+
+The skew across the hierarchy is 27.6 ps at TT and 25.6 ps at FF. The
+mean of 528.3 ps is about 70 ps short of the 600 ps that matches the
+neighbouring pipelines. Through the views, the top run puts each
+partition's registers at 525.5 to 528.2 ps on average, about 9 ps earlier
+than the flat run.
+
+.. table:: ``ring_clk`` from the block pin
+
+   ================================  =========  ========  =====  ======  =====
+   registers of                      registers  earliest  mean   latest  skew
+   ================================  =========  ========  =====  ======  =====
+   top                               227        603.9     617.8  621.0   17.0
+   partitions, flat                  2,060      606.0     614.6  623.2   17.2
+   both levels, flat                 2,287      603.9     614.9  623.2   19.2
+   ================================  =========  ========  =====  ======  =====
+
+.. table:: ``scan_clk`` from the block pin, shift mode, flat
+
+   ================================  =========  ========  =====  ======  =====
+   registers of                      registers  earliest  mean   latest  skew
+   ================================  =========  ========  =====  ======  =====
+   top, ``core_clk`` tree            4,754      541.1     556.7  570.2   29.1
+   top, ``ring_clk`` tree            227        603.7     617.5  620.7   17.0
+   partitions, ``core_clk`` trees    2,036      551.3     570.2  586.1   34.8
+   partitions, ``ring_clk`` trees    2,060      541.4     558.1  574.4   33.0
+   partitions, ``rx_clk`` trees      10,928     591.2     617.4  635.6   44.3
+   all                               20,005     541.1     592.0  635.6   94.4
+   ================================  =========  ========  =====  ======  =====
+
+Every register has a rising ``scan_clk`` arrival. The partitions'
+``rx_clk`` trees shift about 60 ps after the top's ``core_clk`` tree, so a
+chain that passes between them needs its lock-up latch.
+
+The SRAM clock pins sit from 9.7 ps before to 38.4 ps after the mean of
+their neighbouring registers at SS, and from 8.6 ps before to 16.8 ps
+after at FF. The late one is ``u_link.u_replay.u_replay_ram_0.u_ram``, and
+the other eleven stay within 20.2 ps. The partition holds 1,084 cells named
+``hold`` and 231 other ``HB*`` cells among its 17,971, and the top 7,354
+and 30 among its own 40,136, which makes 12,644 hold repair cells among the
+112,020 of the whole block.
+
+The case run puts the latest ``core_clk`` register at 652.7 ps with
+143.3 ps of skew across the hierarchy, fails on both and exits with code 1.
 
 
 Results on the routed levels
 ============================
 
-Flat timing, idle power and the threshold mix were run on 2026-12-20 on
-routed layouts. The top of the current build is not routed yet, so the flat
-timing ran on the pair from an earlier clean build: the top routed at
-20:03 UTC and the partition routed at 20:00 UTC that it holds. The threshold
-mix also covers the partition of the current build, routed at 20:06 UTC,
-and idle power was measured on that partition alone.
-
-.. list-table:: Flat timing, top of 20:03 with partitions of 20:00, in ps
-   :header-rows: 1
-   :widths: 14 12 16 16 14 14 14
-
-   * - mode
-     - corner
-     - setup WNS
-     - setup TNS
-     - hold WNS
-     - hold TNS
-     - result
-   * - func
-     - SS
-     - -93.3
-     - -1,323.9
-     - 16.9
-     - 0
-     - setup fails
-   * - func
-     - FF
-     - 98.2
-     - 0
-     - 1.7
-     - 0
-     - hold passes
-   * - shift
-     - SS
-     - 5,239.1
-     - 0
-     - -81.8
-     - -461.2
-     - setup passes
-   * - shift
-     - FF
-     - 6,103.4
-     - 0
-     - -52.8
-     - -404.6
-     - hold fails
-
-In the functional mode the worst setup paths run from ``egress_data`` to
-the enables of the egress bank gates (``u_egress.g_slice[k].u_head`` and
-``u_spare``, -93.3 to -61.6 ps), the miss that the top shows on its own.
-The worst path through a partition boundary starts at
-``u_slice_3/u_rx_check.crc_ok`` and ends at ``u_align.slot_count[8]``
-(-74.2 ps). Nine more boundary paths miss, from ``crc_ok`` of
-``u_slice_3`` into ``u_align`` and from ``u_align.code_here[4]`` to the
-bank gate enables of ``u_slice_3/u_rx_check`` (down to -33.1 ps). The Gray
-pointer bits pass their 200 ps bound by 6.2 ps at the least. Functional
-hold passes at both corners, with 1.7 ps left on ``ring_in_data`` into the
-override registers of ``u_slice_0``.
-
-Every shift-mode hold miss ends on a clock gate enable and starts at an
-input port with its minimum input delay of 0: ``egress_valid`` and
-``egress_data`` into the egress bank gates (down to -81.8 ps at SS), and
-``ring_in_valid``, ``ring_in_data`` and ``ring_in_addr`` into the register
-gates of ``u_slice_0`` (down to -61.8 ps).
-
-.. list-table:: core_clk insertion at SS, in ps
-   :header-rows: 1
-   :widths: 22 18 20 20 20
-
-   * - level
-     - registers
-     - least
-     - mean
-     - most
-   * - top
-     - 4,644
-     - 551.8
-     - 572.3
-     - 586.0
-   * - ``u_slice_0``
-     - 509
-     - 548.2
-     - 566.4
-     - 574.2
-   * - ``u_slice_1``
-     - 509
-     - 541.4
-     - 559.6
-     - 567.3
-   * - ``u_slice_2``, ``u_slice_3``
-     - 509 each
-     - 544.6
-     - 562.8
-     - 570.5
-   * - all
-     - 6,680
-     - 541.4
-     - 569.4
-     - 586.0
-
-The skew across the hierarchy is 44.6 ps at SS and 31.3 ps at FF, where
-the insertion runs from 288.7 to 320.0 ps. Both pass. The timer counts
-2,193 drivers without parasitics, which are unloaded SRAM outputs and
-unused full-adder outputs, and 1,336 top nets that drive a partition input
-and are only partly annotated. The part inside the partition, from the pin
-to its input buffer, is short. Crosstalk is left out.
-
-.. list-table:: Idle power of the partition of 20:06 as ``u_slice_0``, TT, in mW
-   :header-rows: 1
-   :widths: 16 18 14 14 12 12 14
-
-   * - run
-     - window, ns
-     - sequential
-     - combinational
-     - clock
-     - total
-     - drivers annotated
-   * - workload
-     - 3,114 to 11,306
-     - 3.11
-     - 3.05
-     - 1.21
-     - 7.37
-     - 18,301 of 18,301
-   * - idle
-     - 2,441 to 5,613
-     - 0.65
-     - 0.53
-     - 0.63
-     - 1.81
-     - 18,301 of 18,301
-
-The idle run takes 24.6% of the workload's power, over the 20% limit, so
-the check fails. The clock tree is the largest part of the idle figure:
-its 0.63 mW is about half of its power under the workload, because the
-receive clock and the ungated ``core_clk`` branch never stop. Split by
-instance, the idle run spends 0.57 mW in clock buffers, 0.26 mW in
-``u_eb_store`` and 0.21 mW in ``u_deskew``, which still switch on the
-IDLE stream, and 0.37 mW in logic that carries no unit name. Both runs
-passed the testbench on the routed netlist of ``u_slice_0`` (seed 1,
-throughput 1,023 flits per 1,024 cycles each way, ack latency 13 cycles).
-Only the partition was measured. The top and the other three partitions
-ran as RTL, and no figure was taken for the top.
+The threshold mix was run on 2026-12-20 on routed layouts of an earlier
+clean build: the partition routed at 20:06 UTC, and the top routed at
+20:03 UTC with the partition routed at 20:00 UTC that it holds. The idle
+power and ack latency results are in their own sections.
 
 .. list-table:: Threshold mix
    :header-rows: 1

@@ -13,7 +13,8 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, HERE)
-from flat_timing import Missing, corner_files, final_files, results, thresholds  # noqa: E402
+from flat_timing import (Missing, annotation, boundary_gaps, corner_files, final_files, results,  # noqa: E402
+                         thresholds)
 
 TAG = "clocks"
 PARTITIONS = 4
@@ -60,7 +61,7 @@ def run_session(timer, env, folder):
 
 def number(text):
     value = float(text)
-    if math.isinf(value):
+    if math.isinf(value) or abs(value) > 1e20:
         raise ValueError("no arrival")
     return value
 
@@ -68,28 +69,18 @@ def number(text):
 def read_arrivals(path):
     """Sinks, partition pins and SRAM neighbours of one session."""
     found = {"sinks": [], "pins": {}, "srams": {}}
-    falling_edges = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
             kind = fields[0]
-            if kind == "clock":
-                falling_edges[fields[1]] = float(fields[3])
-            elif kind == "sink":
+            if kind == "sink":
                 clock, pin, master = fields[1:4]
                 sink = {"clock": clock, "pin": pin, "master": master, "instance": pin.rsplit("/", 1)[0],
-                        "early": None, "late": None, "falling": False}
+                        "early": None, "late": None}
                 try:
-                    sink["rise"] = (number(fields[4]), number(fields[5]))
+                    sink["early"], sink["late"] = number(fields[4]), number(fields[5])
                 except ValueError:
-                    sink["rise"] = None
-                try:
-                    edge = falling_edges[clock]
-                    sink["fall"] = (number(fields[6]) - edge, number(fields[7]) - edge)
-                except ValueError:
-                    sink["fall"] = None
-                if sink["rise"] and sink["fall"]:
-                    sink["fall_offset"] = (sum(sink["fall"]) - sum(sink["rise"])) / 2
+                    pass
                 found["sinks"].append(sink)
             elif kind == "partition_pin":
                 instance, port, load, early, late, slew = fields[1:7]
@@ -109,17 +100,6 @@ def read_arrivals(path):
                 found["srams"][fields[1]]["loads"].add(fields[2].rsplit("/", 1)[0])
     if not found["sinks"]:
         raise Missing(f"no clock sink in {path}")
-
-    # Take a whole clock from its falling edge where the rising edge misses registers
-    # Mixing the two edges in one tree would add their difference to the skew.
-    for clock in falling_edges:
-        mine = [sink for sink in found["sinks"] if sink["clock"] == clock]
-        falling = any(sink["fall"] and not sink["rise"] for sink in mine)
-        for sink in mine:
-            edge = sink["fall"] if falling else sink["rise"]
-            if edge:
-                sink["early"], sink["late"] = edge
-            sink["falling"] = falling
     return found
 
 
@@ -321,14 +301,7 @@ def judge_session(judge, session, rows):
     for clock in (("ring_clk",) if mode == "func" else ("scan_clk",)):
         mine = [sink for sink in sinks if sink["clock"] == clock and sink_kind(sink["master"]) == "register"]
         unclocked = sum(1 for sink in mine if sink["early"] is None)
-        missing = sum(1 for sink in mine if not sink["rise"])
-        text = f"{len(mine)} registers, {unclocked} without an arrival"
-        if any(sink["falling"] for sink in mine):
-            offsets = [sink["fall_offset"] for sink in mine if "fall_offset" in sink]
-            text += f", {missing} without a rising edge, so all are taken from the falling edge"
-            if offsets:
-                text += (f" (on the {len(offsets)} registers with both edges it arrives "
-                         f"{min(offsets):.1f} to {max(offsets):.1f} ps later)")
+        text = f"{len(mine)} registers, {unclocked} without a rising arrival"
         judge.reported(corner, f"{level} {clock} built", bool(mine) and not unclocked, text)
 
 
@@ -368,8 +341,8 @@ def main():
                                                  "hierarchy, checked against the clock tree limits.")
     parser.add_argument("--build", default=os.environ.get("XDB_BUILD", os.path.join(ROOT, "build")))
     parser.add_argument("--work", help="folder for the sessions and the report")
-    parser.add_argument("--timer", default=os.environ.get("XDB_CLOCK_TIMER", "sta"),
-                        help="OpenSTA command that runs the script")
+    parser.add_argument("--timer", default=os.environ.get("XDB_TIMER", "openroad"),
+                        help="command of the timer, which runs the script of OpenSTA commands")
     parser.add_argument("--jobs", type=int, default=2, help="sessions run side by side, four threads each")
     parser.add_argument("--levels", nargs="+", choices=LEVELS, default=list(LEVELS))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
@@ -393,10 +366,11 @@ def main():
         for case in cases:
             if not os.path.exists(case):
                 raise Missing(f"no case file {case}")
+        view_lef = os.path.join(views_folder, "xdb_slice.lef")
         if "top" in args.levels:
-            for corner in args.corners:
-                if not os.path.exists(views[corner]):
-                    raise Missing(f"no timing view {views[corner]}")
+            for path in [views[corner] for corner in args.corners] + [view_lef]:
+                if not os.path.exists(path):
+                    raise Missing(f"no timing view {path}")
     except (Missing, OSError) as error:
         say(f"FAIL {error}")
         return UNREADABLE
@@ -405,6 +379,17 @@ def main():
     say(f"thresholds {' '.join(families)}; sessions in {work}")
     for case in cases:
         say(f"case {case}")
+
+    # Check that each net through a partition pin has its piece in both files
+    # The timer counts a driver as annotated when only the top's piece of its net is there.
+    if "flat" in args.levels:
+        ports, gaps = boundary_gaps(top_spef, slice_spef)
+        if gaps:
+            say(f"FAIL {len(gaps)} partition pins lack a piece of their net, such as")
+            for gap in gaps[:10]:
+                say(f"  {gap}")
+            return UNREADABLE
+        say(f"every net through the {ports} pins of each partition has its piece in both files")
 
     # Count hold repair cells of each level
     show()
@@ -426,10 +411,11 @@ def main():
         level, mode, corner = entry
         folder = os.path.join(work, f"{level}_{mode}_{corner}")
         os.makedirs(folder, exist_ok=True)
-        _, libs = corner_files(flow_home, corner, families)
+        lefs, libs = corner_files(flow_home, corner, families)
         env = dict(os.environ)
         env.update({"XDB_CLOCK_OUT": folder, "XDB_CLOCK_LEVEL": level, "XDB_CLOCK_MODE": mode,
-                    "XDB_CLOCK_CORNER": corner, "XDB_CLOCK_CASES": " ".join(cases)})
+                    "XDB_CLOCK_CORNER": corner, "XDB_CLOCK_CASES": " ".join(cases),
+                    "XDB_CLOCK_LEFS": " ".join(lefs + ([view_lef] if level == "top" else []))})
         if level == "partition":
             env.update({"XDB_CLOCK_LIBS": " ".join(libs), "XDB_CLOCK_NETLISTS": slice_netlist,
                         "XDB_CLOCK_TOP": "xdb_slice", "XDB_CLOCK_SPEF": f"={slice_spef}",
@@ -448,6 +434,14 @@ def main():
                         "XDB_SLICE_LATENCY": os.path.join(folder, "no_view_latency.tcl")})
         say(f"{level} {mode} {corner}: session started")
         path = run_session(args.timer, env, folder)
+
+        # Refuse a session in which a driver with loads lacks parasitics
+        excused, missing = annotation(os.path.join(folder, "unannotated.tsv"))
+        say(f"{level} {mode} {corner}: drivers without parasitics excused: {excused['no load']} without a load, "
+            f"{excused['tie cell']} tie cells")
+        if missing:
+            raise Missing(f"{len(missing)} drivers with loads lack parasitics, such as\n    "
+                          + "\n    ".join(missing[:10]))
         data = read_arrivals(path)
         say(f"{level} {mode} {corner}: {len(data['sinks'])} clock sinks read")
         return {"level": level, "mode": mode, "corner": corner, "data": data}
