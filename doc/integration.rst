@@ -97,3 +97,20 @@ forwarded with them.
 
 Both the PHY view and the block's SDC state the same figures. A change to one
 of them must be made in both.
+
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its supply pins
+are the top level's M7 straps, which run north to south over the whole die,
+0.544 um wide, at a pitch of 5.4 um for each net. The top's own grid uses M1,
+M2, M5, M6 and M7, and each partition joins it through its M5 straps.
+
+Your M8 straps must cross the block east to west and connect to every M7
+strap that they cross, at least along each bump row, with rows no more than
+50 um apart. The static drop that sign-off reports for the top (2.0% of the
+3% per rail) counts from such crossings at y = 25, 75 and 125 um, taken as
+ideal supplies, and includes 4 mW for each active SRAM. The drop in your M8
+and M9 grid and in the bumps comes on top of it and is not part of the
+block's share.
