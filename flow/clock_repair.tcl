@@ -249,9 +249,8 @@ foreach aim [expr {[info exists ::env(XDB_CLOCK_AIMS)] ? $::env(XDB_CLOCK_AIMS) 
 
 # Hang the partitions' clock pins on a branch of their own
 # Each pin is driven earlier than the top's aim by the insertion that the partition's view publishes,
-# so both levels meet at the aim. The top's mean still rises by about 10 ps in the repairs that
-# follow, and a target taken from the mean at this point left the partitions' registers that much
-# early. The branch leaves the root mux.
+# so both levels meet at the aim. The top's mean still rises in the repairs that follow, so a level
+# may give an offset that moves the partitions' registers by as much. The branch leaves the root mux.
 set slice_core_latency 0.0
 set slice_core_range {0.0 0.0}
 if {[file exists $::env(XDB_SLICE_LATENCY)]} {
@@ -264,7 +263,8 @@ if {[info exists ::partition_clock_pins] && [llength $::partition_clock_pins]} {
   lassign $::root_clock_pin root_name root_pin
   set root_iterm [[$block findInst $root_name] findITerm $root_pin]
   set mean [expr {[dict exists $aims $clock] ? [dict get $aims $clock] : [mean_arrival $clock]}]
-  set target [expr {$mean - $slice_core_latency}]
+  set offset [expr {[info exists ::env(XDB_PARTITION_CLOCK_OFFSET)] ? $::env(XDB_PARTITION_CLOCK_OFFSET) : 0}]
+  set target [expr {$mean + $offset - $slice_core_latency}]
   set iterms {}
   foreach name $::partition_clock_pins {
     set iterm [[$block findInst $name] findITerm $clock]

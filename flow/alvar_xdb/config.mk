@@ -71,6 +71,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export XDB_SHIFT_SDC = $(XDB_ROOT)/flow/constraints/alvar_xdb_shift.sdc
 export XDB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export XDB_CLOCK_AIMS = core_clk:545
+# The top's registers end 15 to 30 ps above the aim after the repair and legalization that follow the
+# partition branch (mean 573 ps in the last build), so the partitions' pins aim 20 ps later. That is
+# one more delay buffer on each branch, and both levels then meet near 570 ps.
+export XDB_PARTITION_CLOCK_OFFSET = 20
 export XDB_ROOT_CLOCK = core_clk
 export XDB_ROOT_GATES = u_clocks.*
 export XDB_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
