@@ -31,7 +31,7 @@ SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE)/route.done),6_final,3_place)
 
 .PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
   equivalence-slice synth-top place-top cts-top route-top gds early floorplan-check place-check place-check-slice \
-  place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top shift-input-proof FORCE
+  place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top shift-input-proof measurements FORCE
 
 model:
 	$(MAKE) -C model
@@ -246,14 +246,18 @@ early: place-slice synth-top
 signoff: gds
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) -k measurements
 
 signoff-slice:
 	$(MAKE) equivalence-slice floorplan-check-slice place-check-slice scan-check-slice xcheck-slice
 	signoff run signoff/xdb_slice.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/xdb_slice
 
 signoff-top:
-	$(MAKE) shift-input-proof floorplan-check-top place-check-top scan-check-top xcheck-top gray-report
+	$(MAKE) shift-input-proof floorplan-check-top place-check-top scan-check-top xcheck-top
 	signoff run signoff/alvar_xdb.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb
+
+# The project's own measurements of the routed block, each of which fails on a miss
+measurements: gray-report flat-timing clock-report idle-power ack-latency vt-share
 
 FORCE:
 
