@@ -169,8 +169,9 @@ ready are both high. The rules are:
   in the order in which the partner's egress took them. Across a core reset of
   either end, words may be lost but are never repeated or reordered.
 * While the core domain is in reset, and in the first cycle after it,
-  ``egress_ready`` and ``ingress_valid`` are low. The edges at which a reset
-  takes effect and ends are given in the specification under "Resets".
+  ``egress_ready`` and ``ingress_valid`` are low, and ``ingress_data`` reads
+  zero once the reset has taken effect. The edges at which a reset takes
+  effect and ends are given in the specification under "Resets".
 
 The bit order is the same in both directions. ``meta[95:0]`` (``egress_data``
 or ``ingress_data``) travels in slice 0 payload bits ``[111:16]``,

@@ -709,7 +709,9 @@ the same reset, takes nothing.
        until its own link-up, so a lost TRAIN frame cannot hide the reset.
        At the next link-up both ends restart the sequence, and the partner
        counts its unacknowledged flits as lost.
-     - ``egress_ready`` and ``ingress_valid`` are low. ``phy_tx_data`` carries
+     - ``egress_ready`` and ``ingress_valid`` are low. ``ingress_data`` reads
+       zero from edge 5, one edge after the other registers, because the reset
+       first opens the gate of its metadata branch. ``phy_tx_data`` carries
        zeros until training frames start.
      - ``egress_ready`` and ``ingress_valid`` are still low. Training starts,
        and the transmit maps reload from valid ring-side registers.

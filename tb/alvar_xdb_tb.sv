@@ -441,12 +441,14 @@ module alvar_xdb_tb;
   logic idle_only;
   int   idle_violations = 0;
   logic [9:0] last_ack = '0;
+  logic sequence_open = 1'b0;
 
   always @(posedge core_clk) begin
     now = $realtime;
     slots_since_skip++;
     if (!core_rst_n) begin
       skip_seen = 0;
+      sequence_open = 1'b0;
     end
     if (monitor_valid && core_rst_n && monitor_checks && monitor_good && monitor_stray) begin
       monitor_errors++;
@@ -483,6 +485,16 @@ module alvar_xdb_tb;
           end
           default: ;
         endcase
+
+        // Every link-up opens the sequenced stream with a REPLAY
+        if (monitor_type == T_TRAIN) begin
+          sequence_open = 1'b0;
+        end else if (monitor_type == T_REPLAY) begin
+          sequence_open = 1'b1;
+        end else if ((monitor_type == T_DATA || monitor_type == T_CREDIT) && !sequence_open && monitor_checks) begin
+          monitor_errors++;
+          $display("%0t ERROR %s flit before the REPLAY that opens the link", now, tb_type_name(monitor_type));
+        end
         if (idle_only && monitor_type != T_IDLE) begin
           idle_violations++;
           monitor_errors++;
@@ -621,14 +633,54 @@ module alvar_xdb_tb;
     end
   end
 
+  // A search restart is a return to state 1 after the word measurement (2) or the marker wait (3) without reaching
+  // state 4 in between. A state limit applies to one module once it has shown a training start (state 0 or 1).
+  logic search_restart_check = 1'b0;
+  logic measuring [4] = '{default: 1'b0};
+  int   limit_module = -1;
+  int   state_limit = 4;
+  logic limit_armed = 1'b0;
+  int   limit_word_reads = 0;
+  int   watched_module;
+  int   watched_state;
+
   always @(posedge ring_clk) begin
     // Judge only words that the watch itself sent, never the ring's state before its reset has acted
     if (status_issued && ring_out_valid && !ring_out_write && ring_out_addr[11:0] == 12'(SLICE_STATUS) &&
-        ring_out_addr[15:12] >= 4'd11 &&
-        ring_out_addr[15:12] <= 4'd14 && ring_out_data[6:4] > 3'd4) begin
-      errors++;
-      $display("%0t ERROR module %0d reports receive state %0d", $realtime, int'(ring_out_addr[15:12]) - 11,
-               ring_out_data[6:4]);
+        ring_out_addr[15:12] >= 4'd11 && ring_out_addr[15:12] <= 4'd14) begin
+      watched_module = int'(ring_out_addr[15:12]) - 11;
+      watched_state = int'(ring_out_data[6:4]);
+      if (watched_state > 4) begin
+        errors++;
+        $display("%0t ERROR module %0d reports receive state %0d", $realtime, watched_module, watched_state);
+      end
+
+      if (search_restart_check) begin
+        if (watched_state == 2 || watched_state == 3) begin
+          measuring[watched_module] = 1'b1;
+        end else if (watched_state == 1 && measuring[watched_module]) begin
+          errors++;
+          measuring[watched_module] = 1'b0;
+          $display("%0t ERROR module %0d restarted its lane search on clean training frames", $realtime,
+                   watched_module);
+        end else begin
+          measuring[watched_module] = 1'b0;
+        end
+      end
+
+      if (watched_module == limit_module) begin
+        if (watched_state <= 1) begin
+          limit_armed = 1'b1;
+        end
+        if (watched_state == 2) begin
+          limit_word_reads++;
+        end
+        if (limit_armed && watched_state > state_limit) begin
+          errors++;
+          $display("%0t ERROR module %0d reached receive state %0d, beyond %0d", $realtime, watched_module,
+                   watched_state, state_limit);
+        end
+      end
     end
   end
 
@@ -942,6 +994,14 @@ module alvar_xdb_tb;
       port_errors++;
       $display("%0t ERROR egress_ready %b ingress_valid %b in core reset or in the first cycle after it", $realtime,
                egress_ready, ingress_valid);
+    end
+
+    // The reset clears the ingress registers too. Their gated metadata branch is forced on at edge 3 and clears them at
+    // edge 4, so the zeros show from edge 5.
+    if (reset_low_edges >= 5 && ingress_data !== '0) begin
+      port_errors++;
+      $display("%0t ERROR ingress_data %h in core reset or in the first cycle after it", $realtime,
+               ingress_data[63:0]);
     end
     if (core_rst_n && reset_low_edges == 0 && last_ingress_valid && !last_ingress_ready &&
         (!ingress_valid || ingress_data !== last_ingress_data)) begin
@@ -1318,7 +1378,7 @@ module alvar_xdb_tb;
     report_latency();
   endtask
 
-  // Idle: after a burst, egress empty and ingress held, the design sends only IDLE and SKIP
+  // Idle: after a burst, egress empty and ingress held, the design sends only IDLE and SKIP. A core reset ends the run.
   task automatic run_idle();
     real idle_start;
     real idle_end;
@@ -1373,6 +1433,15 @@ module alvar_xdb_tb;
     end
     check_clean("after the idle run");
     report_latency();
+
+    // Core reset on the quiet link. The receive metadata branch has stopped with the last burst word in the ingress
+    // registers, and the port rules check that the reset clears them all the same.
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_core(12);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core(4);
   endtask
 
   // One offset for all four receive clocks, largest module skew
@@ -1525,6 +1594,10 @@ module alvar_xdb_tb;
     design_injection(T_TRAIN, 0, 3);
     wait_link(6000, "a SKIP fault at the partner", ups);
     wait_core(1000);
+
+    // The 16-bit SKIP counts stop only at 0xFFFF, out of reach of a run, so check that they hold still between faults
+    ring_expect(TOP_NODE, SKIP_FAULT_COUNT, '1, 32'd1, "SKIP fault count after a second training");
+    ring_expect(2, SLICE_SKIP_FAULTS, '1, 32'd1, "SKIP faults of module 2 after a second training");
     read_fresh(TOP_NODE, ERROR_STATUS, value);
     if ((value[4:0] & 5'b10111) != 5'b10011) begin
       errors++;
@@ -1590,11 +1663,14 @@ module alvar_xdb_tb;
     report_latency();
   endtask
 
-  // Retraining in mid-traffic from either end, and a partner core reset whose first TRAIN frame is lost
+  // Retraining in mid-traffic from either end, a partner core reset whose first TRAIN frame is lost, and a partner
+  // core reset held over a retrain with lane 15 moved
   task automatic run_retrain();
     int ups;
     int fresh;
     int going_up;
+    int flush;
+    int moved;
     set_clocks(0);
     set_channel(120, 2, 10);
     reset_all();
@@ -1677,7 +1753,40 @@ module alvar_xdb_tb;
       errors++;
       $display("ERROR the partner's core reset did not give a fresh restart");
     end
-    wait_core(2000);
+    wait_core(500);
+
+    // Partner core reset held while the last flits leave the channel, logical lane 15 of every module moved by half
+    // a word, and a retrain whose lane search starts on the partner's zeros. Every candidate is then a real marker,
+    // so no module may go back to the bit search, and lane 15 must not keep the slip it had before the move.
+    ups = u_partner.link_ups;
+    @(negedge partner_clk);
+    partner_rst_n = 1'b0;
+    flush = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (rx_word_delay[k] > flush) begin
+        flush = rx_word_delay[k];
+      end
+    end
+    wait_core(flush + 16);
+    for (int k = 0; k < 4; k++) begin
+      moved = int'(rx_lane_delay[k][5*receive_lane(k, 15) +: 5]);
+      moved = (moved + 4 > 16) ? moved - 4 : moved + 4;
+      rx_lane_delay[k][5*receive_lane(k, 15) +: 5] = 5'(moved);
+    end
+    design_retrain();
+    search_restart_check = 1'b1;
+    status_watch = 1'b1;
+    wait_core(150);
+    @(negedge partner_clk);
+    partner_rst_n = 1'b1;
+    inbound_loss_mark = inbound_pushed;
+    wait_link(6000, "a retrain searched on a partner held in reset", ups);
+    search_restart_check = 1'b0;
+    outbound_loss_mark = outbound_pushed;
+    for (int k = 0; k < 4; k++) begin
+      check_found_offsets(k);
+    end
+    wait_core(1500);
     drain(5000);
     check_link_status("after the retrains");
   endtask
@@ -2070,10 +2179,13 @@ module alvar_xdb_tb;
     end
   endtask
 
-  // Lane repair and deskew: failed lanes both ways, lanes at 0 and 16 UI, a map written in mid-traffic
+  // Lane repair and deskew: failed lanes both ways, lanes at 0 and 16 UI, a map written in mid-traffic, and a lane
+  // forced beyond the deskew's reach. Modules 1 and 2 each lose two receive lanes, so some logical lane has one
+  // failed lane below it and the next physical lane failed too, and must move by two.
   task automatic run_repair();
     logic [31:0] found;
     logic [31:0] value;
+    int late_lane;
     int ups;
     int crc;
     int naks;
@@ -2087,7 +2199,7 @@ module alvar_xdb_tb;
     reset_all();
     repair_lanes(1, 18'h00810, 0, 18'h10080);
     repair_lanes(3, 18'h20000, 2, 18'h00001);
-    repair_lanes(2, 18'h00004, 3, 18'h02000);
+    repair_lanes(2, 18'h00014, 3, 18'h02000);
     repair_lanes(0, 18'h00000, 1, 18'h08000);
 
     // Put logical lane 3 of every module on a lane without delay, ready for a step of two unit intervals
@@ -2190,9 +2302,57 @@ module alvar_xdb_tb;
     for (int k = 0; k < 4; k++) begin
       check_found_offsets(k);
     end
+
+    // Fix one of module 1's latest lanes a word later than found, three words behind the lanes at 0 UI where the
+    // deskew reaches two. The word measurement can then never finish, so the module must keep going back to the bit
+    // search and never wait for the marker (state 3).
+    ring_read(1, DESKEW_FOUND, found);
+    late_lane = -1;
+    for (int i = 3; i >= 0; i--) begin
+      if (found[8*i+3 +: 2] == 2'd0) begin
+        late_lane = i;
+      end
+    end
+    if (late_lane < 0) begin
+      errors++;
+      $display("ERROR module 1 has no latest lane among lanes 0 to 3 (found %h)", found);
+    end else begin
+      ring_write(1, DESKEW_OVERRIDE, 32'({3'b101, found[8*late_lane +: 3]}) << (8 * late_lane));
+      design_retrain();
+      limit_module = 1;
+      state_limit = 2;
+      limit_armed = 1'b0;
+      limit_word_reads = 0;
+      status_watch = 1'b1;
+      wait_core(400);
+      status_watch = 1'b0;
+      limit_module = -1;
+      $display("%0t module 1 read %0d times in the word measurement with lane %0d three words late", $realtime,
+               limit_word_reads, late_lane);
+      if (limit_word_reads == 0) begin
+        errors++;
+        $display("ERROR module 1 never started the word measurement with lane %0d three words late", late_lane);
+      end
+      ring_write(1, DESKEW_OVERRIDE, 32'd0);
+      ups = u_partner.link_ups;
+      design_retrain();
+      wait_link(6000, "a retrain with the late lane handed back", ups, 2);
+      wait_core(1000);
+      check_found_offsets(1);
+    end
     drain(5000);
     check_link_status("after the repairs");
   endtask
+
+  // Checks for cases that the runs above would otherwise pass silently:
+  //   port rules   ingress_data reads zero from edge 5 of a core reset, also when the receive metadata branch had
+  //                stopped before it (the core reset that ends the idle run)
+  //   pin monitor  after a training, no DATA or CREDIT before the REPLAY that opens the sequenced stream
+  //   status watch no return to the bit search once a module measures word delays on clean training frames (retrain
+  //                run, with lane 15 moved during a partner reset), and no marker wait for a module whose lane is
+  //                forced three words late, beyond the deskew's reach of two (repair run)
+  //   repair run   modules 1 and 2 each lose two receive lanes, so some logical lane must move by two
+  //   errors run   the SKIP counts hold between faults, because their saturation at 0xFFFF is out of reach
 
   // Run selection
   initial begin
