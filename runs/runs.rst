@@ -236,3 +236,63 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 40,197
      - 5,042
      - sign-off figures; SIGNOFF FAIL on slack, ir, gatesim, crossings and record; gatesim and crossings fixed and passed alone
+   * - top-closure
+     - 2026-12-20
+     - top
+     - GDS, whole sign-off
+     - -1.7
+     - -2.4
+     - +16.7
+     - 2
+     - 69 (M7.W.2)
+     - 40,136
+     - 5,037
+     - layouts of 4e9a067: LVT path-start registers, PHY inputs cut in shift, M6 and M7 straps twice as wide; SIGNOFF FAIL on slack, ir (pending rows to remove) and drc
+   * - top-closure
+     - 2026-12-20
+     - top
+     - GDS, sign-off slack, ir, drc
+     - +0.9
+     - 0
+     - +19.8
+     - 1
+     - 0
+     - not recorded
+     - not recorded
+     - layouts of eaa91a4: M7 straps 0.544 um, 5.4 um apart; static drop 1.28% on both rails
+   * - top-closure
+     - 2026-12-20
+     - top
+     - global route
+     - -62.0
+     - -707.5
+     - +21.6
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - the partitions' pins at the aim without an offset; stopped at the setup limit, the same on 4 and 8 threads
+   * - final-signoff
+     - 2026-12-21
+     - partition
+     - GDS, whole sign-off
+     - +13.4
+     - 0
+     - +11.3
+     - 6
+     - 0
+     - 17,971
+     - 2,830
+     - layouts of f800968, unchanged since 4e9a067; SIGNOFF PASS, recorded
+   * - final-signoff
+     - 2026-12-21
+     - top
+     - GDS, whole sign-off
+     - +5.9
+     - 0
+     - +9.1
+     - 1
+     - 0
+     - 41,323
+     - 5,101
+     - layouts of f800968; SIGNOFF PASS, recorded; flat shift hold -21.2 ps on the top's outputs (pending)
