@@ -11,8 +11,8 @@ design and a fault found by the testbench, reviewed the same way.
 The last column names the test or run that covers each row. Testbench runs
 are named as the testbench takes them (``+test=NAME``), and their results are
 those of the latest bench run at both levels, in which every run passes. A
-check marked "planned" does not exist yet, mostly because it needs the clock
-tree or the routed design.
+figure from a layout names the build it came from; the project's own checks
+are described in "Alvar-XDB project checks".
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +60,8 @@ tree or the routed design.
        loss, but the run fails after one module's delay is stepped by a word
        (``ERROR the link needed 2 trainings to come up after a module delay
        step``, see D3); ``tests/xcheck`` (every control output known after
-       each reset alone: pass on the placed partition, the top to be checked
-       again with its link logic placed)
+       each reset alone: pass on the routed partition, 10 outputs, and the
+       routed top, 7 outputs, layouts of ``f800968``)
    * - R4
      - After a core reset of one end the partner NAKs every TRAIN frame and
        never trains. If forced up, the fresh end takes 512 credits into a
@@ -115,8 +115,8 @@ tree or the routed design.
        stay ungated. The root gates cover metadata only, with enables from
        each branch's own work, registered a cycle ahead.
      - idle (only IDLE and SKIP after a burst, non-zero acks, SKIP spacing);
-       credits; idle power against the workload on the routed design
-       (planned)
+       credits; ``flow/reports/idle_power.py`` on the routed block: 18.2% of
+       the workload's standard-cell power (layouts of ``f800968``)
    * - R9
      - If the PHY captured on the PLL edge at its own pin, transmit data from
        registers at 600 ps of insertion would miss the 350 ps budget by about
@@ -125,17 +125,17 @@ tree or the routed design.
      - No change to the budget. Chip integration balances the PHY's clock pin
        with the block's registers at 600 ps, as the PHY timing view and the
        integration notes state.
-     - PHY timing view in ``views/``; sign-off port budget from the mean
-       clock arrival (planned)
+     - PHY timing view in ``views/``; sign-off port budgets from the mean
+       clock arrival, which pass at both levels
    * - R10
      - Maps, offsets, counters and buffer words cross clocks too. A half
        updated map or a counter read mid-increment corrupts data.
      - medium
      - Every crossing is listed with its scheme in the specification under
        "Levels, modes and clocks".
-     - ``flow/reports/gray_buses.py`` on placed layouts (pass, from
-       placement estimates); sign-off crossing check at both levels and the
-       per-bus report on the routed design (planned)
+     - sign-off crossing check at both levels (pass);
+       ``flow/reports/gray_buses.py`` per bus at SS, TT and FF on the routed
+       design (pass, layouts of ``f800968``)
    * - R11
      - The SRAM's read data lasts one cycle, so a registered
        ``ingress_ready`` needs three output entries, and a re-read keeps a
@@ -173,28 +173,36 @@ tree or the routed design.
      - One chain per clock tree. No chain needs a hop, so the netlists have
        no lock-up latch.
      - ``tests/scan`` (trace and shift of every chain, one tree per chain,
-       on the placed partition and an earlier placed top); shift-mode hold at SS and FF (planned)
+       on both routed levels); sign-off shift-mode hold at SS and FF at both
+       levels (pass); flat shift-mode hold misses on the top's outputs, see
+       ``signoff/pending``
    * - R16
      - The typical-only SRAM view keeps 50 ps of hold at FF, so each of the
        12 x 138 SRAM inputs may need hold buffers, 5,000 to 8,000 cells.
      - medium
      - Each SRAM's clock is balanced with its own registers, and the hold
        buffer count is recorded with the cell count.
-     - hold repair count after the clock tree; sign-off hold at FF (planned)
+     - ``flow/reports/clock_tree.py`` on the layouts of ``f800968``: SRAM
+       clock pins -9.7 to +19.5 ps from their registers' mean at SS, 8,455
+       hold buffers at the top and 1,084 in each partition; sign-off hold at
+       FF at the top, which passes
    * - R17
      - SRAM pairs on a 102.5 um pitch leave rows under 14 um, which get no
        taps, and port-buffer rows can fall inside a macro halo.
      - medium
      - Every row segment between SRAMs is at least 16 um or blocked, and the
        south port-buffer strip lies outside every halo.
-     - ``flow/check_floorplan.py``; sign-off tap rule at the top (planned)
+     - ``flow/check_floorplan.py``; sign-off placement and tap rules at the
+       top, which pass
    * - R18
      - Capture registers at 250 ps on a tree with 80 ps of skew can sit more
        than 50 ps from the tree mean and fail the port-register check.
      - low
      - 250 ps is the mean of the whole tree, and the capture registers sit
        within 50 ps of it.
-     - sign-off clock check at the partition (planned)
+     - sign-off clock check at the partition (pass);
+       ``flow/reports/clock_tree.py`` puts the capture registers 2.8 ps from
+       the tree's mean at SS
    * - R19
      - 58% before the scan swap reads about 62% after it, and sign-off's own
        figure counts partitions and SRAMs.
