@@ -9,9 +9,10 @@ project's own scripts: every scan chain shifts, no control output is unknown
 after a reset, every Gray write-pointer bus keeps its skew and delay, the
 levels meet timing when read flat, the idle link's standard-cell power stays
 within 20% of full load, the routed block acknowledges a flit within 16
-cycles, and the SLVT share stays within 35%. Each script reads a placed or routed
-layout of a level, prints each check as it runs, and exits with a non-zero
-code on any miss and on any input that it cannot read.
+cycles, the SLVT share stays within 35%, and the clock trees meet their
+limits over both levels. Each script reads a placed or routed layout of a
+level, prints each check as it runs, and exits with a non-zero code on any
+miss and on any input that it cannot read.
 
 
 Running the checks
@@ -19,7 +20,10 @@ Running the checks
 
 You run the checks from the repository root. Each target builds the levels
 that it reads if they are not built yet. The Gray report needs placed
-levels, and every other target needs routed ones.
+levels, and every other target needs routed ones. ``make signoff`` runs the
+scan and reset checks of each level before its sign-off, and then
+``make -k measurements``, which runs the other targets of the table except
+``idle-power-slice`` and goes on past a failing one.
 
 .. list-table::
    :header-rows: 1
@@ -57,26 +61,26 @@ levels, and every other target needs routed ones.
      - the routed netlists and parasitics of both levels and the
        partition's timing views
 
-The two simulations read the routed ``6_final.v`` in the results folder of
-each level under ``build/`` and fail when it is missing. The Gray report
-takes the newer of ``3_place.def`` and ``6_final.def``. The top is read
-together with the partition's netlist. You can point the scripts at another
-build folder with ``--build``, or name the netlists yourself, as Verilog or
-DEF, which is how you check a placed level::
+The scan and reset checks read the routed ``6_final.v`` in the results
+folder of each level under ``build/`` and fail when it is missing. The Gray
+report takes the newer of ``3_place.def`` and ``6_final.def``. The top is
+read together with the partition's netlist. You can point the scripts at
+another build folder with ``--build``, or name the netlists yourself, as
+Verilog or DEF, which is how you check a placed level::
 
   python3 tests/scan/scan_check.py alvar_xdb --build OTHER_BUILD
   python3 tests/scan/scan_check.py alvar_xdb --netlist TOP.def --partition SLICE.def
   python3 tests/xcheck/xcheck.py xdb_slice --netlist SLICE_PLACED.def
   python3 flow/reports/gray_buses.py xdb_slice --router ROUTER --spef xdb_slice=SLICE.spef
 
-Benches, logs and reports go to ``build/checks``. The two simulations run the
-kit's cell models under the simulator command in ``tools/sim.sh``, with the
-models' timing blocks off, so every cell is a zero-delay function. The kit
-has models of its RVT cells only. For each LVT or SLVT cell in the netlist
-the scripts write a wrapper that instantiates the RVT twin, because the
-function does not depend on the threshold. A cell with neither a model nor a
-twin stops the check. The SRAMs run the project's own model
-``tb/fakeram_256x128.sv``.
+Benches, logs and reports go to ``build/checks``. The scan and reset checks
+run the kit's cell models under the simulator command in ``tools/sim.sh``,
+with the models' timing blocks off, so every cell is a zero-delay
+function. The kit has models of its RVT cells only. For each LVT or SLVT
+cell in the netlist the scripts write a wrapper that instantiates the RVT
+twin, because the function does not depend on the threshold. A cell with
+neither a model nor a twin stops the check. The SRAMs run the project's own
+model ``tb/fakeram_256x128.sv``.
 
 On the routed netlists the scan check takes 2 s for the partition and 6 s
 for the top, and 7 s and 22 s with ``--broken``. The reset check takes 2 s
@@ -90,11 +94,11 @@ Scan shift
 ``scan_in[i]`` and follows the ``SI`` pins of the scan cells through
 buffers and inverters until it reaches ``scan_out[i]``. The buffers include
 the hold buffers (``HB1xp67`` to ``HB4xp67``) that the flow puts on scan
-paths to meet hold in the shift mode. At the top it enters
-each partition at its ``scan_in`` pin and continues from its ``scan_out``
-pin with the partition's own trace. ASAP7's scan cells have only a ``QN``
-output, so each cell inverts, and the trace counts the inversion parity of
-the whole chain as well as its length.
+paths to meet hold in the shift mode. At the top it enters each partition
+at its ``scan_in`` pin and continues from its ``scan_out`` pin with the
+partition's own trace. ASAP7's scan cells have only a ``QN`` output, so
+each cell inverts, and the trace counts the inversion parity of the whole
+chain as well as its length.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -144,9 +148,8 @@ them, and the current netlists have none.
 Scan results
 ------------
 
-The routed layouts of the build from commit fdf43e5 were checked on
-2026-12-20: the partition routed at 20:55 UTC and the top routed at
-20:58 UTC on that partition. Both levels pass, and every broken copy fails.
+On the layouts of commit f800968 both levels pass, and every broken copy
+fails.
 
 .. list-table:: Scan chains of the routed levels
    :header-rows: 1
@@ -278,17 +281,16 @@ bit shows the last cell of its chain. Chip integration can share these pins
 with functional ones or feed them to a test controller that also runs in
 functional mode, and an unknown value there spreads into the chip's own
 simulation. Each chain must therefore end on a register that a reset clears.
-The check says whether an output is known,
-not whether its value is right, which is the testbench's work. The cell
-models are pessimistic where an unknown meets a clock gate or a mux, so a
-miss can also come from the models and must be read in the waveform.
+The check says whether an output is known, not whether its value is right,
+which is the testbench's work. The cell models are pessimistic where an
+unknown meets a clock gate or a mux, so a miss can also come from the
+models and must be read in the waveform.
 
 Reset results
 -------------
 
-The routed levels of the scan results above were checked on 2026-12-20.
-Both levels pass, and both broken copies fail on ``scan_out`` alone, with
-one bit unknown after every reset.
+On the layouts of commit f800968 both levels pass, and both broken copies
+fail on ``scan_out`` alone, with one bit unknown after every reset.
 
 .. list-table:: Unknown bits after reset, routed levels
    :header-rows: 1
@@ -315,35 +317,34 @@ register that a reset clears:
 
 .. list-table:: Last cell of each chain
    :header-rows: 1
-   :widths: 20 44 36
+   :widths: 20 50 30
 
    * - chain
      - last cell
-     - placed there by
+     - cleared by
    * - partition 0, 1, 2
      - ``u_rx_reset``, ``u_core_reset`` and ``u_ring_reset``, each
        ``stages[1]``
-     - the stitch's end rule
+     - ``rx_rst_n``, ``core_rst_n``, ``ring_rst_n``
    * - top 12
-     - ``u_link.u_tx.tx_slice_changed[0]``
-     - the placement order
+     - ``u_link.u_tx.tx_slice_slot[3]``
+     - ``core_rst_n``
    * - top 13
      - ``u_clocks.u_core_reset.stages[1]``
-     - the stitch's end rule
+     - ``core_rst_n``
    * - top 14
-     - ``u_link.u_tx.tx_slice_data2[24]``
-     - the placement order
+     - ``u_link.u_tx.tx_slice_mode[1]``
+     - ``core_rst_n``
    * - top 15
      - ``u_clocks.u_ring_reset.stages[1]``
-     - the stitch's end rule
+     - ``ring_rst_n``
 
-The stitch ends a chain on the second stage of its tree's reset
-synchronizer where the chain holds one. The top has one such register for
-its three ``core_clk`` chains, so chains 12 and 14 end where the placement
-order leaves them. Both cells happen to be cleared by the core reset. Other
-``core_clk`` registers of the top have no reset, such as the receive
-buffer's backing entries and the transmit stage's metadata, so another
-placement can end chain 12 or 14 on one of them and fail the check.
+The scan stitch places these ends. It gives each chain the register that
+matches ``XDB_CHAIN_ENDS`` nearest the middle of the chain's band, and it
+stops with an error when a clock tree has fewer such registers than chains.
+The top has one reset synchronizer for its three ``core_clk`` chains, so
+its ``XDB_CHAIN_ENDS`` (in ``flow/alvar_xdb/config.mk``) also names the
+transmit builder's slot and mode registers, which the core reset clears.
 
 
 Gray pointer buses
@@ -352,10 +353,10 @@ Gray pointer buses
 Each partition's ``eb_wr_ptr_gray`` crosses from its ``rx_clk`` register to
 a two-stage synchronizer in the top. The limits on delay and bit-to-bit skew
 are those of "Alvar-XDB specification", section "Gray pointer buses"
-(800 ps and 150 ps), and hold at every corner. ``gray_buses.py`` runs
-``gray_buses.tcl`` in the router once for each corner, with the SS, TT and
-FF libraries of the thresholds that the flow uses, and prints a table for
-each bus. It times three views:
+(800 ps and 150 ps), and hold at every corner. ``gray_buses.py`` times
+three views, each at SS, TT and FF with the libraries of the thresholds
+that the flow uses. It runs ``gray_buses.tcl`` in the router once for each
+view and corner and prints a table for each bus of each view:
 
 .. list-table::
    :header-rows: 1
@@ -378,9 +379,8 @@ Only the flat view covers the whole bus that the limits apply to. The other
 two show how each level spends it. The top is timed with the partition's
 timing view of the same corner, or with the slow one where no other is
 built, which only sets the slew at the pins. The flat view links both
-netlists, which
-the level runs write from their layouts, and reads each level's parasitics,
-the partition's under each of its four instances.
+netlists, which the level runs write from their layouts, and reads each
+level's parasitics, the partition's under each of its four instances.
 
 For every bit the report gives the late and early delay from the launching
 clock pin, or from the partition pin at the top. The skew of a bus is its
@@ -405,12 +405,10 @@ report leaves out crosstalk.
 Gray bus results
 ----------------
 
-The report was run on 2026-12-20 on the routed layouts of commit
-``4e9a067`` (partition routed at 22:30 UTC, top routed at 22:33 UTC on
-that partition), with both levels' ``6_final.spef``. Every bus passes at
-every corner. The rows give the delay and skew in ps.
+On the layouts of commit f800968, timed with both levels' ``6_final.spef``,
+every bus passes at every corner. The rows give the delay and skew in ps.
 
-.. list-table:: Gray pointer buses, routed layouts of 4e9a067
+.. list-table:: Gray pointer buses, layouts of f800968
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -422,42 +420,42 @@ every corner. The rows give the delay and skew in ps.
    * - ``u_slice_0``
      - SS
      - 107.4 / 17.7
-     - 3.8 / 2.5
-     - 112.0 / 21.6
+     - 3.8 / 2.9
+     - 111.8 / 21.9
    * - ``u_slice_1``
      - SS
      - 107.4 / 17.7
-     - 0.4 / 0.3
-     - 104.5 / 18.1
+     - 0.5 / 0.4
+     - 105.7 / 19.3
    * - ``u_slice_2``
      - SS
      - 107.4 / 17.7
-     - 5.0 / 5.0
-     - 114.6 / 28.8
+     - 29.4 / 29.4
+     - 137.1 / 51.3
    * - ``u_slice_3``
      - SS
      - 107.4 / 17.7
-     - 0.4 / 0.4
-     - 104.5 / 18.5
+     - 0.7 / 0.6
+     - 105.3 / 19.5
    * - worst bus
      - TT
      - 73.9 / 11.8
-     - 4.8 / 4.8
-     - 79.3 / 19.5 (``u_slice_2``)
+     - 21.4 / 21.4 (``u_slice_2``)
+     - 95.2 / 35.3 (``u_slice_2``)
    * - worst bus
      - FF
      - 55.4 / 9.1
-     - 4.7 / 4.7
-     - 59.6 / 14.5 (``u_slice_2``)
+     - 17.1 / 17.0 (``u_slice_2``)
+     - 71.5 / 26.4 (``u_slice_2``)
 
-The partition spends almost the whole bus. Its pointer register, inverter
-and port buffer take about 107 ps at SS, and the top's wire to each
-synchronizer adds at most 5 ps. The flat delay of a bit differs from the sum
-of the two levels by a few ps, because the partition run loads each pin with
-the constraints' 5 fF and the flat run with the top's real wire. The worst
-bus uses 14% of the delay limit and 19% of the skew limit. The placed
-layouts of the same commit give 142.9 ps and 65.9 ps at SS on
-``u_slice_2``, with ideal clocks and estimated wires.
+The partition's pointer register, inverter and port buffer take about
+107 ps at SS. At the top most bits reach their synchronizer within 4 ps of
+the partition pin. Bit 1 of ``u_slice_2`` passes a buffer that timing
+repair placed (``rebuffer10433``) and takes 29.4 ps, which makes
+``u_slice_2`` the worst bus. It uses 17% of the delay limit and 34% of the
+skew limit. The flat delay of a bit differs from the sum of the two levels
+by a few ps, because the partition run loads each pin with the constraints'
+5 fF and the flat run with the top's real wire.
 
 
 Flat timing
@@ -566,14 +564,13 @@ parasitics check fails on about 2,400 drivers.
 Flat timing results
 -------------------
 
-The report was run on 2026-12-20 on the routed layouts of commit
-``4e9a067`` (partition routed at 22:30 UTC, top routed at 22:33 UTC on
-that partition). Every net with a load is annotated. Each session excuses
-1,082 drivers without a load (848 unused full-adder carry outputs and 234
-unused SRAM outputs) and 4 tie cells. The check fails on shift-mode hold
-at FF.
+On the layouts of commit f800968 every net with a load is annotated. Each
+session excuses 1,079 drivers without a load (845 unused full-adder carry
+outputs and 234 unused SRAM outputs) and 4 tie cells. The check fails on
+shift-mode hold at FF. Shift-mode hold is below zero at SS too, where the
+session is judged on setup and prints hold for information.
 
-.. list-table:: Flat timing, routed layouts of 4e9a067, in ps
+.. list-table:: Flat timing, layouts of f800968, in ps
    :header-rows: 1
    :widths: 12 10 16 16 14 14 18
 
@@ -588,79 +585,63 @@ at FF.
      - SS
      - 16.2
      - 0
-     - 28.4
+     - 35.0
      - 0
      - setup passes
    * - func
      - FF
-     - 121.7
+     - 111.5
      - 0
-     - 9.4
+     - 12.3
      - 0
      - hold passes
    * - shift
      - SS
-     - 5,291.3
+     - 5,316.4
      - 0
-     - -8.5
-     - -73.8
+     - -4.9
+     - -23.2
      - setup passes
    * - shift
      - FF
-     - 6,146.5
+     - 6,168.5
      - 0
-     - -18.6
-     - -2,281.9
+     - -21.2
+     - -848.7
      - hold fails
 
-The worst functional setup path runs from ``sync_out[3]`` of the pointer
-synchronizer of ``u_slice_0`` in ``u_align`` to ``skip_ok`` in
-``u_slice_3/u_rx_check`` (16.2 ps). Functional hold keeps 9.4 ps at FF, on
-``ring_in_data[10]`` into the override registers of ``u_slice_0``.
+The worst functional setup path runs from the input ``ingress_ready`` to
+``u_rxbuf.backing_count[1]`` (16.2 ps). Through a partition pin the worst
+runs from ``sync_out[1]`` of the pointer synchronizer of ``u_slice_0`` in
+``u_align`` to ``skip_ok`` in ``u_slice_3/u_rx_check`` (23.7 ps).
+Functional hold keeps 12.3 ps at FF, on a scan input between two
+elastic-buffer entries inside each partition, and 15.2 ps through a
+partition pin, on ``ring_in_data[4]`` into the override registers of
+``u_slice_0``.
 
-In the shift mode 268 outputs miss hold at FF (``ingress_data``, 267 bits,
-and ``egress_ready``, down to -18.6 ps), and 29 bits of ``ingress_data``
-at SS (down to -8.5 ps). Their budget counts from the mean ``scan_clk``
-arrival, and flat that mean takes in the partitions' registers, whose
-``rx_clk`` trees shift about 60 ps after the top's ``core_clk`` tree (see
-"Clock tree results"). The budget's reference register is then
-``u_slice_0/u_regs.u_rx_snap_req_sync.sync_out`` at 351.3 ps at FF, while
-the launching registers of the top see ``scan_clk`` at about 270 ps. The
-top's own timing takes the mean over its own registers only.
+Shift-mode hold misses on the top's outputs by 21.2 ps at FF and by 4.9 ps
+at SS. At FF 176 outputs fail (174 bits of ``ingress_data``,
+``egress_ready`` and ``ingress_valid``, TNS -848.7 ps), and at SS 9 outputs
+(8 bits of ``ingress_data`` and ``egress_ready``). The report keeps only
+the 20 worst paths, so these counts come from a repeat of each session that
+lists every failing end, with the same WNS and TNS. The cause is the
+output budget, which counts from the mean ``scan_clk`` arrival. In the flat
+run that mean takes in the partitions' registers, and its reference
+register (``u_slice_3/u_rx_check.g_pair[4].u_bank.q[13]``) sees
+``scan_clk`` at 362.0 ps at FF, while the top's registers launch at about
+278 ps (``u_egress.egress_ready`` at 278.4 ps). The top's own sign-off
+counts the budget from its own registers and passes. The miss stands in
+``signoff/pending`` under ``flat_timing``, and balancing ``scan_clk``
+across the levels is the next step.
 
-.. list-table:: core_clk insertion, in ps
-   :header-rows: 1
-   :widths: 22 18 20 20 20
+Over both levels ``core_clk`` reaches the registers from 529.5 to 574.7 ps
+at SS (skew 45.2 ps) and from 280.8 to 315.5 ps at FF (skew 34.8 ps), so
+insertion and skew pass, and the latest register is 25.3 ps under the
+600 ps limit. "Clock tree results" gives the figures by level.
 
-   * - level
-     - registers
-     - least
-     - mean
-     - most
-   * - top, SS
-     - 4,754
-     - 509.4
-     - 525.0
-     - 538.5
-   * - partitions, SS
-     - 509 each
-     - 525.8
-     - 534.6 to 537.2
-     - 543.2
-   * - all, SS
-     - 6,790
-     - 509.4
-     - 528.3
-     - 543.2
-   * - all, FF
-     - 6,790
-     - 273.9
-     - 287.4
-     - 299.5
-
-The skew across the hierarchy is 33.8 ps at SS and 25.6 ps at FF, and the
-latest register is 56.8 ps under the 600 ps limit. Both pass. Crosstalk is
-left out.
+Because the report failed, ``make flat-timing`` stopped before its second
+run, so the case without the pointer nets was not repeated on these
+layouts. Crosstalk is left out.
 
 
 Idle power
@@ -724,23 +705,24 @@ open and close, when any driver (cell output or input port) takes no
 activity from the dump, when the cells do not add up to the total within
 1%, and when the ratio exceeds 20%. It also fails on a pin without
 parasitics, except on a net that crosses a partition pin, which the two
-parasitic files cover in two pieces, and on an output without a load. The
-two simulations take about two minutes and the two power sessions about ten,
-in about 5 GB of memory. The workload's dump takes 2.2 GB of disk.
+parasitic files cover in two pieces, and on an output without a load. Note
+that OpenROAD loses the partition's piece of such a net (see "Flat
+timing"), so the power leaves out the wire of the nets that partition
+outputs drive and the partition's piece of the nets into the partitions.
+The two simulations take about two minutes and the two power sessions about
+ten, in about 5 GB of memory. The workload's dump takes 2.2 GB of disk.
 
-You can keep the earlier measurement of one partition, which runs the top's
-RTL with ``u_slice_0`` taken from the routed netlist, with
-``make idle-power-slice`` (``--level partition``).
+``make idle-power-slice`` (``--level partition``) measures one partition
+alone. It runs the top's RTL with ``u_slice_0`` taken from the routed
+netlist.
 
 Idle power results
 ------------------
 
-The check was last run on 2026-12-20 on the routed layouts that ``make gds``
-built from the tree of commit fdf43e5: the partition routed at 20:55 UTC and
-the top routed at 20:58 UTC over it. The testbench passed both runs on the
-routed netlists (seed 1), and every one of the 116,015 drivers took its
-activity from the dump in both windows. The parasitics left out 4,045 pins
-on nets that cross a partition pin and 1,090 outputs without a load, and no
+On the layouts of commit f800968 the testbench passed both runs on the
+routed netlists (seed 1), and every one of the 118,010 drivers took its
+activity from the dump in both windows. The parasitics left out 4,028 pins
+on nets that cross a partition pin and 1,083 outputs without a load, and no
 other pin.
 
 .. list-table:: Standard-cell power of the routed block, TT, in mW
@@ -755,49 +737,48 @@ other pin.
      - share of idle
    * - top
      - clock tree
-     - 3.45
-     - 1.24
-     - 35.8%
-     - 12.7%
+     - 3.34
+     - 1.16
+     - 34.7%
+     - 12.0%
    * - top
      - other cells
-     - 19.75
-     - 1.32
-     - 6.7%
-     - 13.5%
+     - 20.02
+     - 1.27
+     - 6.4%
+     - 13.1%
    * - four partitions
      - clock tree
-     - 4.83
-     - 2.53
-     - 52.3%
-     - 26.0%
+     - 4.82
+     - 2.56
+     - 53.1%
+     - 26.4%
    * - four partitions
      - other cells
-     - 25.01
-     - 4.64
-     - 18.5%
-     - 47.7%
+     - 25.09
+     - 4.70
+     - 18.7%
+     - 48.5%
    * - block
      - all
-     - 53.03
-     - 9.72
-     - 18.3%
+     - 53.27
+     - 9.70
+     - 18.2%
      - 100%
 
 The windows are 3,114 to 11,306 ns for the workload and 2,441 to 5,613 ns
-for the idle run. The idle run takes 18.3% of the workload's standard-cell
-power, so the check passes with 1.7 points to spare. The SRAM macros, left
+for the idle run. The idle run takes 18.2% of the workload's standard-cell
+power, so the check passes with 1.8 points to spare. The SRAM macros, left
 out, took 33.93 mW in the workload window and 23.06 mW in the idle one.
-Each partition takes the same 1.79 mW when idle. Under the workload
-``u_slice_0`` takes 7.16 mW and the others 7.56 mW, because slice 0 carries
+Each partition takes about 1.82 mW when idle. Under the workload
+``u_slice_0`` takes 7.18 mW and the others 7.58 mW, because slice 0 carries
 the header and only 96 bits of metadata.
 
-The partition on its own idles at 24.6% of its own workload, the same
-figure that the earlier measurement of ``u_slice_0`` gave
-(``make idle-power-slice`` still prints 7.37 and 1.81 mW). The block passes
-because the top's own cells other than its clock tree fall to 6.7% of
-their workload power, since the root gates stop its metadata branches. The
-largest idle units are:
+The four partitions idle at 24.3% of their own workload power. The block
+passes because the top's own cells other than its clock tree fall to 6.4%
+of their workload power, since the root gates stop its metadata branches.
+``make idle-power-slice`` was not run on these layouts. The largest idle
+units are:
 
 .. list-table:: Largest idle units of the routed block, TT, in mW
    :header-rows: 1
@@ -808,32 +789,31 @@ largest idle units are:
      - idle
      - share of idle
    * - ``rx_clk`` trees of the four partitions
-     - 3.31
-     - 1.79
-     - 18.4%
-   * - the top's ``core_clk`` tree
-     - 3.38
-     - 1.18
-     - 12.1%
+     - 3.24
+     - 1.76
+     - 18.2%
    * - elastic-buffer entries (``u_eb_store.g_entry[*]``), four partitions
-     - 4.32
+     - 4.42
      - 1.14
-     - 11.7%
+     - 11.8%
+   * - the top's ``core_clk`` tree
+     - 3.27
+     - 1.10
+     - 11.3%
    * - ``core_clk`` trees of the four partitions
-     - 1.45
-     - 0.66
-     - 6.8%
+     - 1.49
+     - 0.71
+     - 7.3%
    * - transmit pin registers (``u_tx_path.g_pins[*].u_bank``), four partitions
-     - 3.02
-     - 0.49
-     - 5.0%
+     - 3.00
+     - 0.50
+     - 5.1%
 
-The receive clocks never stop, and in each partition 56 large leaf buffers
-(BUFx12f and BUFx16f) of the ``rx_clk`` tree alone take 0.2 mW. The
-elastic buffer loads one whole 128-bit entry on every ``rx_clk`` edge,
-whatever it holds, because the stored CRC syndrome follows the slot number
-even when the payload stays zero. The transmit pin registers change on
-every IDLE flit, whose CRC and ack fields change.
+The receive clocks never stop. The elastic buffer loads one whole 128-bit
+entry on every ``rx_clk`` edge, whatever it holds, because the stored CRC
+syndrome follows the slot number even when the payload stays zero. The
+transmit pin registers change on every IDLE flit, whose CRC and ack fields
+change.
 
 
 Ack latency
@@ -863,12 +843,12 @@ figures:
      - at least 1,023
      - 1,023
 
-The figures are from the routed block of the idle-power results, seed 1.
-The check fails on any testbench error and on a missing or failing figure.
-The cells run without delays, so the figure counts the cycles of the
-routed logic, and the sign-off timing covers whether each cycle is met. The
-run takes about half a minute. ``idle_power.py`` prints the same three
-figures from its own workload run.
+The figures are from the layouts of commit f800968, seed 1, and the
+workload run of ``idle_power.py`` printed the same three. The check fails
+on any testbench error and on a missing or failing figure. The cells run
+without delays, so the figure counts the cycles of the routed logic, and
+the sign-off timing covers whether each cycle is met. The run takes about
+half a minute.
 
 
 Threshold mix
@@ -950,10 +930,8 @@ on the flat hierarchy at SS. It sets the first cell behind
 Clock tree results
 ------------------
 
-The report was run on 2026-12-20 on the routed layouts of commit
-``4e9a067`` (partition routed at 22:30 UTC, top routed at 22:33 UTC on
-that partition), the layouts of "Flat timing results". All 78 items pass.
-The tables are at SS, in ps.
+On the layouts of commit f800968 all 78 items pass. The tables are at SS,
+in ps.
 
 .. table:: ``rx_clk`` from the partition pin
 
@@ -972,26 +950,27 @@ The mean lies about 45 ps above the clock plan's aim of 250 ps and leaves
    ================================  =========  ==============  ==============  ==============  =====
    registers of                      registers  earliest        mean            latest          skew
    ================================  =========  ==============  ==============  ==============  =====
-   top                               4,754      509.4           525.0           538.5           29.1
-   each partition, flat              509        525.8 to 528.4  534.6 to 537.2  540.6 to 543.2  14.8
-   both levels, flat                 6,790      509.4           528.3           543.2           33.8
+   top                               4,754      529.5           550.7           564.4           34.9
+   each partition, flat              509        556.5 to 559.9  565.3 to 568.7  571.3 to 574.7  14.8
+   both levels, flat                 6,790      529.5           555.6           574.7           45.2
    partition alone, from its pin     509        253.0           261.8           267.8           14.8
    ================================  =========  ==============  ==============  ==============  =====
 
-The skew across the hierarchy is 27.6 ps at TT and 25.6 ps at FF. The
-mean of 528.3 ps is about 70 ps short of the 600 ps that matches the
-neighbouring pipelines. Through the views, the top run puts each
-partition's registers at 525.5 to 528.2 ps on average, about 9 ps earlier
-than the flat run.
+The skew across the hierarchy is 37.2 ps at TT and 34.8 ps at FF. The
+mean of 555.6 ps is about 44 ps short of the 600 ps that matches the
+neighbouring pipelines. The top drives the partitions' ``core_clk`` pins at
+304.3 to 307.5 ps. Through the views, the top run puts each partition's
+registers at 556.3 to 559.7 ps on average, about 9 ps earlier than the
+flat run.
 
 .. table:: ``ring_clk`` from the block pin
 
    ================================  =========  ========  =====  ======  =====
    registers of                      registers  earliest  mean   latest  skew
    ================================  =========  ========  =====  ======  =====
-   top                               227        603.9     617.8  621.0   17.0
-   partitions, flat                  2,060      606.0     614.6  623.2   17.2
-   both levels, flat                 2,287      603.9     614.9  623.2   19.2
+   top                               227        620.3     628.6  630.6   10.4
+   partitions, flat                  2,060      614.3     622.3  630.2   16.0
+   both levels, flat                 2,287      614.3     622.9  630.6   16.4
    ================================  =========  ========  =====  ======  =====
 
 .. table:: ``scan_clk`` from the block pin, shift mode, flat
@@ -999,37 +978,75 @@ than the flat run.
    ================================  =========  ========  =====  ======  =====
    registers of                      registers  earliest  mean   latest  skew
    ================================  =========  ========  =====  ======  =====
-   top, ``core_clk`` tree            4,754      541.1     556.7  570.2   29.1
-   top, ``ring_clk`` tree            227        603.7     617.5  620.7   17.0
-   partitions, ``core_clk`` trees    2,036      551.3     570.2  586.1   34.8
-   partitions, ``ring_clk`` trees    2,060      541.4     558.1  574.4   33.0
-   partitions, ``rx_clk`` trees      10,928     591.2     617.4  635.6   44.3
-   all                               20,005     541.1     592.0  635.6   94.4
+   top, ``core_clk`` tree            4,754      562.5     583.7  597.4   34.9
+   top, ``ring_clk`` tree            227        619.9     628.2  630.3   10.4
+   partitions, ``core_clk`` trees    2,036      590.9     606.6  619.1   28.1
+   partitions, ``ring_clk`` trees    2,060      581.0     594.5  607.4   26.4
+   partitions, ``rx_clk`` trees      10,928     630.9     653.7  668.5   37.7
+   all                               20,005     562.5     625.9  668.5   106.0
    ================================  =========  ========  =====  ======  =====
 
-Every register has a rising ``scan_clk`` arrival. The partitions'
-``rx_clk`` trees shift about 60 ps after the top's ``core_clk`` tree, so a
-chain that passes between them needs its lock-up latch.
+Every register has a rising ``scan_clk`` arrival. The partitions' ``rx_clk``
+trees shift about 70 ps after the top's ``core_clk`` tree (42 ps at FF), so
+a chain that passes between them needs its lock-up latch. The same spread
+moves the flat mean against which the top's outputs miss shift-mode hold
+(see "Flat timing results").
 
-The SRAM clock pins sit from 9.7 ps before to 38.4 ps after the mean of
-their neighbouring registers at SS, and from 8.6 ps before to 16.8 ps
-after at FF. The late one is ``u_link.u_replay.u_replay_ram_0.u_ram``, and
-the other eleven stay within 20.2 ps. The partition holds 1,084 cells named
-``hold`` and 231 other ``HB*`` cells among its 17,971, and the top 7,354
-and 30 among its own 40,136, which makes 12,644 hold repair cells among the
-112,020 of the whole block.
+The SRAM clock pins sit from 9.7 ps before to 19.5 ps after the mean of
+their neighbouring registers at SS, and from 8.5 ps before to 12.2 ps after
+at FF. The partition holds 1,084 cells named ``hold`` and 231 other
+``HB*`` cells among its 17,971, and the top 8,455 and 28 among its own
+41,323, which makes 13,743 hold repair cells among the 113,207 of the whole
+block.
 
-The case run puts the latest ``core_clk`` register at 652.7 ps with
-143.3 ps of skew across the hierarchy, fails on both and exits with code 1.
+The case run puts the latest ``core_clk`` register at 681.6 ps with
+152.1 ps of skew across the hierarchy, fails on both and exits with code 1.
 
 
 Results on the routed levels
 ============================
 
-The threshold mix was run on 2026-12-20 on routed layouts of an earlier
-clean build: the partition routed at 20:06 UTC, and the top routed at
-20:03 UTC with the partition routed at 20:00 UTC that it holds. The idle
-power and ack latency results are in their own sections.
+Every result in this document comes from the layouts of commit f800968,
+which ``make gds`` built on 2026-12-20. The partition was routed at
+22:30 UTC and is unchanged since commit 4e9a067, and the top was routed at
+23:33 UTC over it. Both levels give SIGNOFF PASS on these layouts. The
+checks ran on them between 23:36 and 23:50 UTC.
+
+.. list-table:: Project checks on the layouts of f800968
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - target
+     - result
+     - figure
+   * - ``make scan-check``
+     - pass
+     - 16 chains and 20,005 scan cells shift, and every broken copy fails
+   * - ``make xcheck``
+     - pass
+     - no control output unknown after any reset
+   * - ``make gray-report``
+     - pass
+     - worst bus ``u_slice_2``, 137.1 ps and 51.3 ps of skew flat at SS
+   * - ``make flat-timing``
+     - fail
+     - shift-mode hold -21.2 ps at FF and -4.9 ps at SS on the top's
+       outputs, while functional setup (+16.2 ps) and hold (+12.3 ps) pass
+   * - ``make idle-power``
+     - pass
+     - 18.2% of the workload's standard-cell power
+   * - ``make ack-latency``
+     - pass
+     - 13 cycles, 1,023 flits per 1,024 cycles each way
+   * - ``make vt-share``
+     - pass
+     - no SLVT cell at either level
+   * - ``make clock-report``
+     - pass
+     - 78 items pass, and the late-branch case fails as it must
+   * - ``make idle-power-slice``
+     - not run
+     -
 
 .. list-table:: Threshold mix
    :header-rows: 1
@@ -1041,22 +1058,16 @@ power and ack latency results are in their own sections.
      - LVT
      - SLVT
      - result
-   * - partition, 20:06
-     - 17,761
-     - 13,882
-     - 3,879
+   * - partition
+     - 17,971
+     - 14,699
+     - 3,272
      - 0
      - pass, 0% SLVT
-   * - partition, 20:00
-     - 18,336
-     - 13,781
-     - 4,555
-     - 0
-     - pass, 0% SLVT
-   * - top, 20:03
-     - 45,476
-     - 37,829
-     - 7,647
+   * - top
+     - 41,323
+     - 35,786
+     - 5,537
      - 0
      - pass, 0% SLVT
 

@@ -114,3 +114,70 @@ top's own timing takes the mean over its own registers, so whether the flat budg
 the one to hold is a question for the constraints, and it is not changed here.
 
 Unchecked: crosstalk, and the TT corner.
+
+Run on the layouts of f800968
+-----------------------------
+
+``make flat-timing`` timed the layouts of commit ``f800968`` with the script as above. The top was
+rebuilt, and the partition is the one of ``4e9a067``. Every net with a load is annotated, and each
+session excuses 1,079 drivers without a load and 4 tie cells. Functional setup and hold pass. Shift-mode
+hold still fails on the top's outputs, now on fewer ends but by 2.6 ps more at FF.
+
+.. list-table:: 4e9a067 and f800968, in ps
+   :header-rows: 1
+
+   * - session
+     - 4e9a067: setup / hold WNS
+     - f800968: setup / hold WNS
+     - f800968: result
+   * - func SS
+     - 16.24 / 28.35
+     - 16.19 / 35.02
+     - setup passes
+   * - func FF
+     - 121.73 / 9.37
+     - 111.47 / 12.29
+     - hold passes
+   * - shift SS
+     - 5,291.25 / -8.51, 29 outputs
+     - 5,316.36 / -4.91, 9 outputs (TNS -23.20)
+     - setup passes
+   * - shift FF
+     - 6,146.53 / -18.62, 268 outputs
+     - 6,168.53 / -21.19, 176 outputs (TNS -848.68)
+     - hold fails
+   * - core_clk skew SS / FF
+     - 33.8 / 25.6
+     - 45.2 / 34.8
+     - passes, latest register 574.7 ps at SS
+
+The report keeps the 20 worst paths of each session, so the failing ends were counted in a repeat of
+the two shift sessions that lists every end with negative slack. It gave the same WNS and TNS. At FF
+the 176 ends are 174 bits of ``ingress_data``, ``egress_ready`` and ``ingress_valid``, and at SS they
+are 8 bits of ``ingress_data`` and ``egress_ready``.
+
+The worst shift path at FF (``worst_hold.rpt``)::
+
+  Startpoint: u_egress.egress_ready$_DFF_P_
+  Endpoint: egress_ready (output port clocked by scan_clk)
+                        278.4  278.4   clock network delay (propagated)
+                  17.1    0.6  346.0 v egress_ready (out)
+                        362.0  362.0   clock network delay (propagated)
+                               367.2 ^ u_slice_3/u_rx_check.g_pair[4].u_bank.q[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                               -21.2   slack (VIOLATED)
+
+Other worst paths of the run::
+
+  func SS setup   16.2  ingress_ready -> u_rxbuf.backing_count[1]$_DFF_P_/D
+  func SS setup   23.7  u_align.g_module[0].u_pointer_sync.sync_out[1]$_DFF_P_/QN -> u_slice_3/u_rx_check.skip_ok$_SDFF_PP0_/D
+  func FF hold    12.3  u_slice_0/u_eb_store.g_entry[7].stored[21]$_DFF_P_/QN -> u_slice_0/u_eb_store.g_entry[10].stored[16]$_DFF_P_/SI
+  shift SS hold   -4.9  u_egress.egress_ready$_DFF_P_ -> egress_ready (required from u_ring.u_node.u_word.q[5]$_DFF_P_ at 672.7 ps)
+
+The cause is the one found on ``4e9a067``: the output budget counts from the mean ``scan_clk`` arrival,
+which in the flat run takes in the partitions' registers. Its reference register sees ``scan_clk`` at
+362.0 ps at FF, while the top's registers launch at about 278 ps. The top's own sign-off counts from
+its own registers and passes. The miss stands in ``signoff/pending``, and balancing ``scan_clk``
+across the levels is the next step.
+
+Not checked: the second run of ``make flat-timing``, without the pointer nets, since make stopped at
+the failing report; crosstalk; the TT corner.
