@@ -124,7 +124,7 @@ Sign-off figures of the top. The last column is the whole run with ``--record`` 
 
 The read-decision paths into ``u_slice_3`` remain the top's worst setup paths. Flat timing across
 both levels (``make flat-timing``) passes in func, but in shift it misses hold by 21.2 ps at FF on
-268 of the top's outputs, because their budget counts from a mean ``scan_clk`` arrival that in the
+176 of the top's outputs, because their budget counts from a mean ``scan_clk`` arrival that in the
 flat run takes in the partitions' registers, about 84 ps later than the top's launching registers.
 That miss is open in ``signoff/pending``.
 
