@@ -128,6 +128,15 @@ both levels (``make flat-timing``) passes in func, but in shift it misses hold b
 flat run takes in the partitions' registers, about 84 ps later than the top's launching registers.
 That miss is open in ``signoff/pending``.
 
+A further build tried to close it. The partition's view published the mean ``scan_clk`` insertion of
+its registers (299.5 ps at SS), and the top's shift session delayed the ``scan_clk`` inputs of its
+root muxes until its registers met the partitions' mean (653.7 ps against 663.4 ps at SS, one delay
+buffer). Flat timing then passed in both modes (shift hold +7.5 ps at FF and +8.4 ps at SS), and the
+top's sign-off slack passed in shift (hold +18.5 ps). The top's layout moved with the new buffer,
+though, and its func setup on the read decision into ``u_slice_3`` came out at -0.5 ps, so the build
+was not landed. The read decision keeps only a few ps at SS in every build, which is what such a
+change has to leave intact.
+
 Excerpt of the two whole runs on the layouts of ``f800968``::
 
   PASS  slack        36 of 36 items passed, 337 s
