@@ -296,3 +296,15 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 41,323
      - 5,101
      - layouts of f800968; SIGNOFF PASS, recorded; flat shift hold -21.2 ps on the top's outputs (pending)
+   * - clean-signoff
+     - 2026-12-21
+     - both
+     - make signoff from a clean checkout
+     - +13.4 partition, +5.9 top
+     - 0
+     - +11.3 partition, +9.1 top
+     - 1
+     - 0
+     - 113,207
+     - 16,421
+     - clean clone of ec8e809, 52 minutes on 8 threads; same DEF files as the recorded layouts; SIGNOFF PASS at both levels with the record check; every measurement passes except flat timing (pending)

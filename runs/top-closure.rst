@@ -146,3 +146,12 @@ Excerpt of the two whole runs on the layouts of ``f800968``::
   SIGNOFF PASS alvar_xdb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
   SIGNOFF PASS xdb_slice: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
   figures: setup_slack_ns=0.005935 hold_slack_ns=0.009092 ir_drop_pct=1.355 (top)
+
+Clean run
+---------
+
+``make signoff`` on a clean clone of ``ec8e809`` took 52 minutes on 8 threads. It rebuilt both levels
+to the same DEF files as the recorded layouts, and both sign-off runs passed, their record checks
+included (figures within 2% of ``runs/signoff.csv``). The scan and reset checks, the Gray report, the
+clock-tree report, block idle power (18.2%), ack latency and the threshold mix passed; flat timing
+failed on the shift-mode hold above.
