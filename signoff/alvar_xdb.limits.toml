@@ -98,3 +98,8 @@ min = 1023
 [[goal]]
 figure = "bench_max_ack_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: the partitions at 58% and the top's own cells and SRAMs at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 64000

@@ -33,3 +33,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the partition's placed cells at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4850
