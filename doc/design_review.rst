@@ -217,8 +217,8 @@ are described in "Alvar-XDB project checks".
        gated bank sends the IDLE's zeros with a good CRC.
      - high
      - Every gated bank is an ``xdb_change_bank``, which compares its next
-       word with the word it holds, after the last selection point. The
-       partition leaves ``tx_slice_changed`` unused.
+       word with the word it holds, after the last selection point, so
+       the top sends the partitions no changed flag.
      - idle (the last burst word sent again after the idle gap);
        ``tests/link`` (every sixteenth flit repeats the one before)
    * - C2

@@ -472,14 +472,6 @@ Transmit slice
      - ``core_clk``
      - input 400 ps
      - Slice payload for this slot, from a top register.
-   * - ``tx_slice_changed``
-     - 1
-     - in
-     - ``core_clk``
-     - input 400 ps
-     - ``tx_slice_data`` differs from its value in the previous cycle. The
-       partition does not use it, because each of its banks compares the new
-       word with the word it holds.
    * - ``tx_slice_mode``
      - 2
      - in

@@ -541,8 +541,7 @@ The transmit side selects the content of slot s two cycles ahead:
    * - s-1
      - the metadata stage register holds the egress flit, or the replay RAMs
        give the stored flit. The header gets the current ``rx_expected`` as
-       its number, and the changed flags are computed against the output
-       register
+       its number
    * - s
      - the output register drives ``tx_slice_*`` to the partitions
    * - s+1, s+2
@@ -560,11 +559,6 @@ stalls are the window, the credits and the permit of the metadata clock. The
 only bypass is the ack, which the header takes from ``rx_expected`` in cycle s-1,
 after the selection.
 
-Each ``tx_slice_changed[k]`` is computed from the next value of output
-register k against the value it holds, after the last selection point, so
-that it describes exactly what the register holds. A metadata word repeated
-after an IDLE gap is therefore marked changed and sent.
-
 Ack latency
 ~~~~~~~~~~~
 
@@ -580,7 +574,7 @@ Transmit clock gating
 The metadata stage register, the metadata bits of the output register
 (slice 0 bits [111:34] and slices 1 to 3) and the replay RAMs run on the gated
 ``tx_meta_clk``. The header, the training fields (slice 0 bits [33:0]), the
-changed flags, the mode and every control register run on the ungated clock.
+mode and every control register run on the ungated clock.
 ``tx_meta_clock_enable`` is a register whose value in cycle E-1 enables edge E.
 It is set for an edge that loads the output register with a sequenced flit,
 for the edge after that (to load zeros), and for an edge whose RAM access may
@@ -633,8 +627,7 @@ the table gives the timing that the rest of the top relies on.
    * - ``train_active``, ``eb_train_req``
      - out
      - registered levels, see `Link states`_
-   * - ``tx_slice_data0`` to ``3``, ``tx_slice_changed``, ``tx_slice_mode``,
-       ``tx_slice_slot``
+   * - ``tx_slice_data0`` to ``3``, ``tx_slice_mode``, ``tx_slice_slot``
      - out
      - registered, slot s in cycle s
    * - ``tx_meta_clock_enable``

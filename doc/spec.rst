@@ -637,8 +637,7 @@ idle payloads are zero, so the registers that carry metadata can stand still.
   word it holds. Apart from the egress skid buffer and the receive buffer's
   capture bank, every gated bank is an ``xdb_change_bank``, which compares the
   next word with the word that it holds after the last multiplexer that
-  selects its input. The link still drives ``tx_slice_changed`` to the
-  partitions, but they do not use it, because their own banks compare. A flag
+  selects its input. The top therefore sends the partitions no changed flag. A flag
   made where the word enters the block and carried with it would describe the
   wrong pair of words. For example, an egress word repeated after an IDLE flit
   would be marked unchanged, and the gated bank would send the IDLE's zeros

@@ -71,7 +71,6 @@ module alvar_xdb
   logic [SLICES-1:0]       rx_crc_ok;
   logic [SLICES-1:0]       rx_skip_ok;
   logic [PAYLOAD_BITS-1:0] tx_slice_data [SLICES];
-  logic [SLICES-1:0]       tx_slice_changed;
   logic [1:0]              tx_slice_mode;
   logic [3:0]              tx_slice_slot;
 
@@ -157,7 +156,6 @@ module alvar_xdb
     .rx_slice_crc_ok  (rx_crc_ok[0]),
     .rx_slice_skip_ok (rx_skip_ok[0]),
     .tx_slice_data    (tx_slice_data[0]),
-    .tx_slice_changed (tx_slice_changed[0]),
     .tx_slice_mode    (tx_slice_mode),
     .tx_slice_slot    (tx_slice_slot),
     .ring_in_valid    (ring_valid[0]),
@@ -196,7 +194,6 @@ module alvar_xdb
     .rx_slice_crc_ok  (rx_crc_ok[1]),
     .rx_slice_skip_ok (rx_skip_ok[1]),
     .tx_slice_data    (tx_slice_data[1]),
-    .tx_slice_changed (tx_slice_changed[1]),
     .tx_slice_mode    (tx_slice_mode),
     .tx_slice_slot    (tx_slice_slot),
     .ring_in_valid    (ring_valid[1]),
@@ -235,7 +232,6 @@ module alvar_xdb
     .rx_slice_crc_ok  (rx_crc_ok[2]),
     .rx_slice_skip_ok (rx_skip_ok[2]),
     .tx_slice_data    (tx_slice_data[2]),
-    .tx_slice_changed (tx_slice_changed[2]),
     .tx_slice_mode    (tx_slice_mode),
     .tx_slice_slot    (tx_slice_slot),
     .ring_in_valid    (ring_valid[2]),
@@ -274,7 +270,6 @@ module alvar_xdb
     .rx_slice_crc_ok  (rx_crc_ok[3]),
     .rx_slice_skip_ok (rx_skip_ok[3]),
     .tx_slice_data    (tx_slice_data[3]),
-    .tx_slice_changed (tx_slice_changed[3]),
     .tx_slice_mode    (tx_slice_mode),
     .tx_slice_slot    (tx_slice_slot),
     .ring_in_valid    (ring_valid[3]),
@@ -389,7 +384,6 @@ module alvar_xdb
     .tx_slice_data1       (tx_slice_data[1]),
     .tx_slice_data2       (tx_slice_data[2]),
     .tx_slice_data3       (tx_slice_data[3]),
-    .tx_slice_changed     (tx_slice_changed),
     .tx_slice_mode        (tx_slice_mode),
     .tx_slice_slot        (tx_slice_slot),
     .tx_meta_clock_enable (tx_meta_clock_enable),

@@ -42,7 +42,6 @@ module xdb_link
   output logic [PAYLOAD_BITS-1:0] tx_slice_data1,
   output logic [PAYLOAD_BITS-1:0] tx_slice_data2,
   output logic [PAYLOAD_BITS-1:0] tx_slice_data3,
-  output logic [3:0]              tx_slice_changed,
   output logic [1:0]              tx_slice_mode,
   output logic [3:0]              tx_slice_slot,
   output logic                    tx_meta_clock_enable,
@@ -254,7 +253,6 @@ module xdb_link
     .tx_slice_data1       (tx_slice_data1),
     .tx_slice_data2       (tx_slice_data2),
     .tx_slice_data3       (tx_slice_data3),
-    .tx_slice_changed     (tx_slice_changed),
     .tx_slice_mode        (tx_slice_mode),
     .tx_slice_slot        (tx_slice_slot),
     .tx_meta_clock_enable (tx_meta_clock_enable)

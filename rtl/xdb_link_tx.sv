@@ -55,7 +55,6 @@ module xdb_link_tx
   output logic [PAYLOAD_BITS-1:0] tx_slice_data1,
   output logic [PAYLOAD_BITS-1:0] tx_slice_data2,
   output logic [PAYLOAD_BITS-1:0] tx_slice_data3,
-  output logic [3:0]              tx_slice_changed,
   output logic [1:0]              tx_slice_mode,
   output logic [3:0]              tx_slice_slot,
   output logic                    tx_meta_clock_enable
@@ -259,48 +258,17 @@ module xdb_link_tx
 
   assign control_next = {fields_next, header_next};
 
-  // Compare each source with the held word, then pick, so that the flag matches the register
   logic [CONTROL_BITS-1:0] control_held;
   logic [GATED_BITS-1:0] gated_held;
-  logic [3:0]            differs_ram;
-  logic [3:0]            differs_stage;
-  logic [3:0]            held_nonzero;
-  logic [3:0]            changed_next;
-
-  always_comb begin
-    differs_ram[0] = (ram_meta[95:18] != gated_held);
-    differs_ram[1] = (read_data1 != tx_slice_data1);
-    differs_ram[2] = (read_data2 != tx_slice_data2);
-    differs_ram[3] = (read_data3 != tx_slice_data3);
-    differs_stage[0] = (stage_meta[95:18] != gated_held);
-    differs_stage[1] = (stage_meta[207:96] != tx_slice_data1);
-    differs_stage[2] = (stage_meta[319:208] != tx_slice_data2);
-    differs_stage[3] = (stage_meta[431:320] != tx_slice_data3);
-    held_nonzero[0] = (gated_held != '0);
-    held_nonzero[1] = (tx_slice_data1 != '0);
-    held_nonzero[2] = (tx_slice_data2 != '0);
-    held_nonzero[3] = (tx_slice_data3 != '0);
-
-    if (stage_kind == KIND_RESEND) begin
-      changed_next = differs_ram;
-    end else if (stage_kind == KIND_NEW && stage_data) begin
-      changed_next = differs_stage;
-    end else begin
-      changed_next = held_nonzero;
-    end
-    changed_next[0] = changed_next[0] || (control_next != control_held);
-  end
 
   // Drive the partitions from the output registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control_held <= '0;
-      tx_slice_changed <= '0;
       tx_slice_mode <= TX_ZERO;
       tx_slice_slot <= '0;
     end else begin
       control_held <= control_next;
-      tx_slice_changed <= changed_next;
       tx_slice_mode <= stage_mode;
       tx_slice_slot <= stage_slot[3:0];
     end

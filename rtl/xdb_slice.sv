@@ -27,7 +27,6 @@ module xdb_slice
   output logic                    rx_slice_skip_ok,
 
   input  logic [PAYLOAD_BITS-1:0] tx_slice_data,
-  input  logic                    tx_slice_changed,
   input  logic [1:0]              tx_slice_mode,
   input  logic [3:0]              tx_slice_slot,
 
@@ -319,8 +318,7 @@ module xdb_slice
   // Leave scan to the layout flow, which stitches the chains
   assign scan_out = '0;
 
-  // Ignore tx_slice_changed, because each bank compares its next word with the word it holds
   logic unused;
-  assign unused = &{1'b0, scan_en, scan_in, tx_slice_changed};
+  assign unused = &{1'b0, scan_en, scan_in};
 
 endmodule

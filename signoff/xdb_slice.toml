@@ -140,9 +140,3 @@ reason = "the layout flow swaps in scan flops after the floorplan and stitches o
 # pins and needs no feed points of its own.
 [routing]
 top_supply_layer = "M5"
-
-# Structure
-[[allow]]
-what = "unread_input"
-names = ["tx_slice_changed"]
-reason = "every clock-gated transmit bank compares its next word with the word it holds, which stays exact when the top's and the partition's core resets end a cycle apart, so the top's changed flag is not needed; the port stays in the partition's interface"

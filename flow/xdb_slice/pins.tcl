@@ -31,7 +31,7 @@ for {set byte 0} {$byte < 14} {incr byte} {
   lappend north {*}[bus_bits rx_slice_data $low [expr {$low + 7}]]
   lappend north {*}[bus_bits tx_slice_data $low [expr {$low + 7}]]
   if {$byte == 6} {
-    lappend north rx_slice_crc_ok rx_slice_skip_ok tx_slice_changed
+    lappend north rx_slice_crc_ok rx_slice_skip_ok
     lappend north {*}[bus_bits tx_slice_mode 0 1] {*}[bus_bits tx_slice_slot 0 3]
     lappend north core_clk core_rst_n eb_rd_en eb_rd_skip
     lappend north {*}[bus_bits eb_rd_addr 0 [expr {[llength [get_ports eb_rd_addr*]] - 1}]]

@@ -65,7 +65,6 @@ module link_tb;
   logic                    train_active [2];
   logic                    eb_train_req [2];
   logic [PAYLOAD_BITS-1:0] tx_data [2][4];
-  logic [3:0]              tx_changed [2];
   logic [1:0]              tx_mode [2];
   logic [3:0]              tx_slot [2];
   logic                    link_up [2];
@@ -101,7 +100,6 @@ module link_tb;
   int                      count_replay [2];
   int                      count_drop [2];
   int                      count_skip_fault [2];
-  int                      flag_errors [2];
   int                      slot_errors [2];
   int                      data_errors [2];
 
@@ -149,7 +147,6 @@ module link_tb;
       .tx_slice_data1       (tx_data[e][1]),
       .tx_slice_data2       (tx_data[e][2]),
       .tx_slice_data3       (tx_data[e][3]),
-      .tx_slice_changed     (tx_changed[e]),
       .tx_slice_mode        (tx_mode[e]),
       .tx_slice_slot        (tx_slot[e]),
       .tx_meta_clock_enable (meta_enable[e]),
@@ -176,24 +173,6 @@ module link_tb;
         sent[e] <= 0;
       end else if (eg_pop[e]) begin
         sent[e] <= sent[e] + 1;
-      end
-    end
-
-    // Check that each changed flag matches the word it travels with
-    logic [PAYLOAD_BITS-1:0] tx_held [4];
-    always @(posedge clk) begin
-      if (!rst_n) begin
-        flag_errors[e] <= 0;
-      end else if (cycle > 4) begin
-        for (int k = 0; k < 4; k++) begin
-          if (tx_changed[e][k] != (tx_data[e][k] != tx_held[k])) begin
-            $display("ERROR: end %0d slice %0d changed flag %0b for cycle %0d", e, k, tx_changed[e][k], cycle);
-            flag_errors[e] <= flag_errors[e] + 1;
-          end
-        end
-      end
-      for (int k = 0; k < 4; k++) begin
-        tx_held[k] <= tx_data[e][k];
       end
     end
 
@@ -430,7 +409,7 @@ module link_tb;
       errors++;
     end
 
-    errors += flag_errors[0] + flag_errors[1] + data_errors[0] + data_errors[1];
+    errors += data_errors[0] + data_errors[1];
     errors += slot_errors[0] + slot_errors[1];
     if (errors == 0) begin
       $display("PASS");
