@@ -6,7 +6,7 @@ CHECKS_BUILD = $(XDB_BUILD)/checks
 GRAY_SPEF ?=
 
 .PHONY: scan-check scan-check-slice scan-check-top xcheck xcheck-slice xcheck-top gray-report
-.PHONY: flat-timing idle-power idle-power-slice ack-latency vt-share clock-report
+.PHONY: flat-timing idle-power idle-power-slice ack-latency vt-share clock-report hold-report
 
 # Scan shift on the routed netlists
 # The second run of each level breaks a copy of the netlist and must see the check fail.
@@ -68,3 +68,12 @@ clock-report: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.don
 	$(PYTHON) flow/reports/clock_tree.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/clocks_case --timer "$(PNR_EXE)" \
 	  --levels flat --corners SS --modes func --case tests/cases/clock_late_partition_pin.tcl; \
 	  test $$? -eq 1
+
+# Hold repair cells of the routed top by the endpoints that they delay
+# The second run cuts the kit's delay cells out of timing and must fail on the endpoints behind them
+# (exit code 2).
+hold-report: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+	$(PYTHON) flow/reports/hold_cells.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds --router "$(PNR_EXE)"
+	$(PYTHON) flow/reports/hold_cells.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case --router "$(PNR_EXE)" \
+	  --case tests/cases/hold_cells_cut.tcl; \
+	  test $$? -eq 2
