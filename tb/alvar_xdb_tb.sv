@@ -2,6 +2,9 @@
 
 module alvar_xdb_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import xdb_tb_pkg::*;
 
   localparam int EB_DEPTH = xdb_pkg::EB_DEPTH;

@@ -14,6 +14,9 @@ module xdb_tb_channel (
   output logic [31:0]  rx_tag
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int LINE = 256;
 
   logic [143:0] line [LINE];

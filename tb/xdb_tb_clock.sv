@@ -6,6 +6,11 @@ module xdb_tb_clock (
   output logic   clk
 );
 
+  // Declare the time unit in the source, since the edges fall on picoseconds and a simulator's default
+  // precision can be a whole nanosecond
+  timeunit 1ns;
+  timeprecision 1ps;
+
   longint edge_fs;
   longint now_ps;
   longint next_ps;

@@ -24,6 +24,9 @@ module xdb_tb_deframer (
   output logic         stray
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import xdb_tb_pkg::*;
 
   localparam int SEARCH = 0;

@@ -40,6 +40,9 @@ module xdb_tb_partner (
   output int           errors
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import xdb_tb_pkg::*;
 
   localparam int START = 0;

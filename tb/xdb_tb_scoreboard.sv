@@ -17,6 +17,9 @@ module xdb_tb_scoreboard #(
   output int           lost
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic [431:0] expected [$];
   int           number [$];
   logic [431:0] last_delivered;

@@ -11,6 +11,9 @@ module xdb_tb_sink (
   output int           taken
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HELD = 2;

@@ -13,6 +13,9 @@ module xdb_tb_source (
   output int           sent
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import xdb_tb_pkg::*;
 
   logic         next_valid;
