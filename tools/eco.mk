@@ -1,0 +1,5 @@
+# Router options of the ECO stage
+
+# Keep the repair from moving cells that it leaves as they are and from placing a crowded die again.
+# Either would take the wires off every moved cell of a routed layout.
+PNR_ECO_REPAIR_ARGS = -skip_cell_moves -skip_placing_again
