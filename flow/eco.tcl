@@ -1,0 +1,267 @@
+# Timing ECO on the routed layout
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set start_time [clock seconds]
+
+foreach name {XDB_ECO_SOURCE XDB_ECO_SETUP_MARGIN XDB_ECO_HOLD_MARGIN XDB_SDC} {
+  if {![env_var_exists_and_non_empty $name]} {
+    error "eco: $name is not set"
+  }
+}
+set report_only [env_var_equals XDB_ECO_REPORT_ONLY 1]
+set summary {}
+
+# Load the routed database and the mode's constraints
+# The ECO reads the route stage's database and writes only into its own folder, so every run starts
+# from the same layout.
+read_db $::env(XDB_ECO_SOURCE)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(XDB_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the routed wires once for every corner
+proc extract_wires {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
+  }
+}
+
+# Report setup and hold slack by corner
+# Returns the worst setup and hold slack over the corners, in ps.
+proc report_slack {label} {
+  upvar summary summary
+  foreach scene [sta::scenes] {
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    lappend summary [format "eco: %s, corner %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+      $label [$scene name] $setup $hold]
+    puts [lindex $summary end]
+  }
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  lappend summary [format "eco: %s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps, total %.1f ps" \
+    $label $setup [sta::total_negative_slack -max] $hold [sta::total_negative_slack -min]]
+  puts [lindex $summary end]
+  return [list $setup $hold]
+}
+
+proc write_summary {name} {
+  upvar summary summary
+  set channel [open $::env(REPORTS_DIR)/$name w]
+  puts $channel [join $summary \n]
+  close $channel
+}
+
+# Report the slack of another mode alone and stop
+# XDB_ECO_LABEL names the database in the report.
+if {$report_only} {
+  set label $::env(XDB_ECO_LABEL)
+  set constraints [file rootname [file tail $::env(XDB_SDC)]]
+  extract_wires eco_${constraints}_$label
+  report_slack "$constraints on the $label database"
+  write_summary eco_${constraints}_$label.txt
+  exit
+}
+
+# Record each cell's master, place and signal connections
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $states
+}
+
+# Time the routed layout against the margins
+set setup_margin $::env(XDB_ECO_SETUP_MARGIN)
+set hold_margin $::env(XDB_ECO_HOLD_MARGIN)
+extract_wires eco_before
+lassign [report_slack "before the ECO"] setup_before hold_before
+set repair_setup [expr {$setup_before < $setup_margin}]
+set repair_hold [expr {$hold_before < $hold_margin}]
+
+set changes {}
+set drc_count 0
+if {!$repair_setup && !$repair_hold} {
+  lappend summary [format "eco: setup slack %.1f ps and hold slack %.1f ps meet the margins of %s and %s ps, nothing changed" \
+    $setup_before $hold_before $setup_margin $hold_margin]
+  puts [lindex $summary end]
+} else {
+  # Open an incremental route without the fillers
+  remove_fillers
+  set before [cell_states $block]
+  global_route -start_incremental
+
+  # Size and buffer the setup paths under the margin
+  # The scan flops are freed for sizing here. The dont-use list bars them so that no repair adds one,
+  # but a register resized in place keeps its scan pins, and the late paths at the top start at
+  # registers whose logic is already low-threshold. XDB_ECO_REPAIR_ARGS can keep the repair from
+  # moving cells that it does not change.
+  set repair_args [list -verbose {*}[env_var_or_empty XDB_ECO_REPAIR_ARGS]]
+  if {$repair_setup} {
+    set registers [get_lib_cells */SDF*]
+    unset_dont_use $registers
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_args
+    set_dont_use $registers
+  }
+
+  # Buffer the hold paths under the margin with the kit's delay cells freed
+  if {$repair_hold} {
+    set hold_cells [get_lib_cells [lmap name $::env(XDB_HOLD_CELLS) {string cat */ $name}]]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin {*}$repair_args
+    set_dont_use $hold_cells
+  }
+
+  # Legalize new and resized cells around the others
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Collect the nets whose pins were added, removed, resized, moved or reconnected
+  set after [cell_states $block]
+  set touched [dict create]
+  set counts [dict create added 0 resized 0 moved 0 reconnected 0 removed 0]
+  dict for {name state} $after {
+    lassign $state master location orient pins
+    if {![dict exists $before $name]} {
+      set change "added $name $master"
+    } elseif {$state == [dict get $before $name]} {
+      continue
+    } else {
+      lassign [dict get $before $name] old_master old_location old_orient old_pins
+      if {$master != $old_master} {
+        set change "resized $name $old_master $master"
+      } elseif {$location != $old_location || $orient != $old_orient} {
+        set change "moved $name $master"
+      } else {
+        set change "reconnected $name $master"
+      }
+      foreach {pin net} $old_pins {
+        dict set touched $net 1
+      }
+    }
+    dict incr counts [lindex $change 0]
+    lappend changes $change
+    foreach {pin net} $pins {
+      dict set touched $net 1
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      dict incr counts removed
+      lappend changes "removed $name [lindex $state 0]"
+      foreach {pin net} [lindex $state 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+
+  # Take the old wires off those nets
+  set rewired 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  lappend summary [format "eco: %d cells added, %d resized, %d moved, %d reconnected, %d removed, %d of %d touched nets unwired" \
+    [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [dict get $counts reconnected] \
+    [dict get $counts removed] $rewired [dict size $touched]]
+  puts [lindex $summary end]
+
+  # Route the touched nets
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+  file delete $drc_report
+  set route_args [list -output_drc $drc_report -verbose 1]
+  append_env_var route_args OR_SEED -or_seed 1
+
+  # Unwire the pins that the router finds no way into and route once more
+  # A detailed route after an ECO can stop on pins of nets that the ECO never touched (DRT-1231).
+  # Their old wires block the access, and the route goes through once those are taken off too.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    set blocked 0
+    foreach {match pin} [regexp -all -inline {access point for ([^ .]+(?:\.[^ .]+)*)} $message] {
+      set parts [split $pin /]
+      set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+      set iterm [expr {$inst == "NULL" ? "NULL" : [$inst findITerm [lindex $parts end]]}]
+      if {$iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr blocked
+      }
+    }
+    if {$blocked == 0} {
+      error "eco: detailed routing failed: $message"
+    }
+    puts "eco: $blocked nets without pin access unwired, routing again"
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+
+  # Count the violations that the router left
+  # The report holds one entry for each violation and is empty when none is left.
+  if {![file exists $drc_report]} {
+    error "eco: the router wrote no violation report"
+  }
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set drc_count [regexp -all -line {^\s*violation type} $text]
+  if {$drc_count == 0 && [string trim $text] != ""} {
+    error "eco: $drc_report holds entries that are not understood"
+  }
+  lappend summary "eco: $drc_count routing violations after detailed routing"
+  puts [lindex $summary end]
+
+  # Fill the rows again and join the supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  extract_wires eco_after
+  report_slack "after the ECO"
+}
+
+# Write the ECO's own database
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set channel [open $::env(REPORTS_DIR)/eco_changes.txt w]
+puts -nonewline $channel [join [lmap change $changes {string cat $change \n}] ""]
+close $channel
+lappend summary "changed cells: [llength $changes]"
+lappend summary [format "run time: %d s" [expr {[clock seconds] - $start_time}]]
+write_summary eco_summary.txt
+puts "eco: [llength $changes] cells changed, database in $::env(RESULTS_DIR)"
+
+if {$drc_count > 0} {
+  error "eco: $drc_count routing violations left"
+}
