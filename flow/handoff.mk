@@ -58,7 +58,15 @@ endef
 # Every hand-off view, read back, with its manifest
 # The folder is written afresh from the routed layouts and the sign-off runs, so nothing in it is older
 # than they are.
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call flow_results,$(level))/6_final.odb \
+  $(call flow_results,$(level))/6_final.def $(call flow_results,$(level))/6_final.gds \
+  $(SIGNED)/$(level)/report.json $(SIGNED)/$(level)/layout/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNED)/$(level)/parasitics/$(corner).spef)) \
+  $(HANDOFF_VIEWS)/xdb_slice.lef $(foreach word,$(HANDOFF_WORDS),$(HANDOFF_VIEWS)/xdb_slice_$(word).lib views/xdb_phy_$(word).lib)
 handoff:
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff: missing $$file, which make signoff writes"; missing=1; }; \
+	done; test $$missing -eq 0
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_LOGS)
 	$(MAKE) --no-print-directory handoff-files
@@ -177,8 +185,9 @@ handoff-readback: $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_LOGS)/readback_$(ite
 	  grep -q "^handoff: done" $(HANDOFF_LOGS)/parse_$$word.log || exit 1; \
 	done
 
-# Bad constraints that the read-back must refuse
-# The first names a port that the partition lacks, and the second sources the sign-off command's SDC procedures.
+# Bad inputs that the read-back must refuse
+# The first constraint file names a port that the partition lacks, and the second sources the sign-off
+# command's SDC procedures. The Gray report has one bus 1.3 ps over its skew limit.
 HANDOFF_CASES = $(HANDOFF_LOGS)/cases
 handoff-cases: $(HANDOFF_LOGS)/readback_xdb_slice_func_SS.slack
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
@@ -192,3 +201,6 @@ handoff-cases: $(HANDOFF_LOGS)/readback_xdb_slice_func_SS.slack
 	  $(XDB_ROOT)/flow/handoff/readback.tcl > $(HANDOFF_CASES)/sourced.log 2>&1
 	@grep "brought in the sign-off SDC procedures" $(HANDOFF_CASES)/sourced.log
 	@echo "handoff: both bad constraint files were refused"
+	! $(PYTHON) flow/handoff/crossings.py tests/cases/gray_buses_skew.rpt --out $(HANDOFF_CASES)/gray_buses.rpt \
+	  --table $(HANDOFF_CASES)/gray_buses_flat.csv
+	@echo "handoff: the bus over its skew limit was refused"

@@ -162,8 +162,9 @@ def main():
     lines += table(rows)
     lines += ["The top's abstract and its three timing models were parsed in one session, and each model has the "
               "abstract's signal pins, which match the pin table of the routed top. The abstract has the supply pins "
-              "``VDD`` and ``VSS``. Two bad constraint files in ``tests/cases`` were refused: one names a port that "
-              "the partition lacks, and one sources the sign-off command's SDC procedures.", ""]
+              "``VDD`` and ``VSS``. Three bad inputs in ``tests/cases`` were refused: a constraint file that names a "
+              "port the partition lacks, one that sources the sign-off command's SDC procedures, and a Gray "
+              "report with one bus over its skew limit.", ""]
     lines += ["Not read back: the GDS beyond its cell tree, the PHY view (a copy of the committed file), the pin "
               "tables beyond the comparison above, and the top's timing models in a parent design.", ""]
 
