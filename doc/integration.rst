@@ -3,43 +3,168 @@ Alvar-XDB chip integration
 ==========================
 
 Alvar-XDB is placed beside the die-to-die PHY, with its four link partitions
-in a row along its south edge, each above the PHY module that it serves. The
-PHY deserializes eight bits per lane and forwards one receive clock per
-module. The block sends transmit words back on ``core_clk``, which is also the
-PHY's transmit word clock. This chapter gives what the chip must provide so
-that the block's own timing holds once it is placed. The port list and
-budgets are in "Alvar-XDB interface".
+``u_slice_0`` to ``u_slice_3`` in a row along its south edge, west to east,
+each above the PHY module that it serves. The PHY deserializes eight bits per
+lane and forwards one receive clock per module. The block sends transmit
+words back on ``core_clk``, which is also the PHY's transmit word clock.
+Egress and ingress meet the switch pipeline on the north edge, and the
+register ring passes through the block from west to east. The ports and their
+budgets are listed in "Alvar-XDB interface". This chapter gives what the chip
+must provide so that the block's timing, supply and test hold once it is
+placed, and what the chip may assume of the block.
 
 
-Constraints
-===========
+Pins
+====
 
-The block is timed in two modes, each with its own SDC in
-``flow/constraints``. Times are in ps and capacitances in fF.
+The signal pins lie on M5 along the north and south edges and on M4 along the
+west and east edges, each 0.024 um wide. Their order follows the data flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 20 32 48
 
-   * - mode
-     - SDC
-     - case analysis
-   * - func
-     - ``alvar_xdb_func.sdc``
-     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` at 0
-   * - shift
-     - ``alvar_xdb_shift.sdc``
-     - ``test_mode`` and ``scan_en`` at 1, resets at 1, functional clocks at 0
+   * - edge
+     - pins
+     - order
+   * - south, under ``u_slice_N``
+     - ``phy_rx_data_N``, ``phy_tx_data_N``, ``rx_clk_N``, ``rx_rst_n_N``
+     - Each pin stands straight under the partition pin that it connects
+       to. Lanes 0 to 17 run west to east, with the eight receive bits and
+       then the eight transmit bits of a lane side by side, lowest bit
+       first. ``rx_clk_N`` and ``rx_rst_n_N`` stand between lanes 8 and 9.
+   * - north, above ``u_slice_k``
+     - ``scan_in`` and ``scan_out`` bits ``3k`` to ``3k+2``, and the
+       metadata bytes that slice k carries
+     - West to east, ``scan_in[3k]``, ``scan_out[3k]`` and so on, then for
+       each byte its eight ``egress_data`` bits and its eight
+       ``ingress_data`` bits, lowest first. The column above ``u_slice_0``
+       holds bytes 0 to 11, and the columns above ``u_slice_1`` to
+       ``u_slice_3`` hold bytes 12 to 25, 26 to 39 and 40 to 53.
+   * - north, middle, between the columns of ``u_slice_1`` and
+       ``u_slice_2``
+     - core clock, handshakes, core reset and test controls
+     - West to east, ``scan_in[12]`` to ``scan_in[15]``, ``egress_valid``,
+       ``egress_ready``, ``test_mode``, ``scan_clk``, ``core_clk``,
+       ``core_rst_n``, ``scan_en``, ``ingress_valid``, ``ingress_ready``,
+       ``scan_out[12]`` to ``scan_out[15]``.
+   * - west
+     - ring input
+     - South to north, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_write``, ``ring_in_addr[0]`` to ``[15]`` and
+       ``ring_in_data[0]`` to ``[31]``, from above the port strip along the
+       south edge to 1 um short of the north-west corner.
+   * - east
+     - ring output
+     - South to north, ``ring_out_valid``, ``ring_out_write``,
+       ``ring_out_addr[0]`` to ``[15]`` and ``ring_out_data[0]`` to ``[31]``,
+       over the same height as the west edge.
 
-Port budgets count from the mean clock arrival at the block's registers, so
-the SDC must be read again once the clock tree is built. Set the environment
-variable ``TIMING_VIEW=1`` to read the same files without their
-``set_driving_cell`` lines, as you must when you write timing models, because
-a driving cell on a clock port would be counted into every arc of the model.
+The position of every pin is written by ``make handoff`` (see "Hand-off
+views"). Place each PHY module under its partition so that its lane pins line
+up with the block's, because the receive wires of a module must stay short
+and matched to its clock (see "Receive clocks").
 
+
+Clocks
+======
+
+In the functional mode the block runs on ``core_clk``, the four receive
+clocks and ``ring_clk``, and in the shift mode on ``scan_clk`` alone. Their
+periods and sources are given in "Alvar-XDB specification", section "Levels,
+modes and clocks". The figures below come from the clock-tree report of
+"Alvar-XDB project checks", section "Clock trees", on the routed layouts, with
+each register taken midway between its early and late arrival. The limits and
+aims apply at SS.
+
+.. list-table:: Clock insertion, in ps
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - figure
+     - limit or aim
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` from the block pin, mean of the top's registers
+     - near 600 (aim)
+     - |FIG:core_top_mean_SS|
+     - |FIG:core_top_mean_TT|
+     - |FIG:core_top_mean_FF|
+   * - ``core_clk`` from the block pin, mean of each partition's registers
+     -
+     - |FIG:core_slice_mean_SS|
+     - |FIG:core_slice_mean_TT|
+     - |FIG:core_slice_mean_FF|
+   * - ``core_clk`` from the block pin, earliest register of both levels
+     -
+     - |FIG:core_first_SS|
+     - |FIG:core_first_TT|
+     - |FIG:core_first_FF|
+   * - ``core_clk`` from the block pin, latest register of both levels
+     - 600
+     - |FIG:core_last_SS|
+     - |FIG:core_last_TT|
+     - |FIG:core_last_FF|
+   * - ``rx_clk`` from the partition pin, mean
+     - about 250 (aim)
+     - |FIG:rx_mean_SS|
+     - |FIG:rx_mean_TT|
+     - |FIG:rx_mean_FF|
+   * - ``rx_clk`` from the partition pin, latest register
+     - 350
+     - |FIG:rx_last_SS|
+     - |FIG:rx_last_TT|
+     - |FIG:rx_last_FF|
+   * - ``ring_clk`` from the block pin, mean of the top's registers
+     -
+     - |FIG:ring_mean_SS|
+     - |FIG:ring_mean_TT|
+     - |FIG:ring_mean_FF|
+   * - ``scan_clk`` in shift from the block pin, mean of all registers
+     -
+     - |FIG:scan_mean_SS|
+     - |FIG:scan_mean_TT|
+     - |FIG:scan_mean_FF|
+   * - ``scan_clk`` in shift, latest less earliest register
+     -
+     - |FIG:scan_spread_SS|
+     - |FIG:scan_spread_TT|
+     - |FIG:scan_spread_FF|
+
+Core clock
+----------
+
+``core_clk`` enters at the middle of the north edge. A test mux and the root
+clock gates stand beside the pin, and the top's tree leaves them for the
+top's registers and SRAMs. The partitions' ``core_clk`` pins hang on a branch
+of their own from the root mux. Each pin is driven earlier by the insertion
+that the partition's timing view publishes, so the registers of both levels
+meet at one mean.
+
+The specification allows at most 600 ps from the block pin at every register
+and holds the mean near 600 ps to match the neighbouring pipelines. The
+budgets of the egress, ingress and PHY transmit ports count from the measured
+mean arrival at the top's registers, not from 600 ps. You must therefore
+clock the neighbouring pipelines' registers and the PHY's ``core_clk`` pin at
+that arrival, at each corner. A neighbour that is clocked later than the
+mean loses the difference from its setup budget into the block and from its
+hold margin on the block's outputs, and one clocked earlier loses it the
+other way round. The hand-off constraints hold the arrival of each corner as
+a number (see "Hand-off views").
+
+Two groups of ``core_clk`` sinks are clocked ahead of the tree on purpose.
+The read decision's launching registers, which are the second stages of the
+write-pointer synchronizers and the code registers beside them in
+``u_align``, hang on a net higher up the tree and are clocked
+|FIG:early_lead| ahead of the top's mean. The read decision crosses the block
+into the partitions in one cycle, while these registers' own inputs leave most
+of the cycle unused. Each SRAM's clock pin is aimed 20 ps ahead of the mean of
+the registers that it reads from and writes to, so that the SRAM's 50 ps input
+hold takes fewer delay cells. Neither group drives a port.
 
 PHY clocking
-============
+------------
 
 The PHY is given as a timing view in ``views/xdb_phy_slow.lib``,
 ``views/xdb_phy_typical.lib`` and ``views/xdb_phy_fast.lib`` (cell
@@ -78,39 +203,370 @@ The view shows the PHY's pins as the block sees them.
 
 Receive timing counts from the PHY pins, so you create each receive clock on
 the ``rx_clk_N`` pin of the PHY and wire it straight to the block's
-``rx_clk_N`` port. Keep that wire short and matched to the data of its module,
-because the partition's capture registers see the clock through at most
-350 ps of their own tree and must do so before the next word arrives.
+``rx_clk_N`` port.
 
 Transmit timing counts from the mean arrival of ``core_clk`` at the block's
-registers, which is held near 600 ps from the block's ``core_clk`` pin. The PHY
-samples the transmit words on its own ``core_clk`` pin, and no clock is
-forwarded with them.
+registers. The PHY samples the transmit words on its own ``core_clk`` pin,
+and no clock is forwarded with them.
 
 .. note::
 
    Chip integration must balance the clock latency at the PHY's ``core_clk``
-   pin with the block's ``core_clk`` registers, at the same 600 ps insertion.
-   If the PHY took its edge at the root of the chip's tree instead, the
-   block's registers would launch about 600 ps after that edge, and the
-   transmit words would miss the 350 ps budget.
+   pin with the block's ``core_clk`` registers, at the mean arrival given in
+   the table above for each corner. If the PHY took its edge at the root of
+   the chip's tree instead, the block's registers would launch a whole
+   insertion after that edge, and the transmit words would miss the 350 ps
+   budget.
 
-Both the PHY view and the block's SDC state the same figures. A change to one
-of them must be made in both.
+Both the PHY view and the block's constraints state the same figures. A
+change to one of them must be made in both.
+
+Receive clocks
+--------------
+
+Each ``rx_clk_N`` passes a port buffer and goes straight to
+``u_slice_N.rx_clk``. Behind that pin a short tree of the partition clocks
+the capture registers, repair, deskew and the write side of the elastic
+buffer. The PHY launches its data 350 ps after the ``rx_clk_N`` edge, and the
+constraints count that budget from the block pin, not from the mean arrival.
+The latest register of each tree stays under 350 ps from the partition pin,
+and the 144 capture registers sit within 50 ps of their tree's mean.
+
+The capture registers' hold margin is what remains of the 350 ps after their
+insertion, the register's hold time, the 8 ps of hold uncertainty and the
+derate. Any delay by which your ``rx_clk_N`` wire exceeds the data wires of
+its module comes off that margin, so keep the clock wire short and matched to
+its data.
+
+The four receive clocks are asynchronous to ``core_clk`` and to each other,
+and the block needs no phase relation between them. The modules may arrive
+up to 8 words apart (``EB_DEPTH - 4`` at the depth of 12), as derived in
+"Alvar-XDB specification", section "Skew tolerance".
+
+Ring clock
+----------
+
+``ring_clk`` enters at the west edge with the ring input. The 2.5 ns budgets
+of ``ring_in_*`` and ``ring_out_*`` count from the mean arrival at the top's
+ring registers. The ring clock is asynchronous to every other clock, and the
+block crosses into and out of it by request and acknowledge, so you may run
+it from any source at up to 200 MHz.
 
 
-Power
-=====
+Constraints
+===========
+
+The block is timed in two modes, each with its own SDC in
+``flow/constraints``. Times are in ps and capacitances in fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - mode
+     - SDC
+     - case analysis
+   * - func
+     - ``alvar_xdb_func.sdc``
+     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` at 0
+   * - shift
+     - ``alvar_xdb_shift.sdc``
+     - ``test_mode`` and ``scan_en`` at 1, resets at 1, functional clocks at 0
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the SDC must be read again once the clock tree is built. The committed files
+find that arrival with the sign-off command's own SDC procedures and read only
+where that command is installed. For chip timing you read the hand-off
+constraints instead, which hold the arrival as a number (see "Hand-off
+views").
+
+Set the environment variable ``TIMING_VIEW=1`` to read the same files without
+their ``set_driving_cell`` lines, as you must when you write timing models,
+because a driving cell on a clock port would be counted into every arc of the
+model.
+
+
+Supply
+======
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its supply pins
 are the top level's M7 straps, which run north to south over the whole die,
-0.544 um wide, at a pitch of 5.4 um for each net. The top's own grid uses M1,
-M2, M5, M6 and M7, and each partition joins it through its M5 straps.
+0.544 um wide, with one strap of each net every 5.4 um. The ``VSS`` straps are
+centred at x = 1.864 um plus multiples of 5.4 um, and each ``VDD`` strap lies
+0.672 um east of a ``VSS`` strap. Below them the top's grid uses M6 and M5
+straps and M1 and M2 rails. Each partition's supply pins are its own M5
+straps, which the top's M6 straps cross and join over the partition, so a
+partition draws its current through the top's grid.
 
-Your M8 straps must cross the block east to west and connect to every M7
-strap that they cross, at least along each bump row, with rows no more than
-50 um apart. The static drop that sign-off reports for the top (2.0% of the
-3% per rail) counts from such crossings at y = 25, 75 and 125 um, taken as
-ideal supplies, and includes 4 mW for each active SRAM. The drop in your M8
-and M9 grid and in the bumps comes on top of it and is not part of the
-block's share.
+Your M8 straps must cross the block east to west and join every M7 strap that
+they cross, at least along three bump rows at y = 25, 75 and 125 um from the
+block's south edge. The top's static drop, as sign-off reports it, counts
+from these 216 crossings of each net, taken as ideal supplies, and includes
+4 mW for each SRAM, all twelve being active at full load. The partition's
+drop counts from its own M5 supply pins.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level
+     - limit
+     - ``VDD``
+     - ``VSS``
+   * - partition ``xdb_slice``
+     - 1.0%
+     - |FIG:ir_slice_vdd|
+     - |FIG:ir_slice_vss|
+   * - top ``alvar_xdb``
+     - 2.0%
+     - |FIG:ir_top_vdd|
+     - |FIG:ir_top_vss|
+
+The two levels' drops add, and their limits make up the 3% per rail of the
+block. The drop in your M8 and M9 grid and in the bumps comes on top of
+it and is not part of the block's share. Fewer crossings raise the top's drop
+quickly, because the current then spreads along M7 and across M6. An earlier
+layout fed at every fourth strap pair dropped 4.18% on ``VDD`` (run record
+"Top closure: read decision, shift inputs and supply grid", section "Supply
+grid").
+
+
+Resets
+======
+
+Each reset pin is asynchronous and passes a two-stage synchronizer in its own
+domain inside the block. The partitions synchronize their own copies. You may
+assert and release each reset alone, at any time and with no relation to any
+clock. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - reset
+     - domain
+     - what it does alone
+     - what the ports show meanwhile
+   * - ``core_rst_n``
+     - ``core_clk``
+     - Clears the top and the partitions' transmit and read sides. The
+       skid, replay and receive buffers count as empty, sequence, ack and
+       credit state and the error counters return to zero, and the transmit
+       maps return to the default. At the next link-up both ends restart the
+       sequence, and the words that this end held are lost.
+     - ``egress_ready`` and ``ingress_valid`` are low and ``ingress_data``
+       reads zero. ``phy_tx_data_N`` carries zeros until training frames
+       start.
+   * - ``rx_rst_n_N``
+     - ``rx_clk_N``
+     - Clears module N's repair, deskew and write side and returns its
+       receive map and offsets to the default. The link drops to training
+       with sequence, replay and credit state kept, and resumes with a replay
+       from the oldest unacknowledged flit, so no word is lost.
+     - Words already in the receive buffer still leave through ingress. No
+       new flit is accepted, and egress fills the skid buffer and then holds
+       ``egress_ready`` low.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - Clears the ring transport and the ring-side registers, with the valid
+       bits of the maps and overrides and the sticky error bits. The data
+       path and its own copies of the maps keep running.
+     - ``ring_out_valid`` is low and words entering the ring are lost.
+       Traffic goes on.
+
+The edges at which each reset takes effect and ends, and what the first cycle
+after it shows, are given in "Alvar-XDB specification", section "Resets".
+
+
+Scan shift
+==========
+
+In the shift mode your test controller shifts 16 scan chains at
+``scan_clk``, 100 MHz, and holds the other pins as below for the whole shift.
+In the functional mode it holds the test pins as the last column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - pin
+     - shift
+     - func
+   * - ``test_mode``
+     - 1, which selects ``scan_clk`` at every clock root, opens every clock
+       gate and holds every reset synchronizer released
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``scan_clk``
+     - 100 MHz
+     - 0
+   * - ``scan_in[15:0]``
+     - pattern, input budget 3.0 ns
+     - 0
+   * - ``scan_out[15:0]``
+     - chain ends, output budget 3.0 ns
+     - not sampled
+   * - ``core_clk``, ``ring_clk``, ``rx_clk_0`` to ``rx_clk_3``
+     - 0
+     - running
+   * - ``core_rst_n``, ``ring_rst_n``, ``rx_rst_n_0`` to ``rx_rst_n_3``
+     - 1
+     - functional
+
+Note that the shift constraints hold the functional clocks low, so you must
+stop ``rx_clk_N`` at the PHY as well while the chains shift. ``scan_en`` is
+held at 1 throughout, so a capture cycle is not covered by the block's
+constraints. The functional ports are timed against ``scan_clk`` in shift
+with the same 3 ns budgets as the scan ports, except ``phy_rx_data_N``, whose
+paths carry nothing while the chains shift.
+
+``scan_clk`` reaches each clock tree through the test mux at its root. In each
+partition the muxes of the shorter trees take delay on their ``scan_clk``
+input until every tree shifts at the longest tree's mean. The top delays the
+``scan_clk`` inputs of its own root muxes until its registers shift at the
+partitions' mean. Every register of the block therefore shifts near one
+arrival (see "Clocks"), and the 3 ns budgets count from it.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 16 30 18 16 20
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - chain
+     - clock tree
+     - cells
+     - output
+   * - ``3k``
+     - chain 0 of ``u_slice_k``
+     - ``rx_clk_k``
+     - |FIG:scan_cells_rx|
+     - |FIG:scan_out_rx|
+   * - ``3k+1``
+     - chain 1 of ``u_slice_k``
+     - ``core_clk``
+     - |FIG:scan_cells_slice_core|
+     - |FIG:scan_out_slice_core|
+   * - ``3k+2``
+     - chain 2 of ``u_slice_k``
+     - ``ring_clk``
+     - |FIG:scan_cells_slice_ring|
+     - |FIG:scan_out_slice_ring|
+   * - 12
+     - top
+     - ``core_clk``
+     - |FIG:scan_cells_12|
+     - |FIG:scan_out_12|
+   * - 13
+     - top
+     - ``core_clk``
+     - |FIG:scan_cells_13|
+     - |FIG:scan_out_13|
+   * - 14
+     - top
+     - ``core_clk``
+     - |FIG:scan_cells_14|
+     - |FIG:scan_out_14|
+   * - 15
+     - top
+     - ``ring_clk``
+     - |FIG:scan_cells_15|
+     - |FIG:scan_out_15|
+
+The kit's scan cells have only an inverting output (``QN``), so every cell of
+a chain inverts. A chain with an odd number of cells passes its pattern out
+inverted, and the last column gives what the scan check found. Each chain
+stays within one clock tree, so no chain needs a lock-up latch. The longest
+chain sets the number of shift cycles.
+``make scan-check`` traces and shifts every chain on the routed netlists and
+prints each chain's length and inversion.
+
+
+SRAMs
+=====
+
+The twelve SRAMs are the kit's ``fakeram_256x128`` (single port, 256 x 128,
+16.72 x 84 um, all pins on one long edge on M4). The kit provides it as an
+abstract and a Liberty view at the typical corner only (clock to output
+218 ps, setup and hold 50 ps). Every corner uses that view with 10% of derate
+each way, so every figure on an SRAM path is an estimate. This covers the
+slack into and out of the SRAMs, the hold cells at their inputs and the
+SRAMs' clock lead.
+
+The SRAM cell in the GDS is empty, because the kit has no layout for it. You
+must place the real memory's layout under the cell name
+``fakeram_256x128``, with the same outline and pins, and time the block again
+with the real memory's views at each corner. The IR analysis takes 4 mW for
+each SRAM. If the real memory draws more, the top's drop must be analysed
+again.
+
+The netlist simulations use the block's own model ``tb/fakeram_256x128.sv``,
+which overwrites the addressed word. The kit's simulation model ORs each
+write into the old word, so it must not be used in chip simulation.
+
+
+Hand-off views
+==============
+
+You build the hand-off views with ``make handoff`` once ``make signoff`` has
+routed both levels and signed them off. The target writes every view afresh
+into ``build/handoff`` from the routed databases and the sign-off runs, reads
+each one back in a fresh session, and fails if a view is missing or a
+read-back disagrees. Nothing in the folder is committed.
+``build/handoff/MANIFEST.rst`` lists each file with the step that made it,
+the commit, whether the work tree had local changes, and the layouts that the
+views come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file in ``build/handoff``
+     - contents
+   * - ``gds/alvar_xdb.gds``
+     - the whole block as one stream with top cell ``alvar_xdb``, holding
+       four ``xdb_slice`` and twelve ``fakeram_256x128``
+   * - ``gds/alvar_xdb_cells.csv``
+     - the cells of that stream
+   * - ``lef/alvar_xdb.lef``
+     - abstract of the block with its signal pins, blockages and the
+       ``VDD`` and ``VSS`` straps on M7
+   * - ``lef/xdb_slice.lef``
+     - abstract of the partition, as the top was built with it
+   * - ``lib/alvar_xdb_{slow,typical,fast}.lib``
+     - timing models of the block in the functional mode, at SS, TT and FF
+   * - ``lib/xdb_slice_{slow,typical,fast}.lib``
+     - timing models of the partition
+   * - ``lib/xdb_phy_{slow,typical,fast}.lib``
+     - the PHY view of "PHY clocking"
+   * - ``netlist/alvar_xdb.v``, ``netlist/xdb_slice.v``
+     - routed netlists, the top with the partitions and SRAMs as instances
+   * - ``spef/LEVEL_{SS,TT,FF}.spef``
+     - extracted wires of each level at each sign-off corner
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - constraints of each level, mode (``func``, ``shift``) and corner
+   * - ``pins/LEVEL_pins.csv``
+     - pin order of each level, with every signal port's direction, side,
+       layer, position along the edge, width and x and y, in microns
+   * - ``reports/gray_buses.rpt``, ``reports/gray_buses_flat.csv``
+     - delay and bit-to-bit skew of each Gray pointer bus at SS, TT and FF,
+       per bit and flat across both levels, against 800 ps and 150 ps
+
+Each constraint file reads on its own, with no other file and without the
+sign-off command. In these files the mean clock arrival at the block's
+registers is written as a number for the corner in the file name, and clocks
+are propagated. Read one file for each corner that you time, on the netlist
+and SPEF of the same corner. The first line names the commit and the layout
+that the file was written from, so write the files again after any change to
+the layout.
+
+Note that a file of plain numbers cannot give the credit that the timer
+allows for clock path shared between a launching register and the register
+that a budget counts from. The hand-off files therefore match sign-off at
+every input, and are more pessimistic at some outputs, by up to the
+difference between the late and early arrival at that register.
+
+The timing models of the block are written with one corner loaded and
+without the port driving cells (``TIMING_VIEW=1``, see "Constraints"). They
+cover the functional mode only.
