@@ -23,6 +23,19 @@ estimate_parasitics -placement
 # the functional mode.
 if {[info exists ::env(XDB_BRANCH_CELL)]} {
   source $::env(XDB_ROOT)/flow/partition_branch.tcl
+
+  # Mean scan_clk arrival over the top's own registers
+  proc top_scan_mean {corner} {
+    set times {}
+    dict for {pin time} [dict get [::clock_arrival::sinks scan_clk] $corner] {
+      set master [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+      if {$master ne "xdb_slice" && ![string match fakeram* $master]} {
+        lappend times $time
+      }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+  }
+
   set block [ord::get_db_block]
   set corner [[lindex [sta::scenes] 0] name]
 
@@ -71,8 +84,156 @@ if {[info exists ::env(XDB_BRANCH_CELL)]} {
   foreach line [partition_delays $entries scan_clk $corner scan] {
     puts "shift: $line"
   }
+  # Delay the root muxes' scan_clk until the top's registers meet the partitions' mean
+  # The tester drives and samples the block's ports against the mean scan_clk arrival over both levels.
+  # The partitions' registers shift about 80 ps after the top's, so the top's outputs missed hold in
+  # flat timing against that mean while the top alone, whose mean leaves them out, passed. The level
+  # gives an offset for the estimate of its own tree, which runs later than extraction.
+  set slice_scan_latency 0.0
+  if {[file exists $::env(XDB_SLICE_LATENCY)]} {
+    source $::env(XDB_SLICE_LATENCY)
+  }
+  if {$slice_scan_latency > 0 && [llength $partition_iterms]} {
+    set partition_mean 0.0
+    foreach iterm $partition_iterms {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set partition_mean [expr {$partition_mean + [pin_arrival $pin scan_clk $corner] + $slice_scan_latency}]
+    }
+    set partition_mean [expr {$partition_mean / [llength $partition_iterms]}]
+    set target [expr {$partition_mean + $::env(XDB_SHIFT_TOP_OFFSET)}]
+    # Only the core_clk tree's mux takes the delay, since it holds nearly all of the top's registers and
+    # the ring tree already shifts later.
+    set core_net [[$block findBTerm $::env(XDB_ROOT_CLOCK)] getNet]
+    set core_near {}
+    foreach iterm [$core_net getITerms] {
+      lappend core_near [$iterm getInst]
+      set output [[$iterm getInst] findITerm Y]
+      if {$output != "NULL" && [$output getNet] != "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          lappend core_near [$load getInst]
+        }
+      }
+    }
+    set core_near [lmap inst $core_near {$inst getName}]
+    set added 0
+    dict for {inst pins} $root_pins {
+      if {$inst ni $core_near} {
+        continue
+      }
+      lassign [add_delays $pins [dict get $root_places $inst] [list top_scan_mean $corner] $target scan_root_delay] \
+        top_mean added
+    }
+    puts [format "shift: top registers at a mean of %.1f ps after %d delay buffers, partitions' registers %.1f ps" \
+      $top_mean $added $partition_mean]
+  }
   dict for {inst pins} $root_pins {
     puts [format "shift: root mux %s at %.1f ps" $inst [pin_arrival [lindex $pins 0] scan_clk $corner]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Balance the level's own trees in shift
+# scan_clk passes a root mux at the head of each tree, and the longest tree sets when most registers
+# shift. The tester drives and samples the ports against the mean over all of them, so the registers of
+# the shorter trees launched outputs before that mean and missed hold in flat timing. Each shorter
+# tree's mux takes delay buffers on its scan_clk input until its registers meet the longest tree's mean.
+if {[info exists ::env(XDB_SHIFT_BALANCE)]} {
+  source $::env(XDB_ROOT)/flow/partition_branch.tcl
+  set block [ord::get_db_block]
+  set corner [[lindex [sta::scenes] 0] name]
+
+  # Find the root muxes behind the scan_clk port and its buffers
+  set muxes [dict create]
+  set queue [list [[$block findBTerm scan_clk] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        dict lappend muxes [$inst getName] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+
+  # Sort the registers by the mux at the head of their tree
+  proc tree_head {net muxes heads} {
+    upvar $heads found
+    set path {}
+    set head {}
+    while {$net != "NULL"} {
+      if {[dict exists $found [$net getName]]} {
+        set head [dict get $found [$net getName]]
+        break
+      }
+      lappend path [$net getName]
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver == {} || [dict exists $muxes [$driver getName]]} {
+        set head [expr {$driver == {} ? {} : [$driver getName]}]
+        break
+      }
+      set next NULL
+      foreach name {A CLK} {
+        set input [$driver findITerm $name]
+        if {$input != "NULL" && [$input getNet] != "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+      set net $next
+      set head {}
+    }
+    foreach name $path {
+      dict set found $name $head
+    }
+    return $head
+  }
+
+  proc tree_means {muxes corner} {
+    set block [ord::get_db_block]
+    set heads [dict create]
+    set sums [dict create]
+    dict for {pin time} [dict get [::clock_arrival::sinks scan_clk] $corner] {
+      set head [tree_head [[$block findITerm [get_full_name $pin]] getNet] $muxes heads]
+      if {$head != {}} {
+        dict lappend sums $head $time
+      }
+    }
+    dict map {head times} $sums {
+      expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+    }
+  }
+
+  set means [tree_means $muxes $corner]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set step 25.0
+  dict for {mux pins} $muxes {
+    if {![dict exists $means $mux]} {
+      continue
+    }
+    set added 0
+    set place [pin_place [$block findITerm [get_full_name [lindex $pins 0]]]]
+    while {$target - [dict get $means $mux] > $step / 2 && $added < 8} {
+      set before [dict get $means $mux]
+      insert_buffer -buffer_cell $::env(XDB_CLOCK_DELAY_CELL) -load_pins $pins -location $place \
+        -buffer_name scan_tree_delay -net_name scan_tree_delay
+      incr added
+      estimate_parasitics -placement
+      set means [tree_means $muxes $corner]
+      set step [expr {max(5.0, [dict get $means $mux] - $before)}]
+    }
+    puts [format "shift: tree behind %s at a mean of %.1f ps after %d delay buffers, longest tree %.1f ps" \
+      $mux [dict get $means $mux] $added $target]
   }
   detailed_placement
   estimate_parasitics -placement
@@ -81,11 +242,12 @@ if {[info exists ::env(XDB_BRANCH_CELL)]} {
 # Leave the functional inputs to the functional repair
 # In shift the tester drives every input against the mean arrival of scan_clk over all trees. Padding
 # the inputs whose registers lie on later trees took about 3,000 buffers at the top, all of them on
-# functional input paths, so only scan_in and the chains themselves are repaired here.
+# functional input paths, so only scan_in, the ring inputs and the chains themselves are repaired here.
+# The ring inputs have 2.5 ns in the functional mode, so their delay costs nothing there.
 set functional_inputs {}
 foreach port [all_inputs] {
   set name [get_name $port]
-  if {![string match scan_in* $name] && ![string match *clk* $name]} {
+  if {![string match scan_in* $name] && ![string match *clk* $name] && ![string match ring_in* $name]} {
     lappend functional_inputs $port
   }
 }

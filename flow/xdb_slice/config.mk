@@ -40,6 +40,8 @@ export PRE_CTS_TCL = $(XDB_ROOT)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(XDB_ROOT)/flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export XDB_SHIFT_SDC = $(XDB_ROOT)/flow/constraints/xdb_slice_shift.sdc
+# Each tree's root mux takes delay on its scan_clk input until every tree shifts at the longest one's mean.
+export XDB_SHIFT_BALANCE = 1
 export XDB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export XDB_CLOCK_AIMS = rx_clk:250
 export XDB_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R

@@ -6,6 +6,32 @@ set views $::env(XDB_BUILD)/xdb_slice/views
 set corner $::env(XDB_VIEW_CORNER)
 set stage $::env(XDB_VIEW_STAGE)
 
+# Publish the scan_clk insertion over every register from a shift-mode session of its own
+# In flat timing the top's shift budgets count from the mean scan_clk arrival over both levels, so the
+# top delays its own registers' scan_clk to this mean. The functional session cannot give it, because it
+# holds scan_clk still.
+# A placed partition has no tree and publishes zero.
+if {[info exists ::env(XDB_VIEW_SCAN_SDC)]} {
+  set times {}
+  set mean 0.0
+  if {$stage == "6_final"} {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set ::clock_tree_built 1
+    read_sdc $::env(XDB_VIEW_SCAN_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set times [dict values [lindex [::clock_arrival::sinks scan_clk] 1]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set channel [open $views/xdb_slice_latency.tcl a]
+  puts $channel "# scan_clk insertion in the shift mode, mean over every register, ps, slow corner"
+  puts $channel [format "set slice_scan_latency %.1f" $mean]
+  close $channel
+  puts [format "views: scan_clk reaches %d registers at a mean of %.1f ps" [llength $times] $mean]
+  exit
+}
+
 # Load the partition with constraints that name no driving cell
 # A driving cell on the clock port would be counted into every arc of the model, so the constraints
 # are read with TIMING_VIEW set, which leaves the drivers out. A routed partition is read with its
