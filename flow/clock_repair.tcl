@@ -101,13 +101,17 @@ proc sram_target {sram clock corner} {
   expr {[tcl::mathop::+ {*}$own] / [llength $own]}
 }
 
+# An SRAM may be clocked ahead of its registers by a lead that its level sets. The model's 50 ps hold
+# time at every corner then takes fewer delay cells at the inputs, and its outputs gain what its
+# inputs give up.
+set sram_lead [expr {[info exists ::env(XDB_SRAM_CLOCK_LEAD)] ? $::env(XDB_SRAM_CLOCK_LEAD) : 0}]
 set hung 0
 set clock core_clk
 set corner [[lindex [sta::scenes] 0] name]
 set locations [dict create]
 dict for {sram net_name} $::sram_clock_nets {
   set pin [get_pins $sram/clk]
-  set target [sram_target $sram $clock $corner]
+  set target [expr {[sram_target $sram $clock $corner] - $sram_lead}]
 
   set iterm [[$block findInst $sram] findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -177,7 +181,7 @@ dict for {sram net_name} $::sram_clock_nets {
 set sram_report {}
 dict for {sram location} $locations {
   set pin [get_pins $sram/clk]
-  set target [sram_target $sram $clock $corner]
+  set target [expr {[sram_target $sram $clock $corner] - $sram_lead}]
   set arrival [pin_arrival $pin $clock $corner]
   set added 0
   while {$target - $arrival > 15 && $added < 8} {
@@ -237,12 +241,37 @@ foreach aim [expr {[info exists ::env(XDB_CLOCK_AIMS)] ? $::env(XDB_CLOCK_AIMS) 
   }
   set mean [mean_arrival $clock]
   set added 0
-  while {$mean < $target - 10 && $added < 40} {
-    insert_buffer -net [$net getName] -buffer_cell $::env(XDB_CLOCK_DELAY_CELL) \
-      -buffer_name ${clock}_delay -net_name ${clock}_delay
-    incr added
-    estimate_parasitics -placement
-    set mean [mean_arrival $clock]
+  set names {}
+  if {![info exists ::env(XDB_CLOCK_TRIM_CELLS)]} {
+    while {$mean < $target - 10 && $added < 40} {
+      insert_buffer -net [$net getName] -buffer_cell $::env(XDB_CLOCK_DELAY_CELL) \
+        -buffer_name ${clock}_delay -net_name ${clock}_delay
+      incr added
+      estimate_parasitics -placement
+      set mean [mean_arrival $clock]
+    }
+  } else {
+    # Stop a step short of the aim and trim the delay buffers up to it
+    set step $::env(XDB_BRANCH_STEP)
+    while {$target - $mean > $step && $added < 40} {
+      set before_names [lmap inst [$block getInsts] {
+        if {![string match ${clock}_delay* [$inst getName]]} continue
+        $inst getName
+      }]
+      insert_buffer -net [$net getName] -buffer_cell $::env(XDB_CLOCK_DELAY_CELL) \
+        -buffer_name ${clock}_delay -net_name ${clock}_delay
+      foreach inst [$block getInsts] {
+        if {[string match ${clock}_delay* [$inst getName]] && [$inst getName] ni $before_names} {
+          lappend names [$inst getName]
+        }
+      }
+      incr added
+      estimate_parasitics -placement
+      set previous $mean
+      set mean [mean_arrival $clock]
+      set step [expr {$mean - $previous}]
+    }
+    set mean [trim_delays $names [list mean_arrival $clock] $target 5]
   }
   puts [format "clock repair: %s mean arrival %.1f ps after %d delay buffers, aim %s ps" $clock $mean $added $target]
 }
@@ -276,6 +305,10 @@ if {[info exists ::partition_clock_pins] && [llength $::partition_clock_pins]} {
   foreach line $partition_report {
     puts "clock repair: $line"
   }
+}
+
+if {[info exists ::env(XDB_EARLY_REGISTERS)]} {
+  source $::env(XDB_ROOT)/flow/early_clock.tcl
 }
 
 read_sdc $::env(XDB_SDC)

@@ -82,17 +82,86 @@ proc partition_delays {entries clock corner name} {
     set arrival [pin_arrival $pin $clock $corner]
     set added 0
     set step $::env(XDB_BRANCH_STEP)
-    while {$target - $arrival > $step / 2 && $added < 20} {
+    set trim [expr {[info exists ::env(XDB_CLOCK_TRIM_CELLS)] && $name == "partition_clock"}]
+    set names [list [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]]
+    while {$target - $arrival > ($trim ? $step : $step / 2) && $added < 20} {
       insert_buffer -buffer_cell $::env(XDB_CLOCK_DELAY_CELL) -load_pins $pin -location $place \
         -buffer_name ${name}_branch -net_name ${name}_branch
+      lappend names [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
       incr added
       estimate_parasitics -placement
       set previous $arrival
       set arrival [pin_arrival $pin $clock $corner]
       set step [expr {$arrival - $previous}]
     }
+
+    # Trim the delay buffers up to the target, and the branch buffer last
+    if {$trim} {
+      set arrival [trim_delays [concat [lrange $names 1 end] [lrange $names 0 0]] [list pin_arrival $pin $clock $corner] \
+        $target 5 $::env(XDB_BRANCH_TRIM_CELLS)]
+    }
     lappend report [format "%s %s: arrival %.1f ps after %d delay buffers, target %.1f ps" \
       [get_full_name $pin] $corner $arrival $added $target]
   }
   return $report
+}
+
+# Trim a chain of delay buffers up to a target
+# Each buffer in turn takes the first of the trim cells, slowest first, that makes the measured arrival
+# later and keeps it within the tolerance above the target, since one more buffer is a step of about
+# 35 ps at the slow corner. The command measures the arrival, and the cells default to the level's.
+proc trim_delays {names measure target tolerance {cells {}}} {
+  set block [ord::get_db_block]
+  set value [uplevel #0 $measure]
+  foreach name $names {
+    if {$value >= $target - $tolerance} {
+      break
+    }
+    set inst [$block findInst $name]
+    set original [$inst getMaster]
+    if {![llength $cells]} {
+      set cells $::env(XDB_CLOCK_TRIM_CELLS)
+    }
+    foreach cell $cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set trial [uplevel #0 $measure]
+      if {$trial <= $target + $tolerance && $trial > $value} {
+        set value $trial
+        break
+      }
+      $inst swapMaster $original
+      estimate_parasitics -placement
+    }
+  }
+  return $value
+}
+
+# Add delay ahead of some clock pins, one buffer at a time, until the measured arrival is near a target
+# Each buffer takes whichever of the delay and trim cells brings the arrival closest to the target. The
+# command measures the arrival.
+proc add_delays {pins place measure target name} {
+  set block [ord::get_db_block]
+  set value [uplevel #0 $measure]
+  set added 0
+  while {$value < $target - 5 && $added < 4} {
+    insert_buffer -buffer_cell $::env(XDB_CLOCK_DELAY_CELL) -load_pins $pins -location $place \
+      -buffer_name $name -net_name $name
+    set inst [$block findInst [get_full_name [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]]
+    incr added
+    set best {}
+    foreach cell [concat $::env(XDB_CLOCK_DELAY_CELL) $::env(XDB_CLOCK_TRIM_CELLS)] {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set trial [uplevel #0 $measure]
+      if {$best == {} || abs($trial - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $cell $trial]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    set value [uplevel #0 $measure]
+  }
+  list $value $added
 }

@@ -60,21 +60,37 @@ export XDB_CHAIN_ENDS = *reset.stages1* u_link.u_tx.tx_slice_slot* u_link.u_tx.t
 
 # Clock tree
 # The core_clk root mux and root gates are placed beside the core_clk pin, and the tree's mean at the
-# top's registers is padded behind the root mux up to 545 ps at the slow corner, which leaves
-# about 20 ps for the repair and legalization that follow and keeps every register under 600 ps. The partitions' core_clk pins
-# are taken off the tree and driven from the root mux earlier by the insertion that their views publish,
-# so both levels meet at that mean. The SRAM clock pins are hung on the register tree after the build.
-# scan_clk gets its own buffers in the shift session.
+# top's registers is padded behind the root mux up to 569 ps at the slow corner as the flow estimates
+# it. Extraction then puts the top's registers about 15 ps earlier, near 554 ps, and the read
+# decision's registers about 60 ps earlier still, which keeps the top's skew under 80 ps. The partitions' core_clk pins
+# are taken off the tree and driven from the root mux earlier by the insertion that their views publish.
+# The SRAM clock pins are hung on the register tree after the build. scan_clk gets its own buffers in
+# the shift session.
 export PRE_CTS_TCL = $(XDB_ROOT)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(XDB_ROOT)/flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export XDB_SHIFT_SDC = $(XDB_ROOT)/flow/constraints/alvar_xdb_shift.sdc
+# In shift the top's registers aim 30 ps after the partitions' mean by the flow's estimate, about 15 ps once
+# extracted, which leaves the top's outputs some hold margin against the mean over both levels.
+export XDB_SHIFT_TOP_OFFSET = 30
 export XDB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
-export XDB_CLOCK_AIMS = core_clk:545
-# The top's registers end 15 to 30 ps above the aim after the repair and legalization that follow the
-# partition branch (mean 573 ps in the last build), so the partitions' pins aim 20 ps later. That is
-# one more delay buffer on each branch, and both levels then meet near 570 ps.
-export XDB_PARTITION_CLOCK_OFFSET = 20
+export XDB_CLOCK_AIMS = core_clk:569
+# The partitions' pins aim 3 ps after the top's mean less their published insertion. That is short of
+# one delay buffer on every branch, so the four partitions' registers stay together near 560 ps once
+# extracted, and their latest, 31 ps after their earliest, near 577 ps.
+export XDB_PARTITION_CLOCK_OFFSET = 3
+# A delay buffer is a step of about 35 ps, so the last delay buffers of the root, of the read decision's
+# branch and of the scan root take slower cells until the arrival is within 5 ps of its aim. The
+# partition branches take buffers alone, since extraction put a delay cell beside a partition pin 24 ps
+# later than the flow's estimate.
+export XDB_CLOCK_TRIM_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export XDB_BRANCH_TRIM_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+# The read decision's launching registers hang on a net of the tree about 50 ps ahead of the rest.
+# Their own inputs are a synchronizer's wire and the read pointer's next value, with most of the cycle
+# to spare, while the read decision crosses the block into the partitions in one cycle.
+export XDB_EARLY_REGISTERS = u_align.g_module*.u_pointer_sync.sync_out* u_align.code_before* u_align.code_agree*
+export XDB_EARLY_SKEW = 50
 export XDB_ROOT_CLOCK = core_clk
 export XDB_ROOT_GATES = u_clocks.*
 export XDB_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
@@ -82,6 +98,10 @@ export XDB_BRANCH_CELL = BUFx12f_ASAP7_75t_R
 export XDB_BRANCH_SPACING = 50
 export XDB_BRANCH_STEP = 25
 export XDB_SRAM_CLOCK_DRIVER = BUFx12f_ASAP7_75t_R
+# Each SRAM is clocked 20 ps ahead of the mean of its registers. On the layouts of the last release the
+# write data inputs held about 3,200 of the top's hold cells against the model's 50 ps hold time, and
+# the SRAM paths kept 76 ps of setup into the inputs and 48 ps out of them (runs/hold-buffers.rst).
+export XDB_SRAM_CLOCK_LEAD = 20
 export HOLD_SLACK_MARGIN = 15
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(XDB_PARTITION_VIEWS)/xdb_slice_slow.lib
