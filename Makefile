@@ -11,6 +11,8 @@ export XDB_BUILD := $(abspath $(BUILD))
 include flow/common.mk
 include tools/flow.mk
 include flow/checks.mk
+include tools/bench.mk
+include flow/handoff.mk
 
 SLICE := $(XDB_BUILD)/xdb_slice
 TOP := $(XDB_BUILD)/alvar_xdb
@@ -22,12 +24,15 @@ SLICE_RESULTS := $(call flow_results,xdb_slice)
 TOP_RESULTS := $(call flow_results,alvar_xdb)
 LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
-CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/register_vt.tcl flow/shift_hold.tcl \
+CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/early_clock.tcl flow/register_vt.tcl flow/shift_hold.tcl \
   flow/partition_branch.tcl
 ROUTE_SCRIPTS := flow/route_check.tcl flow/image.tcl
 
 # The partition's views come from its routed layout once that exists, and from its placement before
 SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE)/route.done),6_final,3_place)
+
+# Timing ECO of each routed level
+include flow/eco.mk
 
 .PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
   equivalence-slice synth-top place-top cts-top route-top gds early floorplan-check place-check place-check-slice \
@@ -67,7 +72,8 @@ $(SLICE)/route.stamp: $(SLICE)/cts.done FORCE
 	  $(ROUTE_SCRIPTS)
 
 $(SLICE)/views.stamp: $(SLICE)/place.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) flow/xdb_slice/views.tcl
+	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) flow/xdb_slice/views.tcl \
+	  flow/constraints/xdb_slice_shift.sdc
 
 $(TOP)/synth.stamp: $(SLICE)/views.done FORCE
 	@$(PYTHON) flow/stamp.py $@ design.json $(TOP_FILES) $(TOP_SDC) tools/synth.tcl flow/common.mk \
@@ -82,7 +88,7 @@ $(TOP)/place.stamp: $(TOP)/synth.done FORCE
 $(TOP)/cts.stamp: $(TOP)/place.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/constraints/alvar_xdb_shift.sdc \
 	  flow/alvar_xdb/config.mk $(CLOCK_SCRIPTS) \
-	  $(SLICE)/views/xdb_slice_slow.lib $(SLICE)/views/xdb_slice_fast.lib
+	  $(SLICE)/views/xdb_slice_slow.lib $(SLICE)/views/xdb_slice_fast.lib $(SLICE)/views/xdb_slice_latency.tcl
 
 $(TOP)/route.stamp: $(TOP)/cts.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SDC) flow/alvar_xdb/config.mk \
@@ -122,9 +128,11 @@ $(SLICE)/views.done: $(SLICE)/views.stamp
 	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_slow,$(call view_corner,slow,WC))
 	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_typical,$(call view_corner,typical,TC))
 	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_fast,$(call view_corner,fast,BC))
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_scan,$(call view_corner,slow,WC) \
+	  XDB_VIEW_SCAN_SDC=$(XDB_ROOT)/flow/constraints/xdb_slice_shift.sdc)
 	@test -s $(SLICE)/views/xdb_slice.lef && test -s $(SLICE)/views/xdb_slice_slow.lib \
 	  && test -s $(SLICE)/views/xdb_slice_typical.lib && test -s $(SLICE)/views/xdb_slice_fast.lib \
-	  && test -s $(SLICE)/views/xdb_slice_latency.tcl
+	  && grep -q slice_scan_latency $(SLICE)/views/xdb_slice_latency.tcl
 	@touch $@
 
 # One corner's libraries in each session, and constraints without driving cells
@@ -165,11 +173,14 @@ $(TOP)/route.done: $(TOP)/route.stamp
 	@touch $@
 
 # Both levels to GDS, the partition first
-# The top is built on the routed partition's views, so its synthesis waits for them.
+# The top is built on the routed partition's views, so its synthesis waits for them. Each routed level
+# goes through its timing ECO before anything reads its final files.
 gds:
 	$(MAKE) route-slice
+	$(MAKE) eco-slice
 	$(MAKE) views-slice
 	$(MAKE) route-top
+	$(MAKE) eco-top
 
 # Stages after placement are repaired at both corners
 LATE_STAGES = CORNERS="$(XDB_CORNERS)"
@@ -242,7 +253,7 @@ early: place-slice synth-top
 
 # Sign-off of both levels, the partition first
 # Each sign-off run keeps its own folder under build/signoff, and the project's checks keep theirs
-# under build/checks.
+# under build/checks. SIGNOFF_ARGS=--record writes the figures of both runs to runs/signoff.csv.
 signoff: gds
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
@@ -250,14 +261,14 @@ signoff: gds
 
 signoff-slice:
 	$(MAKE) equivalence-slice floorplan-check-slice place-check-slice scan-check-slice xcheck-slice
-	signoff run signoff/xdb_slice.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/xdb_slice
+	signoff run signoff/xdb_slice.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/xdb_slice $(SIGNOFF_ARGS)
 
 signoff-top:
 	$(MAKE) shift-input-proof floorplan-check-top place-check-top scan-check-top xcheck-top
-	signoff run signoff/alvar_xdb.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb
+	signoff run signoff/alvar_xdb.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb $(SIGNOFF_ARGS)
 
 # The project's own measurements of the routed block, each of which fails on a miss
-measurements: gray-report flat-timing clock-report idle-power ack-latency vt-share
+measurements: gray-report flat-timing clock-report idle-power ack-latency vt-share hold-report
 
 FORCE:
 
@@ -275,7 +286,7 @@ shift-input-proof: $(SLICE)/place.done
 # The function checks (with coverage and mutants) need only the sources; the flow then runs both levels through placement, with
 # the placed checks, the partition's equivalence proof and the early sign-off of each level.
 CI_OUT = $(XDB_BUILD)/signoff
-test: model-test eb-test exception-proofs
+test: model-test eb-test exception-proofs bench-sim
 	signoff run signoff/xdb_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_slice_function
 	signoff run signoff/alvar_xdb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
 	$(MAKE) place-slice shift-input-proof equivalence-slice floorplan-check-slice place-check-slice views-slice

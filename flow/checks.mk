@@ -12,11 +12,11 @@ GRAY_SPEF ?=
 # The second run of each level breaks a copy of the netlist and must see the check fail.
 scan-check: scan-check-slice scan-check-top
 
-scan-check-slice: $(XDB_BUILD)/xdb_slice/route.done
+scan-check-slice: $(XDB_BUILD)/xdb_slice/eco.done
 	$(PYTHON) tests/scan/scan_check.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/scan/xdb_slice
 	$(PYTHON) tests/scan/scan_check.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/scan/xdb_slice --broken
 
-scan-check-top: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+scan-check-top: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) tests/scan/scan_check.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/scan/alvar_xdb
 	$(PYTHON) tests/scan/scan_check.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/scan/alvar_xdb --broken
 
@@ -24,11 +24,11 @@ scan-check-top: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.d
 # The second run of each level drives scan_out[0] from a register without reset and must see the check fail.
 xcheck: xcheck-slice xcheck-top
 
-xcheck-slice: $(XDB_BUILD)/xdb_slice/route.done
+xcheck-slice: $(XDB_BUILD)/xdb_slice/eco.done
 	$(PYTHON) tests/xcheck/xcheck.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/xcheck/xdb_slice
 	$(PYTHON) tests/xcheck/xcheck.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/xcheck/xdb_slice --broken
 
-xcheck-top: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+xcheck-top: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) tests/xcheck/xcheck.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/xcheck/alvar_xdb
 	$(PYTHON) tests/xcheck/xcheck.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/xcheck/alvar_xdb --broken
 
@@ -40,30 +40,30 @@ gray-report: $(XDB_BUILD)/xdb_slice/place.done $(XDB_BUILD)/alvar_xdb/place.done
 # Flat timing of the routed top with its partitions
 # The second run leaves the pointer register's output net and one pointer pin's net out of the
 # partition's parasitics and must fail on them (exit code 1).
-flat-timing: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+flat-timing: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) flow/reports/flat_timing.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/flat --timer "$(PNR_EXE)"
 	$(PYTHON) flow/reports/flat_timing.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/flat_case --timer "$(PNR_EXE)" \
 	  --only func_SS --drop-net 'u_eb_store.wr_ptr_gray[0]$$_DFFE_PP_/QN' --drop-net 'eb_wr_ptr_gray[1]'; \
 	  test $$? -eq 1
 
 # Idle power of the routed block, and of the routed partition alone as u_slice_0 of the top's RTL
-idle-power: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+idle-power: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) flow/reports/idle_power.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/power
 
-idle-power-slice: $(XDB_BUILD)/xdb_slice/route.done
+idle-power-slice: $(XDB_BUILD)/xdb_slice/eco.done
 	$(PYTHON) flow/reports/idle_power.py --level partition --build $(XDB_BUILD) --work $(CHECKS_BUILD)/power_slice
 
 # Ack latency of the workload run on the routed block
-ack-latency: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+ack-latency: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) flow/reports/block_ack_latency.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/latency
 
 # Threshold mix of both routed levels
-vt-share: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+vt-share: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) flow/reports/vt_share.py --build $(XDB_BUILD)
 
 # Clock trees of each level and flat
 # The second run delays u_slice_1's core_clk branch and must fail on a limit (exit code 1).
-clock-report: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+clock-report: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) flow/reports/clock_tree.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/clocks --timer "$(PNR_EXE)"
 	$(PYTHON) flow/reports/clock_tree.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/clocks_case --timer "$(PNR_EXE)" \
 	  --levels flat --corners SS --modes func --case tests/cases/clock_late_partition_pin.tcl; \
@@ -72,7 +72,7 @@ clock-report: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.don
 # Hold repair cells of the routed top by the endpoints that they delay
 # The second run cuts the kit's delay cells out of timing and must fail on the endpoints behind them
 # (exit code 2).
-hold-report: $(XDB_BUILD)/xdb_slice/route.done $(XDB_BUILD)/alvar_xdb/route.done
+hold-report: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) flow/reports/hold_cells.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds --router "$(PNR_EXE)"
 	$(PYTHON) flow/reports/hold_cells.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case --router "$(PNR_EXE)" \
 	  --case tests/cases/hold_cells_cut.tcl; \
