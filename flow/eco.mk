@@ -10,7 +10,10 @@ ECO_SCRIPTS := flow/eco.tcl flow/image.tcl tools/eco.mk
 # stand here and not in the levels' settings, which the placement and route stamps hash, so that a new
 # margin redoes the ECO alone. XDB_ECO_SETUP_MARGIN and XDB_ECO_HOLD_MARGIN on make's command line
 # override both levels' values.
-ECO_SETUP_MARGIN_xdb_slice = 10
+# The stage's own extraction reads the partition's read path about 14 ps slower than sign-off does
+# (-5.7 ps against +7.9 ps at SS on the layout of the second release), so the partition's setup margin
+# sits that much lower and the stage acts only where sign-off would fail.
+ECO_SETUP_MARGIN_xdb_slice = -15
 ECO_HOLD_MARGIN_xdb_slice = 5
 ECO_SETUP_MARGIN_alvar_xdb = 10
 ECO_HOLD_MARGIN_alvar_xdb = 5
