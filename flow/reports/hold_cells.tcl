@@ -3,8 +3,13 @@
 set out $::env(XDB_HOLD_OUT)
 set job $::env(XDB_HOLD_JOB)
 
+# Delay cells that the clock scripts put into the trees are not hold cells
 proc is_hold_cell {inst} {
-  expr {[regexp {^(hold[0-9]+|scan_entry_delay)} [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
+  set name [$inst getName]
+  if {[regexp {clock|scan_root|scan_tree} $name]} {
+    return 0
+  }
+  expr {[regexp {^(hold[0-9]+|scan_entry_delay)} $name] || [string match HB* [[$inst getMaster] getName]]}
 }
 
 # List the hold cells of an earlier stage and stop
