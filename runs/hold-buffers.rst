@@ -144,12 +144,53 @@ the 1,597 egress-port cells but moves the bank gates' clock pins with them, and 
 those gates are among the top's tightest setup paths. The scan hops would mainly need chains ordered
 along the clock tree, which is a stitching change and not a clock-tree one.
 
+The change made
+---------------
+
+The SRAM clocks now lead their registers by 20 ps (``XDB_SRAM_CLOCK_LEAD`` in the top's settings),
+since the setup it costs stays on paths with over 50 ps to spare. On the recorded layouts of the
+second release (record "Clock closure of the second release") the report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells, ``f800968``
+     - cells, recorded layouts
+   * - register SI
+     - 3,403
+     - 3,686
+   * - SRAM input
+     - 3,262
+     - 1,939
+   * - register D from ports
+     - 1,597
+     - 1,361
+   * - register D from registers
+     - 211
+     - 670
+   * - output port
+     - 0
+     - 443
+   * - shift mode only, partition inputs, clock-gate enables
+     - 10
+     - 22
+   * - together
+     - 8,483
+     - 8,121
+
+The SRAM inputs took 1,323 cells fewer, about 42% of the estimate of 3,147, and the setup into the
+write data pins is +75.8 ps at SS. The rest of the estimate went to the other classes, which moved
+with the new clock structure: the ring inputs and the outputs now get hold repair in the shift
+session (355 cells on ``phy_tx_data``), and the register-to-register paths took 459 cells more at
+global routing. The top has 38,203 placed cells against 41,323. The other levers above stay for a
+later area and power recovery.
+
 Not done
 --------
 
 The estimates take each endpoint's slack without its cells and do not rebuild the tree, so the
-driver's new load and the repair's own overshoot are left out. No layout was built with the change,
-and the flow was left as it is. The partition's own 1,315 hold cells were not traced. The report reads
+driver's new load and the repair's own overshoot are left out. The partition's own 1,315 hold cells were not traced. The report reads
 only the top, with the partitions as their timing views.
 
 The report takes 4 s. With ``--case tests/cases/hold_cells_cut.tcl``, which disables the kit's delay

@@ -308,3 +308,87 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 113,207
      - 16,421
      - clean clone of ec8e809, 52 minutes on 8 threads; same DEF files as the recorded layouts; SIGNOFF PASS at both levels with the record check; every measurement passes except flat timing (pending)
+   * - clock-closure gds2
+     - 2026-12-21
+     - top
+     - GDS, sign-off slack
+     - +18.1
+     - 0
+     - +12.3
+     - 1
+     - not run
+     - not recorded
+     - not recorded
+     - early read-decision registers, SRAM lead; read decision +31.5 ps; latest core_clk 604.9 ps (miss)
+   * - clock-closure gds4
+     - 2026-12-21
+     - top
+     - GDS, sign-off slack
+     - -2.1
+     - not recorded
+     - -0.8 (shift)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - partition branches left 20 ps early; ring_in shift hold
+   * - clock-closure gds7
+     - 2026-12-21
+     - top
+     - GDS, sign-off slack
+     - +23.0
+     - 0
+     - +12.9
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - read decision +31.9 ps; top skew 90.9 ps and latest core_clk 603.5 ps (misses)
+   * - clock-closure gds10
+     - 2026-12-21
+     - top
+     - GDS, sign-off slack
+     - +21.8
+     - 0
+     - +13.7
+     - 1
+     - not run
+     - not recorded
+     - not recorded
+     - every clock limit met; flat shift hold -0.5 ps at FF (miss)
+   * - eco-trial
+     - 2026-12-21
+     - top
+     - ECO on the layouts of f800968
+     - +9.2
+     - 0
+     - +19.1
+     - none
+     - 0
+     - 41,323
+     - not recorded
+     - setup margin 20 ps: two flops resized, ten nets rerouted
+   * - record-signoff
+     - 2026-12-21
+     - partition
+     - GDS, whole sign-off
+     - +7.9
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 18,070
+     - 2,844
+     - layouts of gds12; SIGNOFF PASS, recorded; ECO found nothing below its margins
+   * - record-signoff
+     - 2026-12-21
+     - top
+     - GDS, whole sign-off
+     - +26.4
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 38,203
+     - 4,787
+     - layouts of gds12; SIGNOFF PASS, recorded; read decision +28.3 ps; every measurement passes
