@@ -73,7 +73,8 @@ In the functional mode the block runs on ``core_clk``, the four receive
 clocks and ``ring_clk``, and in the shift mode on ``scan_clk`` alone. Their
 periods and sources are given in "Alvar-XDB specification", section "Levels,
 modes and clocks". The figures below come from the clock-tree report of
-"Alvar-XDB project checks", section "Clock trees", on the routed layouts, with
+"Alvar-XDB project checks", section "Clock trees", on the routed layouts of
+release 1.0, with
 each register taken midway between its early and late arrival. The limits and
 aims apply at SS.
 
@@ -88,49 +89,49 @@ aims apply at SS.
      - FF
    * - ``core_clk`` from the block pin, mean of the top's registers
      - near 600 (aim)
-     - |FIG:core_top_mean_SS|
-     - |FIG:core_top_mean_TT|
-     - |FIG:core_top_mean_FF|
+     - 549.9
+     - 392.1
+     - 302.2
    * - ``core_clk`` from the block pin, mean of each partition's registers
      -
-     - |FIG:core_slice_mean_SS|
-     - |FIG:core_slice_mean_TT|
-     - |FIG:core_slice_mean_FF|
+     - 559.1 to 560.7
+     - 398.5 to 399.5
+     - 307.4 to 308.1
    * - ``core_clk`` from the block pin, earliest register of both levels
      -
-     - |FIG:core_first_SS|
-     - |FIG:core_first_TT|
-     - |FIG:core_first_FF|
+     - 494.8
+     - 353.2
+     - 272.4
    * - ``core_clk`` from the block pin, latest register of both levels
      - 600
-     - |FIG:core_last_SS|
-     - |FIG:core_last_TT|
-     - |FIG:core_last_FF|
+     - 576.9
+     - 408.9
+     - 314.6
    * - ``rx_clk`` from the partition pin, mean
      - about 250 (aim)
-     - |FIG:rx_mean_SS|
-     - |FIG:rx_mean_TT|
-     - |FIG:rx_mean_FF|
+     - 311.9
+     - 221.3
+     - 170.1
    * - ``rx_clk`` from the partition pin, latest register
      - 350
-     - |FIG:rx_last_SS|
-     - |FIG:rx_last_TT|
-     - |FIG:rx_last_FF|
+     - 321.2
+     - 229.3
+     - 177.5
    * - ``ring_clk`` from the block pin, mean of the top's registers
      -
-     - |FIG:ring_mean_SS|
-     - |FIG:ring_mean_TT|
-     - |FIG:ring_mean_FF|
+     - 674.1
+     - 479.2
+     - 368.3
    * - ``scan_clk`` in shift from the block pin, mean of all registers
      -
-     - |FIG:scan_mean_SS|
-     - |FIG:scan_mean_TT|
-     - |FIG:scan_mean_FF|
+     - 656.8
+     - 463.9
+     - 355.5
    * - ``scan_clk`` in shift, latest less earliest register
      -
-     - |FIG:scan_spread_SS|
-     - |FIG:scan_spread_TT|
-     - |FIG:scan_spread_FF|
+     - 70.8
+     - 60.1
+     - 55.3
 
 Core clock
 ----------
@@ -153,11 +154,25 @@ hold margin on the block's outputs, and one clocked earlier loses it the
 other way round. The hand-off constraints hold the arrival of each corner as
 a number (see "Hand-off views").
 
+The mean at SS stays about 47 ps short of 600 ps. Three things set it. The
+latest register must stay under 600 ps, the read decision's registers sit
+about 53 ps ahead of the top's mean (see below), which with the top's own
+spread leaves 71 ps of the 80 ps that the top's skew may take, and each
+partition's registers span 31 ps. The partitions' registers must sit after the
+read decision's registers, which launch into them, so the latest register is a
+partition's. A partition's clock pin moves in steps of a delay buffer, about
+25 ps beside the pin. A trial build with one more delay buffer on each branch
+had its latest register at 604.9 ps (record "Clock closure of the second
+release", section "Builds").
+If the neighbouring pipelines must be clocked at 600 ps, delay the block's
+``core_clk`` ahead of its pin by the difference at each corner. The block's
+own figures from the pin are then unchanged.
+
 Two groups of ``core_clk`` sinks are clocked ahead of the tree on purpose.
 The read decision's launching registers, which are the second stages of the
 write-pointer synchronizers and the code registers beside them in
 ``u_align``, hang on a net higher up the tree and are clocked
-|FIG:early_lead| ahead of the top's mean. The read decision crosses the block
+about 53 ps at SS (37 ps at TT, 28 ps at FF) ahead of the top's mean. The read decision crosses the block
 into the partitions in one cycle, while these registers' own inputs leave most
 of the cycle unused. Each SRAM's clock pin is aimed 20 ps ahead of the mean of
 the registers that it reads from and writes to, so that the SRAM's 50 ps input
@@ -315,12 +330,12 @@ drop counts from its own M5 supply pins.
      - ``VSS``
    * - partition ``xdb_slice``
      - 1.0%
-     - |FIG:ir_slice_vdd|
-     - |FIG:ir_slice_vss|
+     - 0.11%
+     - 0.12%
    * - top ``alvar_xdb``
      - 2.0%
-     - |FIG:ir_top_vdd|
-     - |FIG:ir_top_vss|
+     - 1.54%
+     - 1.24%
 
 The two levels' drops add, and their limits make up the 3% per rail of the
 block. The drop in your M8 and M9 grid and in the bumps comes on top of
@@ -425,8 +440,8 @@ paths carry nothing while the chains shift.
 ``scan_clk`` reaches each clock tree through the test mux at its root. In each
 partition the muxes of the shorter trees take delay on their ``scan_clk``
 input until every tree shifts at the longest tree's mean. The top delays the
-``scan_clk`` inputs of its own root muxes until its registers shift at the
-partitions' mean. Every register of the block therefore shifts near one
+``scan_clk`` input of its ``core_clk`` root mux until its registers shift at
+the partitions' mean. Every register of the block therefore shifts near one
 arrival (see "Clocks"), and the 3 ns budgets count from it.
 
 .. list-table:: Scan chains
@@ -441,38 +456,38 @@ arrival (see "Clocks"), and the 3 ns budgets count from it.
    * - ``3k``
      - chain 0 of ``u_slice_k``
      - ``rx_clk_k``
-     - |FIG:scan_cells_rx|
-     - |FIG:scan_out_rx|
+     - 2,732
+     - as shifted in
    * - ``3k+1``
      - chain 1 of ``u_slice_k``
      - ``core_clk``
-     - |FIG:scan_cells_slice_core|
-     - |FIG:scan_out_slice_core|
+     - 509
+     - inverted
    * - ``3k+2``
      - chain 2 of ``u_slice_k``
      - ``ring_clk``
-     - |FIG:scan_cells_slice_ring|
-     - |FIG:scan_out_slice_ring|
+     - 515
+     - inverted
    * - 12
      - top
      - ``core_clk``
-     - |FIG:scan_cells_12|
-     - |FIG:scan_out_12|
+     - 1,584
+     - as shifted in
    * - 13
      - top
      - ``core_clk``
-     - |FIG:scan_cells_13|
-     - |FIG:scan_out_13|
+     - 1,584
+     - as shifted in
    * - 14
      - top
      - ``core_clk``
-     - |FIG:scan_cells_14|
-     - |FIG:scan_out_14|
+     - 1,582
+     - as shifted in
    * - 15
      - top
      - ``ring_clk``
-     - |FIG:scan_cells_15|
-     - |FIG:scan_out_15|
+     - 227
+     - inverted
 
 The kit's scan cells have only an inverting output (``QN``), so every cell of
 a chain inverts. A chain with an odd number of cells passes its pattern out

@@ -426,6 +426,12 @@ of its own, and the ack latency is one cycle shorter. The price is a tight
 path from the top's synchronizers through the read decision to the partition
 pins, which the budgets in "Alvar-XDB interface" bound.
 
+To give that path room, the layout clocks the second synchronizer stages and
+the code registers beside them about 55 ps ahead of the other ``core_clk``
+registers of the top. The model is unchanged by it, since the sample then comes
+earlier and never later. The first stage has that much less of the cycle to
+resolve before the second stage samples it.
+
 The tolerance rests on the 200 ps bound of the constraints and not only on the
 800 ps limit of the requirements. At an 800 ps Gray bus the same model gives
 ``EB_DEPTH - 4.56`` words (``--gray-delay 0.8``), 7 whole words at depth 12.
