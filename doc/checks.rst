@@ -152,8 +152,8 @@ them, and the current netlists have none.
 Scan results
 ------------
 
-On the layouts of commit f800968 both levels pass, and every broken copy
-fails.
+In run record-signoff, on the layouts of commit 314b0cc, both levels pass,
+and every broken copy fails.
 
 .. list-table:: Scan chains of the routed levels
    :header-rows: 1
@@ -187,12 +187,12 @@ fails.
    * - top
      - 12, 13
      - ``core_clk``
-     - 1,585 each
-     - inverted
+     - 1,584 each
+     - same
    * - top
      - 14
      - ``core_clk``
-     - 1,584
+     - 1,582
      - same
    * - top
      - 15
@@ -219,17 +219,17 @@ fails.
        shifted, and the cut stops chain 0 after 1,366 cells, so its pattern
        never comes out (1,024 bits shifted)
    * - top
-     - 20,005
+     - 20,001
      - 2,796
      - pass, every chain shifts at its traced length and parity
    * - top, broken
      -
      -
-     - both fail: the swap leaves chain 12 with 1,057 cells and 19,477 bits
-       shifted, and the cut stops chain 12 after 792 cells (18,420 bits
+     - both fail: the swap leaves chain 12 with 1,056 cells and 19,473 bits
+       shifted, and the cut stops chain 12 after 792 cells (18,417 bits
        shifted)
 
-The top holds 4,981 scan cells of its own and 3,756 in each partition. The
+The top holds 4,977 scan cells of its own and 3,756 in each partition. The
 ``rx_clk`` chains set the shift length of 2,732 cycles (27.3 us at
 100 MHz). Each partition chain passes its pattern whole through the top,
 and no chain holds cells of two clock trees.
@@ -293,8 +293,9 @@ models and must be read in the waveform.
 Reset results
 -------------
 
-On the layouts of commit f800968 both levels pass, and both broken copies
-fail on ``scan_out`` alone, with one bit unknown after every reset.
+In run record-signoff, on the layouts of commit 314b0cc, both levels pass,
+and both broken copies fail on ``scan_out`` alone, with one bit unknown
+after every reset.
 
 .. list-table:: Unknown bits after reset, routed levels
    :header-rows: 1
@@ -331,7 +332,7 @@ register that a reset clears:
        ``stages[1]``
      - ``rx_rst_n``, ``core_rst_n``, ``ring_rst_n``
    * - top 12
-     - ``u_link.u_tx.tx_slice_slot[3]``
+     - ``u_link.u_tx.tx_slice_slot[0]``
      - ``core_rst_n``
    * - top 13
      - ``u_clocks.u_core_reset.stages[1]``
@@ -409,10 +410,11 @@ report leaves out crosstalk.
 Gray bus results
 ----------------
 
-On the layouts of commit f800968, timed with both levels' ``6_final.spef``,
-every bus passes at every corner. The rows give the delay and skew in ps.
+In run record-signoff, on the layouts of commit 314b0cc and timed with both
+levels' ``6_final.spef``, every bus passes at every corner. The rows give
+the delay and skew in ps.
 
-.. list-table:: Gray pointer buses, layouts of f800968
+.. list-table:: Gray pointer buses, layouts of 314b0cc
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -423,43 +425,45 @@ every bus passes at every corner. The rows give the delay and skew in ps.
      - flat delay / skew
    * - ``u_slice_0``
      - SS
-     - 107.4 / 17.7
-     - 3.8 / 2.9
-     - 111.8 / 21.9
+     - 107.8 / 19.4
+     - 30.0 / 26.8
+     - 137.3 / 44.1
    * - ``u_slice_1``
      - SS
-     - 107.4 / 17.7
-     - 0.5 / 0.4
-     - 105.7 / 19.3
+     - 107.8 / 19.4
+     - 0.4 / 0.2
+     - 105.1 / 19.2
    * - ``u_slice_2``
      - SS
-     - 107.4 / 17.7
-     - 29.4 / 29.4
-     - 137.1 / 51.3
+     - 107.8 / 19.4
+     - 25.8 / 25.3
+     - 129.5 / 41.2
    * - ``u_slice_3``
      - SS
-     - 107.4 / 17.7
-     - 0.7 / 0.6
-     - 105.3 / 19.5
+     - 107.8 / 19.4
+     - 0.2 / 0.2
+     - 103.2 / 18.5
    * - worst bus
      - TT
-     - 73.9 / 11.8
-     - 21.4 / 21.4 (``u_slice_2``)
-     - 95.2 / 35.3 (``u_slice_2``)
+     - 73.9 / 12.4
+     - 22.9 / 19.7 (``u_slice_0``)
+     - 96.3 / 30.4 (``u_slice_0``)
    * - worst bus
      - FF
-     - 55.4 / 9.1
-     - 17.1 / 17.0 (``u_slice_2``)
-     - 71.5 / 26.4 (``u_slice_2``)
+     - 55.6 / 9.9
+     - 18.9 / 15.7 (``u_slice_0``)
+     - 72.9 / 22.7 (``u_slice_0``)
 
-The partition's pointer register, inverter and port buffer take about
-107 ps at SS. At the top most bits reach their synchronizer within 4 ps of
-the partition pin. Bit 1 of ``u_slice_2`` passes a buffer that timing
-repair placed (``rebuffer10433``) and takes 29.4 ps, which makes
-``u_slice_2`` the worst bus. It uses 17% of the delay limit and 34% of the
-skew limit. The flat delay of a bit differs from the sum of the two levels
-by a few ps, because the partition run loads each pin with the constraints'
-5 fF and the flat run with the top's real wire.
+The partition's pointer register, inverter and port buffer take about 108 ps
+at SS. At the top most bits reach their synchronizer within 6 ps of the
+partition pin. Bit 4 of ``u_slice_0`` runs about 75 um to its synchronizer
+through a buffer that timing repair placed (``rebuffer10042``) and takes
+30.0 ps, which makes ``u_slice_0`` the worst bus. Bit 4 of ``u_slice_2``
+passes a repeater of the length repair (``max_length19018``) and takes
+25.8 ps. The worst bus uses 17% of the delay limit and 29% of the skew
+limit. The flat delay of a bit differs from the sum of the two levels by a few ps,
+because the partition run loads each pin with the constraints' 5 fF and the
+flat run with the top's real wire.
 
 
 Flat timing
@@ -568,13 +572,13 @@ parasitics check fails on about 2,400 drivers.
 Flat timing results
 -------------------
 
-On the layouts of commit f800968 every net with a load is annotated. Each
-session excuses 1,079 drivers without a load (845 unused full-adder carry
-outputs and 234 unused SRAM outputs) and 4 tie cells. The check fails on
-shift-mode hold at FF. Shift-mode hold is below zero at SS too, where the
-session is judged on setup and prints hold for information.
+In run record-signoff, on the layouts of commit 314b0cc, every net with a
+load is annotated. Each session excuses 1,074 drivers without a load (840
+unused full-adder carry outputs and 234 unused SRAM outputs) and 4 tie
+cells. Every judged check passes, and so does every check that a session
+prints for information.
 
-.. list-table:: Flat timing, layouts of f800968, in ps
+.. list-table:: Flat timing, layouts of 314b0cc, in ps
    :header-rows: 1
    :widths: 12 10 16 16 14 14 18
 
@@ -587,65 +591,65 @@ session is judged on setup and prints hold for information.
      - result
    * - func
      - SS
-     - 16.2
+     - 18.8
      - 0
-     - 35.0
+     - 20.2
      - 0
      - setup passes
    * - func
      - FF
-     - 111.5
+     - 110.9
      - 0
-     - 12.3
+     - 12.5
      - 0
      - hold passes
    * - shift
      - SS
-     - 5,316.4
+     - 5,532.6
      - 0
-     - -4.9
-     - -23.2
+     - 20.2
+     - 0
      - setup passes
    * - shift
      - FF
-     - 6,168.5
+     - 6,265.3
      - 0
-     - -21.2
-     - -848.7
-     - hold fails
+     - 5.3
+     - 0
+     - hold passes
 
 The worst functional setup path runs from the input ``ingress_ready`` to
-``u_rxbuf.backing_count[1]`` (16.2 ps). Through a partition pin the worst
-runs from ``sync_out[1]`` of the pointer synchronizer of ``u_slice_0`` in
-``u_align`` to ``skip_ok`` in ``u_slice_3/u_rx_check`` (23.7 ps).
-Functional hold keeps 12.3 ps at FF, on a scan input between two
-elastic-buffer entries inside each partition, and 15.2 ps through a
-partition pin, on ``ring_in_data[4]`` into the override registers of
-``u_slice_0``.
+``u_rxbuf.read_go`` (18.8 ps). Through a partition pin the worst runs from
+bit 4 of the Gray write pointer in ``u_slice_0`` to its first synchronizer
+stage (33.6 ps), and the read decision from ``sync_out[1]`` of the first
+pointer synchronizer in ``u_align`` to the clock-gate enables of
+``u_slice_3/u_rx_check`` keeps 43.2 ps. Functional hold keeps 12.5 ps at
+FF, on a scan input between two elastic-buffer entries inside
+``u_slice_1``, and 22.7 ps through a partition pin, on ``ring_in_addr[6]``
+into the ring node of ``u_slice_0``.
 
-Shift-mode hold misses on the top's outputs by 21.2 ps at FF and by 4.9 ps
-at SS. At FF 176 outputs fail (174 bits of ``ingress_data``,
-``egress_ready`` and ``ingress_valid``, TNS -848.7 ps), and at SS 9 outputs
-(8 bits of ``ingress_data`` and ``egress_ready``). The report keeps only
-the 20 worst paths, so these counts come from a repeat of each session that
-lists every failing end, with the same WNS and TNS. The cause is the
-output budget, which counts from the mean ``scan_clk`` arrival. In the flat
-run that mean takes in the partitions' registers, and its reference
-register (``u_slice_3/u_rx_check.g_pair[4].u_bank.q[13]``) sees
-``scan_clk`` at 362.0 ps at FF, while the top's registers launch at about
-278 ps (``u_egress.egress_ready`` at 278.4 ps). The top's own sign-off
-counts the budget from its own registers and passes. The miss stands in
-``signoff/pending`` under ``flat_timing``, and balancing ``scan_clk``
-across the levels is the next step.
+Shift-mode hold passes on the top's outputs with 5.3 ps at FF, on
+``egress_ready``. At SS the worst shift-mode hold path is the worst
+functional one at SS, between two registers of ``u_rxbuf`` (20.2 ps), and
+the worst output keeps 36.3 ps (``ingress_data[22]``). The output
+budget counts from the mean ``scan_clk`` arrival over both levels, which
+the reference register (``u_slice_3/u_eb_store.g_entry[2].stored[100]``)
+sees at 385.7 ps at FF. The top's registers shift after the
+partitions' mean (see "Clock tree results"), so ``u_egress.egress_ready``
+launches at 331.2 ps and its output reaches the pin at 396.2 ps, after the
+required 390.9 ps.
 
-Over both levels ``core_clk`` reaches the registers from 529.5 to 574.7 ps
-at SS (skew 45.2 ps) and from 280.8 to 315.5 ps at FF (skew 34.8 ps), so
-insertion and skew pass, and the latest register is 25.3 ps under the
+Over both levels ``core_clk`` reaches the registers from 494.8 to 576.9 ps
+at SS (skew 82.1 ps) and from 272.4 to 314.6 ps at FF (skew 42.2 ps), so
+insertion and skew pass, and the latest register is 23.1 ps under the
 600 ps limit. "Clock tree results" gives the figures by level.
 
-Because the report failed, ``make flat-timing`` stopped before its second
-run, so the case without the pointer nets was not repeated on these
-layouts. Crosstalk is left out.
+The second run of ``make flat-timing``, without the partition's nets of
+``u_eb_store.wr_ptr_gray[0]$_DFFE_PP_/QN`` and ``eb_wr_ptr_gray[1]``,
+fails as it must with exit code 1. The pin check finds no net for
+``eb_wr_ptr_gray[1]`` in the partition's file, and the func SS session
+finds the pointer register's output in each of the four partitions with a
+load but no parasitics. Crosstalk is left out.
 
 
 Idle power
@@ -714,7 +718,7 @@ that OpenROAD loses the partition's piece of such a net (see "Flat
 timing"), so the power leaves out the wire of the nets that partition
 outputs drive and the partition's piece of the nets into the partitions.
 The two simulations take about two minutes and the two power sessions about
-ten, in about 5 GB of memory. The workload's dump takes 2.2 GB of disk.
+ten, in about 5 GB of memory. The workload's dump takes about 2.1 GB of disk.
 
 ``make idle-power-slice`` (``--level partition``) measures one partition
 alone. It runs the top's RTL with ``u_slice_0`` taken from the routed
@@ -723,11 +727,11 @@ netlist.
 Idle power results
 ------------------
 
-On the layouts of commit f800968 the testbench passed both runs on the
-routed netlists (seed 1), and every one of the 118,010 drivers took its
-activity from the dump in both windows. The parasitics left out 4,028 pins
-on nets that cross a partition pin and 1,083 outputs without a load, and no
-other pin.
+In run record-signoff, on the layouts of commit 314b0cc, the testbench
+passed both runs on the routed netlists (seed 1), and every one of the
+115,283 drivers took its activity from the dump in both windows. The
+parasitics left out 3,706 pins on nets that cross a partition pin and 1,078
+outputs without a load, and no other pin.
 
 .. list-table:: Standard-cell power of the routed block, TT, in mW
    :header-rows: 1
@@ -741,45 +745,45 @@ other pin.
      - share of idle
    * - top
      - clock tree
-     - 3.34
-     - 1.16
-     - 34.7%
-     - 12.0%
+     - 3.39
+     - 1.11
+     - 32.7%
+     - 11.4%
    * - top
      - other cells
-     - 20.02
-     - 1.27
-     - 6.4%
-     - 13.1%
+     - 19.04
+     - 1.31
+     - 6.9%
+     - 13.4%
    * - four partitions
      - clock tree
-     - 4.82
-     - 2.56
-     - 53.1%
-     - 26.4%
+     - 4.92
+     - 2.55
+     - 51.8%
+     - 26.2%
    * - four partitions
      - other cells
-     - 25.09
-     - 4.70
-     - 18.7%
-     - 48.5%
+     - 25.25
+     - 4.78
+     - 18.9%
+     - 49.1%
    * - block
      - all
-     - 53.27
-     - 9.70
-     - 18.2%
+     - 52.60
+     - 9.75
+     - 18.5%
      - 100%
 
 The windows are 3,114 to 11,306 ns for the workload and 2,441 to 5,613 ns
-for the idle run. The idle run takes 18.2% of the workload's standard-cell
-power, so the check passes with 1.8 points to spare. The SRAM macros, left
-out, took 33.93 mW in the workload window and 23.06 mW in the idle one.
-Each partition takes about 1.82 mW when idle. Under the workload
-``u_slice_0`` takes 7.18 mW and the others 7.58 mW, because slice 0 carries
-the header and only 96 bits of metadata.
+for the idle run. The idle run takes 18.5% of the workload's standard-cell
+power (9.748 of 52.600 mW), so the check passes with 1.5 points to spare.
+The SRAM macros, left out, took 33.93 mW in the workload window and
+23.06 mW in the idle one. Each partition takes about 1.83 mW when idle.
+Under the workload ``u_slice_0`` takes 7.24 mW and the others 7.65 mW,
+because slice 0 carries the header and only 96 bits of metadata.
 
 The four partitions idle at 24.3% of their own workload power. The block
-passes because the top's own cells other than its clock tree fall to 6.4%
+passes because the top's own cells other than its clock tree fall to 6.9%
 of their workload power, since the root gates stop its metadata branches.
 ``make idle-power-slice`` was not run on these layouts. The largest idle
 units are:
@@ -793,25 +797,25 @@ units are:
      - idle
      - share of idle
    * - ``rx_clk`` trees of the four partitions
-     - 3.24
-     - 1.76
-     - 18.2%
+     - 3.40
+     - 1.81
+     - 18.6%
    * - elastic-buffer entries (``u_eb_store.g_entry[*]``), four partitions
      - 4.42
-     - 1.14
-     - 11.8%
+     - 1.18
+     - 12.1%
    * - the top's ``core_clk`` tree
-     - 3.27
-     - 1.10
-     - 11.3%
+     - 3.33
+     - 1.06
+     - 10.8%
    * - ``core_clk`` trees of the four partitions
-     - 1.49
-     - 0.71
-     - 7.3%
+     - 1.43
+     - 0.65
+     - 6.7%
    * - transmit pin registers (``u_tx_path.g_pins[*].u_bank``), four partitions
-     - 3.00
-     - 0.50
-     - 5.1%
+     - 3.01
+     - 0.49
+     - 5.0%
 
 The receive clocks never stop. The elastic buffer loads one whole 128-bit
 entry on every ``rx_clk`` edge, whatever it holds, because the stored CRC
@@ -847,12 +851,12 @@ figures:
      - at least 1,023
      - 1,023
 
-The figures are from the layouts of commit f800968, seed 1, and the
-workload run of ``idle_power.py`` printed the same three. The check fails
-on any testbench error and on a missing or failing figure. The cells run
-without delays, so the figure counts the cycles of the routed logic, and
-the sign-off timing covers whether each cycle is met. The run takes about
-half a minute.
+The figures are from run record-signoff on the layouts of commit 314b0cc,
+seed 1, and the workload run of ``idle_power.py`` printed the same three.
+The check fails on any testbench error and on a missing or failing figure.
+The cells run without delays, so the figure counts the cycles of the routed
+logic, and the sign-off timing covers whether each cycle is met. The run
+takes about half a minute.
 
 
 Threshold mix
@@ -934,47 +938,52 @@ on the flat hierarchy at SS. It sets the first cell behind
 Clock tree results
 ------------------
 
-On the layouts of commit f800968 all 78 items pass. The tables are at SS,
-in ps.
+In run record-signoff, on the layouts of commit 314b0cc, all 78 items
+pass. The tables are at SS, in ps.
 
 .. table:: ``rx_clk`` from the partition pin
 
-   ============================  =========  ========  =====  ======  =====  ================
-   run                           registers  earliest  mean   latest  skew   capture off mean
-   ============================  =========  ========  =====  ======  =====  ================
-   partition                     2,732      279.4     295.4  303.7   24.3   2.8
-   flat, each ``u_slice_k``      2,732      278.6     294.7  303.0   24.3   2.8
-   ============================  =========  ========  =====  ======  =====  ================
+   ============================  =========  ==============  ==============  ==============  =====  ================
+   run                           registers  earliest        mean            latest          skew   capture off mean
+   ============================  =========  ==============  ==============  ==============  =====  ================
+   partition                     2,732      294.2           311.9           321.2           27.0   6.7
+   flat, each ``u_slice_k``      2,732      293.4 to 293.5  311.1 to 311.2  320.4 to 320.5  27.0   6.7
+   ============================  =========  ==============  ==============  ==============  =====  ================
 
-The mean lies about 45 ps above the clock plan's aim of 250 ps and leaves
-47 ps to the limit. At FF the flat trees run from 152.6 to 165.9 ps.
+The mean lies about 62 ps above the clock plan's aim of 250 ps, and the
+latest register is 28.8 ps under the limit. At FF the flat trees run from
+160.1 to 177.1 ps.
 
 .. table:: ``core_clk`` from the block pin
 
    ================================  =========  ==============  ==============  ==============  =====
    registers of                      registers  earliest        mean            latest          skew
    ================================  =========  ==============  ==============  ==============  =====
-   top                               4,754      529.5           550.7           564.4           34.9
-   each partition, flat              509        556.5 to 559.9  565.3 to 568.7  571.3 to 574.7  14.8
-   both levels, flat                 6,790      529.5           555.6           574.7           45.2
-   partition alone, from its pin     509        253.0           261.8           267.8           14.8
+   top                               4,750      494.8           549.9           565.6           70.8
+   each partition, flat              509        544.0 to 545.6  559.1 to 560.7  575.4 to 576.9  31.4
+   both levels, flat                 6,786      494.8           552.8           576.9           82.1
+   partition alone, from its pin     509        262.9           278.0           294.3           31.4
    ================================  =========  ==============  ==============  ==============  =====
 
-The skew across the hierarchy is 37.2 ps at TT and 34.8 ps at FF. The
-mean of 555.6 ps is about 44 ps short of the 600 ps that matches the
-neighbouring pipelines. The top drives the partitions' ``core_clk`` pins at
-304.3 to 307.5 ps. Through the views, the top run puts each partition's
-registers at 556.3 to 559.7 ps on average, about 9 ps earlier than the
-flat run.
+The top's earliest registers are the 60 that launch the read decision,
+which are clocked early on purpose, at a mean of 496.7 ps, about 53 ps
+ahead of the top's mean. Without them the top's registers span 537.6 to
+565.6 ps. The skew across the hierarchy is 55.7 ps at TT and 42.2 ps at
+FF. The mean of 552.8 ps is about 47 ps short of the 600 ps that matches
+the neighbouring pipelines. "Alvar-XDB chip integration", section "Core
+clock", says why.
+The top drives the partitions' ``core_clk`` pins at 283.4 to 284.5 ps.
+Through the views, the top run puts each partition's registers at 553.9 to
+555.5 ps on average, about 5 ps earlier than the flat run.
 
 .. table:: ``ring_clk`` from the block pin
 
    ================================  =========  ========  =====  ======  =====
    registers of                      registers  earliest  mean   latest  skew
    ================================  =========  ========  =====  ======  =====
-   top                               227        620.3     628.6  630.6   10.4
-   partitions, flat                  2,060      614.3     622.3  630.2   16.0
-   both levels, flat                 2,287      614.3     622.9  630.6   16.4
+   top                               227        661.6     674.1  679.0   17.3
+   partitions, flat                  2,060      656.6     675.0  683.6   27.0
+   both levels, flat                 2,287      656.6     674.9  683.6   27.0
    ================================  =========  ========  =====  ======  =====
 
 .. table:: ``scan_clk`` from the block pin, shift mode, flat
@@ -982,29 +991,34 @@ flat run.
    ================================  =========  ========  =====  ======  =====
    registers of                      registers  earliest  mean   latest  skew
    ================================  =========  ========  =====  ======  =====
-   top, ``core_clk`` tree            4,754      562.5     583.7  597.4   34.9
-   top, ``ring_clk`` tree            227        619.9     628.2  630.3   10.4
-   partitions, ``core_clk`` trees    2,036      590.9     606.6  619.1   28.1
-   partitions, ``ring_clk`` trees    2,060      581.0     594.5  607.4   26.4
-   partitions, ``rx_clk`` trees      10,928     630.9     653.7  668.5   37.7
-   all                               20,005     562.5     625.9  668.5   106.0
+   top, ``core_clk`` tree            4,750      615.3     670.4  686.1   70.8
+   top, ``ring_clk`` tree            227        659.8     672.2  677.1   17.3
+   partitions, ``core_clk`` trees    2,036      630.3     650.9  673.2   42.9
+   partitions, ``ring_clk`` trees    2,060      639.9     662.0  673.7   33.8
+   partitions, ``rx_clk`` trees      10,928     627.4     650.6  666.0   38.6
+   all                               20,001     615.3     656.8  686.1   70.8
    ================================  =========  ========  =====  ======  =====
 
-Every register has a rising ``scan_clk`` arrival. The partitions' ``rx_clk``
-trees shift about 70 ps after the top's ``core_clk`` tree (42 ps at FF), so
-a chain that passes between them needs its lock-up latch. The same spread
-moves the flat mean against which the top's outputs miss shift-mode hold
-(see "Flat timing results").
+Every register has a rising ``scan_clk`` arrival. In the shift mode each
+partition balances its own three trees, which its run alone puts at means
+of 342.1 to 353.5 ps from its pin. The top delays the ``scan_clk`` input of
+its ``core_clk`` root mux until its registers reach the partitions' mean
+plus an offset. The top's ``core_clk`` tree therefore shifts about 20 ps
+after the partitions' ``rx_clk`` trees at SS (8 ps at FF), which gives the
+top's outputs their shift-mode hold margin (see "Flat timing results").
+The spread over all registers is that of the top's ``core_clk`` tree
+alone, whose earliest registers are again the read decision's.
 
-The SRAM clock pins sit from 9.7 ps before to 19.5 ps after the mean of
-their neighbouring registers at SS, and from 8.5 ps before to 12.2 ps after
-at FF. The partition holds 1,084 cells named ``hold`` and 231 other
-``HB*`` cells among its 17,971, and the top 8,455 and 28 among its own
-41,323, which makes 13,743 hold repair cells among the 113,207 of the whole
-block.
+The flow aims each SRAM clock pin 20 ps ahead of the mean of its
+registers. On the routed top the report puts the pins from 28.6 ps before
+to 17.5 ps after the mean of their neighbouring registers at SS, and from
+20.2 ps before to 6.0 ps after at FF. The partition holds 1,216 cells named
+``hold`` and 22 other ``HB*`` cells among its 18,070, and the top 8,101 and
+21 among its own 38,203, which makes 13,074 hold repair cells among the
+110,483 of the whole block.
 
-The case run puts the latest ``core_clk`` register at 681.6 ps with
-152.1 ps of skew across the hierarchy, fails on both and exits with code 1.
+The case run puts the latest ``core_clk`` register at 698.2 ps with
+203.4 ps of skew across the hierarchy, fails on both and exits with code 1.
 
 
 Hold repair cells
@@ -1013,33 +1027,37 @@ Hold repair cells
 ``make hold-report`` traces the top's hold repair cells to the endpoints
 that they delay. A cell counts when the repair named it (``hold*``,
 ``scan_entry_delay*``) or when its master is one of the kit's delay cells
-(``HB*``). The cells behind one driver form a tree, and the script times
-the worst path through the head of each tree to each endpoint behind it,
-in both modes at the slow and fast corners. The endpoint's slack less the
-delay through the tree is its slack without the cells. Each cell is then
-counted in the class of the tightest endpoint behind it: SRAM inputs by pin
-group, partition inputs by pin group, output ports, register ``D`` pins
-(from ports or from registers), register ``SI`` pins, and endpoints timed in
-the shift mode alone. The report gives each class its cells and endpoints,
-the stage that placed them, the capture less launch clock arrival and the
-setup slack of the same endpoints, and how many cells an earlier capture
-clock (or a lower margin) by 10, 20 and 30 ps would free. The report judges
-no limit. It fails when a session cannot be read, on any line it does not
-parse, and when an endpoint behind a hold cell has no hold check in any
-session. The second run of the target disables the delay cells with
-``tests/cases/hold_cells_cut.tcl`` and must fail with exit code 2.
+(``HB*``). Delay cells that the clock scripts place in the trees, whose
+names hold ``clock``, ``scan_root`` or ``scan_tree``, are left out, because
+they lead to register clock pins. The cells behind one driver form a tree,
+and the script times the worst path through the head of each tree to each
+endpoint behind it, in both modes at the slow and fast corners. The
+endpoint's slack less the delay through the tree is its slack without the
+cells. Each cell is then counted in the class of the tightest endpoint
+behind it: SRAM inputs by pin group, partition inputs by pin group, output
+ports, register ``D`` pins (from ports or from registers), register ``SI``
+pins, and endpoints timed in the shift mode alone. The report gives each
+class its cells and endpoints, the stage that placed them, the capture less
+launch clock arrival and the setup slack of the same endpoints, and how many
+cells an earlier capture clock (or a lower margin) by 10, 20 and 30 ps would
+free. The report judges no limit. It fails when a session cannot be read, on
+any line it does not parse, and when an endpoint behind a hold cell has no
+hold check in any session. The second run of the target disables the delay
+cells with ``tests/cases/hold_cells_cut.tcl`` and must fail with exit
+code 2.
 
 
 Results on the routed levels
 ============================
 
-Every result in this document comes from the layouts of commit f800968,
-which ``make gds`` built on 2026-12-20. The partition was routed at
-22:30 UTC and is unchanged since commit 4e9a067, and the top was routed at
-23:33 UTC over it. Both levels give SIGNOFF PASS on these layouts. The
-checks ran on them between 23:36 and 23:50 UTC.
+Every result in this document comes from run record-signoff, a whole
+``make signoff`` on the layouts that ``make gds`` built at commit 314b0cc
+on 2026-12-21. The partition's GDS was written at 04:12 UTC and the top's
+at 04:15 UTC. The run checked the scan chains and resets of each level and
+gave SIGNOFF PASS at both, and then ran ``make -k measurements`` on the
+same layouts. The checks ran between 04:17 and 05:09 UTC.
 
-.. list-table:: Project checks on the layouts of f800968
+.. list-table:: Project checks on the layouts of 314b0cc
    :header-rows: 1
    :widths: 24 16 60
 
@@ -1048,20 +1066,21 @@ checks ran on them between 23:36 and 23:50 UTC.
      - figure
    * - ``make scan-check``
      - pass
-     - 16 chains and 20,005 scan cells shift, and every broken copy fails
+     - 16 chains and 20,001 scan cells shift, and every broken copy fails
    * - ``make xcheck``
      - pass
      - no control output unknown after any reset
    * - ``make gray-report``
      - pass
-     - worst bus ``u_slice_2``, 137.1 ps and 51.3 ps of skew flat at SS
+     - worst bus ``u_slice_0``, 137.3 ps and 44.1 ps of skew flat at SS
    * - ``make flat-timing``
-     - fail
-     - shift-mode hold -21.2 ps at FF and -4.9 ps at SS on the top's
-       outputs, while functional setup (+16.2 ps) and hold (+12.3 ps) pass
+     - pass
+     - functional setup +18.8 ps at SS and hold +12.5 ps at FF, shift-mode
+       hold +5.3 ps at FF, and the case without the pointer nets fails as it
+       must
    * - ``make idle-power``
      - pass
-     - 18.2% of the workload's standard-cell power
+     - 18.5% of the workload's standard-cell power
    * - ``make ack-latency``
      - pass
      - 13 cycles, 1,023 flits per 1,024 cycles each way
@@ -1071,9 +1090,22 @@ checks ran on them between 23:36 and 23:50 UTC.
    * - ``make clock-report``
      - pass
      - 78 items pass, and the late-branch case fails as it must
+   * - ``make hold-report``
+     - fail, then pass on a second run
+     - 8,121 hold repair cells at the top in 5,898 trees, and the case
+       without delay cells fails as it must
    * - ``make idle-power-slice``
      - not run
      -
+
+``make hold-report`` failed in the recorded run with exit code 2, which
+stopped ``make signoff`` at its end. The report followed the kit's delay
+cells that trim the clock roots (``scan_root_delay18030`` among them) into
+register clock pins, which have no hold check, and counted 4,766 endpoints
+without one. Once the report left the clock trees' delay cells out (commit
+6680ed4), the target was run again alone on the same layouts at 05:10 UTC.
+It passed, and its case run failed with exit code 2 as it must. Every
+other target passed in the recorded run itself.
 
 .. list-table:: Threshold mix
    :header-rows: 1
@@ -1086,15 +1118,15 @@ checks ran on them between 23:36 and 23:50 UTC.
      - SLVT
      - result
    * - partition
-     - 17,971
-     - 14,699
-     - 3,272
+     - 18,070
+     - 14,963
+     - 3,107
      - 0
      - pass, 0% SLVT
    * - top
-     - 41,323
-     - 35,786
-     - 5,537
+     - 38,203
+     - 32,459
+     - 5,744
      - 0
      - pass, 0% SLVT
 

@@ -61,7 +61,7 @@ are described in "Alvar-XDB project checks".
        (``ERROR the link needed 2 trainings to come up after a module delay
        step``, see D3); ``tests/xcheck`` (every control output known after
        each reset alone: pass on the routed partition, 10 outputs, and the
-       routed top, 7 outputs, layouts of ``f800968``)
+       routed top, 7 outputs, layouts of ``314b0cc``)
    * - R4
      - After a core reset of one end the partner NAKs every TRAIN frame and
        never trains. If forced up, the fresh end takes 512 credits into a
@@ -115,8 +115,8 @@ are described in "Alvar-XDB project checks".
        stay ungated. The root gates cover metadata only, with enables from
        each branch's own work, registered a cycle ahead.
      - idle (only IDLE and SKIP after a burst, non-zero acks, SKIP spacing);
-       credits; ``flow/reports/idle_power.py`` on the routed block: 18.2% of
-       the workload's standard-cell power (layouts of ``f800968``)
+       credits; ``flow/reports/idle_power.py`` on the routed block: 18.5% of
+       the workload's standard-cell power (layouts of ``314b0cc``)
    * - R9
      - If the PHY captured on the PLL edge at its own pin, transmit data from
        registers at 600 ps of insertion would miss the 350 ps budget by about
@@ -135,7 +135,7 @@ are described in "Alvar-XDB project checks".
        "Levels, modes and clocks".
      - sign-off crossing check at both levels (pass);
        ``flow/reports/gray_buses.py`` per bus at SS, TT and FF on the routed
-       design (pass, layouts of ``f800968``)
+       design (pass, layouts of ``314b0cc``)
    * - R11
      - The SRAM's read data lasts one cycle, so a registered
        ``ingress_ready`` needs three output entries, and a re-read keeps a
@@ -174,18 +174,20 @@ are described in "Alvar-XDB project checks".
        no lock-up latch.
      - ``tests/scan`` (trace and shift of every chain, one tree per chain,
        on both routed levels); sign-off shift-mode hold at SS and FF at both
-       levels (pass); flat shift-mode hold misses on the top's outputs, see
-       ``signoff/pending``
+       levels (pass); ``flow/reports/flat_timing.py``, shift-mode hold over
+       both levels at FF, +5.3 ps on the top's outputs with the ``scan_clk``
+       trees balanced (pass, layouts of ``314b0cc``)
    * - R16
      - The typical-only SRAM view keeps 50 ps of hold at FF, so each of the
        12 x 138 SRAM inputs may need hold buffers, 5,000 to 8,000 cells.
      - medium
-     - Each SRAM's clock is balanced with its own registers, and the hold
-       buffer count is recorded with the cell count.
-     - ``flow/reports/clock_tree.py`` on the layouts of ``f800968``: SRAM
-       clock pins -9.7 to +19.5 ps from their registers' mean at SS, 8,455
-       hold buffers at the top and 1,084 in each partition; sign-off hold at
-       FF at the top, which passes
+     - Each SRAM's clock is aimed 20 ps ahead of the mean of its own
+       registers, and the hold buffer count is recorded with the cell count.
+     - ``flow/reports/clock_tree.py`` on the layouts of ``314b0cc``: SRAM
+       clock pins -28.6 to +17.5 ps from their registers' mean at SS, 8,101
+       hold buffers at the top and 1,216 in each partition;
+       ``flow/reports/hold_cells.py``, 1,939 of the top's hold cells at SRAM
+       inputs; sign-off hold at FF at the top, which passes
    * - R17
      - SRAM pairs on a 102.5 um pitch leave rows under 14 um, which get no
        taps, and port-buffer rows can fall inside a macro halo.
@@ -201,8 +203,8 @@ are described in "Alvar-XDB project checks".
      - 250 ps is the mean of the whole tree, and the capture registers sit
        within 50 ps of it.
      - sign-off clock check at the partition (pass);
-       ``flow/reports/clock_tree.py`` puts the capture registers 2.8 ps from
-       the tree's mean at SS
+       ``flow/reports/clock_tree.py`` puts the capture registers 6.7 ps from
+       the tree's mean at SS (layouts of ``314b0cc``)
    * - R19
      - 58% before the scan swap reads about 62% after it, and sign-off's own
        figure counts partitions and SRAMs.
@@ -277,8 +279,9 @@ are described in "Alvar-XDB project checks".
      - ``model/eb_cycle_model.py`` (PASS, and FAIL with
        ``--registered-address``); ``tests/eb``, 90 of 90 pass, 30 of 90 fail
        at ``EB_DEPTH - 3``, 90 of 90 fail with a read rule that follows the
-       earliest module; timing of ``eb_rd_*`` on the routed top: 4 ends miss
-       setup by up to 22.5 ps in the top's sign-off, open
+       earliest module; timing of ``eb_rd_*`` on the routed top, with the
+       launching registers clocked about 53 ps early at SS: +28.3 ps of
+       setup in the top's sign-off (pass, layouts of ``314b0cc``)
    * - D2
      - Depth 12. A 32-slot training frame is not a whole number of the 24
        pointer states, so two partitions that find markers of different
