@@ -391,4 +391,4 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 0
      - 38,203
      - 4,787
-     - layouts of gds12; SIGNOFF PASS, recorded; read decision +28.3 ps; every measurement passes
+     - layouts of gds12; SIGNOFF PASS, recorded; read decision +28.3 ps; every measurement passes but the hold-cell report, which followed the clock trees' delay cells and passed on the same layouts after 6680ed4
