@@ -580,7 +580,16 @@ Note that a file of plain numbers cannot give the credit that the timer
 allows for clock path shared between a launching register and the register
 that a budget counts from. The hand-off files therefore match sign-off at
 every input, and are more pessimistic at some outputs, by up to the
-difference between the late and early arrival at that register.
+difference between the late and early arrival at that register. In the files
+of release 1.0 the top's shift-mode outputs read -5.2 ps of hold at FF
+alone, where sign-off gives +14.5 ps.
+
+The read-back of release 1.0 missed on the partition's three shift-mode
+files. The hand-off session chose another reference register for the mean
+``scan_clk`` arrival than sign-off did, and read 7 to 9 ps less hold
+(2.67 ps against 11.83 ps at FF). Those three files are therefore written
+against a slightly different mean from the one that sign-off used, and err on
+the side of less hold.
 
 The timing models of the block are written with one corner loaded and
 without the port driving cells (``TIMING_VIEW=1``, see "Constraints"). They

@@ -392,3 +392,15 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 38,203
      - 4,787
      - layouts of gds12; SIGNOFF PASS, recorded; read decision +28.3 ps; every measurement passes but the hold-cell report, which followed the clock trees' delay cells and passed on the same layouts after 6680ed4
+   * - release-1.0
+     - 2026-12-21
+     - both
+     - make signoff and make handoff from a clean clone
+     - +7.9 partition, +26.4 top
+     - 0
+     - +9.1 partition, +14.5 top
+     - 0
+     - 0
+     - 110,483
+     - 16,162
+     - clean clone of 8f49928, 63 minutes on 8 threads; same DEF files as record-signoff; SIGNOFF PASS at both levels with the record check; every project check passes; make handoff misses 3 of 12 read-backs (pending)
