@@ -55,14 +55,34 @@ define handoff_session
 	@grep -q "^handoff: done" $(2) || (tail -20 $(2); false)
 endef
 
+# Read hand-off files back in sign-off's own timer, with the cell libraries that sign-off read
+# The kit's clock-gate cells condition their clock arc on the enables. With the enable held by case
+# analysis in the shift mode, OpenSTA then passes no rising edge to the registers behind the gates and
+# leaves them untimed. Sign-off reads copies without that condition, which its run folder keeps.
+# The router's timer counts an output's hold from the late arrival at its reference register, where
+# sign-off counts it from the early one, so the router cannot reproduce sign-off's figures.
+HANDOFF_TIMER ?= openroad
+signed_libs = $(foreach lib,$(call level_libs,$(1),$(2)),$(or $(wildcard $(SIGNED)/$(1)/liberty$(lib)),$(lib)))
+readback_env = $(call handoff_env,$(1),$(2)) XDB_HANDOFF_LIBS="$(strip $(call signed_libs,$(1),$(2)))"
+define readback_session
+	@mkdir -p $(dir $(2))
+	@echo "handoff: $(notdir $(1)) on $(strip $(3)) $(strip $(4)) in $(HANDOFF_TIMER), log $(2)"
+	@$(call readback_env,$(strip $(3)),$(strip $(4))) $(5) $(HANDOFF_TIMER) -exit -no_init -no_splash -threads $(NUM_CORES) $(1) \
+	  > $(2) 2>&1 || (tail -20 $(2); false)
+	@grep "^handoff: " $(2)
+	@grep -q "^handoff: done" $(2) || (tail -20 $(2); false)
+endef
+
 # Every hand-off view, read back, with its manifest
 # The folder is written afresh from the routed layouts and the sign-off runs, so nothing in it is older
 # than they are.
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call flow_results,$(level))/6_final.odb \
   $(call flow_results,$(level))/6_final.def $(call flow_results,$(level))/6_final.gds \
   $(SIGNED)/$(level)/report.json $(SIGNED)/$(level)/layout/final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNED)/$(level)/parasitics/$(corner).spef)) \
-  $(HANDOFF_VIEWS)/xdb_slice.lef $(foreach word,$(HANDOFF_WORDS),$(HANDOFF_VIEWS)/xdb_slice_$(word).lib views/xdb_phy_$(word).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNED)/$(level)/parasitics/$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(SIGNED)/$(level)/timing/$(mode)/$(corner)/effective.sdc))) \
+  $(HANDOFF_VIEWS)/xdb_slice.lef $(HANDOFF_VIEWS)/xdb_slice_latency.tcl \
+  $(foreach word,$(HANDOFF_WORDS),$(HANDOFF_VIEWS)/xdb_slice_$(word).lib views/xdb_phy_$(word).lib)
 handoff:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 	  test -s $$file || { echo "handoff: missing $$file, which make signoff writes"; missing=1; }; \
@@ -80,7 +100,7 @@ HANDOFF_FILES = $(HANDOFF)/gds/alvar_xdb.gds \
     $(HANDOFF)/lib/xdb_phy_$(word).lib) \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/pins/$(level)_pins.csv \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
-  $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF)/sdc/$(item).sdc) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/constraints_$(level)_$(mode).published)) \
   $(HANDOFF)/reports/gray_buses.rpt
 handoff-files: $(HANDOFF_FILES)
 
@@ -141,21 +161,33 @@ $(HANDOFF)/lib/alvar_xdb_%.lib: $(call level_files,alvar_xdb,SS) $(call level_fi
 	  $(call word_corner,$*),TIMING_VIEW=1 XDB_HANDOFF_SDC=$(XDB_ROOT)/flow/constraints/alvar_xdb_func.sdc \
 	  XDB_HANDOFF_LIBRARY=alvar_xdb_$* XDB_HANDOFF_OUT=$@)
 
-# Constraints of each level, mode and corner, with the mean clock arrivals written as numbers
+# Constraints of each level and mode, with sign-off's reference registers named
+# The port budgets count from a register near the mean clock arrival, which sign-off picks in each of
+# its sessions, one a mode and corner. Each corner's session here reads the committed constraints with
+# the registers that sign-off named in the constraints it wrote, and writes them out. A mode gets one
+# file where all three corners agree and one a corner otherwise.
 define handoff_constraints
-$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: flow/constraints/$(1)_$(2).sdc $(call level_files,$(1),$(3))
+$(HANDOFF_LOGS)/constraints_$(1)_$(2)_$(3).body.sdc: flow/constraints/$(1)_$(2).sdc $(call level_files,$(1),$(3)) \
+  $(SIGNED)/$(1)/timing/$(2)/$(3)/effective.sdc
 	@mkdir -p $$(@D)
 	$$(call handoff_session,$(XDB_ROOT)/flow/handoff/constraints.tcl,$(HANDOFF_LOGS)/constraints_$(1)_$(2)_$(3).log,$(1),$(3),\
-	  XDB_HANDOFF_SDC=$(XDB_ROOT)/flow/constraints/$(1)_$(2).sdc XDB_HANDOFF_OUT=$$@ \
-	  XDB_HANDOFF_RECORD=$(HANDOFF_LOGS)/constraints_$(1)_$(2)_$(3) \
-	  XDB_HANDOFF_HEADER="$(1) $(2) constraints at $(3) from commit $(HANDOFF_COMMIT) ($(HANDOFF_TREE)) and the $$(call layout_stamp,$(1))")
+	  XDB_HANDOFF_SDC=$(XDB_ROOT)/flow/constraints/$(1)_$(2).sdc \
+	  XDB_HANDOFF_SIGNED_SDC=$(SIGNED)/$(1)/timing/$(2)/$(3)/effective.sdc \
+	  XDB_HANDOFF_RECORD=$(HANDOFF_LOGS)/constraints_$(1)_$(2)_$(3) XDB_SLICE_LATENCY=$(HANDOFF_VIEWS)/xdb_slice_latency.tcl)
 
-$(HANDOFF_LOGS)/readback_$(1)_$(2)_$(3).slack: $(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc
-	$$(call handoff_session,$(XDB_ROOT)/flow/handoff/readback.tcl,$(HANDOFF_LOGS)/readback_$(1)_$(2)_$(3).log,$(1),$(3),\
-	  XDB_HANDOFF_SDC=$$< XDB_HANDOFF_OUT=$$@)
+$(HANDOFF_LOGS)/readback_$(1)_$(2)_$(3).slack: $(HANDOFF_LOGS)/constraints_$(1)_$(2).published
+	$$(call readback_session,$(XDB_ROOT)/flow/handoff/readback.tcl,$(HANDOFF_LOGS)/readback_$(1)_$(2)_$(3).log,$(1),$(3),\
+	  XDB_HANDOFF_SDC=`grep '^$(3)' $$< | cut -f2` XDB_HANDOFF_OUT=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+
+define handoff_mode
+$(HANDOFF_LOGS)/constraints_$(1)_$(2).published: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/constraints_$(1)_$(2)_$(corner).body.sdc)
+	$(PYTHON) flow/handoff/publish.py --level $(1) --mode $(2) --logs $(HANDOFF_LOGS) --out $(HANDOFF)/sdc \
+	  --source "commit $(HANDOFF_COMMIT) ($(HANDOFF_TREE)) and the $$(call layout_stamp,$(1))"
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
 # Gray pointer crossings, flat across both levels
 # The report of the project's checks is taken when it is newer than both routed layouts, and run here
@@ -187,20 +219,33 @@ handoff-readback: $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_LOGS)/readback_$(ite
 
 # Bad inputs that the read-back must refuse
 # The first constraint file names a port that the partition lacks, and the second sources the sign-off
-# command's SDC procedures. The Gray report has one bus 1.3 ps over its skew limit.
+# command's SDC procedures. The third is the partition's own hand-off file with its core_clk budgets
+# counted from the core reset synchronizer instead of sign-off's register. The Gray report has one bus
+# 1.3 ps over its skew limit.
 HANDOFF_CASES = $(HANDOFF_LOGS)/cases
+HANDOFF_CASE_REFERENCE = u_core_reset.stages[1]$$_DFF_P_/CLK
 handoff-cases: $(HANDOFF_LOGS)/readback_xdb_slice_func_SS.slack
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
-	@cp $(HANDOFF_LOGS)/constraints_xdb_slice_func_SS.slack $(HANDOFF_LOGS)/constraints_xdb_slice_func_SS.arrivals $(HANDOFF_CASES)
-	$(call handoff_session,$(XDB_ROOT)/flow/handoff/readback.tcl,$(HANDOFF_CASES)/readback_xdb_slice_func_SS.log,xdb_slice,SS,\
+	@printf 'SS\t%s\n' $(XDB_ROOT)/tests/cases/handoff_unmatched.sdc > $(HANDOFF_CASES)/constraints_xdb_slice_func.published
+	$(call readback_session,$(XDB_ROOT)/flow/handoff/readback.tcl,$(HANDOFF_CASES)/readback_xdb_slice_func_SS.log,xdb_slice,SS,\
 	  XDB_HANDOFF_SDC=$(XDB_ROOT)/tests/cases/handoff_unmatched.sdc XDB_HANDOFF_OUT=$(HANDOFF_CASES)/readback_xdb_slice_func_SS.slack)
 	! $(PYTHON) flow/handoff/compare.py --logs $(HANDOFF_CASES) --signoff $(SIGNED) --item xdb_slice func SS
 	@echo "handoff: readback.tcl on tests/cases/handoff_sourced.sdc, which must fail"
-	@! $(call handoff_env,xdb_slice,SS) XDB_HANDOFF_SDC=$(XDB_ROOT)/tests/cases/handoff_sourced.sdc \
-	  XDB_HANDOFF_OUT=$(HANDOFF_CASES)/sourced.slack $(PNR_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
+	@! $(call readback_env,xdb_slice,SS) XDB_HANDOFF_SDC=$(XDB_ROOT)/tests/cases/handoff_sourced.sdc \
+	  XDB_HANDOFF_OUT=$(HANDOFF_CASES)/sourced.slack $(HANDOFF_TIMER) -exit -no_init -no_splash -threads $(NUM_CORES) \
 	  $(XDB_ROOT)/flow/handoff/readback.tcl > $(HANDOFF_CASES)/sourced.log 2>&1
 	@grep "brought in the sign-off SDC procedures" $(HANDOFF_CASES)/sourced.log
-	@echo "handoff: both bad constraint files were refused"
+	@mkdir -p $(HANDOFF_CASES)/reference
+	sed 's#\(-clock \[get_clocks {core_clk}\] .*-reference_pin \[get_pins {\)[^}]*#\1$(HANDOFF_CASE_REFERENCE)#' \
+	  `grep '^SS' $(HANDOFF_LOGS)/constraints_xdb_slice_func.published | cut -f2` > $(HANDOFF_CASES)/reference/xdb_slice_func_SS.sdc
+	@printf 'SS\t%s\n' $(HANDOFF_CASES)/reference/xdb_slice_func_SS.sdc > $(HANDOFF_CASES)/reference/constraints_xdb_slice_func.published
+	$(call readback_session,$(XDB_ROOT)/flow/handoff/readback.tcl,$(HANDOFF_CASES)/reference/readback_xdb_slice_func_SS.log,xdb_slice,SS,\
+	  XDB_HANDOFF_SDC=$(HANDOFF_CASES)/reference/xdb_slice_func_SS.sdc XDB_HANDOFF_OUT=$(HANDOFF_CASES)/reference/readback_xdb_slice_func_SS.slack)
+	! $(PYTHON) flow/handoff/compare.py --logs $(HANDOFF_CASES)/reference --signoff $(SIGNED) --item xdb_slice func SS \
+	  > $(HANDOFF_CASES)/reference/compare.log
+	@cat $(HANDOFF_CASES)/reference/compare.log
+	@grep -q "not sign-off's" $(HANDOFF_CASES)/reference/compare.log
+	@echo "handoff: the three bad constraint files were refused"
 	! $(PYTHON) flow/handoff/crossings.py tests/cases/gray_buses_skew.rpt --out $(HANDOFF_CASES)/gray_buses.rpt \
 	  --table $(HANDOFF_CASES)/gray_buses_flat.csv
 	@echo "handoff: the bus over its skew limit was refused"

@@ -8,14 +8,13 @@ import re
 import sys
 
 TAG = "handoff"
-# The views, netlist and wires read again must give sign-off's slack within this many ps, and within a
-# thousandth more of a large slack. The two timers differ by a few ps at the clock gates, and each picks
-# its own register nearest the mean.
+# The hand-off files, read alone on the hand-off netlist, wires and views, must give sign-off's slack
+# within this many ps, and within a thousandth more of a large slack. The two timers differ by a few ps
+# at the clock gates.
 SIGNOFF_TOLERANCE = 5.0
 SIGNOFF_SHARE = 0.001
-# The plain port delays must give the committed constraints' slack within this many ps where no clock
-# path is shared
-PLAIN_TOLERANCE = 0.1
+REFERENCE = re.compile(r"^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] .*"
+                       r"-reference_pin \[get_pins \{([^}]+)\}\]", re.M)
 
 
 def say(message):
@@ -40,16 +39,30 @@ def figures(path):
     return found
 
 
-def spread(path):
-    """Largest gap between the late and early arrival at any reference register, in ps."""
+def published(logs, level, mode, corner):
+    """The hand-off constraint file that serves a level, mode and corner."""
+    path = os.path.join(logs, f"constraints_{level}_{mode}.published")
     if not os.path.exists(path):
         raise Missing(f"no file {path}")
-    gaps = []
     with open(path) as handle:
         for line in handle:
-            _, _, early, late, _ = line.rstrip("\n").split("\t")
-            gaps.append(float(late) - float(early))
-    return max(gaps, default=0.0)
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) == 2 and fields[0] == corner:
+                return fields[1]
+    raise Missing(f"{path} names no file for {corner}")
+
+
+def references(path):
+    """{clock: pin} of the port budgets in a constraint file; a clock with two registers is an error."""
+    if not os.path.exists(path):
+        raise Missing(f"no file {path}")
+    with open(path) as handle:
+        text = handle.read()
+    found = {}
+    for clock, pin in REFERENCE.findall(text):
+        if found.setdefault(clock, pin) != pin:
+            raise Missing(f"{path} counts {clock} budgets from both {found[clock]} and {pin}")
+    return found
 
 
 def read_warnings(path):
@@ -79,9 +92,10 @@ def main():
         try:
             with open(os.path.join(args.signoff, level, "report.json")) as handle:
                 signed = json.load(handle)["figures"]
-            committed = figures(os.path.join(args.logs, f"constraints_{name}.slack"))
-            plain = figures(os.path.join(args.logs, f"readback_{name}.slack"))
-            credit = spread(os.path.join(args.logs, f"constraints_{name}.arrivals"))
+            handed = published(args.logs, level, mode, corner)
+            chosen = references(handed)
+            wanted = references(os.path.join(args.signoff, level, "timing", mode, corner, "effective.sdc"))
+            read = figures(os.path.join(args.logs, f"readback_{name}.slack"))
             warnings = read_warnings(os.path.join(args.logs, f"readback_{name}.log"))
         except (Missing, OSError, ValueError, KeyError) as error:
             say(f"FAIL {name}: {error}")
@@ -91,42 +105,40 @@ def main():
         # Unmatched names and other complaints of the read
         faults = [f"read warning: {line.strip()}" for line in warnings[:5]]
 
-        # The hand-off netlist, wires and views against sign-off
+        # Each clock's budgets count from the register that sign-off used
+        for clock in sorted(set(chosen) | set(wanted)):
+            if chosen.get(clock) != wanted.get(clock):
+                faults.append(f"{clock} budgets count from {chosen.get(clock, 'no register')}, "
+                              f"not sign-off's {wanted.get(clock, 'no register')}")
+
+        # The file read alone on the hand-off netlist, wires and views against sign-off
         for check in ("setup", "hold"):
             key = f"{check}_slack_{mode}_{corner}_ns"
             if key not in signed:
                 faults.append(f"sign-off has no figure {key}")
                 continue
             reference = signed[key] * 1000
-            if abs(committed[check] - reference) > SIGNOFF_TOLERANCE + SIGNOFF_SHARE * abs(reference):
-                faults.append(f"{check} {committed[check]:.2f} ps against sign-off's {reference:.2f} ps")
-            rows.append((name, check, "committed constraints", committed[check], reference))
-
-        # The plain port delays against the committed constraints
-        # Inputs and inner paths must agree. An output may lose at most the clock path that its register
-        # shares with the reference register, which the timer credits back only with a reference pin.
-        for check, value in sorted(plain.items()):
-            if check not in committed:
-                faults.append(f"the committed constraints give no {check} figure")
-                continue
-            lower = committed[check] - (credit if check.startswith("output") or check in ("setup", "hold") else 0)
-            if not lower - PLAIN_TOLERANCE <= value <= committed[check] + PLAIN_TOLERANCE:
-                faults.append(f"{check} {value:.2f} ps with the hand-off file, {committed[check]:.2f} ps with the committed one")
-            rows.append((name, check, "hand-off constraints", value, committed[check]))
+            if abs(read[check] - reference) > SIGNOFF_TOLERANCE + SIGNOFF_SHARE * abs(reference):
+                faults.append(f"{check} {read[check]:.2f} ps against sign-off's {reference:.2f} ps")
+            rows.append((name, os.path.basename(handed), check, read[check], f"{reference:.2f}"))
+        for check, value in sorted(read.items()):
+            if check not in ("setup", "hold"):
+                rows.append((name, os.path.basename(handed), check, value, ""))
 
         if faults:
             misses += 1
             for fault in faults:
                 say(f"FAIL {name}: {fault}")
         else:
-            say(f"{name}: setup {plain['setup']:.2f} ps, hold {plain['hold']:.2f} ps read alone; "
-                f"sign-off {signed[f'setup_slack_{mode}_{corner}_ns'] * 1000:.2f} and {signed[f'hold_slack_{mode}_{corner}_ns'] * 1000:.2f} ps")
+            say(f"{name}: {os.path.basename(handed)} read alone gives setup {read['setup']:.2f} ps and hold "
+                f"{read['hold']:.2f} ps; sign-off {signed[f'setup_slack_{mode}_{corner}_ns'] * 1000:.2f} and "
+                f"{signed[f'hold_slack_{mode}_{corner}_ns'] * 1000:.2f} ps, from the same registers")
 
     if args.table:
         with open(args.table, "w") as handle:
-            handle.write("item,figure,read,slack_ps,against_ps\n")
-            for name, check, read, value, reference in rows:
-                handle.write(f"{name},{check},{read},{value:.2f},{reference:.2f}\n")
+            handle.write("item,file,figure,slack_ps,signoff_ps\n")
+            for name, handed, check, value, reference in rows:
+                handle.write(f"{name},{handed},{check},{value:.2f},{reference}\n")
     if misses:
         say(f"FAIL {misses} of {len(args.item)} read-backs")
         return 1

@@ -21,7 +21,20 @@ def say(message):
     print(f"{TAG}: {message}", flush=True)
 
 
-def sources():
+def published(handoff):
+    """{corner: file} of each level and mode, as the constraint step wrote them."""
+    found = {}
+    for level in LEVELS:
+        for mode in MODES:
+            path = os.path.join(handoff, "logs", f"constraints_{level}_{mode}.published")
+            with open(path) as handle:
+                for line in handle:
+                    corner, name = line.rstrip("\n").split("\t")
+                    found[(level, mode, corner)] = os.path.relpath(name, handoff)
+    return found
+
+
+def sources(handoff):
     """Each hand-off file with the command and inputs that made it."""
     made = {}
     router = "the router"
@@ -40,9 +53,12 @@ def sources():
         made[f"pins/{level}_pins.csv"] = f"``flow/handoff/abstract.tcl`` in {router}, on the {level} ``6_final.odb``"
         for corner in CORNERS:
             made[f"spef/{level}_{corner}.spef"] = f"copy of ``build/signoff/{level}/parasitics/{corner}.spef``"
-            for mode in MODES:
-                made[f"sdc/{level}_{mode}_{corner}.sdc"] = (f"``flow/handoff/constraints.tcl`` in {router}, "
-                                                           f"``flow/constraints/{level}_{mode}.sdc`` at {corner}")
+    corners = {}
+    for (level, mode, corner), name in published(handoff).items():
+        corners.setdefault((level, mode, name), []).append(corner)
+    for (level, mode, name), listed in corners.items():
+        made[name] = (f"``flow/handoff/constraints.tcl`` in {router}, ``flow/constraints/{level}_{mode}.sdc`` with "
+                      f"sign-off's reference registers of {' '.join(listed)}")
     made["reports/gray_buses.rpt"] = "copy of ``build/checks/gray/gray_buses.rpt`` (``flow/reports/gray_buses.py``)"
     made["reports/gray_buses_flat.csv"] = "``flow/handoff/crossings.py``, the flat rows of that report"
     return made
@@ -70,7 +86,7 @@ def main():
     build = os.path.dirname(os.path.abspath(args.handoff))
 
     # Match the folder against the list
-    made = sources()
+    made = sources(args.handoff)
     present = {os.path.relpath(path, args.handoff) for path in glob.glob(os.path.join(args.handoff, "*", "*"))
                if not path.startswith(os.path.join(args.handoff, "logs"))}
     missing = sorted(set(made) - present)
@@ -88,15 +104,16 @@ def main():
     for level in LEVELS:
         with open(os.path.join(build, "signoff", level, "report.json")) as handle:
             verdicts[level] = json.load(handle)["verdict"]
+    files = published(args.handoff)
     arrivals = []
     for level in LEVELS:
         for mode in MODES:
             for corner in CORNERS:
-                path = os.path.join(args.handoff, "logs", f"constraints_{level}_{mode}_{corner}.arrivals")
+                path = os.path.join(args.handoff, "logs", f"constraints_{level}_{mode}_{corner}.references")
                 with open(path) as handle:
                     for line in handle:
-                        clock, pin, early, late, mean = line.rstrip("\n").split("\t")
-                        arrivals.append((f"{level} {mode} {corner}", clock, f"``{pin}``", early, late, mean))
+                        clock, pin, early, late = line.rstrip("\n").split("\t")
+                        arrivals.append((f"``{files[(level, mode, corner)]}``", corner, clock, f"``{pin}``", early, late))
     with open(args.readback) as handle:
         readback = list(csv.DictReader(handle))
     with open(os.path.join(args.handoff, "gds", "alvar_xdb_cells.csv")) as handle:
@@ -137,34 +154,30 @@ def main():
               "rules, so the three files of a level hold the same wires.", ""]
     lines += ["The top's timing models cover the functional mode. The partition's views were written by "
               "``make views-slice`` from its routed layout.", ""]
-    lines += ["Each constraint file reads alone. Where the committed constraints count a port budget from a register "
-              "near the mean clock arrival, the file holds that register's arrival at its corner as a number: "
-              "inputs add the late arrival to ``-max`` and the early one to ``-min``, and outputs subtract the early "
-              "arrival from ``-max`` and the late one from ``-min``. Clocks are propagated in every file.", ""]
-    lines += table([("file", "clock", "reference register", "early (ps)", "late (ps)", "mean of all registers (ps)")] + arrivals)
+    lines += ["Each constraint file reads alone and needs no procedure of the sign-off command. It holds the "
+              "committed constraints of its level and mode as sign-off timed them, written out with every loop and "
+              "variable resolved. The port budgets count from the mean clock arrival at the registers, and each "
+              "clock's budgets name the register that sign-off found nearest that mean, with ``-reference_pin``, so "
+              "that the timer credits the clock path that a port's register shares with it. Sign-off picks that "
+              "register in each of its sessions, one a mode and corner. A mode has one file where the three "
+              "corners agree and one a corner otherwise. Clocks are propagated in every file.", ""]
+    lines += table([("file", "corner", "clock", "reference register", "early (ps)", "late (ps)")] + arrivals)
 
     lines += ["Read-back", "=========", ""]
     lines += ["Every constraint file was read alone in a fresh session of the router's timer, on its level's hand-off "
-              "netlist and SPEF of the same corner, the top with the partition's hand-off abstract and Liberty view. "
-              "No read gave a warning, and none defined the sign-off command's SDC procedures. The committed constraints, read the "
-              "way sign-off reads them on the same files, gave sign-off's slack within 3 ps. The hand-off files give "
-              "the same slack at every input. An output can come out lower by the part of the clock path that its "
-              "register shares with the reference register, since the timer credits that path back only to a "
-              "reference pin.", ""]
-    rows = [("file", "figure", "hand-off file (ps)", "committed file (ps)", "sign-off (ps)")]
-    signed = {(row["item"], row["figure"]): row["against_ps"] for row in readback if row["read"] == "committed constraints"}
-    committed = {(row["item"], row["figure"]): row["slack_ps"] for row in readback if row["read"] == "committed constraints"}
+              "netlist and SPEF of each corner that it serves, the top with the partition's hand-off abstract and "
+              "Liberty view. No read gave a warning, none defined the sign-off command's SDC procedures, each named "
+              "sign-off's reference registers, and each gave sign-off's worst setup and hold slack within 5 ps.", ""]
+    rows = [("item", "file", "figure", "read alone (ps)", "sign-off (ps)")]
     for row in readback:
-        if row["read"] != "hand-off constraints":
-            continue
-        key = (row["item"], row["figure"])
-        rows.append((row["item"], row["figure"], row["slack_ps"], row["against_ps"], signed.get(key, "")))
+        rows.append((row["item"], f"``{row['file']}``", row["figure"], row["slack_ps"], row["signoff_ps"]))
     lines += table(rows)
     lines += ["The top's abstract and its three timing models were parsed in one session, and each model has the "
               "abstract's signal pins, which match the pin table of the routed top. The abstract has the supply pins "
-              "``VDD`` and ``VSS``. Three bad inputs in ``tests/cases`` were refused: a constraint file that names a "
-              "port the partition lacks, one that sources the sign-off command's SDC procedures, and a Gray "
-              "report with one bus over its skew limit.", ""]
+              "``VDD`` and ``VSS``. Four bad inputs were refused: a constraint file that names a port the partition "
+              "lacks and one that sources the sign-off command's SDC procedures (both in ``tests/cases``), the "
+              "partition's own functional file at SS with its ``core_clk`` budgets counted from another register "
+              "than sign-off's, and a Gray report with one bus over its skew limit.", ""]
     lines += ["Not read back: the GDS beyond its cell tree, the PHY view (a copy of the committed file), the pin "
               "tables beyond the comparison above, and the top's timing models in a parent design.", ""]
 
