@@ -56,10 +56,11 @@ are described in "Alvar-XDB project checks".
      - The CRC covers the low four bits of the slot number and is checked
        after the buffer. A receive reset, a fill fault or a SKIP slot without
        a SKIP takes the link to training.
-     - resets: each receive reset alone in mid-traffic comes back without
-       loss, but the run fails after one module's delay is stepped by a word
-       (``ERROR the link needed 2 trainings to come up after a module delay
-       step``, see D3); ``tests/xcheck`` (every control output known after
+     - resets (passes in the sign-off bench of both levels, run of release
+       1.0.1): each receive reset alone in mid-traffic comes back without
+       loss, the link up 435 to 453 cycles after each, and a step of one
+       module's delay by a word and back retrains in one training each (682
+       and 1,248 cycles); ``tests/xcheck`` (every control output known after
        each reset alone: pass on the routed partition, 10 outputs, and the
        routed top, 7 outputs, layouts of ``314b0cc``)
    * - R4
@@ -103,9 +104,9 @@ are described in "Alvar-XDB project checks".
        copies and loads them only at its training start.
      - repair (a map written in mid-traffic waits for the next training);
        resets (ring reset alone in mid-traffic, then a retrain that must keep
-       the repaired lanes): the repair is kept, but the run fails on
-       ``ERROR the link needed 2 trainings to come up after a retrain after
-       the ring reset`` (D3)
+       the repaired lanes): both pass in the sign-off bench of both levels,
+       run of release 1.0.1, and the link comes up in one training 426 cycles
+       after the retrain with the repaired lanes kept
    * - R8
      - IDLE flits keep a non-zero CRC and ack, so gating on non-zero never
        gates. Root gates that stop without DATA freeze acks, SKIPs and NAKs

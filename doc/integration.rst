@@ -290,10 +290,10 @@ The block is timed in two modes, each with its own SDC in
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the SDC must be read again once the clock tree is built. The committed files
-find that arrival with the sign-off command's own SDC procedures and read only
-where that command is installed. For chip timing you read the hand-off
-constraints instead, which hold the arrival as a number (see "Hand-off
-views").
+find the register nearest that arrival with the sign-off command's own SDC
+procedures and read only where that command is installed. For chip timing you
+read the hand-off constraints instead, which name that register (see
+"Hand-off views").
 
 Set the environment variable ``TIMING_VIEW=1`` to read the same files without
 their ``set_driving_cell`` lines, as you must when you write timing models,
@@ -559,8 +559,10 @@ views come from.
      - routed netlists, the top with the partitions and SRAMs as instances
    * - ``spef/LEVEL_{SS,TT,FF}.spef``
      - extracted wires of each level at each sign-off corner
-   * - ``sdc/LEVEL_MODE_CORNER.sdc``
-     - constraints of each level, mode (``func``, ``shift``) and corner
+   * - ``sdc/LEVEL_MODE.sdc`` or ``sdc/LEVEL_MODE_CORNER.sdc``
+     - constraints of each level and mode (``func``, ``shift``), one file
+       for all corners where sign-off counted the budgets from the same
+       registers at every corner, and one a corner otherwise
    * - ``pins/LEVEL_pins.csv``
      - pin order of each level, with every signal port's direction, side,
        layer, position along the edge, width and x and y, in microns
@@ -568,28 +570,38 @@ views come from.
      - delay and bit-to-bit skew of each Gray pointer bus at SS, TT and FF,
        per bit and flat across both levels, against 800 ps and 150 ps
 
-Each constraint file reads on its own, with no other file and without the
-sign-off command. In these files the mean clock arrival at the block's
-registers is written as a number for the corner in the file name, and clocks
-are propagated. Read one file for each corner that you time, on the netlist
-and SPEF of the same corner. The first line names the commit and the layout
-that the file was written from, so write the files again after any change to
-the layout.
+Each constraint file is the committed SDC of its level and mode as sign-off
+timed it, written out with every loop and variable resolved, so it reads on
+its own, with no other file and without the sign-off command. Clocks are
+propagated. The header names the commit and the layout that the file was
+written from, so write the files again after any change to the layout.
 
-Note that a file of plain numbers cannot give the credit that the timer
-allows for clock path shared between a launching register and the register
-that a budget counts from. The hand-off files therefore match sign-off at
-every input, and are more pessimistic at some outputs, by up to the
-difference between the late and early arrival at that register. In the files
-of release 1.0 the top's shift-mode outputs read -5.2 ps of hold at FF
-alone, where sign-off gives +14.5 ps.
+A port budget counts from the mean clock arrival at the registers. The file
+gives each clock's budgets ``-reference_pin`` of the register that sign-off
+found nearest that mean, on the same layout and extracted wires, and the
+header lists those registers. With the register named, your timer credits
+the clock path that a port's launching or capturing register shares with it,
+as sign-off did, and the file gives sign-off's slack. Sign-off chooses the
+register afresh in each of its sessions, one a mode and corner, and on the
+layouts of release 1.0.1 it chose a different register at each corner in
+every mode of both levels. Every constraint file of that release is
+therefore written for one corner, and you read it on the netlist and SPEF of
+that corner.
 
-The read-back of release 1.0 missed on the partition's three shift-mode
-files. The hand-off session chose another reference register for the mean
-``scan_clk`` arrival than sign-off did, and read 7 to 9 ps less hold
-(2.67 ps against 11.83 ps at FF). Those three files are therefore written
-against a slightly different mean from the one that sign-off used, and err on
-the side of less hold.
+Time the shift mode with the clock-gate cells' clock arc free of its
+``when`` condition, as sign-off does. The kit's ``ICGx*`` cells condition
+the rising ``CLK`` to ``GCLK`` arc on the enables, and with the test enable
+held at 1 in the shift mode OpenSTA then passes no rising edge through the
+gates. The registers behind them go untimed, and the shift mode reads
+optimistic (the partition's hold at FF reads +14.8 ps with the kit's files
+against +11.8 ps with the condition removed).
+
+``make handoff`` reads every constraint file back in OpenROAD, the timer
+that sign-off runs, with the cell libraries that sign-off read. The router's
+own timer counts an output's hold from the late arrival at the reference
+register, where OpenROAD counts it from the early one. On the partition's
+shift file at FF it gives +4.2 ps of hold at ``scan_out[1]`` against
+OpenROAD's +40.5 ps, so it cannot reproduce sign-off's figures.
 
 The timing models of the block are written with one corner loaded and
 without the port driving cells (``TIMING_VIEW=1``, see "Constraints"). They

@@ -358,7 +358,7 @@ Elastic buffer, receive slice and status
      - ``EB_PW``
      - out
      - ``rx_clk``
-     - 100 ps from the register's clock pin to the partition pin
+     - 120 ps from the register's clock pin to the partition pin
      - Write pointer in the cyclic Gray code of ``2*EB_DEPTH`` states
        (``eb_gray`` of the package). Driven straight from one ``rx_clk``
        register. It names the last entry written, counted modulo
@@ -443,8 +443,10 @@ bit. Slot 1 follows into entry 1, and the write side then holds until the top
 has made its first read. Once it resumes, it writes one entry on every
 ``rx_clk`` edge. The hold and its timing are given below under "Training start
 and buffer start". The whole path from the pointer register to the top's first
-synchronizer stage is one Gray bus, held to 200 ps, of which 100 ps lie inside
-the partition.
+synchronizer stage is one Gray bus, held to 200 ps. The partition's
+constraints allow 120 ps of it from the pointer register to the pin, and the
+top's constraints bound the whole path to 200 ps from the pointer register's
+clock pin, which leaves about 80 ps for the wires and buffers of the top.
 
 ``eb_aligned`` falls in the cycle after the partition first sees
 ``eb_train_req`` high, stays low until the receive domain has dropped its old

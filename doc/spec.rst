@@ -442,9 +442,11 @@ Gray pointer buses
 Each bus runs from the pointer register in the partition to the first
 synchronizer stage in the top. Its delay must stay under 800 ps and its
 bit-to-bit skew within 150 ps. The constraints hold each path of the bus to
-200 ps from the pointer register's clock pin, 100 ps inside the partition and
-100 ps in the top, or 500 ps counted from the partition's ``rx_clk`` pin with
-up to 300 ps of its tree. With a clock to output of at least 50 ps every bit
+200 ps from the pointer register's clock pin. The partition's constraints
+allow 120 ps of it up to the partition pin, and the top's constraints bound
+the whole path, counted from the partition's ``rx_clk`` pin as 200 ps plus the
+insertion of the receive tree that the partition's view publishes. That leaves
+about 80 ps for the top's own wires. With a clock to output of at least 50 ps every bit
 then arrives between 50 and 200 ps after its edge, which keeps the skew
 within 150 ps. Because consecutive pointer values are 1 ns apart, a skew under
 150 ps means that a synchronizer never samples two changing bits. The model
