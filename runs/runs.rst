@@ -404,3 +404,15 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 110,483
      - 16,162
      - clean clone of 8f49928, 63 minutes on 8 threads; same DEF files as record-signoff; SIGNOFF PASS at both levels with the record check; every project check passes; make handoff misses 3 of 12 read-backs (pending)
+   * - release-1.0.1
+     - 2026-12-21
+     - both
+     - make signoff from a fresh checkout, then make handoff
+     - +7.9 partition, +26.4 top
+     - 0
+     - +9.1 partition, +14.5 top
+     - 0
+     - 0
+     - 110,483
+     - 16,162
+     - make signoff at 149bffb, 60 minutes on 8 threads; same layouts and runs/signoff.csv as release-1.0; SIGNOFF PASS at both levels; every project check passes; make handoff at 143f4f7 on that build passes all 12 read-backs and writes the manifest
