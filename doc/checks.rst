@@ -62,8 +62,9 @@ scan and reset checks of each level before its sign-off, and then
        partition's timing views
    * - ``make hold-report``
      - ``flow/reports/hold_cells.py`` and ``hold_cells.tcl``
-     - the routed top's database and parasitics, its tree, shift and
-       global-route databases, and the partition's timing views
+     - the routed database and parasitics of each level, its tree, shift
+       and global-route databases, and at the top the partition's timing
+       views
 
 The scan and reset checks read the routed ``6_final.v`` in the results
 folder of each level under ``build/`` and fail when it is missing. The Gray
@@ -1024,27 +1025,34 @@ The case run puts the latest ``core_clk`` register at 698.2 ps with
 Hold repair cells
 =================
 
-``make hold-report`` traces the top's hold repair cells to the endpoints
-that they delay. A cell counts when the repair named it (``hold*``,
-``scan_entry_delay*``) or when its master is one of the kit's delay cells
-(``HB*``). Delay cells that the clock scripts place in the trees, whose
-names hold ``clock``, ``scan_root`` or ``scan_tree``, are left out, because
-they lead to register clock pins. The cells behind one driver form a tree,
-and the script times the worst path through the head of each tree to each
-endpoint behind it, in both modes at the slow and fast corners. The
-endpoint's slack less the delay through the tree is its slack without the
-cells. Each cell is then counted in the class of the tightest endpoint
-behind it: SRAM inputs by pin group, partition inputs by pin group, output
-ports, register ``D`` pins (from ports or from registers), register ``SI``
-pins, and endpoints timed in the shift mode alone. The report gives each
-class its cells and endpoints, the stage that placed them, the capture less
-launch clock arrival and the setup slack of the same endpoints, and how many
-cells an earlier capture clock (or a lower margin) by 10, 20 and 30 ps would
-free. The report judges no limit. It fails when a session cannot be read, on
-any line it does not parse, and when an endpoint behind a hold cell has no
-hold check in any session. The second run of the target disables the delay
-cells with ``tests/cases/hold_cells_cut.tcl`` and must fail with exit
-code 2.
+``make hold-report`` traces the hold repair cells of each level to the
+endpoints that they delay, the partition first. A cell counts when the
+repair named it (``hold*``, ``scan_entry_delay*``) or when its master is one
+of the kit's delay cells (``HB*``). Delay cells that the clock scripts place
+in the trees, whose names hold ``clock``, ``scan_root`` or ``scan_tree``,
+are left out, because they lead to register clock pins. The cells behind one
+driver form a tree, and the script times the worst path through the head of
+each tree to each endpoint behind it, in both modes at the slow and fast
+corners, with the level's own constraints. An input of a plain gate at which
+a constant stops the trace is no endpoint and is left out. The endpoint's
+slack less the delay through the tree is its slack without the cells. Each
+cell is then counted in the class of the tightest endpoint behind it: SRAM
+inputs by pin group, partition inputs by pin group, output ports, register
+``D`` pins (from ports or from registers), register ``SI`` pins, and
+endpoints timed in the shift mode alone. In the partition the ports are
+named by their interface: PHY (``phy_rx_data``, ``phy_tx_data``), top
+(``tx_slice_*``, ``rx_slice_*``, ``eb_*``), ring and scan. The report gives
+each class its cells and endpoints, the stage that placed them, the capture
+less launch clock arrival and the setup slack of the same endpoints, and how
+many cells an earlier capture clock (or a lower margin) by 10, 20 and 30 ps
+would free. The report judges no limit. It fails when a session cannot be
+read, on any line it does not parse, and when an endpoint behind a hold cell
+has no hold check in any session. You choose the level with
+``--level xdb_slice`` or ``--level alvar_xdb`` (the default), and
+``make hold-report-slice`` and ``make hold-report-top`` run one level. Each
+level writes to its own folder, ``build/checks/holds/LEVEL``. The second run
+of each level disables the delay cells with
+``tests/cases/hold_cells_cut.tcl`` and must fail with exit code 2.
 
 
 Results on the routed levels

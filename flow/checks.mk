@@ -7,6 +7,7 @@ GRAY_SPEF ?=
 
 .PHONY: scan-check scan-check-slice scan-check-top xcheck xcheck-slice xcheck-top gray-report
 .PHONY: flat-timing idle-power idle-power-slice ack-latency vt-share clock-report hold-report
+.PHONY: hold-report-slice hold-report-top
 
 # Scan shift on the routed netlists
 # The second run of each level breaks a copy of the netlist and must see the check fail.
@@ -69,11 +70,21 @@ clock-report: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	  --levels flat --corners SS --modes func --case tests/cases/clock_late_partition_pin.tcl; \
 	  test $$? -eq 1
 
-# Hold repair cells of the routed top by the endpoints that they delay
-# The second run cuts the kit's delay cells out of timing and must fail on the endpoints behind them
-# (exit code 2).
-hold-report: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) flow/reports/hold_cells.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds --router "$(PNR_EXE)"
-	$(PYTHON) flow/reports/hold_cells.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case --router "$(PNR_EXE)" \
-	  --case tests/cases/hold_cells_cut.tcl; \
+# Hold repair cells of each routed level by the endpoints that they delay
+# The second run of each level cuts the kit's delay cells out of timing and must fail on the endpoints
+# behind them (exit code 2).
+hold-report: hold-report-slice hold-report-top
+
+hold-report-slice: $(XDB_BUILD)/xdb_slice/eco.done
+	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds/xdb_slice \
+	  --router "$(PNR_EXE)"
+	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case/xdb_slice \
+	  --router "$(PNR_EXE)" --case tests/cases/hold_cells_cut.tcl; \
+	  test $$? -eq 2
+
+hold-report-top: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
+	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds/alvar_xdb \
+	  --router "$(PNR_EXE)"
+	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case/alvar_xdb \
+	  --router "$(PNR_EXE)" --case tests/cases/hold_cells_cut.tcl; \
 	  test $$? -eq 2

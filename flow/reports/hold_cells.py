@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Hold repair cells of the top
+# Hold repair cells of a routed level
 
 import argparse
 import json
@@ -18,12 +18,14 @@ from flat_timing import Missing, corner_files, results, thresholds  # noqa: E402
 from clock_tree import view_insertion  # noqa: E402
 
 TAG = "holds"
-LEVEL = "alvar_xdb"
+LEVELS = {"alvar_xdb": "top", "xdb_slice": "partition"}
 SESSIONS = (("func", "FF"), ("func", "SS"), ("shift", "FF"), ("shift", "SS"))
 VIEW_NAMES = {"SS": "slow", "FF": "fast"}
 STAGES = (("4_1_cts", "tree"), ("4_cts", "shift"), ("5_1_grt", "route"))
 STEPS = (10.0, 20.0, 30.0)
 SRAM_PINS = ("addr_in", "wd_in", "we_in", "ce_in", "w_mask_in")
+PARTITION_PORTS = (("phy_", "PHY"), ("tx_slice_", "top"), ("rx_slice_", "top"), ("eb_", "top"), ("ring_", "ring"),
+                   ("scan_", "scan"))
 UNREADABLE = 2
 
 
@@ -35,12 +37,12 @@ def show(line=""):
     print(line, flush=True)
 
 
-def hold_margin():
-    """HOLD_SLACK_MARGIN of the top's settings, in ps."""
-    with open(os.path.join(ROOT, "flow", LEVEL, "config.mk")) as handle:
+def hold_margin(level):
+    """HOLD_SLACK_MARGIN of the level's settings, in ps."""
+    with open(os.path.join(ROOT, "flow", level, "config.mk")) as handle:
         match = re.search(r"^export HOLD_SLACK_MARGIN\s*=\s*(\S+)", handle.read(), re.M)
     if not match:
-        raise Missing(f"no HOLD_SLACK_MARGIN in flow/{LEVEL}/config.mk")
+        raise Missing(f"no HOLD_SLACK_MARGIN in flow/{level}/config.mk")
     return float(match.group(1))
 
 
@@ -112,8 +114,14 @@ def bank(instance):
     return re.sub(r"\$.*", "", re.sub(r"\[\d+\]", "[]", instance))
 
 
-def classify(end, start):
+def interface(port):
+    return next((name for prefix, name in PARTITION_PORTS if port.startswith(prefix)), "other")
+
+
+def classify(level, end, start):
     """Class and pin group of a timing endpoint and the startpoint of its tightest path."""
+    if "/" not in end and level == "xdb_slice":
+        return f"{interface(end)} output", re.sub(r"\[\d+\]$", "", end)
     if "/" not in end:
         return "output port", re.sub(r"\[\d+\]$", "", end)
     instance, pin = end.rsplit("/", 1)
@@ -123,7 +131,8 @@ def classify(end, start):
     if group in SRAM_PINS:
         return "SRAM input", group
     if group == "D" and "/" not in start:
-        return "register D, port", re.sub(r"\[\d+\]$", "", start) + " to " + bank(instance)
+        port_class = "register D, port" if level == "alvar_xdb" else f"register D, {interface(start)} input"
+        return port_class, re.sub(r"\[\d+\]$", "", start) + " to " + bank(instance)
     if group == "D":
         return "register D", bank(instance)
     if group == "SI":
@@ -139,8 +148,9 @@ def median(values):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Trace the top's hold repair cells to the endpoints that they "
-                                                 "delay and sort them by the kind of endpoint.")
+    parser = argparse.ArgumentParser(description="Trace a routed level's hold repair cells to the endpoints that "
+                                                 "they delay and sort them by the kind of endpoint.")
+    parser.add_argument("--level", choices=LEVELS, default="alvar_xdb")
     parser.add_argument("--build", default=os.environ.get("XDB_BUILD", os.path.join(ROOT, "build")))
     parser.add_argument("--work", help="folder for the sessions and the report")
     parser.add_argument("--router", default=os.environ.get("XDB_ROUTER", "openroad"),
@@ -150,17 +160,21 @@ def main():
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    work = os.path.abspath(args.work or os.path.join(args.build, "checks", "holds"))
-    folder = results(args.build, LEVEL)
+    level = args.level
+    label = LEVELS[level]
+    work = os.path.abspath(args.work or os.path.join(args.build, "checks", "holds", level))
+    folder = results(args.build, level)
     views = os.path.join(args.build, "xdb_slice", "views")
 
-    # Find the routed top, its stages and the partition views
+    # Find the routed level, its stages and, for the top, the partition views
     try:
-        margin = hold_margin()
+        margin = hold_margin(level)
         database = os.path.join(folder, "6_final.odb")
         spef = os.path.join(folder, "6_final.spef")
         stage_files = [(os.path.join(folder, f"{stem}.odb"), name) for stem, name in STAGES]
-        libraries = {corner: os.path.join(views, f"xdb_slice_{name}.lib") for corner, name in VIEW_NAMES.items()}
+        libraries = {}
+        if level == "alvar_xdb":
+            libraries = {corner: os.path.join(views, f"xdb_slice_{name}.lib") for corner, name in VIEW_NAMES.items()}
         cases = [os.path.abspath(case) for case in args.case]
         for path in [database, spef] + [path for path, _ in stage_files] + list(libraries.values()) + cases:
             if not os.path.exists(path):
@@ -169,11 +183,11 @@ def main():
         corner_libs = {}
         for corner in VIEW_NAMES:
             _, libs = corner_files(flow_home, corner, families)
-            corner_libs[corner] = libs + [libraries[corner]]
+            corner_libs[corner] = libs + ([libraries[corner]] if libraries else [])
     except (Missing, OSError) as error:
         say(f"FAIL {error}")
         return UNREADABLE
-    say(f"top {database}")
+    say(f"{label} {database}")
     say(f"hold margin {margin:g} ps; sessions in {work}")
     for case in cases:
         say(f"case {case}")
@@ -187,9 +201,10 @@ def main():
         env = dict(os.environ)
         env.update({"XDB_HOLD_OUT": out, "XDB_HOLD_JOB": job, "XDB_HOLD_DB": database, "XDB_HOLD_SPEF": spef,
                     "XDB_HOLD_LIBS": " ".join(corner_libs[corner]), "XDB_HOLD_CASES": " ".join(cases),
-                    "XDB_HOLD_SDC": os.path.join(ROOT, "flow", "constraints", f"{LEVEL}_{mode}.sdc"),
-                    "XDB_HOLD_SETUP": "1" if (mode, corner) == ("func", "SS") else "0",
-                    "XDB_SLICE_LATENCY": os.path.join(views, "xdb_slice_latency.tcl")})
+                    "XDB_HOLD_SDC": os.path.join(ROOT, "flow", "constraints", f"{level}_{mode}.sdc"),
+                    "XDB_HOLD_SETUP": "1" if (mode, corner) == ("func", "SS") else "0"})
+        if level == "alvar_xdb":
+            env["XDB_SLICE_LATENCY"] = os.path.join(views, "xdb_slice_latency.tcl")
         say(f"{job}: session started")
         run_session(args.router, env, out, job)
         cells, exits = read_cells(os.path.join(out, "cells.tsv"))
@@ -222,7 +237,7 @@ def main():
     first = sessions[SESSIONS[0]]
     cells = first["cells"]
     if not cells:
-        say("FAIL no hold repair cell in the routed top")
+        say(f"FAIL no hold repair cell in the routed {label}")
         return UNREADABLE
     for entry, found in sessions.items():
         if found["cells"].keys() != cells.keys():
@@ -308,7 +323,7 @@ def main():
             return UNREADABLE
         tight = min(ends, key=lambda end: figures[(head, end)]["bare"])
         entry = figures[(head, tight)]
-        group = classify(tight, entry["timed"][entry["binding"]]["start"])
+        group = classify(level, tight, entry["timed"][entry["binding"]]["start"])
         if not any(mode == "func" for mode, _ in entry["timed"]):
             group = ("shift mode only", " ".join(group))
         row = rows.setdefault(group, {"cells": 0, "spare": 0, "stages": {}, "ends": set(), "masters": {}})
@@ -360,26 +375,27 @@ def main():
             kind["stages"][stage] = kind["stages"].get(stage, 0) + count
         for step in STEPS:
             kind["removed"][step] += row["removed"][step]
+    width = max([20] + [len(name) + 2 for name in kinds])
     show()
     show("  hold repair cells by the class of their tightest endpoint")
-    show(f"    {'class':<20}{'cells':>7}{'ends':>7}{'tree':>7}{'shift':>7}{'route':>7}{'spare':>7}"
+    show(f"    {'class':<{width}}{'cells':>7}{'ends':>7}{'tree':>7}{'shift':>7}{'route':>7}{'spare':>7}"
          + "".join(f"{f'-{step:.0f} ps':>9}" for step in STEPS))
     for name, kind in sorted(kinds.items(), key=lambda item: -item[1]["cells"]):
         stages = kind["stages"]
-        show(f"    {name:<20}{kind['cells']:>7}{kind['endpoints']:>7}{stages.get('tree', 0):>7}"
+        show(f"    {name:<{width}}{kind['cells']:>7}{kind['endpoints']:>7}{stages.get('tree', 0):>7}"
              f"{stages.get('shift', 0):>7}{stages.get('route', 0) + stages.get('later', 0):>7}{kind['spare']:>7}"
              + "".join(f"{kind['removed'][step]:>9.0f}" for step in STEPS))
     total = sum(row["cells"] for row in table)
-    show(f"    {'together':<20}{total:>7}{sum(row['endpoints'] for row in table):>7}")
+    show(f"    {'together':<{width}}{total:>7}{sum(row['endpoints'] for row in table):>7}")
     show()
     show("  largest pin groups (ps: clock skew, capture less launch, and hold window at FF, functional mode;")
     show("  least slack without the cells over both modes and corners; least setup slack at SS)")
-    show(f"    {'class':<20}{'pin group':<48}{'cells':>7}{'ends':>6}{'skew':>7}{'window':>8}{'chain':>7}"
+    show(f"    {'class':<{width}}{'pin group':<48}{'cells':>7}{'ends':>6}{'skew':>7}{'window':>8}{'chain':>7}"
          f"{'bare':>7}{'setup':>8}")
     for row in table:
         if row["cells"] < 10:
             continue
-        show(f"    {row['class']:<20}{row['group'][:47]:<48}{row['cells']:>7}{row['endpoints']:>6}{row['skew']:>7.1f}"
+        show(f"    {row['class']:<{width}}{row['group'][:47]:<48}{row['cells']:>7}{row['endpoints']:>6}{row['skew']:>7.1f}"
              f"{row['window']:>8.1f}{row['chain']:>7.1f}{row['bare']:>7.1f}{row['setup']:>8.1f}")
 
     # Write the figures

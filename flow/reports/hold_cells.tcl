@@ -45,6 +45,22 @@ read_spef $::env(XDB_HOLD_SPEF)
 set_propagated_clock [all_clocks]
 puts "holds: $job, [llength [$block getInsts]] instances, worst hold slack [sta::worst_slack -min] ps"
 
+# Trace the endpoints behind a pin
+# A constant from case analysis stops the trace at the input of a plain gate, which get_fanout then lists
+# as an endpoint although it has no check, so such pins are dropped.
+proc checked_ends {pin} {
+  set found {}
+  foreach end [get_fanout -from $pin -endpoints_only -flat] {
+    set owner [get_cells -quiet -of_objects $end]
+    if {$owner ne "" && [string match *_ASAP7_75t_* [get_property $owner ref_name]]
+        && ![get_property $owner is_sequential]} {
+      continue
+    }
+    lappend found $end
+  }
+  return $found
+}
+
 # Walk each tree of hold cells from its head
 # A hold cell has one input, so the cells behind one driver form a tree. Every load that is not a hold
 # cell is an exit of the tree.
@@ -91,7 +107,7 @@ foreach inst [$block getInsts] {
     }
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set master [[[$iterm getInst] getMaster] getName]
-    set ends [get_fanout -from [get_pins $name] -endpoints_only -flat]
+    set ends [checked_ends [get_pins $name]]
     puts $channel "exit\t[$inst getName]\t$name\t$master\t[join [lmap end $ends {get_full_name $end}] { }]"
   }
 }
@@ -114,7 +130,7 @@ set channel [open $out/paths.tsv w]
 set timed 0
 foreach head $heads {
   set through [get_pins [$head getName]/A]
-  set ends [get_fanout -from [get_pins [$head getName]/Y] -endpoints_only -flat]
+  set ends [checked_ends [get_pins [$head getName]/Y]]
   foreach end $ends {
     set end_name [get_full_name $end]
     set paths [find_timing_paths -path_delay min -through $through -to $end]
