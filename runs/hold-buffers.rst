@@ -186,13 +186,140 @@ session (355 cells on ``phy_tx_data``), and the register-to-register paths took 
 global routing. The top has 38,203 placed cells against 41,323. The other levers above stay for a
 later area and power recovery.
 
+Hold repair cells of the routed partition
+-----------------------------------------
+
+You run the same report on the partition with ``--level xdb_slice``. It was run on the layouts that
+``make gds`` built from commit ``149bffb``. The partition's final files were written at 08:36 UTC on
+2026-12-21. The top of the same build gives exactly the 8,121 cells and class counts of the recorded
+layouts above. The partition is timed with its own constraints and a 15 ps ``HOLD_SLACK_MARGIN``.
+Its ports are named by interface: PHY receive data (``phy_rx_data`` on ``rx_clk``), the top
+(``tx_slice_*`` and ``eb_*`` inputs on ``core_clk``) and the ring (``ring_in_*``). The report finds
+1,238 hold repair cells in 1,139 trees: 1,216 that the repair named ``hold*``, 6
+``scan_entry_delay*`` cells and 16 port buffers that the repair resized to delay cells.
+
+.. list-table:: Hold repair cells of the partition by the class of their tightest endpoint
+   :header-rows: 1
+
+   * - class
+     - cells
+     - endpoints
+     - placed at the tree stage
+     - in the shift session
+     - at global route
+     - not needed on the extracted wires
+   * - register SI, functional and shift
+     - 879
+     - 875
+     - 781
+     - 0
+     - 98
+     - 10
+   * - register D from ``phy_rx_data`` ports
+     - 194
+     - 109
+     - 0
+     - 0
+     - 194
+     - 194
+   * - register D from top ports (``tx_slice_data`` 122, ``tx_slice_slot`` 4, ``tx_slice_mode`` 2,
+       ``eb_*`` 4)
+     - 132
+     - 125
+     - 129
+     - 0
+     - 3
+     - 4
+   * - register D from ring ports (``ring_in_data`` 17, ``ring_in_addr`` 4)
+     - 21
+     - 21
+     - 17
+     - 0
+     - 4
+     - 0
+   * - register D from registers
+     - 6
+     - 6
+     - 6
+     - 0
+     - 0
+     - 2
+   * - shift mode only (``scan_entry_delay``)
+     - 6
+     - 3
+     - 0
+     - 6
+     - 0
+     - 0
+   * - output ports, clock gate enables
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - together
+     - 1,238
+     - 1,139
+     - 933
+     - 6
+     - 299
+     - 210
+
+The report gives these pin groups:
+
+::
+
+  class                   pin group                                         cells  ends   skew  window  chain   bare   setup
+  register SI             u_eb_store.g_entry[].stored[]                       762   760  -24.4    -9.5   16.8   -5.5   755.9
+  register D, PHY input   phy_rx_data to u_capture.g_pair[].u_bank.q[]        194   109 -184.0  -156.9   33.3   26.1   754.4
+  register D, top input   tx_slice_data to u_tx_path.g_input[].u_bank.q[]     122   115    9.9    35.1   37.9  -19.0   302.0
+  register D, ring input  ring_in_data to u_regs.g_override[].u_bank.q[]       17    17   18.1    44.6   25.8  -17.9  2170.9
+  register SI             u_deskew.g_pair[].u_deskewed.q[]                     16    15  -20.8    -9.2   16.2   -1.0   758.5
+  register SI             u_regs.u_rx_shadow.q[]                               16    16  -21.0    -8.4   17.1   -4.2  4769.9
+  register SI             u_deskew.g_pair[].u_delay2.q[]                       13    13  -21.0    -4.8   15.8    2.0   768.6
+  register SI             u_deskew.g_pair[].u_delay1.q[]                       13    12  -24.4    -7.5   16.9   -1.2   758.7
+  register SI             u_deskew.g_lane[].u_state.q[]                        13    13  -20.2   -10.3   16.4    0.6   763.0
+
+The partition has no SRAMs, so the scan hops take 71% of its cells against 45% at the top. Most of
+them (762) sit on the hops through the elastic buffer entries, ``u_eb_store.g_entry[].stored[]``. The
+cause is the one seen at the top. A hop from ``QN`` to the next cell's ``SI`` has only the register's
+clock-to-output delay against the hold check, the uncertainty and the margin. The median hop keeps
+9.6 ps without its cell, so most of these cells (one ``HB1xp67``, or one ``BUFx2`` at global route)
+serve the 15 ps margin and not a hold violation. With a margin 10 ps lower, 865 of the 879 cells
+would go.
+
+The 194 cells on ``phy_rx_data`` are a class that the top does not have. Every one was placed at
+global route and none is needed on the extracted wires, where the tightest of these paths keeps
+26.1 ps without its cells. Their tightest corner is the slow one, where the capture registers see
+``rx_clk`` shortly before the PHY data changes at 350 ps. By its log (``5_1_grt.log``), the
+global-route repair found 214 endpoints below the margin, started from a worst hold slack of 6.5 ps
+at ``u_capture.g_pair[5].u_bank.q[6]`` and inserted 299 buffers.
+
+One more timer session, outside the script, puts ``rx_clk`` at that register at 359.2 ps at SS with
+the global-route estimates in ``5_1_grt.odb``, and at 338.7 ps with the extracted parasitics of
+``6_final.odb``. The data path is the same in both (about 380.7 ps without the cells). The estimate
+thus puts the capture clock 20.5 ps late, which made the repair buffer paths that meet the margin on
+the routed wires.
+
+The top inputs need real delay, as ``egress_data`` does at the top. Their 0 ps minimum input delay
+counts from the mean ``core_clk`` arrival, and the ``u_tx_path`` input banks sit behind their bank
+gates about 10 ps later. With only a port buffer on the path, the tightest endpoint misses hold by
+19 ps without its cells and the margin by 34 ps. An earlier capture clock by 20 ps would free about 101 of the 122 ``tx_slice_data`` cells. The ring
+inputs behave the same way at 18 ps of skew. No output port and no clock gate enable has a hold
+cell in the partition, while the top's outputs took 443 cells, 355 of them in the shift session.
+
 Not done
 --------
 
 The estimates take each endpoint's slack without its cells and do not rebuild the tree, so the
-driver's new load and the repair's own overshoot are left out. The partition's own 1,315 hold cells were not traced. The report reads
-only the top, with the partitions as their timing views.
+driver's new load and the repair's own overshoot are left out. At the top the partitions are read as
+their timing views. The late ``rx_clk`` estimate was compared at one capture register only, and no
+change to the global-route repair or its margin was tried.
 
-The report takes 4 s. With ``--case tests/cases/hold_cells_cut.tcl``, which disables the kit's delay
-cells in timing, it fails with exit code 2 on 6,479 endpoints that have no hold check left in any
-session.
+The report takes about 5 s at the top and 3 s at the partition. With
+``--case tests/cases/hold_cells_cut.tcl``, which disables the kit's delay cells in timing, it fails
+with exit code 2 at both levels: on 5,887 endpoints without a hold check at the top and 1,407 at the
+partition (layouts of ``149bffb``). Before the partition was added, the script also counted the
+inputs of the disabled delay cells and gave 6,129 at the top for the same layouts (6,479 on
+``f800968``).
