@@ -311,6 +311,9 @@ if {[info exists ::env(XDB_EARLY_REGISTERS)]} {
   source $::env(XDB_ROOT)/flow/early_clock.tcl
 }
 
+# Order the scan chains along the finished tree, ahead of hold repair
+source $::env(XDB_ROOT)/flow/scan_order.tcl
+
 read_sdc $::env(XDB_SDC)
 estimate_parasitics -placement
 
