@@ -25,7 +25,7 @@ TOP_RESULTS := $(call flow_results,alvar_xdb)
 LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
 CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/early_clock.tcl flow/register_vt.tcl flow/shift_hold.tcl \
-  flow/partition_branch.tcl
+  flow/partition_branch.tcl flow/scan_order.tcl flow/hold_repair.tcl
 ROUTE_SCRIPTS := flow/route_check.tcl flow/image.tcl
 
 # The partition's views come from its routed layout once that exists, and from its placement before
@@ -190,7 +190,7 @@ LATE_STAGES = CORNERS="$(XDB_CORNERS)"
 # when the level's limits on overflow and setup slack are passed.
 define route_level
 	@echo "route: $(1)"
-	$(call run_flow,$(1),$(2),do-5_1_grt,$(LATE_STAGES))
+	$(call run_flow,$(1),$(2),do-5_1_grt,$(LATE_STAGES) XDB_STAGE=route)
 	$(call run_flow,$(1),$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(LATE_STAGES))
 	@test -s $(call flow_results,$(1))/6_final.def && test -s $(call flow_results,$(1))/6_final.gds
 	QT_QPA_PLATFORM=offscreen XDB_DEF=$(call flow_results,$(1))/6_final.def \

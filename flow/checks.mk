@@ -7,7 +7,7 @@ GRAY_SPEF ?=
 
 .PHONY: scan-check scan-check-slice scan-check-top xcheck xcheck-slice xcheck-top gray-report
 .PHONY: flat-timing idle-power idle-power-slice ack-latency vt-share clock-report hold-report
-.PHONY: hold-report-slice hold-report-top
+.PHONY: hold-report-slice hold-report-top hold-estimate
 
 # Scan shift on the routed netlists
 # The second run of each level breaks a copy of the netlist and must see the check fail.
@@ -88,3 +88,12 @@ hold-report-top: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case/alvar_xdb \
 	  --router "$(PNR_EXE)" --case tests/cases/hold_cells_cut.tcl; \
 	  test $$? -eq 2
+
+# Hold slack of the flow's wire estimates against the extracted wires, on the routed levels
+# The figures set the tree stage's hold margin in each level's settings. The report judges no limit.
+hold-estimate: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
+	$(PYTHON) flow/reports/hold_estimate.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/estimate/xdb_slice \
+	  --router "$(PNR_EXE)"
+	$(PYTHON) flow/reports/hold_estimate.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/estimate/alvar_xdb \
+	  --router "$(PNR_EXE)"
+

@@ -3,22 +3,49 @@
 .PHONY: eco-slice eco-top
 
 include tools/eco.mk
-ECO_SCRIPTS := flow/eco.tcl flow/image.tcl tools/eco.mk
+ECO_SCRIPTS := flow/eco.tcl flow/hold_repair.tcl flow/partition_branch.tcl flow/image.tcl tools/eco.mk
 
 # Margins in ps
 # A level whose setup or hold slack at either corner falls below its margin is repaired. The margins
 # stand here and not in the levels' settings, which the placement and route stamps hash, so that a new
 # margin redoes the ECO alone. XDB_ECO_SETUP_MARGIN and XDB_ECO_HOLD_MARGIN on make's command line
 # override both levels' values.
-# The stage's own extraction reads the partition's read path about 14 ps slower than sign-off does
-# (-5.7 ps against +7.9 ps at SS on the layout of the second release), so the partition's setup margin
-# sits that much lower and the stage acts only where sign-off would fail.
-ECO_SETUP_MARGIN_xdb_slice = -15
-ECO_HOLD_MARGIN_xdb_slice = 5
-ECO_SETUP_MARGIN_alvar_xdb = 10
-ECO_HOLD_MARGIN_alvar_xdb = 5
+# Sign-off must keep the setup of release 1.0 less 2 ps (partition +5.9 ps, top +24.4 ps) and 5 ps of
+# hold at FF. The stage's own extraction reads the partition's read path about 14 ps slower than
+# sign-off does (-5.7 ps against +7.9 ps at SS on the layout of release 1.0), so the partition's setup
+# margin is -7 ps, and its hold about 3 ps more kindly (+12.5 ps against +9.1 ps at FF), so its hold
+# margin is 9 ps. At the top the stage read setup 3 ps and hold 2 ps more kindly than sign-off on one
+# build (+23.7 ps against +20.5 ps at SS, +6.3 ps against +4.1 ps at FF), so the top's margins are
+# 28 ps and 8 ps.
+# The shift mode's hold is repaired in a session of its own. The flat timing counts the top's
+# shift-mode ports from the mean over both levels, which sat 5 to 8 ps before the top's own mean at FF
+# on two builds, so the top's shift-mode hold margin is 12 ps.
+ECO_SETUP_MARGIN_xdb_slice = -7
+ECO_HOLD_MARGIN_xdb_slice = 9
+ECO_SHIFT_HOLD_MARGIN_xdb_slice = 9
+ECO_SETUP_MARGIN_alvar_xdb = 28
+ECO_HOLD_MARGIN_alvar_xdb = 8
+ECO_SHIFT_HOLD_MARGIN_alvar_xdb = 12
+
+# Clock trims of the top on the extracted wires
+# Release 1.0 met every path across the partitions' boundary and the flat timing in both modes. On its
+# layouts the top's register mean sat 267 ps after the mean of the partitions' core_clk pins at SS in
+# the functional mode, where setup binds, and 195 ps after their scan_clk pins at FF in the shift mode,
+# where hold binds, measured as the ECO measures. The ECO puts the top's tree back there by the root's
+# delay buffers. A delay cell and a buffer scale apart between the corners, so each mode is aligned at
+# its own corner: a build aligned at SS alone sat 7 ps early at FF in the shift mode. The read decision starts
+# at registers clocked ahead of the rest (XDB_EARLY_REGISTERS). The ECO trims their branch for the read
+# decision's setup and keeps them within 50 ps of the top's register mean, since they are the top's
+# earliest registers and its latest sit about 25 ps after them, against the 80 ps skew limit.
+ECO_CLOCKS_alvar_xdb = 'XDB_ECO_ALIGNS=core_clk:core_clk_delay:core_clk:267:slow scan_clk:scan_root_delay:scan_clk:195:fast' \
+  'XDB_ECO_ALIGN_CELLS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R' \
+  XDB_ECO_EARLY_LEAD=50 \
+  'XDB_ECO_EARLY_CELLS=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R' \
+  'XDB_ECO_EARLY_DRIVERS=BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R'
 eco_margins = XDB_ECO_SETUP_MARGIN=$(or $(XDB_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN_$(1))) \
-  XDB_ECO_HOLD_MARGIN=$(or $(XDB_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN_$(1)))
+  XDB_ECO_HOLD_MARGIN=$(or $(XDB_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN_$(1))) $(ECO_CLOCKS_$(1))
+eco_shift_margins = XDB_ECO_SETUP_MARGIN=0 \
+  XDB_ECO_HOLD_MARGIN=$(or $(XDB_ECO_HOLD_MARGIN),$(ECO_SHIFT_HOLD_MARGIN_$(1))) $(ECO_CLOCKS_$(1))
 
 eco_results = $(XDB_BUILD)/$(1)/results/asap7/$(1)/eco
 eco_reports = $(XDB_BUILD)/$(1)/reports/asap7/$(1)/eco
@@ -26,11 +53,11 @@ eco_reports = $(XDB_BUILD)/$(1)/reports/asap7/$(1)/eco
 # Input stamps
 $(SLICE)/eco.stamp: $(SLICE)/route.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_SDC) flow/constraints/xdb_slice_shift.sdc \
-	  flow/xdb_slice/config.mk $(ECO_SCRIPTS) "value:$(call eco_margins,xdb_slice)"
+	  flow/xdb_slice/config.mk $(ECO_SCRIPTS) "value:$(call eco_margins,xdb_slice) $(call eco_shift_margins,xdb_slice)"
 
 $(TOP)/eco.stamp: $(TOP)/route.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP_RESULTS)/6_1_fill.odb $(TOP_SDC) flow/constraints/alvar_xdb_shift.sdc \
-	  flow/alvar_xdb/config.mk $(ECO_SCRIPTS) "value:$(call eco_margins,alvar_xdb)"
+	  flow/alvar_xdb/config.mk $(ECO_SCRIPTS) "value:$(call eco_margins,alvar_xdb) $(call eco_shift_margins,alvar_xdb)"
 
 # Stages
 # The route stage's own database is a prerequisite too, so a new route always gets a new ECO.
@@ -50,7 +77,9 @@ $(TOP)/eco.done: $(TOP)/eco.stamp $(TOP)/route.done
 # Repair a routed level and publish its final files
 # Arguments: level, functional constraints, shift constraints, further variables for the picture. The
 # ECO reads the route stage's 6_1_fill.odb and writes its own database as 6_1_fill.odb of the flow
-# variant eco, from which the stock final report and GDS merge make 6_final.*. These are copied over
+# variant eco, from which the stock final report and GDS merge make 6_final.*. A second session then
+# repairs the shift mode's hold on that database, since the repairs before routing see the shift mode
+# only at the tree stage. These are copied over
 # the route stage's 6_final.* in the level's results, where sign-off, the partition views and the
 # reports read them. A level that the ECO leaves as it is keeps the route stage's files, unless an
 # earlier ECO has published over them since the last route, in which case they are written again from
@@ -62,7 +91,12 @@ define eco_level
 	  XDB_SDC=$(abspath $(2)) XDB_ECO_SOURCE=$(call flow_results,$(1))/6_1_fill.odb \
 	  'XDB_ECO_REPAIR_ARGS=$(PNR_ECO_REPAIR_ARGS)')
 	@test -s $(call eco_results,$(1))/6_1_fill.odb && test -s $(call eco_reports,$(1))/eco_summary.txt
-	changed=$$(sed -n 's/^changed cells: //p' $(call eco_reports,$(1))/eco_summary.txt); \
+	$(call run_script,$(1),$(XDB_ROOT)/flow/eco.tcl,eco_hold_shift,$(LATE_STAGES) FLOW_VARIANT=eco $(call eco_shift_margins,$(1)) \
+	  XDB_SDC=$(abspath $(3)) XDB_ECO_SOURCE=$(call eco_results,$(1))/6_1_fill.odb XDB_ECO_HOLD_ONLY=1 \
+	  'XDB_ECO_REPAIR_ARGS=$(PNR_ECO_REPAIR_ARGS)')
+	@test -s $(call eco_reports,$(1))/eco_summary_hold.txt
+	changed=$$(cat $(call eco_reports,$(1))/eco_summary.txt $(call eco_reports,$(1))/eco_summary_hold.txt \
+	  | sed -n 's/^changed cells: //p' | awk '{total += $$1} END {print total + 0}'); \
 	if [ "$$changed" != 0 ] || [ $(XDB_BUILD)/$(1)/eco.published -nt $(XDB_BUILD)/$(1)/route.done ]; then \
 	  $(call eco_publish,$(1),$(2),$(3),$(4)) \
 	  if [ "$$changed" = 0 ]; then rm $(XDB_BUILD)/$(1)/eco.published; fi; \

@@ -10,7 +10,10 @@ foreach name {XDB_ECO_SOURCE XDB_ECO_SETUP_MARGIN XDB_ECO_HOLD_MARGIN XDB_SDC} {
     error "eco: $name is not set"
   }
 }
+source $::env(XDB_ROOT)/flow/partition_branch.tcl
+source $::env(XDB_ROOT)/flow/hold_repair.tcl
 set report_only [env_var_equals XDB_ECO_REPORT_ONLY 1]
+set hold_only [env_var_equals XDB_ECO_HOLD_ONLY 1]
 set summary {}
 
 # Load the routed database and the mode's constraints
@@ -86,19 +89,188 @@ proc cell_states {block} {
   return $states
 }
 
+# Clock pins of the top's registers on the root clock, split into the early registers and the rest
+proc register_clock_pins {{clock {}}} {
+  if {$clock eq {}} {
+    set clock $::env(XDB_ROOT_CLOCK)
+  }
+  set block [ord::get_db_block]
+  set corner [[lindex [sta::scenes] 0] name]
+  set early {}
+  set others {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set listed 0
+    foreach pattern [expr {[info exists ::env(XDB_EARLY_REGISTERS)] ? $::env(XDB_EARLY_REGISTERS) : {}}] {
+      if {[string match $pattern [$inst getName]]} {
+        set listed 1
+        break
+      }
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$listed} {
+      lappend early $pin
+    } elseif {[pin_arrival $pin $clock $corner] ne {}} {
+      lappend others $pin
+    }
+  }
+  list $early $others
+}
+
+# Align the top's tree with the partitions' on the extracted wires
+# The tree stage aims the top's tree and the partitions' clock pins by the placement estimate, whose
+# error moved the top's registers 9 ps against the partitions' on one build and 19 ps on the next, and
+# the paths across the boundary and the flat timing lost as much. Each alignment names a clock, the
+# prefix of the delay buffers that move the top's registers alone, the partitions' clock pin, the
+# offset of the top's register mean from the mean of those pins and the corner. The buffers are swapped
+# among the kit's buffers and delay cells until the top's mean comes nearest its offset.
+proc align_measure {clock pin} {
+  set block [ord::get_db_block]
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $pin] ne "NULL"} {
+      lappend partition_pins [get_pins [$inst getName]/$pin]
+    }
+  }
+
+  # Every eighth register stands for the tree, which the buffers move as one
+  lassign [register_clock_pins $clock] early others
+  set sample {}
+  for {set index 0} {$index < [llength $others]} {incr index 8} {
+    lappend sample [lindex $others $index]
+  }
+  list $partition_pins $sample
+}
+
+proc align_gap {clock pin offset corner} {
+  lassign [align_measure $clock $pin] partition_pins sample
+  if {![llength $partition_pins] || ![llength $sample]} {
+    return 0.0
+  }
+  expr {[pins_mean $sample $clock $corner] - [pins_mean $partition_pins $clock $corner] - $offset}
+}
+
+proc align_trim {clock prefix pin offset corner} {
+  set block [ord::get_db_block]
+  lassign [align_measure $clock $pin] partition_pins sample
+  set target [expr {[pins_mean $partition_pins $clock $corner] + $offset}]
+  set before [pins_mean $sample $clock $corner]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}\[0-9\]+\$" [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    set best [$inst getMaster]
+    set best_gap [expr {abs([pins_mean $sample $clock $corner] - $target)}]
+    foreach master [lmap name $::env(XDB_ECO_ALIGN_CELLS) {[ord::get_db] findMaster $name}] {
+      $inst swapMaster $master
+      set gap [expr {abs([pins_mean $sample $clock $corner] - $target)}]
+      if {$gap < $best_gap - 0.5} {
+        set best $master
+        set best_gap $gap
+      }
+    }
+    $inst swapMaster $best
+  }
+  format "%s at %s: top registers at %.1f ps, then %.1f ps, against the partitions' %s pins plus %s ps, %.1f ps, over %d cells" \
+    $clock $corner $before [pins_mean $sample $clock $corner] $pin $offset $target [llength $cells]
+}
+
+# Trim the read decision's early branch on the extracted wires
+# The tree stage aims the early branch by the placement estimate, which can miss its extracted arrival
+# by 20 ps or more, and the read decision across the block takes every ps of it. The early branch's
+# own buffers are swapped among the kit's buffers for the best setup slack of the paths that the early
+# registers launch, while their mean arrival at the slow corner stays within XDB_ECO_EARLY_LEAD of the
+# top's register mean, which bounds the top's skew. Returns a line for the summary.
+proc early_trim {lead} {
+  set block [ord::get_db_block]
+  set clock $::env(XDB_ROOT_CLOCK)
+  set corner [[lindex [sta::scenes] 0] name]
+  lassign [register_clock_pins] early others
+  set reference [pins_mean $others $clock $corner]
+  set floor [expr {$reference - $lead}]
+  set before [pins_mean $early $clock $corner]
+  set setup_before [early_setup $early]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^early_clock_(delay[0-9]+|buffer)$} [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    # The buffer that drives the registers keeps a strong cell, for the clock pins' slew
+    set names [expr {[$inst getName] eq "early_clock_buffer" ? $::env(XDB_ECO_EARLY_DRIVERS) : $::env(XDB_ECO_EARLY_CELLS)}]
+    set best [$inst getMaster]
+    set best_setup [early_setup $early]
+    foreach master [lmap name $names {[ord::get_db] findMaster $name}] {
+      $inst swapMaster $master
+      set setup [early_setup $early]
+      if {$setup > $best_setup + 0.5 && [pins_mean $early $clock $corner] >= $floor} {
+        set best $master
+        set best_setup $setup
+      }
+    }
+    $inst swapMaster $best
+  }
+  format "early registers' paths %.1f ps, then %.1f ps; their mean arrival %.1f ps, then %.1f ps, against the top's mean of %.1f ps (least %.1f ps), over %d branch cells" \
+    $setup_before [early_setup $early] $before [pins_mean $early $clock $corner] $reference $floor [llength $cells]
+}
+
+# Worst setup slack of the paths that start at the given clock pins, in ps
+proc early_setup {pins} {
+  set path [lindex [find_timing_paths -path_delay max -from $pins] 0]
+  expr {$path eq "" ? 1e6 : [get_property $path slack]}
+}
+
+proc pins_mean {pins clock corner} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set time [pin_arrival $pin $clock $corner]
+    if {$time ne {}} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  expr {$count ? $total / $count : 0.0}
+}
+
 # Time the routed layout against the margins
 set setup_margin $::env(XDB_ECO_SETUP_MARGIN)
 set hold_margin $::env(XDB_ECO_HOLD_MARGIN)
 extract_wires eco_before
 lassign [report_slack "before the ECO"] setup_before hold_before
-set repair_setup [expr {$setup_before < $setup_margin}]
+set repair_setup [expr {!$hold_only && $setup_before < $setup_margin}]
 set repair_hold [expr {$hold_before < $hold_margin}]
+
+# Measure the alignments of the clocks that this mode defines
+set aligns {}
+set repair_align 0
+foreach entry [expr {[info exists ::env(XDB_ECO_ALIGNS)] ? $::env(XDB_ECO_ALIGNS) : {}}] {
+  lassign [split $entry :] clock prefix pin offset corner
+  if {![llength [get_clocks -quiet $clock]]} {
+    continue
+  }
+  lappend aligns [list $clock $prefix $pin $offset $corner]
+  set gap [align_gap $clock $pin $offset $corner]
+  lappend summary [format "eco: %s at %s: top registers %.1f ps from their offset to the partitions' %s pins" $clock \
+    $corner $gap $pin]
+  puts [lindex $summary end]
+  if {abs($gap) > 3} {
+    set repair_align 1
+  }
+}
 
 set changes {}
 set drc_count 0
-if {!$repair_setup && !$repair_hold} {
+if {!$repair_setup && !$repair_hold && !$repair_align} {
   lappend summary [format "eco: setup slack %.1f ps and hold slack %.1f ps meet the margins of %s and %s ps, nothing changed" \
-    $setup_before $hold_before $setup_margin $hold_margin]
+    $setup_before $hold_before [expr {$hold_only ? "none" : $setup_margin}] $hold_margin]
   puts [lindex $summary end]
 } else {
   # Open an incremental route without the fillers
@@ -106,25 +278,34 @@ if {!$repair_setup && !$repair_hold} {
   set before [cell_states $block]
   global_route -start_incremental
 
+  # Align the top's tree with the partitions', then trim the early branch
+  foreach align $aligns {
+    lappend summary "eco: [align_trim {*}$align]"
+    puts [lindex $summary end]
+  }
+  if {!$hold_only && [info exists ::env(XDB_ECO_EARLY_LEAD)]} {
+    lappend summary "eco: [early_trim $::env(XDB_ECO_EARLY_LEAD)]"
+    puts [lindex $summary end]
+  }
+
   # Size and buffer the setup paths under the margin
   # The scan flops are freed for sizing here. The dont-use list bars them so that no repair adds one,
   # but a register resized in place keeps its scan pins, and the late paths at the top start at
   # registers whose logic is already low-threshold. XDB_ECO_REPAIR_ARGS can keep the repair from
   # moving cells that it does not change.
   set repair_args [list -verbose {*}[env_var_or_empty XDB_ECO_REPAIR_ARGS]]
-  if {$repair_setup} {
+  if {!$hold_only && [sta::worst_slack -max] < $setup_margin} {
     set registers [get_lib_cells */SDF*]
     unset_dont_use $registers
     repair_timing -setup -setup_margin $setup_margin {*}$repair_args
     set_dont_use $registers
   }
 
-  # Buffer the hold paths under the margin with the kit's delay cells freed
-  if {$repair_hold} {
-    set hold_cells [get_lib_cells [lmap name $::env(XDB_HOLD_CELLS) {string cat */ $name}]]
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin {*}$repair_args
-    set_dont_use $hold_cells
+  # Delay the endpoints under the hold margin, each at its own pin
+  if {[sta::worst_slack -min] < $hold_margin} {
+    set hold_report [repair_hold_ends $hold_margin [expr {$hold_only ? -1e6 : $setup_margin}] eco_hold]
+    lappend summary "eco: $hold_report"
+    puts [lindex $summary end]
   }
 
   # Legalize new and resized cells around the others
@@ -254,12 +435,12 @@ if {!$repair_setup && !$repair_hold} {
 # Write the ECO's own database
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-set channel [open $::env(REPORTS_DIR)/eco_changes.txt w]
+set channel [open $::env(REPORTS_DIR)/[expr {$hold_only ? "eco_changes_hold.txt" : "eco_changes.txt"}] w]
 puts -nonewline $channel [join [lmap change $changes {string cat $change \n}] ""]
 close $channel
 lappend summary "changed cells: [llength $changes]"
 lappend summary [format "run time: %d s" [expr {[clock seconds] - $start_time}]]
-write_summary eco_summary.txt
+write_summary [expr {$hold_only ? "eco_summary_hold.txt" : "eco_summary.txt"}]
 puts "eco: [llength $changes] cells changed, database in $::env(RESULTS_DIR)"
 
 if {$drc_count > 0} {

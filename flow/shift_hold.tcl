@@ -291,7 +291,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
 
 # Repair the rest only where it misses
 # Every buffer on a functional path in shift also lengthens that path in the functional mode.
-repair_timing -hold -hold_margin 0
+source $::env(XDB_ROOT)/flow/hold_repair.tcl
+puts "shift: [repair_hold_ends 0 -1e6 shift_hold]"
 detailed_placement
 check_placement
 estimate_parasitics -placement

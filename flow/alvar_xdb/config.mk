@@ -102,7 +102,15 @@ export XDB_SRAM_CLOCK_DRIVER = BUFx12f_ASAP7_75t_R
 # write data inputs held about 3,200 of the top's hold cells against the model's 50 ps hold time, and
 # the SRAM paths kept 76 ps of setup into the inputs and 48 ps out of them (runs/hold-buffers.rst).
 export XDB_SRAM_CLOCK_LEAD = 20
-export HOLD_SLACK_MARGIN = 15
+# Hold repair margins
+# The tree stage repairs hold to the 5 ps that sign-off must keep plus what its placement estimate
+# hides: 5.1 ps, the 95th percentile of the estimate's optimism against extracted wires at the fast
+# corner on the layouts of release 1.0.1 (make hold-estimate). The global-route stage repairs no hold,
+# since its repair kept adding buffers after every endpoint had met its margin (about 2,800 of 3,160
+# at the top in one build), and the ECO stage repairs what the extracted wires show.
+export XDB_TREE_HOLD_MARGIN = 10
+export XDB_ROUTE_HOLD_MARGIN = -100
+export HOLD_SLACK_MARGIN = $(if $(filter route,$(XDB_STAGE)),$(XDB_ROUTE_HOLD_MARGIN),$(XDB_TREE_HOLD_MARGIN))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(XDB_PARTITION_VIEWS)/xdb_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \

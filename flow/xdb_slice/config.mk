@@ -45,7 +45,15 @@ export XDB_SHIFT_BALANCE = 1
 export XDB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export XDB_CLOCK_AIMS = rx_clk:250
 export XDB_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 15
+# Hold repair margins
+# The tree stage repairs hold to the 5 ps that sign-off must keep plus what its placement estimate
+# hides: 3.5 ps, the 95th percentile of the estimate's optimism against extracted wires at the fast
+# corner on the layouts of release 1.0.1 (make hold-estimate). The global-route stage repairs no hold,
+# since its repair kept adding buffers after every endpoint had met its margin (about 2,800 of 3,160
+# at the top in one build), and the ECO stage repairs what the extracted wires show.
+export XDB_TREE_HOLD_MARGIN = 9
+export XDB_ROUTE_HOLD_MARGIN = -100
+export HOLD_SLACK_MARGIN = $(if $(filter route,$(XDB_STAGE)),$(XDB_ROUTE_HOLD_MARGIN),$(XDB_TREE_HOLD_MARGIN))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
