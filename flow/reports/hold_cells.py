@@ -38,11 +38,11 @@ def show(line=""):
 
 
 def hold_margin(level):
-    """HOLD_SLACK_MARGIN of the level's settings, in ps."""
-    with open(os.path.join(ROOT, "flow", level, "config.mk")) as handle:
-        match = re.search(r"^export HOLD_SLACK_MARGIN\s*=\s*(\S+)", handle.read(), re.M)
+    """Hold margin of the level's timing ECO, the last repair on the extracted wires, in ps."""
+    with open(os.path.join(ROOT, "flow", "eco.mk")) as handle:
+        match = re.search(rf"^ECO_HOLD_MARGIN_{level}\s*=\s*([0-9.]+)\s*$", handle.read(), re.M)
     if not match:
-        raise Missing(f"no HOLD_SLACK_MARGIN in flow/{level}/config.mk")
+        raise Missing(f"no ECO_HOLD_MARGIN_{level} in flow/eco.mk")
     return float(match.group(1))
 
 
@@ -255,7 +255,7 @@ def main():
     # Give each cell the stage that placed it
     stage_of = {}
     for name in cells:
-        stage_of[name] = next((stage for stage, found in stage_names if name in found), "later")
+        stage_of[name] = next((stage for stage, found in stage_names if name in found), "eco")
 
     # Follow each tree to its endpoints
     children = {}
@@ -378,12 +378,12 @@ def main():
     width = max([20] + [len(name) + 2 for name in kinds])
     show()
     show("  hold repair cells by the class of their tightest endpoint")
-    show(f"    {'class':<{width}}{'cells':>7}{'ends':>7}{'tree':>7}{'shift':>7}{'route':>7}{'spare':>7}"
+    show(f"    {'class':<{width}}{'cells':>7}{'ends':>7}{'tree':>7}{'shift':>7}{'route':>7}{'eco':>7}{'spare':>7}"
          + "".join(f"{f'-{step:.0f} ps':>9}" for step in STEPS))
     for name, kind in sorted(kinds.items(), key=lambda item: -item[1]["cells"]):
         stages = kind["stages"]
         show(f"    {name:<{width}}{kind['cells']:>7}{kind['endpoints']:>7}{stages.get('tree', 0):>7}"
-             f"{stages.get('shift', 0):>7}{stages.get('route', 0) + stages.get('later', 0):>7}{kind['spare']:>7}"
+             f"{stages.get('shift', 0):>7}{stages.get('route', 0):>7}{stages.get('eco', 0):>7}{kind['spare']:>7}"
              + "".join(f"{kind['removed'][step]:>9.0f}" for step in STEPS))
     total = sum(row["cells"] for row in table)
     show(f"    {'together':<{width}}{total:>7}{sum(row['endpoints'] for row in table):>7}")

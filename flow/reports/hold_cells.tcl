@@ -6,7 +6,7 @@ set job $::env(XDB_HOLD_JOB)
 # Delay cells that the clock scripts put into the trees are not hold cells
 proc is_hold_cell {inst} {
   set name [$inst getName]
-  if {[regexp {clock|scan_root|scan_tree} $name]} {
+  if {[regexp {clock|clk_delay|scan_root|scan_tree} $name]} {
     return 0
   }
   expr {[regexp {^(hold[0-9]+|scan_entry_delay)} $name] || [string match HB* [[$inst getMaster] getName]]}
