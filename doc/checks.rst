@@ -65,6 +65,10 @@ scan and reset checks of each level before its sign-off, and then
      - the routed database and parasitics of each level, its tree, shift
        and global-route databases, and at the top the partition's timing
        views
+   * - ``make hold-estimate``
+     - ``flow/reports/hold_estimate.py`` and ``hold_estimate.tcl``
+     - the routed database and parasitics of each level, and at the top the
+       partition's timing views
 
 The scan and reset checks read the routed ``6_final.v`` in the results
 folder of each level under ``build/`` and fail when it is missing. The Gray
@@ -1053,6 +1057,24 @@ has no hold check in any session. You choose the level with
 level writes to its own folder, ``build/checks/holds/LEVEL``. The second run
 of each level disables the delay cells with
 ``tests/cases/hold_cells_cut.tcl`` and must fail with exit code 2.
+
+The stage that placed a cell is found by its name in the tree stage's, the
+shift session's and the global route's databases, and a cell in none of them
+was placed by the timing ECO stage. A cell is spare when every endpoint
+behind it meets the level's ECO hold margin (``flow/eco.mk``) at every corner
+and in both modes without it. The clock scripts' delay cells at the root
+(``*clk_delay*``) are left out with the other tree cells.
+
+``make hold-estimate`` times every endpoint of each level in both modes at
+SS and FF three times in one session: with the placement estimate that the
+tree stage repairs against, with the global-route estimate, and with the
+extracted wires of ``6_final.spef``. For the endpoints within 30 ps of a hold
+miss it prints how much slack each estimate shows beyond the extracted wires
+(median, 95th and 99th percentile, most), and the worst slack under each.
+The tree stage's hold margin in each level's settings is the 5 ps that
+sign-off must keep plus the 95th percentile at FF. The report judges no
+limit and is not part of ``make signoff``. It fails when a session cannot be
+read or a slack line is not understood.
 
 
 Results on the routed levels

@@ -141,7 +141,11 @@ clock gates stand beside the pin, and the top's tree leaves them for the
 top's registers and SRAMs. The partitions' ``core_clk`` pins hang on a branch
 of their own from the root mux. Each pin is driven earlier by the insertion
 that the partition's timing view publishes, so the registers of both levels
-meet at one mean.
+meet at one mean. The tree stage aims both by the placement estimate, and the
+timing ECO stage then trims the root's delay buffers on the extracted wires,
+so that the top's registers keep the place against the partitions' clock pins
+that release 1.0 measured (267 ps after the pins' mean at SS, and in the shift
+mode 195 ps after the partitions' ``scan_clk`` pins at FF).
 
 The specification allows at most 600 ps from the block pin at every register
 and holds the mean near 600 ps to match the neighbouring pipelines. The
@@ -151,8 +155,8 @@ clock the neighbouring pipelines' registers and the PHY's ``core_clk`` pin at
 that arrival, at each corner. A neighbour that is clocked later than the
 mean loses the difference from its setup budget into the block and from its
 hold margin on the block's outputs, and one clocked earlier loses it the
-other way round. The hand-off constraints hold the arrival of each corner as
-a number (see "Hand-off views").
+other way round. The hand-off constraints name the register nearest that
+mean at each corner (see "Hand-off views").
 
 The mean at SS stays about 47 ps short of 600 ps. Three things set it. The
 latest register must stay under 600 ps, the read decision's registers sit
@@ -494,6 +498,16 @@ a chain inverts. A chain with an odd number of cells passes its pattern out
 inverted, and the last column gives what the scan check found. Each chain
 stays within one clock tree, so no chain needs a lock-up latch. The longest
 chain sets the number of shift cycles.
+
+The chains are stitched by place when the cells are placed, and stitched
+again along the clock tree once the tree is built. Each chain keeps its
+cells, its length, its ports and its last cell, which a reset sets, and its
+other cells follow the tree: the cells of one leaf net together, the leaf
+nets in the order of their drivers from the root. Consecutive cells then
+share their clock path almost to the register, so a scan hop needs no hold
+delay beyond its own clock-to-output time. The order of cells within a chain
+therefore changes with the layout, and you take it from the netlist (the scan
+check prints each chain's trace).
 ``make scan-check`` traces and shifts every chain on the routed netlists and
 prints each chain's length and inversion.
 
