@@ -309,6 +309,177 @@ gates about 10 ps later. With only a port buffer on the path, the tightest endpo
 inputs behave the same way at 18 ps of skew. No output port and no clock gate enable has a hold
 cell in the partition, while the top's outputs took 443 cells, 355 of them in the shift session.
 
+Recovery for release 1.1
+------------------------
+
+Release 1.0.1 (``make signoff`` at ``149bffb``, the layouts of release 1.0) carried 1,238 hold repair
+cells in each partition and 8,121 at the top, as ``make hold-report`` counts them with the ECO
+stage's margins of 9 and 8 ps as the bar for a spare cell. Release 1.1 carries 157 and 2,919. The
+figures below are from the same script on both builds. The after column is the build that
+``make signoff`` of release 1.1 made (record "Release 1.1").
+
+.. list-table:: Hold repair cells by class, release 1.0.1 and release 1.1
+   :header-rows: 1
+
+   * - level
+     - class
+     - 1.0.1
+     - 1.1
+   * - partition
+     - register ``SI`` (scan hops)
+     - 879
+     - 2
+   * - partition
+     - register ``D`` from the PHY inputs
+     - 194
+     - 0
+   * - partition
+     - register ``D`` from the top's inputs
+     - 132
+     - 131
+   * - partition
+     - register ``D`` from the ring inputs
+     - 21
+     - 19
+   * - partition
+     - register ``D`` from registers, shift mode only
+     - 12
+     - 5
+   * - partition
+     - together
+     - 1,238
+     - 157
+   * - top
+     - register ``SI`` (scan hops)
+     - 3,686
+     - 40
+   * - top
+     - SRAM inputs
+     - 1,939
+     - 1,312
+   * - top
+     - register ``D`` from ports (``egress_data``)
+     - 1,361
+     - 1,228
+   * - top
+     - register ``D`` from registers
+     - 670
+     - 84
+   * - top
+     - output ports
+     - 443
+     - 245
+   * - top
+     - partition inputs, clock-gate enables, shift mode only
+     - 22
+     - 10
+   * - top
+     - together
+     - 8,121
+     - 2,919
+
+Four changes removed them, each at the cause that the first part of this record found.
+
+Scan hops. The chains were stitched by place at global placement, before the tree existed, so
+consecutive cells often hung on different leaf nets. ``flow/scan_order.tcl`` now stitches each chain
+again once the tree is built. Every chain keeps its cells, length, ports and last cell, and the rest
+follow the tree: the cells of one leaf net together, nearest first, the leaf nets in the order of their
+drivers from the root. On the partition of ``149bffb`` this put 3,539 of 3,753 hops on a shared leaf
+net, against 1,432 before. The scan hops went from 879 to 2 cells in the partition and from 3,686 to
+40 at the top, and ``make scan-check`` passes at both levels with the chain lengths unchanged.
+
+Margins. The tree stage repairs against the placement estimate. ``make hold-estimate`` (new) times
+every endpoint under that estimate, under the global-route estimate and on the extracted wires of the
+routed layouts of release 1.0.1. For the endpoints within 30 ps of a miss, the estimate shows this
+much more slack than the extracted wires at FF:
+
+.. list-table:: Optimism of the flow's wire estimates against extraction, FF, ps
+   :header-rows: 1
+
+   * - level
+     - mode
+     - estimate
+     - endpoints
+     - median
+     - 95th percentile
+     - 99th percentile
+   * - partition
+     - func
+     - placement
+     - 3,196
+     - -0.09
+     - 3.46
+     - 7.62
+   * - partition
+     - func
+     - global route
+     - 3,183
+     - -0.08
+     - 2.59
+     - 4.41
+   * - partition
+     - shift
+     - placement
+     - 2,979
+     - -0.22
+     - 2.02
+     - 3.37
+   * - top
+     - func
+     - placement
+     - 1,761
+     - 0.04
+     - 5.13
+     - 11.66
+   * - top
+     - func
+     - global route
+     - 2,152
+     - -0.27
+     - 5.14
+     - 11.00
+   * - top
+     - shift
+     - placement
+     - 1,817
+     - 0.05
+     - 4.52
+     - 9.52
+
+The tree stage now repairs to the 5 ps that sign-off must keep plus the 95th percentile: 9 ps in the
+partition and 10 ps at the top, where 15 ps stood. The timing ECO stage repairs what is left on the
+extracted wires. Before relying on it, its own timer was compared with sign-off's. On the layouts of
+release 1.0.1 it read the partition's functional hold at FF 3.4 ps more kindly than sign-off (+12.5
+against +9.1 ps) and the top's 0.9 ps less kindly (+13.6 against +14.5 ps). On a trial build it read
+the top's 2.2 ps more kindly (+6.3 against +4.1 ps, at an SRAM input). Its hold margins are
+therefore 9 ps in the partition and 8 ps at the top, and 12 ps for the top's shift mode, whose ports
+the flat timing counts from the mean over both levels, 5 to 8 ps before the top's own.
+
+The router's hold repair. Its log shows it going on after every endpoint had met its margin, with the
+worst slack above the margin and the total at zero for a dozen more passes while the buffers
+climbed: 774 buffers in the shift session for one endpoint 0.9 ps short, about 2,800 of 3,160 at
+global routing, and 4,099 in an ECO for three endpoints. Global routing now repairs no hold
+(``XDB_ROUTE_HOLD_MARGIN``), and the shift session and the ECO stage put one delay cell at each
+endpoint under the margin (``flow/hold_repair.tcl``), the smallest that meets it, while the
+endpoint's setup stays at the lower of its own and the setup margin. The 194 partition cells on the
+PHY inputs, which the global-route repair placed against its late estimate of ``rx_clk``, went with
+it.
+
+The ECO stage on both modes. The ECO stage repaired the functional mode only, and the shift mode's
+hold was left to the tree stage. It now runs a second session on the shift mode. At the top it also
+trims the clock on the extracted wires before it repairs: the root's delay buffers put the top's
+registers where release 1.0 had them against the partitions' clock pins (267 ps after their mean at
+SS in the functional mode, 195 ps after at FF in the shift mode), and the read decision's early branch
+is trimmed for its setup within 50 ps of the top's mean. The first builds without these trims missed
+by 9 to 19 ps against the partitions (estimate error of the delay cells at the root), and the top's
+setup fell to +8.9 ps, and a later one's flat shift hold to -0.4 ps.
+
+What is left: the SRAM inputs keep 1,312 cells, of which 594 are spare against the 8 ps ECO margin,
+since the tree stage repairs them against the placement estimate. The ``egress_data`` inputs keep
+1,228, nearly all needed, because their 0 ps minimum delay counts from the mean arrival and the bank
+registers sit about 17 ps later behind their gates. The top's outputs keep 245 from the shift
+session of the ECO.
+
 Not done
 --------
 

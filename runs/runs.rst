@@ -416,3 +416,99 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 110,483
      - 16,162
      - make signoff at 149bffb, 60 minutes on 8 threads; same layouts and runs/signoff.csv as release-1.0; SIGNOFF PASS at both levels; every project check passes; make handoff at 143f4f7 on that build passes all 12 read-backs and writes the manifest
+   * - hold-1
+     - 2026-12-21
+     - top
+     - GDS and ECO
+     - -2.3 (ECO)
+     - -4.2
+     - +10.6 (ECO)
+     - 0
+     - 0
+     - about 38,800
+     - -
+     - chains in tree order and hold margins 9/8 ps (partition) and 10/10 ps (top): partition 110 tree and 188 global-route hold cells (1,198 before); at the top the global-route repair inserted 3,160 buffers for 6 endpoints under its margin, 1,524 of them on the partitions' PHY inputs and spare
+   * - hold-2
+     - 2026-12-21
+     - top
+     - GDS and ECO
+     - +15.3 (ECO)
+     - 0
+     - +21.9 (ECO)
+     - 0
+     - 0
+     - about 42,900
+     - -
+     - no hold repair at global route, ECO repairs both modes with the router's repair: it inserted 2,470 and 4,099 cells for 2 and 1 endpoints under its margin (10,428 hold cells); replaced by one delay cell at each endpoint
+   * - hold-3
+     - 2026-12-21
+     - both
+     - GDS, ECO, sign-off slack
+     - +9.3 partition, +8.9 top
+     - 0
+     - +9.9 partition, +4.1 top
+     - 0
+     - 0
+     - -
+     - -
+     - per-endpoint ECO hold repair: 158 and 2,762 hold cells; top setup lost 18 ps to the early branch, whose delay cell came out 18 ps later than estimated, and hold +4.1 ps at an SRAM input
+   * - hold-6
+     - 2026-12-21
+     - top
+     - ECO, sign-off slack
+     - +16.4
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - -
+     - -
+     - ECO trims the early branch on the extracted wires: read decision +16.4 ps; the top's tree sat 10 ps late against the partitions (root delay cells)
+   * - hold-8
+     - 2026-12-21
+     - both
+     - GDS, ECO, flat timing
+     - +23.3 top, +25.1 flat
+     - 0
+     - -0.4 flat shift
+     - 0
+     - 0
+     - -
+     - -
+     - ECO aligns the root against the partitions by pin arrival plus published insertion: 19 ps too early against release 1.0, partition-to-top paths +23.3 ps, flat shift hold -0.4 ps; the offset was then measured on the release 1.0 layouts (267 ps)
+   * - hold-10
+     - 2026-12-21
+     - both
+     - GDS, ECO, sign-off slack, checks
+     - +26.4 top, +24.2 flat
+     - 0
+     - +9.4 top, +6.0 flat
+     - 0
+     - 0
+     - -
+     - -
+     - aligned root and early trim: setup met, idle 18.8%, but 4,017 top hold cells, 774 of them from the router's repair in the shift session for one endpoint 0.9 ps short
+   * - hold-11
+     - 2026-12-21
+     - both
+     - GDS, ECO, sign-off slack, checks
+     - +25.9 top, +20.8 flat
+     - 0
+     - +6.9 top, +2.6 flat shift
+     - 0
+     - 0
+     - -
+     - -
+     - per-endpoint repair in the shift session too: 2,764 top hold cells; flat shift hold +2.6 ps, the shift mode aligned at SS sat 7 ps early at FF; next builds align the shift mode at FF (195 ps) with a 12 ps shift-mode margin
+   * - release-1.1
+     - 2026-12-21
+     - both
+     - make signoff from a clean clone, then make handoff
+     - +9.6 partition, +25.9 top, +20.9 flat
+     - 0
+     - +11.8 partition, +6.9 top, +6.0 flat
+     - 0
+     - 0
+     - 101,117
+     - 15,513
+     - clean clone of 08a93c9 beside the lock; SIGNOFF PASS at both levels with the lock check; every project check passes; 2,919 top and 157 partition hold cells; make handoff passes all 12 read-backs
