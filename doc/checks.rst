@@ -1080,7 +1080,57 @@ read or a slack line is not understood.
 Results on the routed levels
 ============================
 
-Every result in this document comes from run record-signoff, a whole
+Release 1.1
+-----------
+
+Run release-1.1 was a whole ``make signoff`` from a clean clone of commit
+08a93c9 on 2026-12-21, between 11:05 and 12:07 UTC. It gave SIGNOFF PASS at
+both levels and ran every check below on its own layouts.
+
+.. list-table:: Project checks on the layouts of release 1.1
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - target
+     - result
+     - figure
+   * - ``make scan-check``
+     - pass
+     - 16 chains and 20,001 scan cells shift, and every broken copy fails
+   * - ``make xcheck``
+     - pass
+     - no control output unknown after any reset
+   * - ``make gray-report``
+     - pass
+     - worst bus ``u_slice_0``, 136.6 ps and 46.9 ps of skew flat at SS
+   * - ``make flat-timing``
+     - pass
+     - functional setup +20.9 ps at SS and hold +6.0 ps at FF, shift-mode
+       hold +6.0 ps at FF, and the case without the pointer nets fails as it
+       must
+   * - ``make idle-power``
+     - pass
+     - 18.9% of the workload's standard-cell power (9.70 of 51.37 mW)
+   * - ``make ack-latency``
+     - pass
+     - 13 cycles, 1,023 flits per 1,024 cycles each way
+   * - ``make vt-share``
+     - pass
+     - no SLVT cell at either level
+   * - ``make clock-report``
+     - pass
+     - every item passes (``core_clk`` 504.6 to 578.6 ps at SS, 74.0 ps
+       across the levels), and the late-branch case fails as it must
+   * - ``make hold-report``
+     - pass
+     - 2,919 hold repair cells at the top and 157 in the partition, and the
+       case without delay cells fails as it must at both levels
+
+Release 1.0
+-----------
+
+The sections above, where they give figures, and the rest of this section
+come from run record-signoff, a whole
 ``make signoff`` on the layouts that ``make gds`` built at commit 314b0cc
 on 2026-12-21. The partition's GDS was written at 04:12 UTC and the top's
 at 04:15 UTC. The run checked the scan chains and resets of each level and

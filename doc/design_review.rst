@@ -116,8 +116,8 @@ are described in "Alvar-XDB project checks".
        stay ungated. The root gates cover metadata only, with enables from
        each branch's own work, registered a cycle ahead.
      - idle (only IDLE and SKIP after a burst, non-zero acks, SKIP spacing);
-       credits; ``flow/reports/idle_power.py`` on the routed block: 18.5% of
-       the workload's standard-cell power (layouts of ``314b0cc``)
+       credits; ``flow/reports/idle_power.py`` on the routed block: 18.9% of
+       the workload's standard-cell power (run release-1.1)
    * - R9
      - If the PHY captured on the PLL edge at its own pin, transmit data from
        registers at 600 ps of insertion would miss the 350 ps budget by about
@@ -184,11 +184,11 @@ are described in "Alvar-XDB project checks".
      - medium
      - Each SRAM's clock is aimed 20 ps ahead of the mean of its own
        registers, and the hold buffer count is recorded with the cell count.
-     - ``flow/reports/clock_tree.py`` on the layouts of ``314b0cc``: SRAM
-       clock pins -28.6 to +17.5 ps from their registers' mean at SS, 8,101
-       hold buffers at the top and 1,216 in each partition;
-       ``flow/reports/hold_cells.py``, 1,939 of the top's hold cells at SRAM
-       inputs; sign-off hold at FF at the top, which passes
+     - ``flow/reports/clock_tree.py`` in run release-1.1: SRAM clock pins
+       -36.2 to +17.1 ps from their registers' mean at SS;
+       ``flow/reports/hold_cells.py``, 2,919 hold repair cells at the top,
+       1,312 of them at SRAM inputs, and 157 in each partition; sign-off
+       hold at FF at the top, which passes
    * - R17
      - SRAM pairs on a 102.5 um pitch leave rows under 14 um, which get no
        taps, and port-buffer rows can fall inside a macro halo.

@@ -74,7 +74,7 @@ clocks and ``ring_clk``, and in the shift mode on ``scan_clk`` alone. Their
 periods and sources are given in "Alvar-XDB specification", section "Levels,
 modes and clocks". The figures below come from the clock-tree report of
 "Alvar-XDB project checks", section "Clock trees", on the routed layouts of
-release 1.0, with
+release 1.1, with
 each register taken midway between its early and late arrival. The limits and
 aims apply at SS.
 
@@ -89,49 +89,49 @@ aims apply at SS.
      - FF
    * - ``core_clk`` from the block pin, mean of the top's registers
      - near 600 (aim)
-     - 549.9
-     - 392.1
-     - 302.2
+     - 551.8
+     - 389.4
+     - 297.1
    * - ``core_clk`` from the block pin, mean of each partition's registers
      -
-     - 559.1 to 560.7
-     - 398.5 to 399.5
-     - 307.4 to 308.1
+     - 560.8 to 562.5
+     - 399.5 to 400.7
+     - 307.9 to 308.9
    * - ``core_clk`` from the block pin, earliest register of both levels
      -
-     - 494.8
-     - 353.2
-     - 272.4
+     - 504.6
+     - 350.4
+     - 263.6
    * - ``core_clk`` from the block pin, latest register of both levels
      - 600
-     - 576.9
-     - 408.9
+     - 578.6
+     - 409.9
      - 314.6
    * - ``rx_clk`` from the partition pin, mean
      - about 250 (aim)
-     - 311.9
-     - 221.3
-     - 170.1
+     - 311.5
+     - 220.8
+     - 169.6
    * - ``rx_clk`` from the partition pin, latest register
      - 350
-     - 321.2
-     - 229.3
-     - 177.5
+     - 320.3
+     - 227.9
+     - 176.1
    * - ``ring_clk`` from the block pin, mean of the top's registers
      -
-     - 674.1
-     - 479.2
-     - 368.3
+     - 700.1
+     - 504.1
+     - 390.9
    * - ``scan_clk`` in shift from the block pin, mean of all registers
      -
-     - 656.8
-     - 463.9
-     - 355.5
+     - 653.5
+     - 462.1
+     - 353.9
    * - ``scan_clk`` in shift, latest less earliest register
      -
-     - 70.8
-     - 60.1
-     - 55.3
+     - 86.8
+     - 55.4
+     - 42.2
 
 Core clock
 ----------
@@ -158,10 +158,10 @@ hold margin on the block's outputs, and one clocked earlier loses it the
 other way round. The hand-off constraints name the register nearest that
 mean at each corner (see "Hand-off views").
 
-The mean at SS stays about 47 ps short of 600 ps. Three things set it. The
+The mean at SS stays about 48 ps short of 600 ps. Three things set it. The
 latest register must stay under 600 ps, the read decision's registers sit
-about 53 ps ahead of the top's mean (see below), which with the top's own
-spread leaves 71 ps of the 80 ps that the top's skew may take, and each
+about 46 ps ahead of the top's mean (see below), which with the top's own
+spread takes 61 ps of the 80 ps that the top's skew may take, and each
 partition's registers span 31 ps. The partitions' registers must sit after the
 read decision's registers, which launch into them, so the latest register is a
 partition's. A partition's clock pin moves in steps of a delay buffer, about
@@ -176,7 +176,8 @@ Two groups of ``core_clk`` sinks are clocked ahead of the tree on purpose.
 The read decision's launching registers, which are the second stages of the
 write-pointer synchronizers and the code registers beside them in
 ``u_align``, hang on a net higher up the tree and are clocked
-about 53 ps at SS (37 ps at TT, 28 ps at FF) ahead of the top's mean. The read decision crosses the block
+about 46 ps at SS ahead of the top's mean, where the timing ECO stage trims
+their branch on the extracted wires. The read decision crosses the block
 into the partitions in one cycle, while these registers' own inputs leave most
 of the cycle unused. Each SRAM's clock pin is aimed 20 ps ahead of the mean of
 the registers that it reads from and writes to, so that the SRAM's 50 ps input
@@ -338,8 +339,8 @@ drop counts from its own M5 supply pins.
      - 0.12%
    * - top ``alvar_xdb``
      - 2.0%
-     - 1.54%
-     - 1.24%
+     - 1.44%
+     - 1.18%
 
 The two levels' drops add, and their limits make up the 3% per rail of the
 block. The drop in your M8 and M9 grid and in the bumps comes on top of
@@ -348,6 +349,14 @@ quickly, because the current then spreads along M7 and across M6. An earlier
 layout fed at every fourth strap pair dropped 4.18% on ``VDD`` (run record
 "Top closure: read decision, shift inputs and supply grid", section "Supply
 grid").
+
+The block's standard cells take 51.4 mW at TT on the sustained workload and
+9.7 mW with the link trained and carrying only IDLE and SKIP flits, 18.9% of
+full load, on the routed block with its extracted wires (``make idle-power``,
+run release-1.1). The SRAM models add 33.9 and 23.1 mW, which the kit's
+typical-only view charges for every clock edge, and which the figures above
+leave out. The receive clock trees and the elastic buffers take most of the
+idle power, because the receive clocks never stop.
 
 
 Resets

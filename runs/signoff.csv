@@ -4,34 +4,34 @@ alvar_xdb,bench_idle_end_ns,5613
 alvar_xdb,bench_idle_start_ns,2441
 alvar_xdb,bench_rx_flits_per_1024_cycles,1023
 alvar_xdb,bench_tx_flits_per_1024_cycles,1023
-alvar_xdb,cell_area_um2,4786.51
+alvar_xdb,cell_area_um2,4417.01
 alvar_xdb,core_area_um2,60761
 alvar_xdb,die_area_um2,62705.7
 alvar_xdb,excepted_endpoints,6353
 alvar_xdb,exceptions,22
-alvar_xdb,hold_slack_ns,0.01454
-alvar_xdb,max_delays_ns,5.02075
+alvar_xdb,hold_slack_ns,0.006905
+alvar_xdb,max_delays_ns,5.02215
 alvar_xdb,period_ns,1
-alvar_xdb,power_mw,123.824
-alvar_xdb,setup_slack_ns,0.026378
-alvar_xdb,synth_cells,19364
+alvar_xdb,power_mw,122.818
+alvar_xdb,setup_slack_ns,0.025863
+alvar_xdb,synth_cells,19334
 alvar_xdb,timed_endpoints,22032
-alvar_xdb,wire_length_um,350314
+alvar_xdb,wire_length_um,349610
 xdb_slice,bench_ack_latency_cycles,13
 xdb_slice,bench_idle_end_ns,5613
 xdb_slice,bench_idle_start_ns,2441
 xdb_slice,bench_rx_flits_per_1024_cycles,1023
 xdb_slice,bench_tx_flits_per_1024_cycles,1023
-xdb_slice,cell_area_um2,2843.79
+xdb_slice,cell_area_um2,2774.02
 xdb_slice,core_area_um2,4653.06
 xdb_slice,die_area_um2,4806.15
 xdb_slice,excepted_endpoints,4842
 xdb_slice,exceptions,24
-xdb_slice,hold_slack_ns,0.009057
+xdb_slice,hold_slack_ns,0.011836
 xdb_slice,max_delays_ns,4.61985
 xdb_slice,period_ns,1
-xdb_slice,power_mw,6.53268
-xdb_slice,setup_slack_ns,0.007941
+xdb_slice,power_mw,6.49499
+xdb_slice,setup_slack_ns,0.009553
 xdb_slice,synth_cells,14835
 xdb_slice,timed_endpoints,12134
-xdb_slice,wire_length_um,102925
+xdb_slice,wire_length_um,107572
