@@ -48,6 +48,9 @@ TX_SKIP = 1
 TX_MARKER = 2
 TX_ZERO = 3
 
+# Transmit map entry of a lane that sends zero
+SELECT_ZERO = 3
+
 # TRAIN flit flags in slice 0 payload[23:16]
 TRAIN_ALIGNED = 1 << 0
 TRAIN_FRESH = 1 << 1
@@ -285,11 +288,31 @@ def repair_lanes(failed_mask):
     return good[:LANES]
 
 
+def transmit_select(failed_mask=0):
+    """Shift of each physical transmit lane (0, 1 or 2), or SELECT_ZERO where the lane sends zero."""
+    carried = repair_lanes(failed_mask)
+    select = []
+    for lane in range(PHY_LANES):
+        if (failed_mask >> lane) & 1:
+            select.append(SELECT_ZERO)
+        elif lane in carried:
+            select.append(lane - carried.index(lane))
+        else:
+            # An unused spare repeats logical lane 15, so that the partner sees it toggle
+            select.append(lane - (LANES - 1))
+    return select
+
+
+def pack_select(select):
+    """Transmit map as the 36-bit word of the core domain's copy, lane 0 in bits [1:0]."""
+    return sum(entry << (2 * lane) for lane, entry in enumerate(select))
+
+
 def transmit_repair(lane_bytes, failed_mask=0):
-    """Logical lane bytes to 18 physical lane bytes. Unused lanes carry zero."""
-    physical = [0] * PHY_LANES
-    for lane, target in enumerate(repair_lanes(failed_mask)):
-        physical[target] = lane_bytes[lane]
+    """Logical lane bytes to 18 physical lane bytes. Failed lanes carry zero."""
+    physical = []
+    for lane, entry in enumerate(transmit_select(failed_mask)):
+        physical.append(0 if entry == SELECT_ZERO else lane_bytes[lane - entry])
     return physical
 
 

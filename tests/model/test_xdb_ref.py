@@ -169,8 +169,9 @@ def test_repair_maps(failed, mapping):
     rng = random.Random(len(failed))
     lanes = [rng.randrange(1, 256) for _ in range(16)]
     physical = ref.transmit_repair(lanes, mask)
-    unused = set(range(18)) - set(mapping)
-    assert all(physical[lane] == 0 for lane in unused)
+    spares = set(range(18)) - set(mapping) - set(failed)
+    assert all(physical[lane] == 0 for lane in failed)
+    assert all(physical[lane] == lanes[15] for lane in spares)
     assert ref.receive_repair(physical, mask) == lanes
 
     # Failed lanes carry garbage in the channel, which the receiver must ignore
@@ -179,6 +180,65 @@ def test_repair_maps(failed, mapping):
     assert ref.receive_repair(physical, mask) == lanes
     assert ref.phy_lanes(ref.phy_word(physical)) == physical
     report(f"repair with failed lanes {failed} maps to {len(mapping)} lanes")
+
+
+# Distinct non-zero bytes, so that a zero or a wrong lane shows
+LOGICAL = [0x40 + lane for lane in range(16)]
+REPEAT = LOGICAL[15]
+
+
+@pytest.mark.parametrize(
+    "failed, physical, select",
+    [
+        ([], LOGICAL + [REPEAT, REPEAT], [0] * 16 + [1, 2]),
+        ([5], LOGICAL[:5] + [0] + LOGICAL[5:] + [REPEAT], [0] * 5 + [3] + [1] * 11 + [2]),
+        ([16], LOGICAL + [0, REPEAT], [0] * 16 + [3, 2]),
+        ([17], LOGICAL + [REPEAT, 0], [0] * 16 + [1, 3]),
+        ([3, 9], LOGICAL[:3] + [0] + LOGICAL[3:8] + [0] + LOGICAL[8:], [0] * 3 + [3] + [1] * 5 + [3] + [2] * 8),
+        ([4, 16], LOGICAL[:4] + [0] + LOGICAL[4:15] + [0, REPEAT], [0] * 4 + [3] + [1] * 11 + [3, 2]),
+        ([0, 17], [0] + LOGICAL + [0], [3] + [1] * 16 + [3]),
+        ([16, 17], LOGICAL + [0, 0], [0] * 16 + [3, 3]),
+    ],
+    ids=["none", "lane5", "spare16", "spare17", "lanes3_9", "lane4_spare16", "lane0_spare17", "both_spares"],
+)
+def test_transmit_lanes(failed, physical, select):
+    mask = sum(1 << lane for lane in failed)
+    assert ref.transmit_select(mask) == select
+    assert ref.transmit_repair(LOGICAL, mask) == physical
+    assert ref.receive_repair(physical, mask) == LOGICAL
+    report(f"transmit with failed lanes {failed}: lanes 16 and 17 send {physical[16]:#04x} and {physical[17]:#04x}")
+
+
+def test_failed_lanes_send_zero():
+    # Every map of one or two failed lanes: failed lanes send zero, unused spares repeat lane 15
+    checked = 0
+    for first in range(18):
+        for second in range(first, 18):
+            failed = {first, second}
+            mask = sum(1 << lane for lane in failed)
+            physical = ref.transmit_repair(LOGICAL, mask)
+            carried = ref.repair_lanes(mask)
+            for lane in range(18):
+                if lane in failed:
+                    assert physical[lane] == 0, f"failed lane {lane} of {sorted(failed)} is driven"
+                elif lane in carried:
+                    assert physical[lane] == LOGICAL[carried.index(lane)]
+                else:
+                    assert lane >= 16 and physical[lane] == REPEAT, f"lane {lane} of {sorted(failed)}"
+            assert ref.receive_repair(physical, mask) == LOGICAL
+            checked += 1
+    report(f"{checked} maps of one or two failed lanes send zero on every failed lane")
+
+
+def test_unused_spares_carry_training_frames():
+    # With no failed lane both spares show the marker and the zero words that a lane search needs
+    words = [ref.transmit_repair(ref.slice_to_lanes(ref.training_slices(slot)[0])) for slot in range(64)]
+    data_lane = ref.find_lane_alignment([word[0] for word in words])
+    assert data_lane is not None
+    for spare in (16, 17):
+        stream = [word[spare] for word in words]
+        assert stream == [word[15] for word in words]
+        assert ref.find_lane_alignment(stream) == data_lane
 
 
 def test_three_failed_lanes_cannot_be_repaired():
@@ -481,9 +541,13 @@ def test_package_against_model(tmp_path, depth):
 
     crc_checked = 0
     gray_seen = []
+    default_seen = False
     for line in output.splitlines():
         fields = line.split()
-        if fields and fields[0] == "crc":
+        if fields and fields[0] == "tx_select_default":
+            assert int(fields[1], 16) == ref.pack_select(ref.transmit_select(0)), "transmit map reset value"
+            default_seen = True
+        elif fields and fields[0] == "crc":
             slot, payload, crc = (int(value, 16) for value in fields[1:4])
             assert crc == ref.crc16_slice(slot, payload), f"slot {slot:x} payload {payload:028x}"
             crc_checked += 1
@@ -493,7 +557,9 @@ def test_package_against_model(tmp_path, depth):
             assert code == ref.eb_gray(index, depth) and back == index
             gray_seen.append(index)
 
+    assert default_seen, "the harness printed no transmit map reset value"
     assert gray_seen == list(range(2 * depth))
     if depth == 8:
         assert crc_checked == len(lines) == gen_vectors.CRC_COUNT
-    report(f"rtl/xdb_pkg.sv at depth {depth}: {len(gray_seen)} Gray codes and {crc_checked} CRCs agree")
+    report(f"rtl/xdb_pkg.sv at depth {depth}: the transmit map reset value, {len(gray_seen)} Gray codes and "
+           f"{crc_checked} CRCs agree")

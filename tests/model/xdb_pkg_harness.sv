@@ -16,6 +16,9 @@ module xdb_pkg_harness;
       end
     end
 
+    // Print the transmit map that a core reset loads
+    $display("tx_select_default %h", TX_SELECT_DEFAULT);
+
     // Print the Gray code and its inverse for every pointer state
     for (int i = 0; i < 2 * EB_DEPTH; i++) begin
       $display("gray %0d %0d %h %0d", EB_DEPTH, i, eb_gray(EB_PW'(i)), eb_ungray(eb_gray(EB_PW'(i))));
