@@ -218,6 +218,10 @@ flits in slots 16 to 31, except the SKIP slot. A TRAIN flit has the header
 ``{TRAIN, 0, slot[9:0]}`` and the fields below in slice 0. Every other payload
 bit is zero.
 
+Each partition sends the frame words on its 16 logical lanes. Its unused
+transmit spares repeat logical lane 15 and carry the frames as well, while a
+failed lane stays at zero (see "Lane repair and deskew").
+
 .. list-table:: TRAIN flit fields
    :header-rows: 1
 

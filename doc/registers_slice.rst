@@ -109,8 +109,8 @@ Repair maps
 -----------
 
 ``RX_REPAIR`` names the physical receive lanes that the partition must skip, and ``TX_REPAIR`` the
-physical transmit lanes that it must leave idle. A link module has 18 physical lanes, 0 to 17, for
-16 logical lanes. Both registers have the same fields.
+physical transmit lanes that it must drive with zeros. A link module has 18 physical lanes, 0 to 17,
+for 16 logical lanes. Both registers have the same fields.
 
 .. list-table::
    :header-rows: 1
@@ -136,18 +136,25 @@ physical transmit lanes that it must leave idle. A link module has 18 physical l
      - Read only. Set by any write to the register, cleared by ``ring_rst_n``.
 
 Logical lane L uses the L-th good physical lane, counting from lane 0. With no failed lane,
-logical lanes 0 to 15 use physical lanes 0 to 15, and the spares 16 and 17 carry zero on transmit.
-With lane 5 failed, logical lanes 5 to 15 move to physical lanes 6 to 16. A lane number above 17
-has no effect, and naming one lane in both fields is the same as naming it once. The transmit map
-of one end must equal the receive map of its partner, because the partner expects logical lane L
-on the same physical lane that this end sends it on. Unused physical transmit lanes, failed or
-spare, always carry zero.
+logical lanes 0 to 15 use physical lanes 0 to 15, and on transmit the spares 16 and 17 repeat
+logical lane 15. With lane 5 failed, logical lanes 5 to 15 move to physical lanes 6 to 16, and
+lane 17 repeats logical lane 15. A lane number above 17 has no effect, and naming one lane in both
+fields is the same as naming it once. The transmit map of one end must equal the receive map of its
+partner, because the partner expects logical lane L on the same physical lane that this end sends
+it on. A failed transmit lane, spare or not, always carries zero. The receive side ignores the
+physical lanes that its map leaves unused. The specification gives the transmit lanes of every map
+under "Lane repair and deskew".
 
 A write changes only the ring-side register. The receive domain loads its copy of ``RX_REPAIR`` at
 each of its training starts, when ``eb_train_req`` rises, and the core domain loads its copy of
 ``TX_REPAIR`` when it sees the same rising edge. The copy is loaded only if ``valid`` is set. If
 ``valid`` is clear, the domain keeps the copy that it has. To take a lane back into use, write the
 register with its enable bit clear, so that ``valid`` is set, and start a training.
+
+The core domain's copy does not hold the fields of ``TX_REPAIR``. It holds, for each physical lane
+P, a choice of logical lane P, P-1 or P-2, or zero, which the ring side works out from the register
+when it copies it for a training start. An unused spare chooses logical lane 15, which lane 16 takes
+with a shift of one and lane 17 with a shift of two.
 
 Deskew
 ------
@@ -309,5 +316,6 @@ Resets
      - Returns the receive copies to the default: no lane repaired and every lane searched. The
        next training start loads ``RX_REPAIR`` and the override registers whose ``valid`` is set.
    * - ``core_rst_n``
-     - Returns the transmit copy to the default (no lane repaired, spares idle) and clears both
-       counters. The next training start loads ``TX_REPAIR`` if its ``valid`` is set.
+     - Returns the transmit copy to the default (no lane repaired, both spares repeating logical
+       lane 15) and clears both counters. The next training start loads ``TX_REPAIR`` if its
+       ``valid`` is set.

@@ -612,10 +612,56 @@ Lane repair and deskew
 Each direction of each module has its own repair map, an 18-bit mask of failed
 physical lanes with at most two bits set. Logical lane L travels on the L-th
 working physical lane in ascending order, so the lanes above a failed one shift
-up by one and the spares 16 and 17 take up the slack. A physical lane that
-carries no logical lane is driven with zeros. The receive map is used in
-``rx_clk`` and the transmit map in ``core_clk``. Chip software writes both
+up by one and the spares 16 and 17 take up the slack. The receive map is used
+in ``rx_clk`` and the transmit map in ``core_clk``. Chip software writes both
 ends' maps through their rings, so that a failed wire is left out at both ends.
+
+On transmit, the map selects for each physical lane P the byte of logical lane
+P, P-1 or P-2, or zero. A failed lane sends zero. A spare that has not failed
+and carries no logical lane is unused, which is lane 16 while no lane has
+failed and lane 17 while fewer than two have. An unused spare repeats in every
+word the byte that logical lane 15 sends in that word. Lane 16 selects it with
+a shift of one and lane 17 with a shift of two. The unused spares therefore
+carry the training frames in every training.
+
+The repeat keeps every spare driven. A spare held at zero would not toggle
+until a repair put data on it. The partner could not measure it meanwhile, and
+a lane that stays at one level for a long time cannot be told from an open
+wire. The receive side ignores every physical lane that its map does not
+select, and the repeated byte changes nothing else. Release 1.2 changed the
+unused spares from zero to this repeat.
+
+.. list-table:: Transmit spares by failed lanes
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - failed lanes
+     - physical lane 16
+     - physical lane 17
+   * - none
+     - logical lane 15, repeated
+     - logical lane 15, repeated
+   * - one data lane
+     - logical lane 15
+     - logical lane 15, repeated
+   * - lane 16 alone
+     - zero
+     - logical lane 15, repeated
+   * - lane 17 alone
+     - logical lane 15, repeated
+     - zero
+   * - two data lanes
+     - logical lane 14
+     - logical lane 15
+   * - one data lane and lane 16
+     - zero
+     - logical lane 15
+   * - one data lane and lane 17
+     - logical lane 15
+     - zero
+   * - lanes 16 and 17
+     - zero
+     - zero
 
 Deskew finds, per lane, a bit slip of 0 to 7 and a word delay of 0 to 2, which
 reaches 23 UI against the required 16 UI. You can read the found values and
@@ -628,7 +674,8 @@ start the using domain reloads its copy from the ring-side register if the
 valid bit is set, and keeps its copy otherwise. The receive domain's training
 start is the rising edge of ``eb_train_req`` in ``rx_clk``, and the core
 domain's is the start of each training of the link. A domain's own reset
-returns its copy to the default, no lane repaired and deskew from the search.
+returns its copy to the default, in which no lane is repaired, deskew comes
+from the search and both transmit spares repeat logical lane 15.
 Because the next training start reloads a valid ring-side value, a reset of
 one domain never leaves the link without its repair, and a write never changes
 the lanes in the middle of traffic.
