@@ -57,7 +57,8 @@ define run_script
 endef
 
 # Prove the placed partition equal to its RTL
-# Arguments: job folder, sources. The checker refuses inputs in its working folder and paths through
+# Arguments: job folder, sources, further variables for the netlist script, synthesis stages of the
+# sources (the partition's own by default). The checker refuses inputs in its working folder and paths through
 # links, so the job runs in the real folder with its inputs one folder below. Scan outputs come off both
 # sides, since the RTL ties them low, and scan_en is held at 0.
 define prove_partition
@@ -67,9 +68,9 @@ define prove_partition
 	  -o $(1)/in/reference.v $(2) > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; false)
 	@echo "eqcheck: placed netlist without scan outputs"
 	@$(call run_script,xdb_slice,$(XDB_ROOT)/flow/equivalence_netlist.tcl,equivalence_netlist,\
-	  XDB_NETLIST=$(abspath $(1))/in/placed.v) > $(1)/netlist.log 2>&1
+	  XDB_NETLIST=$(abspath $(1))/in/placed.v $(3)) > $(1)/netlist.log 2>&1
 	@test -s $(1)/in/placed.v || (tail -20 $(1)/netlist.log; false)
-	@cp -r $(XDB_BUILD)/xdb_slice/synth/stages $(1)/in/stages
+	@cp -r $(or $(4),$(XDB_BUILD)/xdb_slice/synth/stages) $(1)/in/stages
 	@$(PYTHON) -c 'import sys; print("\n".join(sys.argv[1:]))' \
 	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/placed.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: 'xdb_slice'" "verilog_design2_top: 'xdb_slice'" \
