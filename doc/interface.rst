@@ -101,7 +101,8 @@ PHY
 Bit ``8*L+b`` of a PHY word is bit b of physical lane L. Lanes 0 to 15 carry
 the data and lanes 16 and 17 are the spares. Bit 0 of a lane's word is the
 first on the wire. A lane that the transmit repair map names as failed is
-driven with zeros. A spare that has not failed and carries no logical lane
+driven with zeros once a training start after the core reset has loaded the
+map. A spare that has not failed and carries no logical lane
 repeats in every word the byte that logical lane 15 sends in that word. While
 no lane has failed, both spares repeat it. The specification gives the lanes
 of every map under "Lane repair and deskew".

@@ -141,7 +141,8 @@ logical lane 15. With lane 5 failed, logical lanes 5 to 15 move to physical lane
 lane 17 repeats logical lane 15. A lane number above 17 has no effect, and naming one lane in both
 fields is the same as naming it once. The transmit map of one end must equal the receive map of its
 partner, because the partner expects logical lane L on the same physical lane that this end sends
-it on. A failed transmit lane, spare or not, always carries zero. The receive side ignores the
+it on. A failed transmit lane, spare or not, carries zero from the first training start after a
+core reset, when the core domain loads its copy of the map. The receive side ignores the
 physical lanes that its map leaves unused. The specification gives the transmit lanes of every map
 under "Lane repair and deskew".
 

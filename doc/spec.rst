@@ -624,6 +624,11 @@ word the byte that logical lane 15 sends in that word. Lane 16 selects it with
 a shift of one and lane 17 with a shift of two. The unused spares therefore
 carry the training frames in every training.
 
+The lanes follow the core domain's copy of the map. After ``core_rst_n`` that
+copy is the default, with no lane failed, until the first training start
+loads ``TX_REPAIR``. In that window a lane named as failed sends what the
+default gives it, its own logical lane or, on a spare, logical lane 15.
+
 The repeat keeps every spare driven. A spare held at zero would not toggle
 until a repair put data on it. The partner could not measure it meanwhile, and
 a lane that stays at one level for a long time cannot be told from an open
