@@ -34,6 +34,9 @@ SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE)/route.done),6_final,3_place)
 # Timing ECO of each routed level
 include flow/eco.mk
 
+# Metal-only ECO of the routed partition
+include flow/metal_eco.mk
+
 .PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
   equivalence-slice synth-top place-top cts-top route-top gds early floorplan-check place-check place-check-slice \
   place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top shift-input-proof measurements FORCE
@@ -41,8 +44,9 @@ include flow/eco.mk
 model:
 	$(MAKE) -C model
 
-model-test:
-	$(PYTHON) -m pytest -q tests/model
+# The package's functions are compared from the released RTL, the metal ECO's patched copy
+model-test: metal-sources
+	XDB_PACKAGE=$(METAL_DIR)/src/rtl/xdb_pkg.sv $(PYTHON) -m pytest -q tests/model
 
 eb-test:
 	SIMULATOR="$(SIMULATOR)" tests/eb/run.sh
@@ -252,19 +256,30 @@ early: place-slice synth-top
 	signoff run signoff/alvar_xdb.toml --early $(TOP)/synth/alvar_xdb.v
 
 # Sign-off of both levels, the partition first
-# Each sign-off run keeps its own folder under build/signoff, and the project's checks keep theirs
-# under build/checks. SIGNOFF_ARGS=--record writes the figures of both runs to runs/signoff.csv.
+# The base layouts are built and the metal ECO applied to the partition, then each level is signed off
+# as released, with the project's placement, scan and reset checks, and the project's measurements run
+# on the released block. Each sign-off run keeps its own folder under build/signoff, and the project's
+# checks keep theirs under build/checks. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 signoff: gds
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
+	$(MAKE) metal
+	$(MAKE) signoff-metal-slice
+	$(MAKE) signoff-metal-top
 	$(MAKE) -k measurements
 
+# Sign-off of the base layouts before the metal ECO, with the measurements on them
+signoff-base: gds
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) -k REPORT_BUILD=$(XDB_BUILD) measurements
+
 signoff-slice:
-	$(MAKE) equivalence-slice floorplan-check-slice place-check-slice scan-check-slice xcheck-slice
+	$(MAKE) equivalence-slice floorplan-check-slice place-check-slice
+	$(MAKE) REPORT_BUILD=$(XDB_BUILD) scan-check-slice xcheck-slice
 	signoff run signoff/xdb_slice.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/xdb_slice $(SIGNOFF_ARGS)
 
 signoff-top:
-	$(MAKE) shift-input-proof floorplan-check-top place-check-top scan-check-top xcheck-top
+	$(MAKE) shift-input-proof floorplan-check-top place-check-top
+	$(MAKE) REPORT_BUILD=$(XDB_BUILD) scan-check-top xcheck-top
 	signoff run signoff/alvar_xdb.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb $(SIGNOFF_ARGS)
 
 # The project's own measurements of the routed block, each of which fails on a miss
@@ -283,12 +298,16 @@ shift-input-proof: $(SLICE)/place.done
 	$(PYTHON) tests/exceptions/shift_inputs.py $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).def
 
 # Continuous integration
-# The function checks (with coverage and mutants) need only the sources; the flow then runs both levels through placement, with
-# the placed checks, the partition's equivalence proof and the early sign-off of each level.
+# The function checks need only the sources. The base's frozen RTL and bench get the design and bench
+# checks, and the released RTL and bench, the metal ECO's patched copy, get them with coverage, mutants
+# and the project's faults. The flow then runs both levels through placement, with the placed checks,
+# the partition's equivalence proof and the early sign-off of each level.
 CI_OUT = $(XDB_BUILD)/signoff
-test: model-test eb-test exception-proofs bench-sim
-	signoff run signoff/xdb_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_slice_function
-	signoff run signoff/alvar_xdb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
+test: model-test eb-test exception-proofs bench-sim metal-sources
+	signoff run signoff/xdb_slice.toml --only lock,design,bench --out $(CI_OUT)/ci_slice_base
+	signoff run signoff/alvar_xdb.toml --only lock,design,bench --out $(CI_OUT)/ci_top_base
+	signoff run signoff/xdb_slice_metal.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/ci_slice_function
+	signoff run signoff/alvar_xdb_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
 	$(MAKE) place-slice shift-input-proof equivalence-slice floorplan-check-slice place-check-slice views-slice
 	signoff run signoff/xdb_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/ci_slice_early
 	$(MAKE) place-top floorplan-check-top place-check-top

@@ -629,3 +629,127 @@ OpenROAD's +40.5 ps, so it cannot reproduce sign-off's figures.
 The timing models of the block are written with one corner loaded and
 without the port driving cells (``TIMING_VIEW=1``, see "Constraints"). They
 cover the functional mode only.
+
+
+Changes after sign-off
+======================
+
+A change of function that comes after sign-off is made in the metal layers
+alone, on spare cells that every level carries. The base layout keeps its
+cells, places, clock trees and pins, so the change needs no new base masks,
+no new placement and no new sign-off of what it leaves untouched.
+
+Release 1.1 carried no spare cells. The base of release 1.2 is therefore
+release 1.1 with spare islands added at both levels, placed, routed and
+signed off in full like any new layout. Release 1.2 then makes one change of
+function in the partition on that base, in the metal layers alone. The top's
+layout does not change.
+
+Spare cells
+-----------
+
+Each level carries islands of spare cells on a regular grid over its
+standard-cell area. An island holds two ``INVx1``, one ``BUFx2``, two
+``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``SDFHx1``
+and one tie cell of each kind. Every spare is named
+``spare_COLUMN_ROW_TYPEN``. Its inputs are tied low by its island's
+``TIELOx1`` and its output is left open, and the ``TIEHIx1`` output is kept
+for a change that needs a constant one. Spares are placed before global
+placement and fixed, and no repair, clock tree or scan chain takes them.
+
+The change of release 1.2
+-------------------------
+
+An unused spare transmit lane now repeats logical lane 15 instead of sending
+zero (specification, "Lane repair and deskew"). The data path already
+offers logical lane 15 to both spares, as a shift of one on physical lane 16
+and of two on lane 17. The change therefore lies in the transmit map alone.
+The ring side now computes those two codes for an unused spare in place of
+the zero code, and the core domain's copy of the map starts from them after
+``core_rst_n``. The RTL change is the patch ``eco/rtl.patch``, and the
+testbench change is ``eco/bench.patch``.
+
+The ECO stage (``make metal``) synthesizes the patched RTL and compares its
+netlist with the base's routed netlist register by register, on random
+inputs with the scan enable and test mode low. Four registers have a new
+next state, and no output changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - register
+     - clock
+     - new next state
+   * - ``u_regs.u_tx_shadow.q[33]``, bit 1 of lane 16's code
+     - ``ring_clk``
+     - set when lane 16 failed or two lanes below it failed (it was set
+       unless exactly one had)
+   * - ``u_regs.u_tx_shadow.q[34]``, bit 0 of lane 17's code
+     - ``ring_clk``
+     - set when lane 17 failed (it was also set while fewer than two lanes
+       below it had)
+   * - ``u_tx_path.u_map.q[32]``, bit 0 of lane 16's code
+     - ``core_clk``
+     - set by ``core_rst_n`` (it was cleared)
+   * - ``u_tx_path.u_map.q[35]``, bit 1 of lane 17's code
+     - ``core_clk``
+     - set by ``core_rst_n`` (it was cleared)
+
+For each of them the stage finds every base net that carries the register's
+old data function, including inverted copies that feed the bank's
+compare-on-change logic, and moves the loads that lead only to that register
+or to its bank's clock gate onto the new function. It builds the new
+function from existing nets with at most three spare gates where it can, and
+otherwise maps the new netlist's cone onto the spare types alone. On the
+logic of release 1.1 that takes 21 spare cells (eight ``NOR2x1``, six
+``NAND2x1``, five ``INVx1`` and two ``AOI21x1``) and moves 9 pins: six
+cells for the three simple registers, and 15 for the decode of a failed lane
+17, which the base never formed on its own. The stage checks the patched
+netlist against the new one before it touches the layout: exhaustively over
+the inputs of each changed function, and on random inputs at every register
+and output, also with the changed banks holding nearly their next word.
+
+Each patch gate goes on the nearest free spare of its type to the base pins
+that its part of the patch joins. The layout script reconnects those spares'
+inputs from their tie net, connects their outputs, moves the pins, takes the
+wires off every touched net and routes them again incrementally. It stops if
+any cell was added, removed, resized or moved. It then extracts the new
+wires and times every path through the new nets at SS and FF, and stops if
+one misses its setup or hold. No timing repair is run, since none is
+needed. The two ``u_tx_shadow`` bits are ``ring_clk`` paths with 5 ns. The
+two ``u_map`` bits and the enable of their bank's clock gate are
+``core_clk`` paths, and the bank's data starts at the ``u_tx_shadow``
+registers under the 1 ns bound between ``ring_clk`` and ``core_clk``. Each
+gets one or two gates and some wire more than in the base.
+
+The result is proved equal to the patched RTL by the equivalence checker
+(``make equivalence-metal``) and signed off at both levels with
+``signoff/xdb_slice_metal.toml`` and ``signoff/alvar_xdb_metal.toml``. The
+partition's configuration holds its base layout under ``[frozen]``, with the
+base layers, pins, pin order, outline and clock tree kept and the used
+spares listed, and compares the netlist with the patched RTL. The top's
+configuration keeps its own netlist, placement, base layers and pins, and
+reads the partition's new views and GDS.
+
+Keeping the base's sources
+--------------------------
+
+The RTL, testbench and layout scripts of the base stay as they were signed
+off, so that ``make gds`` rebuilds the base layout exactly, and the ECO
+always starts from that layout. The change lives only as patches in
+``eco/``, which ``make metal-sources`` applies to a copy in ``build/metal``.
+``make signoff`` builds the base, applies the ECO and signs off the result.
+``make signoff-base`` signs off the base layouts as they stand before the
+ECO.
+
+Asking for the next fix
+-----------------------
+
+To request another change after sign-off, give the RTL change as a further
+patch against the frozen sources, with its testbench change and the
+specification's new text. The ECO stage reports the registers that the
+change touches and the spares that it would use. A change fits the metal
+layers when its new logic maps onto the free spares within reach of the
+registers that it changes, and when it adds no register beyond the spare
+flip-flops and no clock-tree branch. Anything larger needs a new placement.

@@ -2,6 +2,9 @@
 
 CHECKS_BUILD = $(XDB_BUILD)/checks
 
+# The build that the reports read: after the metal ECO, the released block's folder of links
+REPORT_BUILD ?= $(if $(wildcard $(XDB_BUILD)/released.done),$(XDB_BUILD)/released,$(XDB_BUILD))
+
 # Extracted parasitics for the Gray bus report, as LEVEL=FILE; placed levels use estimates
 GRAY_SPEF ?=
 
@@ -14,59 +17,59 @@ GRAY_SPEF ?=
 scan-check: scan-check-slice scan-check-top
 
 scan-check-slice: $(XDB_BUILD)/xdb_slice/eco.done
-	$(PYTHON) tests/scan/scan_check.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/scan/xdb_slice
-	$(PYTHON) tests/scan/scan_check.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/scan/xdb_slice --broken
+	$(PYTHON) tests/scan/scan_check.py xdb_slice --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/scan/xdb_slice
+	$(PYTHON) tests/scan/scan_check.py xdb_slice --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/scan/xdb_slice --broken
 
 scan-check-top: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) tests/scan/scan_check.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/scan/alvar_xdb
-	$(PYTHON) tests/scan/scan_check.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/scan/alvar_xdb --broken
+	$(PYTHON) tests/scan/scan_check.py alvar_xdb --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/scan/alvar_xdb
+	$(PYTHON) tests/scan/scan_check.py alvar_xdb --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/scan/alvar_xdb --broken
 
 # Unknown outputs after reset on the routed netlists
 # The second run of each level drives scan_out[0] from a register without reset and must see the check fail.
 xcheck: xcheck-slice xcheck-top
 
 xcheck-slice: $(XDB_BUILD)/xdb_slice/eco.done
-	$(PYTHON) tests/xcheck/xcheck.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/xcheck/xdb_slice
-	$(PYTHON) tests/xcheck/xcheck.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/xcheck/xdb_slice --broken
+	$(PYTHON) tests/xcheck/xcheck.py xdb_slice --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/xcheck/xdb_slice
+	$(PYTHON) tests/xcheck/xcheck.py xdb_slice --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/xcheck/xdb_slice --broken
 
 xcheck-top: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) tests/xcheck/xcheck.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/xcheck/alvar_xdb
-	$(PYTHON) tests/xcheck/xcheck.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/xcheck/alvar_xdb --broken
+	$(PYTHON) tests/xcheck/xcheck.py alvar_xdb --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/xcheck/alvar_xdb
+	$(PYTHON) tests/xcheck/xcheck.py alvar_xdb --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/xcheck/alvar_xdb --broken
 
 # Gray pointer buses at both levels and flat
 gray-report: $(XDB_BUILD)/xdb_slice/place.done $(XDB_BUILD)/alvar_xdb/place.done
-	$(PYTHON) flow/reports/gray_buses.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/gray \
+	$(PYTHON) flow/reports/gray_buses.py --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/gray \
 	  --router "$(PNR_EXE)" $(foreach entry,$(GRAY_SPEF),--spef $(entry))
 
 # Flat timing of the routed top with its partitions
 # The second run leaves the pointer register's output net and one pointer pin's net out of the
 # partition's parasitics and must fail on them (exit code 1).
 flat-timing: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) flow/reports/flat_timing.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/flat --timer "$(PNR_EXE)"
-	$(PYTHON) flow/reports/flat_timing.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/flat_case --timer "$(PNR_EXE)" \
+	$(PYTHON) flow/reports/flat_timing.py --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/flat --timer "$(PNR_EXE)"
+	$(PYTHON) flow/reports/flat_timing.py --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/flat_case --timer "$(PNR_EXE)" \
 	  --only func_SS --drop-net 'u_eb_store.wr_ptr_gray[0]$$_DFFE_PP_/QN' --drop-net 'eb_wr_ptr_gray[1]'; \
 	  test $$? -eq 1
 
 # Idle power of the routed block, and of the routed partition alone as u_slice_0 of the top's RTL
 idle-power: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) flow/reports/idle_power.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/power
+	$(PYTHON) flow/reports/idle_power.py --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/power
 
 idle-power-slice: $(XDB_BUILD)/xdb_slice/eco.done
-	$(PYTHON) flow/reports/idle_power.py --level partition --build $(XDB_BUILD) --work $(CHECKS_BUILD)/power_slice
+	$(PYTHON) flow/reports/idle_power.py --level partition --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/power_slice
 
 # Ack latency of the workload run on the routed block
 ack-latency: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) flow/reports/block_ack_latency.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/latency
+	$(PYTHON) flow/reports/block_ack_latency.py --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/latency
 
 # Threshold mix of both routed levels
 vt-share: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) flow/reports/vt_share.py --build $(XDB_BUILD)
+	$(PYTHON) flow/reports/vt_share.py --build $(REPORT_BUILD)
 
 # Clock trees of each level and flat
 # The second run delays u_slice_1's core_clk branch and must fail on a limit (exit code 1).
 clock-report: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) flow/reports/clock_tree.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/clocks --timer "$(PNR_EXE)"
-	$(PYTHON) flow/reports/clock_tree.py --build $(XDB_BUILD) --work $(CHECKS_BUILD)/clocks_case --timer "$(PNR_EXE)" \
+	$(PYTHON) flow/reports/clock_tree.py --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/clocks --timer "$(PNR_EXE)"
+	$(PYTHON) flow/reports/clock_tree.py --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/clocks_case --timer "$(PNR_EXE)" \
 	  --levels flat --corners SS --modes func --case tests/cases/clock_late_partition_pin.tcl; \
 	  test $$? -eq 1
 
@@ -76,24 +79,24 @@ clock-report: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 hold-report: hold-report-slice hold-report-top
 
 hold-report-slice: $(XDB_BUILD)/xdb_slice/eco.done
-	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds/xdb_slice \
+	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/holds/xdb_slice \
 	  --router "$(PNR_EXE)"
-	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case/xdb_slice \
+	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/holds_case/xdb_slice \
 	  --router "$(PNR_EXE)" --case tests/cases/hold_cells_cut.tcl; \
 	  test $$? -eq 2
 
 hold-report-top: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds/alvar_xdb \
+	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/holds/alvar_xdb \
 	  --router "$(PNR_EXE)"
-	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case/alvar_xdb \
+	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/holds_case/alvar_xdb \
 	  --router "$(PNR_EXE)" --case tests/cases/hold_cells_cut.tcl; \
 	  test $$? -eq 2
 
 # Hold slack of the flow's wire estimates against the extracted wires, on the routed levels
 # The figures set the tree stage's hold margin in each level's settings. The report judges no limit.
 hold-estimate: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) flow/reports/hold_estimate.py xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/estimate/xdb_slice \
+	$(PYTHON) flow/reports/hold_estimate.py xdb_slice --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/estimate/xdb_slice \
 	  --router "$(PNR_EXE)"
-	$(PYTHON) flow/reports/hold_estimate.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/estimate/alvar_xdb \
+	$(PYTHON) flow/reports/hold_estimate.py alvar_xdb --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/estimate/alvar_xdb \
 	  --router "$(PNR_EXE)"
 

@@ -1,6 +1,11 @@
-# Placed netlist for the equivalence check
+# Netlist for the equivalence check
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+# Read the placed database unless another is named
+if {[info exists ::env(XDB_EQUIV_DB)]} {
+  read_db $::env(XDB_EQUIV_DB)
+} else {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+}
 set block [ord::get_db_block]
 
 # Take the scan outputs off, since the RTL ties them low and the chains now drive them

@@ -3,9 +3,13 @@
 HANDOFF = $(XDB_BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 SIGNED = $(XDB_BUILD)/signoff
-HANDOFF_TOP = $(call flow_results,alvar_xdb)
-HANDOFF_SLICE = $(call flow_results,xdb_slice)
-HANDOFF_VIEWS = $(XDB_BUILD)/xdb_slice/views
+# The released block: after the metal ECO, the folder of links that holds the partition's new layout,
+# views and the top's GDS merged with it
+HANDOFF_ROOT = $(if $(wildcard $(XDB_BUILD)/released.done),$(XDB_BUILD)/released,$(XDB_BUILD))
+handoff_results = $(HANDOFF_ROOT)/$(1)/results/asap7/$(1)/base
+HANDOFF_TOP = $(call handoff_results,alvar_xdb)
+HANDOFF_SLICE = $(call handoff_results,xdb_slice)
+HANDOFF_VIEWS = $(HANDOFF_ROOT)/xdb_slice/views
 HANDOFF_LEVELS = xdb_slice alvar_xdb
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
@@ -40,7 +44,7 @@ level_files = $(HANDOFF)/netlist/$(1).v $(HANDOFF)/spef/$(1)_$(2).spef $(if $(fi
 # Source of the hand-off
 HANDOFF_COMMIT := $(shell git rev-parse HEAD)
 HANDOFF_TREE := $(if $(shell git status --porcelain --untracked-files=no),with local changes,clean)
-layout_stamp = $(1) layout $(call flow_results,$(1))/6_final.def (sha256 $$(sha256sum $(call flow_results,$(1))/6_final.def | cut -c1-12))
+layout_stamp = $(1) layout $(call handoff_results,$(1))/6_final.def (sha256 $$(sha256sum $(call handoff_results,$(1))/6_final.def | cut -c1-12))
 
 # Run a script of OpenROAD commands in the router on one corner of a level
 # Arguments: script, log, level, corner, further variables.
@@ -76,8 +80,8 @@ endef
 # Every hand-off view, read back, with its manifest
 # The folder is written afresh from the routed layouts and the sign-off runs, so nothing in it is older
 # than they are.
-HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call flow_results,$(level))/6_final.odb \
-  $(call flow_results,$(level))/6_final.def $(call flow_results,$(level))/6_final.gds \
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_results,$(level))/6_final.odb \
+  $(call handoff_results,$(level))/6_final.def $(call handoff_results,$(level))/6_final.gds \
   $(SIGNED)/$(level)/report.json $(SIGNED)/$(level)/layout/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(SIGNED)/$(level)/parasitics/$(corner).spef \
     $(foreach mode,$(HANDOFF_MODES),$(SIGNED)/$(level)/timing/$(mode)/$(corner)/effective.sdc))) \
@@ -91,7 +95,7 @@ handoff:
 	@mkdir -p $(HANDOFF_LOGS)
 	$(MAKE) --no-print-directory handoff-files
 	$(MAKE) --no-print-directory handoff-readback handoff-cases
-	$(PYTHON) flow/handoff/manifest.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) \
+	$(PYTHON) flow/handoff/manifest.py --handoff $(HANDOFF) --layouts $(HANDOFF_ROOT) --commit $(HANDOFF_COMMIT) \
 	  --tree "$(HANDOFF_TREE)" --readback $(HANDOFF_LOGS)/readback.csv
 
 HANDOFF_FILES = $(HANDOFF)/gds/alvar_xdb.gds \

@@ -34,6 +34,10 @@ def published(handoff):
     return found
 
 
+# The partition's views: those of the metal ECO once it has run
+VIEWS = {"folder": "build/xdb_slice/views", "target": "make views-slice"}
+
+
 def sources(handoff):
     """Each hand-off file with the command and inputs that made it."""
     made = {}
@@ -42,11 +46,11 @@ def sources(handoff):
                                  "cell and its ``xdb_slice`` cell against the partition's own stream")
     made["gds/alvar_xdb_cells.csv"] = "``flow/handoff/gds.py``, the cells of that stream"
     made["lef/alvar_xdb.lef"] = f"``flow/handoff/abstract.tcl`` in {router}, ``write_abstract_lef`` on the top's ``6_final.odb``"
-    made["lef/xdb_slice.lef"] = "copy of ``build/xdb_slice/views/xdb_slice.lef``, which the top was placed and routed with"
+    made["lef/xdb_slice.lef"] = f"copy of ``{VIEWS['folder']}/xdb_slice.lef`` (``{VIEWS['target']}``)"
     for corner, word in WORDS.items():
         made[f"lib/alvar_xdb_{word}.lib"] = (f"``flow/handoff/timing_model.tcl`` in {router}, ``write_timing_model`` with the {corner} "
                                              f"libraries alone and ``alvar_xdb_func.sdc`` read with ``TIMING_VIEW=1``")
-        made[f"lib/xdb_slice_{word}.lib"] = f"copy of ``build/xdb_slice/views/xdb_slice_{word}.lib`` (``make views-slice``)"
+        made[f"lib/xdb_slice_{word}.lib"] = f"copy of ``{VIEWS['folder']}/xdb_slice_{word}.lib`` (``{VIEWS['target']}``)"
         made[f"lib/xdb_phy_{word}.lib"] = f"copy of ``views/xdb_phy_{word}.lib``"
     for level in LEVELS:
         made[f"netlist/{level}.v"] = f"copy of ``build/signoff/{level}/layout/final.v``, the netlist that sign-off read"
@@ -79,11 +83,14 @@ def table(rows, widths=None):
 def main():
     parser = argparse.ArgumentParser(description="Write the manifest of the hand-off folder.")
     parser.add_argument("--handoff", required=True)
+    parser.add_argument("--layouts", help="build folder whose levels hold the released layouts (the build by default)")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--tree", required=True)
     parser.add_argument("--readback", required=True, help="table that the read-back wrote")
     args = parser.parse_args()
     build = os.path.dirname(os.path.abspath(args.handoff))
+    if args.layouts and os.path.basename(os.path.normpath(args.layouts)) == "released":
+        VIEWS.update(folder="build/xdb_slice/views_metal", target="make views-metal")
 
     # Match the folder against the list
     made = sources(args.handoff)
@@ -128,11 +135,11 @@ def main():
               f"{verdicts['xdb_slice']} (``xdb_slice``) and {verdicts['alvar_xdb']} (``alvar_xdb``).", ""]
     layout_rows = [("level", "layout", "sha256", "modified (UTC)")]
     for level in LEVELS:
-        path = os.path.join(build, level, "results", "asap7", level, "base", "6_final.def")
+        path = os.path.join(args.layouts or build, level, "results", "asap7", level, "base", "6_final.def")
         with open(path, "rb") as handle:
             digest = hashlib.sha256(handle.read()).hexdigest()[:12]
         stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc).strftime("%Y-%m-%d %H:%M")
-        layout_rows.append((level, f"``{os.path.relpath(path, build)}``", f"``{digest}``", stamp))
+        layout_rows.append((level, f"``{os.path.relpath(os.path.realpath(path), os.path.realpath(build))}``", f"``{digest}``", stamp))
     lines += table(layout_rows)
 
     lines += ["Files", "=====", ""]
@@ -153,7 +160,7 @@ def main():
               "runs' parasitics folders, one for each corner that sign-off times. The kit has one set of extraction "
               "rules, so the three files of a level hold the same wires.", ""]
     lines += ["The top's timing models cover the functional mode. The partition's views were written by "
-              "``make views-slice`` from its routed layout.", ""]
+              f"``{VIEWS['target']}`` from its routed layout.", ""]
     lines += ["Each constraint file reads alone and needs no procedure of the sign-off command. It holds the "
               "committed constraints of its level and mode as sign-off timed them, written out with every loop and "
               "variable resolved. The port budgets count from the mean clock arrival at the registers, and each "

@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set views $::env(XDB_BUILD)/xdb_slice/views
+if {[info exists ::env(XDB_VIEWS_DIR)]} {
+  set views $::env(XDB_VIEWS_DIR)
+}
 set corner $::env(XDB_VIEW_CORNER)
 set stage $::env(XDB_VIEW_STAGE)
 

@@ -1,5 +1,6 @@
 # Reference model checks
 
+import os
 import re
 import random
 import shutil
@@ -10,6 +11,8 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
+# The package of the released RTL: the patched copy of the metal ECO when make names it
+PACKAGE = Path(os.environ.get("XDB_PACKAGE", ROOT / "rtl" / "xdb_pkg.sv"))
 sys.path.insert(0, str(ROOT / "model"))
 
 import gen_vectors
@@ -522,9 +525,9 @@ def simulator_command(build, sources, depth):
 
 @pytest.mark.parametrize("depth", [6, 8, 12])
 def test_package_against_model(tmp_path, depth):
-    package = (ROOT / "rtl" / "xdb_pkg.sv").read_text()
+    package = PACKAGE.read_text()
     declaration = re.compile(r"localparam int EB_DEPTH = \d+;")
-    assert declaration.search(package), "EB_DEPTH declaration not found in rtl/xdb_pkg.sv"
+    assert declaration.search(package), f"EB_DEPTH declaration not found in {PACKAGE}"
     (tmp_path / "xdb_pkg.sv").write_text(declaration.sub(f"localparam int EB_DEPTH = {depth};", package))
     sources = [tmp_path / "xdb_pkg.sv", Path(__file__).with_name("xdb_pkg_harness.sv")]
 
@@ -561,5 +564,5 @@ def test_package_against_model(tmp_path, depth):
     assert gray_seen == list(range(2 * depth))
     if depth == 8:
         assert crc_checked == len(lines) == gen_vectors.CRC_COUNT
-    report(f"rtl/xdb_pkg.sv at depth {depth}: the transmit map reset value, {len(gray_seen)} Gray codes and "
+    report(f"{PACKAGE} at depth {depth}: the transmit map reset value, {len(gray_seen)} Gray codes and "
            f"{crc_checked} CRCs agree")

@@ -1,0 +1,137 @@
+# Metal-only ECO of the partition
+
+.PHONY: metal-sources synth-metal metal-slice views-metal metal-top-gds released equivalence-metal metal \
+  signoff-metal-slice signoff-metal-top
+
+# Sources
+# The frozen RTL and testbench stay as they are, so that make rebuilds the base layout from them. The
+# change of function after sign-off is a patch in eco/, applied to a copy under the build folder. The
+# copy's design descriptions name its files by paths from the project's root.
+METAL_PATCHES := eco/rtl.patch eco/bench.patch
+METAL_DIR := $(BUILD)/metal
+METAL_RESULTS := $(XDB_BUILD)/xdb_slice/results/asap7/xdb_slice/metal
+METAL_REPORTS := $(XDB_BUILD)/xdb_slice/reports/asap7/xdb_slice/metal
+METAL_VIEWS := $(SLICE)/views_metal
+METAL_SCRIPTS := flow/metal_eco.py flow/eco_logic.py flow/metal_eco.tcl tools/patch_synth.tcl tools/eco.mk
+
+$(XDB_BUILD)/metal_sources.stamp: FORCE
+	@mkdir -p $(XDB_BUILD)
+	@$(PYTHON) flow/stamp.py $@ $(METAL_PATCHES) flow/metal_sources.py design.json designs/xdb_slice.json \
+	  $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+
+metal-sources: $(XDB_BUILD)/metal_sources.done
+
+$(XDB_BUILD)/metal_sources.done: $(XDB_BUILD)/metal_sources.stamp
+	$(PYTHON) flow/metal_sources.py --out $(METAL_DIR) --patches $(METAL_PATCHES) \
+	  --designs design.json designs/xdb_slice.json
+	@touch $@
+
+# Synthesis of the new RTL
+# Its netlist is the new function that the ECO must reach, and sign-off's equivalence reference.
+$(SLICE)/metal_synth.stamp: $(XDB_BUILD)/metal_sources.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(METAL_DIR)/designs/xdb_slice.json $(wildcard $(METAL_DIR)/src/rtl/*.sv) $(SLICE_SDC) \
+	  tools/synth.tcl flow/common.mk "value:$(ASAP7_USE_VT)"
+
+synth-metal: $(SLICE)/metal_synth.done
+
+$(SLICE)/metal_synth.done: $(SLICE)/metal_synth.stamp
+	$(call synthesize,$(METAL_DIR)/designs/xdb_slice.json,$(SLICE_SDC),$(SLICE)/metal_synth,,)
+	@touch $@
+
+# The ECO on the routed base
+# The plan compares the base's routed netlist with the new RTL's, patches the registers whose next
+# state differs, and puts the patch on the base's spare cells. The layout script then rewires those
+# spares and the moved pins and routes the touched nets again. Its own check stops on any cell that
+# was added, removed, resized or moved. The base's files stay where they are, since the frozen
+# comparison starts from them.
+$(SLICE)/metal.stamp: $(SLICE)/eco.done $(SLICE)/metal_synth.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE)/metal_synth/xdb_slice.v \
+	  $(SLICE_SDC) flow/xdb_slice/config.mk $(METAL_SCRIPTS)
+
+metal-slice: $(SLICE)/metal.done
+
+$(SLICE)/metal.done: $(SLICE)/metal.stamp
+	@echo "metal eco: xdb_slice"
+	@rm -rf $(METAL_RESULTS) $(METAL_REPORTS) $(SLICE)/metal_plan
+	$(PYTHON) flow/metal_eco.py --base $(SLICE_RESULTS)/6_final.v --base-def $(SLICE_RESULTS)/6_final.def \
+	  --new $(SLICE)/metal_synth/xdb_slice.v --synthesize "$(PATCH_SYNTH)" --out $(SLICE)/metal_plan
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/metal_eco.tcl,metal_eco,$(LATE_STAGES) FLOW_VARIANT=metal \
+	  XDB_SDC=$(abspath $(SLICE_SDC)) XDB_METAL_SOURCE=$(SLICE_RESULTS)/6_final.odb \
+	  XDB_METAL_PLAN=$(SLICE)/metal_plan/edits.tcl)
+	@test -s $(METAL_RESULTS)/6_1_fill.odb && test -s $(METAL_REPORTS)/metal_summary.txt
+	$(call run_flow,xdb_slice,$(SLICE_SDC),do-6_report do-gds,$(LATE_STAGES) FLOW_VARIANT=metal)
+	@cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+	@for kind in odb def v spef gds; do test -s $(METAL_RESULTS)/6_final.$$kind || exit 1; done
+	@cat $(METAL_REPORTS)/metal_summary.txt
+	@touch $@
+
+# Partition views of the changed layout, one corner in each session
+# The top was built with the base's views, which stay in place; its sign-off reads these.
+views-metal: $(SLICE)/views_metal.done
+
+$(SLICE)/views_metal.done: $(SLICE)/metal.done
+	@rm -rf $(METAL_VIEWS) && mkdir -p $(METAL_VIEWS)
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_metal_slow,$(call metal_view_corner,slow,WC))
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_metal_typical,$(call metal_view_corner,typical,TC))
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_metal_fast,$(call metal_view_corner,fast,BC))
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_metal_scan,$(call metal_view_corner,slow,WC) \
+	  XDB_VIEW_SCAN_SDC=$(XDB_ROOT)/flow/constraints/xdb_slice_shift.sdc)
+	@test -s $(METAL_VIEWS)/xdb_slice.lef && test -s $(METAL_VIEWS)/xdb_slice_slow.lib \
+	  && test -s $(METAL_VIEWS)/xdb_slice_typical.lib && test -s $(METAL_VIEWS)/xdb_slice_fast.lib \
+	  && grep -q slice_scan_latency $(METAL_VIEWS)/xdb_slice_latency.tcl
+	@touch $@
+
+metal_view_corner = CORNER=$(2) XDB_VIEW_CORNER=$(1) XDB_VIEW_SDC=$(abspath $(SLICE_SDC)) TIMING_VIEW=1 \
+  XDB_VIEW_STAGE=6_final FLOW_VARIANT=metal XDB_VIEWS_DIR=$(METAL_VIEWS)
+
+# The top's GDS with the changed partition
+# The top's database stays as it is. Its final files are copied into a folder of their own, and the GDS
+# is merged again there with the partition's new GDS.
+TOP_METAL_RESULTS := $(TOP)/results/asap7/alvar_xdb/metal
+
+metal-top-gds: $(TOP)/metal_gds.done
+
+$(TOP)/metal_gds.done: $(SLICE)/metal.done $(TOP)/eco.done
+	@rm -rf $(TOP_METAL_RESULTS) && mkdir -p $(TOP_METAL_RESULTS)
+	@for kind in odb def v spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_METAL_RESULTS)/ || exit 1; done
+	$(call run_flow,alvar_xdb,$(TOP_SDC),do-gds,FLOW_VARIANT=metal ADDITIONAL_GDS=$(METAL_RESULTS)/6_final.gds)
+	@test -s $(TOP_METAL_RESULTS)/6_final.gds
+	@touch $@
+
+# The released block as the project's reports read it
+# A folder of links: the partition's final files and views are the ECO's, everything else the base's.
+released: $(XDB_BUILD)/released.done
+
+$(XDB_BUILD)/released.done: $(SLICE)/views_metal.done $(TOP)/metal_gds.done
+	@rm -rf $(XDB_BUILD)/released && mkdir -p $(XDB_BUILD)/released/xdb_slice/results/asap7/xdb_slice
+	@for entry in $(SLICE)/*; do \
+	  case $$(basename $$entry) in results|views) ;; *) ln -s $$entry $(XDB_BUILD)/released/xdb_slice/ ;; esac; \
+	done
+	@ln -s $(METAL_RESULTS) $(XDB_BUILD)/released/xdb_slice/results/asap7/xdb_slice/base
+	@ln -s $(METAL_VIEWS) $(XDB_BUILD)/released/xdb_slice/views
+	@mkdir -p $(XDB_BUILD)/released/alvar_xdb/results/asap7/alvar_xdb
+	@for entry in $(TOP)/*; do \
+	  case $$(basename $$entry) in results) ;; *) ln -s $$entry $(XDB_BUILD)/released/alvar_xdb/ ;; esac; \
+	done
+	@ln -s $(TOP_METAL_RESULTS) $(XDB_BUILD)/released/alvar_xdb/results/asap7/alvar_xdb/base
+	@echo "released: $(XDB_BUILD)/released holds the partition after the metal ECO and the top"
+	@touch $@
+
+# Prove the changed partition equal to the new RTL
+equivalence-metal: $(SLICE)/metal.done
+	$(call prove_partition,$(SLICE)/equivalence_metal,$(shell $(PYTHON) flow/design_files.py $(METAL_DIR)/designs/xdb_slice.json),\
+	  FLOW_VARIANT=metal XDB_EQUIV_DB=$(METAL_RESULTS)/6_final.odb,$(SLICE)/metal_synth/stages)
+
+metal: metal-slice views-metal metal-top-gds released
+
+# Sign-off of both levels after the ECO
+# The runs keep the folders of the levels' own sign-off, which the hand-off reads.
+signoff-metal-slice: metal
+	$(MAKE) equivalence-metal
+	$(MAKE) REPORT_BUILD=$(XDB_BUILD)/released scan-check-slice xcheck-slice
+	signoff run signoff/xdb_slice_metal.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/xdb_slice $(SIGNOFF_ARGS)
+
+signoff-metal-top: metal
+	$(PYTHON) tests/exceptions/shift_inputs.py $(METAL_RESULTS)/6_final.def
+	$(MAKE) REPORT_BUILD=$(XDB_BUILD)/released scan-check-top xcheck-top
+	signoff run signoff/alvar_xdb_metal.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb $(SIGNOFF_ARGS)

@@ -1,0 +1,39 @@
+# Link partition sign-off after the metal ECO
+
+include = ["signoff/xdb_slice.limits.toml", "signoff/xdb_slice.common.toml"]
+design = "build/metal/designs/xdb_slice.json"
+
+[files]
+synth = "build/xdb_slice/metal_synth/xdb_slice.v"
+def = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.def"
+gds = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.gds"
+
+# The base layout, which the ECO may change in its wires and vias alone
+[frozen]
+start = "build/xdb_slice/results/asap7/xdb_slice/base/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "V0", "V1", "V2", "V3", "V4"]
+except = []
+reason = "the spare cells that the ECO uses keep their places and masters, and only their pins' nets change"
+
+# The ECO's own targets: no base cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# An unused spare lane that keeps sending zero must fail the bench
+[[fault]]
+patch = "tests/faults/spare_zero.patch"
+fails = "bench"
