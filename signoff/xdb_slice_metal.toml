@@ -33,7 +33,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# An unused spare lane that keeps sending zero must fail the bench
+# An unused spare lane that keeps sending zero must fail the bench, after a map load and after a reset
 [[fault]]
 patch = "tests/faults/spare_zero.patch"
+build = "make metal-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spare_zero_default.patch"
+build = "make metal-sources"
 fails = "bench"
