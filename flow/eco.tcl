@@ -100,7 +100,7 @@ proc register_clock_pins {{clock {}}} {
   set others {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match SDF* $master] && ![string match DFF* $master]} {
+    if {(![string match SDF* $master] && ![string match DFF* $master]) || [string match spare_* [$inst getName]]} {
       continue
     }
     set listed 0

@@ -11,6 +11,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Leave out the spare cells and their tie nets, which drive nothing
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr spares
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "equivalence netlist: $spares spare cells left out"
+
 # Leave out the physical cells, which have no function
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(XDB_NETLIST)
 puts "equivalence netlist: wrote $::env(XDB_NETLIST)"

@@ -37,7 +37,7 @@ proc repair_hold_ends {margin setup_margin prefix} {
     }
     puts "eco: hold round $round, [dict size $misses] endpoints under $margin ps"
     dict for {name slack} $misses {
-      if {[dict exists $blocked $name]} {
+      if {[dict exists $blocked $name] || [string match spare_* $name]} {
         continue
       }
       set port [get_ports -quiet $name]

@@ -37,6 +37,7 @@ report_check "constraints of [file tail $sdc] match the design" [llength $unmatc
 # Find unconstrained endpoints, unclocked registers and loops
 # The raw reset ports are bounded by set_max_delay with no clock at the port, so the first stage of
 # each reset synchronizer reads as unconstrained to check_setup; every other endpoint must be timed.
+# The spare flops have their clock tied low until an ECO uses them, so they are listed as known.
 # In shift mode the case analysis holds the functional inputs, so only the functional mode is judged.
 if {$::env(XDB_CHECK_MODE) == "func"} {
   sta::redirect_string_begin
@@ -45,6 +46,7 @@ if {$::env(XDB_CHECK_MODE) == "func"} {
   set open_ends {}
   set reset_ends 0
   set partition_pins 0
+  set spare_pins 0
   foreach line [split $log "\n"] {
     set pin [string trim $line]
     if {$pin == "" || [string match "Warning:*" $pin]} {
@@ -58,9 +60,13 @@ if {$::env(XDB_CHECK_MODE) == "func"} {
       incr partition_pins
       continue
     }
+    if {[regexp {^spare_\d+_\d+_flop_\d+(/(D|SE|SI|CLK))?$} $pin]} {
+      incr spare_pins
+      continue
+    }
     lappend open_ends $pin
   }
-  report_check "no unconstrained endpoint, clock or loop ($reset_ends raw reset endpoints bounded by set_max_delay, $partition_pins partition pins left to the early check)" \
+  report_check "no unconstrained endpoint, clock or loop ($reset_ends raw reset endpoints bounded by set_max_delay, $partition_pins partition pins left to the early check, $spare_pins pins of spare flops without a clock)" \
     [llength $open_ends] [join [lrange $open_ends 0 9] ", "]
 }
 

@@ -15,7 +15,7 @@ for {set round 0} {$round < 20} {incr round} {
       continue
     }
     set inst [$register_vt_block findInst [get_full_name $start]]
-    if {$inst == "NULL"} {
+    if {$inst == "NULL" || [string match spare_* [$inst getName]]} {
       continue
     }
     if {[regexp {^(SDF[HL]x[0-9])_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {

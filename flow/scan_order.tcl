@@ -99,7 +99,7 @@ proc order_scan_chains {} {
   set next [dict create]
   set has_previous [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     lappend flops $inst
@@ -176,13 +176,13 @@ proc order_scan_chains {} {
       [dict size $leaves] leaf nets"
   }
 
-  # Remove repeaters left without loads
+  # Remove repeaters left without loads, but never a spare
   set removed 0
   set again 1
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![is_repeater $inst] || [[$inst getMaster] getType] ne "CORE"} {
+      if {![is_repeater $inst] || [[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm Y]

@@ -125,14 +125,20 @@ foreach entry $::env(XDB_SCAN_CHAINS) {
 }
 
 # Sort the scan flops by their clock tree
+# Spare flops stay off the chains, with their clock and scan pins tied low.
 set flops [dict create]
 foreach port $::clock_ports {
   dict set flops $port {}
 }
 set strays {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match SDF* $master]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   set source [clock_source [[$inst findITerm CLK] getNet] 0]
@@ -146,6 +152,7 @@ if {[llength $strays] > 0} {
   puts "scan stitch: flops on no planned tree: [lrange $strays 0 9]"
   error "scan stitch: [llength $strays] flops on no planned clock tree"
 }
+puts "scan stitch: $spares spare flops left off the chains"
 
 # Split a tree over its chains by x, then order each chain
 # Every chain ends on a flop that reset sets, so that scan_out is known after a reset in the functional

@@ -58,7 +58,12 @@ class Tracer:
         return self.library.outputs(master)
 
     def scan_flops(self):
-        return [inst for inst in self.module.instances if cells.is_scan_flop(inst.master)]
+        return [inst for inst in self.module.instances
+                if cells.is_scan_flop(inst.master) and not inst.name.startswith("spare_")]
+
+    def spare_flops(self):
+        return [inst for inst in self.module.instances
+                if cells.is_scan_flop(inst.master) and inst.name.startswith("spare_")]
 
     def next_elements(self, net):
         """Chain elements reached from a net through buffers and inverters, with their inversion."""

@@ -38,7 +38,8 @@ def read_level(path, level, library, children=None):
 
 def trace_level(module, library, children=None):
     level = chains.Level(module, library, children)
-    say(f"{module.name}: {level.flop_count} scan flops, {len(level.chains)} chains")
+    say(f"{module.name}: {level.flop_count} scan flops, {len(level.chains)} chains, "
+        f"{len(level.tracer.spare_flops())} spare flops off the chains")
     print(f"{'chain':>5}  {'clock tree':<24} {'length':>6}  parity  trace", flush=True)
     for index, chain in level.chains.items():
         clocks = "+".join(sorted(chain.clocks)) or "none"
