@@ -23,7 +23,8 @@ TOP_SDC ?= $(shell $(PYTHON) flow/design_files.py design.json sdc)
 SLICE_RESULTS := $(call flow_results,xdb_slice)
 TOP_RESULTS := $(call flow_results,alvar_xdb)
 LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
+  flow/scan_stitch.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk \
+  tools/flow.mk
 CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/early_clock.tcl flow/register_vt.tcl flow/shift_hold.tcl \
   flow/partition_branch.tcl flow/scan_order.tcl flow/hold_repair.tcl
 ROUTE_SCRIPTS := flow/route_check.tcl flow/image.tcl

@@ -39,3 +39,10 @@ export XDB_SCAN_SWAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFLQNx1:
 # stitch stops where a tree has fewer such flops than chains.
 export XDB_SYNC_FIRST_STAGES = *.stage1* *.stages0*
 export XDB_CHAIN_ENDS = *reset.stages1*
+
+# Spare cells
+# Each island holds these cells, as name:cell:count, in this order along its row. The tie-low cell
+# stands in the middle, so that the tie net stays short.
+export XDB_SPARE_CELLS = inv:INVx1_ASAP7_75t_R:2 nand2:NAND2x1_ASAP7_75t_R:2 aoi21:AOI21x1_ASAP7_75t_R:1 \
+  buf:BUFx2_ASAP7_75t_R:1 tielo:TIELOx1_ASAP7_75t_R:1 tiehi:TIEHIx1_ASAP7_75t_R:1 \
+  oai21:OAI21x1_ASAP7_75t_R:1 nor2:NOR2x1_ASAP7_75t_R:2 flop:SDFHx1_ASAP7_75t_R:1

@@ -10,7 +10,8 @@ def read_settings(path):
     """Return the plain assignments of a config.mk and the files it includes."""
     path = Path(path)
     values = {}
-    for line in path.read_text().splitlines():
+    text = re.sub(r"\\\n\s*", " ", path.read_text())
+    for line in text.splitlines():
         line = line.split("#", 1)[0]
         include = re.match(r"^\s*-?include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)", line)
         if include:

@@ -48,6 +48,15 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(XDB_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(XDB_ROOT)/flow/alvar_xdb/pdn.tcl
 
+# Spare cells
+# Islands of spare cells stand on a grid over the rows once the grid is laid, so that placement
+# works around them. Every logic cell must have each spare type within the reach, and the spares must
+# make up a share of the placed cells between the two limits, in percent.
+export POST_PDN_TCL = $(XDB_ROOT)/flow/spare_cells.tcl
+export XDB_SPARE_PITCH = 28
+export XDB_SPARE_REACH = 20
+export XDB_SPARE_SHARE = 1 2
+
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XDB_ROOT)/flow/scan_stitch.tcl

@@ -24,6 +24,15 @@ export MAX_ROUTING_LAYER = M5
 export TAPCELL_TCL = $(XDB_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(XDB_ROOT)/flow/xdb_slice/pdn.tcl
 
+# Spare cells
+# Islands of spare cells stand on a grid over the rows once the grid is laid, so that placement
+# works around them. Every logic cell must have each spare type within the reach, and the spares must
+# make up a share of the placed cells between the two limits, in percent.
+export POST_PDN_TCL = $(XDB_ROOT)/flow/spare_cells.tcl
+export XDB_SPARE_PITCH = 17.5
+export XDB_SPARE_REACH = 20
+export XDB_SPARE_SHARE = 1 2
+
 # Placement
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XDB_ROOT)/flow/scan_stitch.tcl
