@@ -269,7 +269,7 @@ signoff-top:
 	signoff run signoff/alvar_xdb.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb $(SIGNOFF_ARGS)
 
 # The project's own measurements of the routed block, each of which fails on a miss
-measurements: gray-report flat-timing clock-report idle-power ack-latency vt-share hold-report
+measurements: gray-report flat-timing clock-report idle-power ack-latency vt-share hold-report spare-report
 
 FORCE:
 

@@ -168,11 +168,24 @@ def check_pins(checks, layout, level, plan, partition_boxes):
                       + (f"; outside: {faults[:4]}" if faults else ""))
 
 
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+def spare_area(cells, sizes):
+    """Cell area of the spare cells among the given components, in um2."""
+    return sum(sizes[component["master"]][0] * sizes[component["master"]][1]
+               for name, component in cells if is_spare(name))
+
+
 def check_scan(checks, layout, settings, sizes, level):
-    masters = [component["master"] for component in layout.components.values()]
+    masters = [component["master"] for name, component in layout.components.items() if not is_spare(name)]
     scan = sum(1 for master in masters if master.startswith("SDF"))
     plain = sum(1 for master in masters if re.match(r"^DFF[HL]Q", master))
-    checks.report("scan flops", scan > 0 and plain == 0, f"{scan} scan flops, {plain} plain flops left")
+    spares = sum(1 for name, component in layout.components.items()
+                 if is_spare(name) and component["master"].startswith("SDF"))
+    checks.report("scan flops", scan > 0 and plain == 0,
+                  f"{scan} scan flops, {plain} plain flops left, {spares} spare flops off the chains")
 
     # Walk each chain from scan_in to scan_out, through buffers and the partitions' own chains
     loads = {}
@@ -251,8 +264,11 @@ def check_partition(checks, layout, settings, plan, sizes):
     target = number(settings, "XDB_UTILIZATION")
     tolerance = number(settings, "XDB_UTILIZATION_TOLERANCE")
     utilization = 100 * area / core_area
+    spares = spare_area(cells, sizes)
     checks.report("utilization", abs(utilization - target) <= tolerance,
-                  f"{utilization:.1f}% of the core with scan flops and taps, target {target:.0f} +/- {tolerance:.0f}")
+                  f"{utilization:.1f}% of the core with scan flops, taps and spare cells "
+                  f"({100 * (area - spares) / core_area:.1f}% without the {spares:.1f} um2 of spares), "
+                  f"target {target:.0f} +/- {tolerance:.0f}")
     outside = [name for name, component in cells
                if component["location"] and not (core[0] - 1e-3 <= component["location"][0] <= core[2]
                                                  and core[1] - 1e-3 <= component["location"][1] <= core[3])]
@@ -344,9 +360,11 @@ def check_top(checks, layout, settings, plan, sizes):
     utilization = 100 * (area + sram_area) / free
     target = number(settings, "XDB_UTILIZATION")
     tolerance = number(settings, "XDB_UTILIZATION_TOLERANCE")
+    spares = spare_area(cells.items(), sizes)
     checks.report("utilization", abs(utilization - target) <= tolerance,
-                  f"{utilization:.1f}% (own cells {area:.0f} um2 and SRAMs {sram_area:.0f} um2 over {free:.0f} um2), "
-                  f"target {target:.0f} +/- {tolerance:.0f}")
+                  f"{utilization:.1f}% (own cells {area:.0f} um2 with {spares:.0f} um2 of spare cells, and SRAMs "
+                  f"{sram_area:.0f} um2, over {free:.0f} um2; {100 * (area - spares + sram_area) / free:.1f}% "
+                  f"without the spares), target {target:.0f} +/- {tolerance:.0f}")
 
     # Check the outline
     width = layout.die[2] - layout.die[0]

@@ -7,7 +7,7 @@ GRAY_SPEF ?=
 
 .PHONY: scan-check scan-check-slice scan-check-top xcheck xcheck-slice xcheck-top gray-report
 .PHONY: flat-timing idle-power idle-power-slice ack-latency vt-share clock-report hold-report
-.PHONY: hold-report-slice hold-report-top hold-estimate
+.PHONY: hold-report-slice hold-report-top hold-estimate spare-report
 
 # Scan shift on the routed netlists
 # The second run of each level breaks a copy of the netlist and must see the check fail.
@@ -97,3 +97,13 @@ hold-estimate: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	$(PYTHON) flow/reports/hold_estimate.py alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/estimate/alvar_xdb \
 	  --router "$(PNR_EXE)"
 
+# Spare cells of each routed level: islands, cells by type, share of the placed cells and reach
+# The second run reads a layout whose only island lies far from most of its logic and must fail on the
+# reach (exit code 1).
+spare-report: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
+	$(PYTHON) flow/reports/spare_cells.py xdb_slice --def $(XDB_BUILD)/xdb_slice/results/asap7/xdb_slice/base/6_final.def \
+	  --plan $(XDB_BUILD)/xdb_slice/floorplan.json --out $(CHECKS_BUILD)/spares/xdb_slice.txt
+	$(PYTHON) flow/reports/spare_cells.py alvar_xdb --def $(XDB_BUILD)/alvar_xdb/results/asap7/alvar_xdb/base/6_final.def \
+	  --plan $(XDB_BUILD)/alvar_xdb/floorplan.json --partition-lef $(XDB_BUILD)/xdb_slice/views/xdb_slice.lef \
+	  --out $(CHECKS_BUILD)/spares/alvar_xdb.txt
+	$(PYTHON) flow/reports/spare_cells.py xdb_slice --def tests/cases/spare_cells_far.def; test $$? -eq 1

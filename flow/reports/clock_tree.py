@@ -156,8 +156,8 @@ def interpolate(points, values, at):
 # Hold buffers
 
 def cell_counts(netlist):
-    """Standard cells and hold repair cells of one netlist, by instance name and by master."""
-    counts = {"cells": 0, "named": 0, "master": 0}
+    """Standard cells, spare cells and hold repair cells of one netlist, by instance name and by master."""
+    counts = {"cells": 0, "spares": 0, "named": 0, "master": 0}
     pattern = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\\?(\S+)\s*\(")
     with open(netlist) as handle:
         for line in handle:
@@ -168,7 +168,9 @@ def cell_counts(netlist):
             if master.startswith(("TAPCELL", "FILLER", "DECAP")):
                 continue
             counts["cells"] += 1
-            if name.startswith("hold"):
+            if name.startswith("spare_"):
+                counts["spares"] += 1
+            elif name.startswith("hold"):
                 counts["named"] += 1
             elif master.startswith("HB"):
                 counts["master"] += 1
@@ -393,18 +395,27 @@ def main():
 
     # Count hold repair cells of each level
     show()
-    show("  hold repair cells")
-    show(f"    {'level':<12}{'cells':>8}{'named hold':>12}{'HB master':>11}{'together':>10}")
+    show("  placed cells and hold repair cells")
+    show(f"    {'level':<12}{'cells':>8}{'spares':>8}{'without':>9}{'named hold':>12}{'HB master':>11}{'together':>10}"
+         f"{'share':>8}{'without':>9}")
+
+    def count_row(level, counts):
+        together = counts["named"] + counts["master"]
+        logic = counts["cells"] - counts["spares"]
+        show(f"    {level:<12}{counts['cells']:>8}{counts['spares']:>8}{logic:>9}{counts['named']:>12}"
+             f"{counts['master']:>11}{together:>10}{100 * together / max(1, counts['cells']):>7.2f}%"
+             f"{100 * together / max(1, logic):>8.2f}%")
+
     holds = {}
     for level, netlist in (("partition", slice_netlist), ("top", top_netlist)):
         counts = cell_counts(netlist)
         holds[level] = counts
-        show(f"    {level:<12}{counts['cells']:>8}{counts['named']:>12}{counts['master']:>11}"
-             f"{counts['named'] + counts['master']:>10}")
+        count_row(level, counts)
     flat = {key: holds["top"][key] + PARTITIONS * holds["partition"][key] for key in holds["top"]}
     holds["flat"] = flat
-    show(f"    {'flat':<12}{flat['cells']:>8}{flat['named']:>12}{flat['master']:>11}"
-         f"{flat['named'] + flat['master']:>10}")
+    count_row("flat", flat)
+    show("    (spares: spare cells; without: cells less the spares; share: hold repair cells over the cells, "
+         "with and without the spares)")
 
     # Run one session for each level, mode and corner
     def session(entry):

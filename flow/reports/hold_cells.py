@@ -15,7 +15,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, HERE)
 from flat_timing import Missing, corner_files, results, thresholds  # noqa: E402
-from clock_tree import view_insertion  # noqa: E402
+from clock_tree import cell_counts, view_insertion  # noqa: E402
 
 TAG = "holds"
 LEVELS = {"alvar_xdb": "top", "xdb_slice": "partition"}
@@ -378,15 +378,19 @@ def main():
     width = max([20] + [len(name) + 2 for name in kinds])
     show()
     show("  hold repair cells by the class of their tightest endpoint")
-    show(f"    {'class':<{width}}{'cells':>7}{'ends':>7}{'tree':>7}{'shift':>7}{'route':>7}{'eco':>7}{'spare':>7}"
+    show(f"    {'class':<{width}}{'cells':>7}{'ends':>7}{'tree':>7}{'shift':>7}{'route':>7}{'eco':>7}{'unneeded':>9}"
          + "".join(f"{f'-{step:.0f} ps':>9}" for step in STEPS))
     for name, kind in sorted(kinds.items(), key=lambda item: -item[1]["cells"]):
         stages = kind["stages"]
         show(f"    {name:<{width}}{kind['cells']:>7}{kind['endpoints']:>7}{stages.get('tree', 0):>7}"
-             f"{stages.get('shift', 0):>7}{stages.get('route', 0):>7}{stages.get('eco', 0):>7}{kind['spare']:>7}"
+             f"{stages.get('shift', 0):>7}{stages.get('route', 0):>7}{stages.get('eco', 0):>7}{kind['spare']:>9}"
              + "".join(f"{kind['removed'][step]:>9.0f}" for step in STEPS))
     total = sum(row["cells"] for row in table)
     show(f"    {'together':<{width}}{total:>7}{sum(row['endpoints'] for row in table):>7}")
+    placed = cell_counts(os.path.join(folder, "6_final.v"))
+    logic = placed["cells"] - placed["spares"]
+    show(f"    {total} hold cells are {100 * total / max(1, placed['cells']):.2f}% of the {placed['cells']} placed cells, "
+         f"{100 * total / max(1, logic):.2f}% of the {logic} without the {placed['spares']} spare cells")
     show()
     show("  largest pin groups (ps: clock skew, capture less launch, and hold window at FF, functional mode;")
     show("  least slack without the cells over both modes and corners; least setup slack at SS)")
@@ -399,7 +403,8 @@ def main():
              f"{row['window']:>8.1f}{row['chain']:>7.1f}{row['bare']:>7.1f}{row['setup']:>8.1f}")
 
     # Write the figures
-    summary = {"margin": margin, "cells": total, "stages": {}, "classes": kinds, "groups": table}
+    summary = {"margin": margin, "cells": total, "placed": placed["cells"], "spare_cells": placed["spares"],
+               "stages": {}, "classes": kinds, "groups": table}
     for name in cells:
         summary["stages"][stage_of[name]] = summary["stages"].get(stage_of[name], 0) + 1
     os.makedirs(work, exist_ok=True)

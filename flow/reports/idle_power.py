@@ -373,6 +373,9 @@ class Connectivity:
         units = {}
         queue = deque()
         for inst in self.module.instances:
+            if inst.name.startswith("spare_"):
+                units[inst.name] = "spare cells"
+                continue
             if inst.name in self.clock_cells:
                 units[inst.name] = "clock tree"
                 if inst.master.startswith("ICG"):
@@ -670,6 +673,12 @@ def judge(figures, levels, block, work):
         clock = figures[name]["groups"].get("Clock")
         if clock is not None:
             say(f"{name}: the timer's own clock group {clock:.3f} mW, the traced clock trees {sums[name]['clock tree']:.3f} mW")
+
+    # Spare cells, which only leak
+    spare = {name: sum(total for key, total in tables[name][1].items() if key[1] == "spare cells") for name, _ in RUNS}
+    without = 100.0 * (figures["idle"]["total"] - spare["idle"]) / (figures["workload"]["total"] - spare["workload"])
+    say(f"spare cells: {spare['workload']:.4f} mW in the workload, {spare['idle']:.4f} mW idle; "
+        f"idle/workload without them {without:.1f}%")
 
     # Largest idle contributors by unit
     idle_units = tables["idle"][1]
