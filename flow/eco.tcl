@@ -302,8 +302,20 @@ if {!$repair_setup && !$repair_hold && !$repair_align} {
   }
 
   # Delay the endpoints under the hold margin, each at its own pin
+  # The shift session cannot see the functional mode's setup, so it takes the functional session's
+  # setup slack at each endpoint as the most delay that a cell there may add. On one partition the
+  # shift session's cells at the Gray pointer outputs took 56 ps from their functional bound.
   if {[sta::worst_slack -min] < $hold_margin} {
-    set hold_report [repair_hold_ends $hold_margin [expr {$hold_only ? -1e6 : $setup_margin}] eco_hold]
+    set functional [dict create]
+    set ends_file $::env(REPORTS_DIR)/eco_setup_ends.tsv
+    if {$hold_only && [file exists $ends_file]} {
+      set channel [open $ends_file]
+      foreach line [split [string trim [read $channel]] \n] {
+        dict set functional {*}[split $line \t]
+      }
+      close $channel
+    }
+    set hold_report [repair_hold_ends $hold_margin [expr {$hold_only ? -1e6 : $setup_margin}] eco_hold $functional]
     lappend summary "eco: $hold_report"
     puts [lindex $summary end]
   }
@@ -430,6 +442,15 @@ if {!$repair_setup && !$repair_hold && !$repair_align} {
 
   extract_wires eco_after
   report_slack "after the ECO"
+}
+
+# List the functional setup slack of the endpoints within 200 ps, for the shift session
+if {!$hold_only} {
+  set channel [open $::env(REPORTS_DIR)/eco_setup_ends.tsv w]
+  foreach path [find_timing_paths -path_delay max -slack_max 200 -group_path_count 100000 -endpoint_path_count 1] {
+    puts $channel "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
+  }
+  close $channel
 }
 
 # Write the ECO's own database

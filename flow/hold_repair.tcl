@@ -23,8 +23,9 @@ proc end_slacks {end} {
 # its own in front of its pin instead. The cell is placed at the endpoint and takes the smallest of the
 # kit's delay cells that meets the margin, or the largest that keeps the endpoint's setup at the lower
 # of its own and the setup margin. An endpoint that is still short after its first cell gets a second
-# in the next round. The cells are named after the prefix. Returns a line for the summary.
-proc repair_hold_ends {margin setup_margin prefix} {
+# in the next round. The cells are named after the prefix. A cell at an endpoint listed in limits, a
+# dict of endpoint and ps, may add no more delay than its entry. Returns a line for the summary.
+proc repair_hold_ends {margin setup_margin prefix {limits {}}} {
   set block [ord::get_db_block]
   set cells [lmap name $::env(XDB_HOLD_CELLS) {[ord::get_db] findMaster $name}]
   set added 0
@@ -54,7 +55,9 @@ proc repair_hold_ends {margin setup_margin prefix} {
       }
       set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      set floor [expr {min([lindex [end_slacks $end] 1], $setup_margin)}]
+      set setup_before [lindex [end_slacks $end] 1]
+      set floor [expr {min($setup_before, $setup_margin)}]
+      set limit [expr {[dict exists $limits $name] ? [dict get $limits $name] : 1e6}]
       set cell_name ${prefix}_[incr added]
       if {[llength $port]} {
         insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell [[lindex $cells 0] getName] \
@@ -69,7 +72,7 @@ proc repair_hold_ends {margin setup_margin prefix} {
       foreach cell $cells {
         $inst swapMaster $cell
         lassign [end_slacks $end] hold setup
-        if {$setup < $floor} {
+        if {$setup < $floor || $setup_before - $setup > $limit} {
           break
         }
         set best $cell
