@@ -95,20 +95,28 @@ proc repair_hold_ends {margin setup_margin prefix {limits {}}} {
     $added [dict size $blocked] [dict size $left] $margin [expr {[dict size $left] ? " ([lrange [dict keys $left] 0 4])" : ""}]
 }
 
-# Take a buffer out again and join its loads to its input net
+# Take a buffer out again and join its input and output nets
+# The net that holds a port is kept, so that an output port stays on the net of its own name, which
+# the flat timing and clock reports look for in the parasitics.
 proc take_out {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
+  set keep $input
+  set drop $output
+  if {[llength [$output getBTerms]] && ![llength [$input getBTerms]]} {
+    set keep $output
+    set drop $input
   }
-  foreach bterm [$output getBTerms] {
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm [$drop getITerms] {
+    $iterm disconnect
+    $iterm connect $keep
+  }
+  foreach bterm [$drop getBTerms] {
     $bterm disconnect
-    $bterm connect $input
+    $bterm connect $keep
   }
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  odb::dbNet_destroy $drop
 }
