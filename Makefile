@@ -23,7 +23,8 @@ TOP_SDC ?= $(shell $(PYTHON) flow/design_files.py design.json sdc)
 SLICE_RESULTS := $(call flow_results,xdb_slice)
 TOP_RESULTS := $(call flow_results,alvar_xdb)
 LAYOUT_SCRIPTS := flow/floorplan.py flow/settings.py flow/pin_rows.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/tapcell.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk tools/flow.mk
+  flow/scan_stitch.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/place_repair.tcl flow/place_report.tcl flow/common.mk \
+  tools/flow.mk
 CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_repair.tcl flow/early_clock.tcl flow/register_vt.tcl flow/shift_hold.tcl \
   flow/partition_branch.tcl flow/scan_order.tcl flow/hold_repair.tcl
 ROUTE_SCRIPTS := flow/route_check.tcl flow/image.tcl
@@ -283,7 +284,7 @@ signoff-top:
 	signoff run signoff/alvar_xdb.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb $(SIGNOFF_ARGS)
 
 # The project's own measurements of the routed block, each of which fails on a miss
-measurements: gray-report flat-timing clock-report idle-power ack-latency vt-share hold-report
+measurements: gray-report flat-timing clock-report idle-power ack-latency vt-share hold-report spare-report
 
 FORCE:
 
