@@ -83,9 +83,16 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
 }
 
 # Build the netlist
-synthesize -stages $out/stages
+# With like=FILE the operators are built as in the run that wrote FILE wherever they are the same, so
+# that a small change of the RTL gives a netlist that proves quickly against the old one and its layout.
+set like_options {}
+if {[dict exists $options like] && [dict get $options like] != ""} {
+  set like_options [list -like [dict get $options like]]
+}
+synthesize -stages $out/stages {*}$like_options
 report_results > $out/report.txt
 report_cell_usage >> $out/report.txt
+report_choices > $out/choices.txt
 write_netlist $out/$top.v
 
 # Copy the constraints beside the netlist
