@@ -130,11 +130,29 @@ proc spare_free_at {x y} {
 # Lay the grid over the core
 # Each axis is cut into equal steps no longer than the pitch, with a node in the middle of each step.
 set core [$spare_block getCoreArea]
+set grid_x0 [$core xMin]
+set grid_y0 [$core yMin]
+set grid_x1 [$core xMax]
+set grid_y1 [$core yMax]
+
+# Leave out the bands along the edges that XDB_SPARE_KEEPOUT names, as edge and width in um
+if {[info exists ::env(XDB_SPARE_KEEPOUT)]} {
+  foreach {edge width} $::env(XDB_SPARE_KEEPOUT) {
+    set band [expr {round($width * $::spare_dbu)}]
+    switch $edge {
+      north {set grid_y1 [expr {$grid_y1 - $band}]}
+      south {set grid_y0 [expr {$grid_y0 + $band}]}
+      east {set grid_x1 [expr {$grid_x1 - $band}]}
+      west {set grid_x0 [expr {$grid_x0 + $band}]}
+      default {error "spare cells: XDB_SPARE_KEEPOUT names no edge $edge"}
+    }
+  }
+}
 set pitch [expr {double($::env(XDB_SPARE_PITCH)) * $::spare_dbu}]
-set columns [expr {int(ceil([$core dx] / $pitch))}]
-set rows [expr {int(ceil([$core dy] / $pitch))}]
-set step_x [expr {[$core dx] / double($columns)}]
-set step_y [expr {[$core dy] / double($rows)}]
+set columns [expr {int(ceil(($grid_x1 - $grid_x0) / $pitch))}]
+set rows [expr {int(ceil(($grid_y1 - $grid_y0) / $pitch))}]
+set step_x [expr {($grid_x1 - $grid_x0) / double($columns)}]
+set step_y [expr {($grid_y1 - $grid_y0) / double($rows)}]
 
 # Take a slot out of its row's free stretches
 # Returns the island as {column row row_index site x y}, x and y at its middle.
@@ -210,10 +228,10 @@ set covered [lrepeat $sample_count 0]
 set reached [dict create]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + ($column + 0.5) * $step_x}]
-    set y [expr {[$core yMin] + ($row + 0.5) * $step_y}]
-    set box [list [expr {[$core xMin] + $column * $step_x}] [expr {[$core yMin] + $row * $step_y}] \
-      [expr {[$core xMin] + ($column + 1) * $step_x}] [expr {[$core yMin] + ($row + 1) * $step_y}]]
+    set x [expr {$grid_x0 + ($column + 0.5) * $step_x}]
+    set y [expr {$grid_y0 + ($row + 0.5) * $step_y}]
+    set box [list [expr {$grid_x0 + $column * $step_x}] [expr {$grid_y0 + $row * $step_y}] \
+      [expr {$grid_x0 + ($column + 1) * $step_x}] [expr {$grid_y0 + ($row + 1) * $step_y}]]
     set slot [expr {[spare_free_at $x $y] ? [spare_slot $x $y $box] : {}}]
     if {$slot == {}} {
       lappend waiting [list $column $row $box]

@@ -32,6 +32,11 @@ export POST_PDN_TCL = $(XDB_ROOT)/flow/spare_cells.tcl
 export XDB_SPARE_PITCH = 17.5
 export XDB_SPARE_REACH = 20
 export XDB_SPARE_SHARE = 1 2
+# The grid leaves out a 6 um band along the north edge. The top's read address enters there and its
+# decode into the check banks' clock-gate enables sits in that band, the partition's latest path. With
+# islands across it in the first build the path lost 9 ps of setup against release 1.1. The north
+# rows stay within reach of the islands below the band.
+export XDB_SPARE_KEEPOUT = north 6
 
 # Placement
 export PLACE_DENSITY = 0.64
