@@ -10,17 +10,19 @@ ECO_SCRIPTS := flow/eco.tcl flow/hold_repair.tcl flow/partition_branch.tcl flow/
 # stand here and not in the levels' settings, which the placement and route stamps hash, so that a new
 # margin redoes the ECO alone. XDB_ECO_SETUP_MARGIN and XDB_ECO_HOLD_MARGIN on make's command line
 # override both levels' values.
-# Sign-off must keep the setup of release 1.0 less 2 ps (partition +5.9 ps, top +24.4 ps) and 5 ps of
-# hold at FF. The stage's own extraction reads the partition's read path about 14 ps slower than
-# sign-off does (-5.7 ps against +7.9 ps at SS on the layout of release 1.0), so the partition's setup
-# margin is -7 ps, and its hold about 3 ps more kindly (+12.5 ps against +9.1 ps at FF), so its hold
-# margin is 9 ps. At the top the stage read setup 3 ps and hold 2 ps more kindly than sign-off on one
+# Sign-off must keep the setup of release 1.1 less 2 ps (partition +7.6 ps, top +23.9 ps) and 5 ps of
+# hold at FF. The stage's own extraction read the partition's read path about 14 ps slower than
+# sign-off did on the layout of release 1.0 (-5.7 ps against +7.9 ps at SS), but only 3.7 ps slower on
+# the first layout with spare cells (-3.1 ps against +0.6 ps), where a margin of -7 ps left the path
+# unrepaired. The partition's setup margin is therefore 6 ps, which repairs it to about +10 ps in
+# sign-off where the difference is small and costs a few cells where it is large. Its hold reads about
+# 3 ps more kindly (+12.5 ps against +9.1 ps at FF), so its hold margin is 9 ps. At the top the stage read setup 3 ps and hold 2 ps more kindly than sign-off on one
 # build (+23.7 ps against +20.5 ps at SS, +6.3 ps against +4.1 ps at FF), so the top's margins are
 # 28 ps and 8 ps.
 # The shift mode's hold is repaired in a session of its own. The flat timing counts the top's
 # shift-mode ports from the mean over both levels, which sat 5 to 8 ps before the top's own mean at FF
 # on two builds, so the top's shift-mode hold margin is 12 ps.
-ECO_SETUP_MARGIN_xdb_slice = -7
+ECO_SETUP_MARGIN_xdb_slice = 6
 ECO_HOLD_MARGIN_xdb_slice = 9
 ECO_SHIFT_HOLD_MARGIN_xdb_slice = 9
 ECO_SETUP_MARGIN_alvar_xdb = 28
