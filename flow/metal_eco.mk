@@ -27,20 +27,24 @@ $(XDB_BUILD)/metal_sources.done: $(XDB_BUILD)/metal_sources.stamp
 	@touch $@
 
 # Synthesis of the new RTL
-# Its netlist is the new function that the ECO must reach, and sign-off's equivalence reference.
-$(SLICE)/metal_synth.stamp: $(XDB_BUILD)/metal_sources.done FORCE
+# Its netlist is the new function that the ECO must reach, and sign-off's equivalence reference. It is
+# built like the base's synthesis wherever the RTL is the same, so that it proves against the layout.
+$(SLICE)/metal_synth.stamp: $(XDB_BUILD)/metal_sources.done $(SLICE)/synth.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(METAL_DIR)/designs/xdb_slice.json $(wildcard $(METAL_DIR)/src/rtl/*.sv) $(SLICE_SDC) \
-	  tools/synth.tcl flow/common.mk "value:$(ASAP7_USE_VT)"
+	  tools/synth.tcl flow/common.mk $(SLICE)/synth/choices.txt "value:$(ASAP7_USE_VT)"
 
 synth-metal: $(SLICE)/metal_synth.done
 
 $(SLICE)/metal_synth.done: $(SLICE)/metal_synth.stamp
-	$(call synthesize,$(METAL_DIR)/designs/xdb_slice.json,$(SLICE_SDC),$(SLICE)/metal_synth,,)
+	$(call synthesize,$(METAL_DIR)/designs/xdb_slice.json,$(SLICE_SDC),$(SLICE)/metal_synth,,,$(SLICE)/synth/choices.txt)
 	@touch $@
 
 # The ECO on the routed base
 # The plan compares the base's routed netlist with the new RTL's, patches the registers whose next
-# state differs, and puts the patch on the base's spare cells. The layout script then rewires those
+# state differs, and puts the patch on the base's spare cells. It also writes the base's synthesized
+# netlist with the same patch, the new RTL's netlist that sign-off proves the layout against, since the
+# new RTL's own synthesis makes other choices in logic that the change leaves alone and does not prove
+# against the base's layout in sign-off's time. The layout script then rewires those
 # spares and the moved pins and routes the touched nets again. Its own check stops on any cell that
 # was added, removed, resized or moved. The base's files stay where they are, since the frozen
 # comparison starts from them.
@@ -54,11 +58,13 @@ $(SLICE)/metal.done: $(SLICE)/metal.stamp
 	@echo "metal eco: xdb_slice"
 	@rm -rf $(METAL_RESULTS) $(METAL_REPORTS) $(SLICE)/metal_plan
 	$(PYTHON) flow/metal_eco.py --base $(SLICE_RESULTS)/6_final.v --base-def $(SLICE_RESULTS)/6_final.def \
-	  --new $(SLICE)/metal_synth/xdb_slice.v --synthesize "$(PATCH_SYNTH)" --out $(SLICE)/metal_plan
+	  --new $(SLICE)/metal_synth/xdb_slice.v --synthesize "$(PATCH_SYNTH)" --out $(SLICE)/metal_plan \
+	  --synth $(SLICE)/synth/xdb_slice.v
 	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/metal_eco.tcl,metal_eco,$(LATE_STAGES) FLOW_VARIANT=metal \
 	  XDB_SDC=$(abspath $(SLICE_SDC)) XDB_METAL_SOURCE=$(SLICE_RESULTS)/6_final.odb \
 	  XDB_METAL_PLAN=$(SLICE)/metal_plan/edits.tcl)
-	@test -s $(METAL_RESULTS)/6_1_fill.odb && test -s $(METAL_REPORTS)/metal_summary.txt
+	@test -s $(METAL_RESULTS)/6_1_fill.odb && test -s $(METAL_REPORTS)/metal_summary.txt \
+	  && test -s $(SLICE)/metal_plan/patched_synth.v
 	$(call run_flow,xdb_slice,$(SLICE_SDC),do-6_report do-gds,$(LATE_STAGES) FLOW_VARIANT=metal)
 	@cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	@for kind in odb def v spef gds; do test -s $(METAL_RESULTS)/6_final.$$kind || exit 1; done

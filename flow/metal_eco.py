@@ -126,10 +126,10 @@ def shared_sources(base, new, width, seed):
     registers = sorted(set(base.logic.registers) | set(new.logic.registers))
     for name in registers:
         value = generator.getrandbits(width)
-        if name in base.logic.registers:
-            base_values[base.logic.registers[name].pins["QN"]] = value ^ mask
-        if name in new.logic.registers:
-            new_values[new.logic.registers[name].pins["QN"]] = value ^ mask
+        for side, values in ((base, base_values), (new, new_values)):
+            output = side.logic.registers[name].pins.get("QN") if name in side.logic.registers else None
+            if output is not None:
+                values[output] = value ^ mask
     for port in sorted(set(base.netlist.inputs) | set(new.netlist.inputs)):
         if port in base.logic.held:
             continue
@@ -174,7 +174,8 @@ def truth_tables(side, sources, support, width, seed):
     generator = random.Random(seed)
     values = {}
     for name, instance in side.logic.registers.items():
-        values[instance.pins["QN"]] = generator.getrandbits(width)
+        if instance.pins.get("QN") is not None:
+            values[instance.pins["QN"]] = generator.getrandbits(width)
     for port in side.netlist.inputs:
         if port not in side.logic.held:
             values[port] = generator.getrandbits(width)
@@ -408,6 +409,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0", "test_mode=0"])
     parser.add_argument("--ignore-outputs", nargs="*", default=[r"scan_out\[\d+\]"])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--synth", help="the base's synthesized netlist, to write with the same patch")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -588,6 +590,16 @@ def main():
     write_tcl(assignment, edits, spares, os.path.join(arguments.out, "edits.tcl"))
     say(f"{len(assignment)} spare cells and {len(edits)} moved pins, plan in {plan_path}")
 
+    # The base's synthesized netlist with the same patch, for the equivalence against the layout
+    if arguments.synth:
+        path = os.path.join(arguments.out, "patched_synth.v")
+        patch_netlist_text(arguments.synth, assignment, edits, path, library)
+        patched = Side(path, library, held)
+        left = compare_points(patched, new, arguments.ignore_outputs, RANDOM_WIDTH, 31)
+        if left:
+            raise SystemExit(f"metal eco: the patched synthesized netlist differs from the new one at {left[:5]}")
+        say(f"wrote {path}: the base's synthesized netlist with the patch on cells named as its spares")
+
 
 def patched_side(base, gates, edits, library, held):
     """A copy of the base with the patch gates on new instances and the moved pins."""
@@ -708,6 +720,44 @@ def assign_spares(gates, edits, spares, places, base):
         assignment.append(dict(gate, spare=name, distance_um=round(distance / 1000.0, 2),
                                place_um=[spares[name][1] / 1000.0, spares[name][2] / 1000.0]))
     return assignment
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
+
+
+def patch_netlist_text(source, assignment, edits, path, library):
+    """The base's synthesized netlist with the moved pins and the patch gates, named as the spares."""
+    netlist = eco_logic.read_verilog(source)
+    netlist.index(library)
+    with open(source) as handle:
+        text = handle.read()
+    for edit in edits:
+        instance = netlist.instances.get(edit["instance"])
+        if instance is None or instance.pins.get(edit["pin"]) != edit["from"]:
+            raise SystemExit(f"metal eco: {edit['instance']}/{edit['pin']} is not on {edit['from']} in {source}")
+        start = text.find(verilog_name(instance.name).strip())
+        end = text.find(";", start)
+        body = text[start:end]
+        pattern = re.compile(rf"\.{edit['pin']}\(\s*{re.escape(verilog_name(edit['from']).strip())}\s*\)")
+        if start < 0 or len(pattern.findall(body)) != 1:
+            raise SystemExit(f"metal eco: cannot find {edit['instance']}/{edit['pin']} in {source}")
+        body = pattern.sub(f".{edit['pin']}({verilog_name(edit['to'])})", body)
+        text = text[:start] + body + text[end:]
+    for gate in assignment:
+        for net in gate["inputs"]:
+            if net not in netlist.driver and net not in netlist.inputs and not net.startswith("eco_net_"):
+                raise SystemExit(f"metal eco: patch input {net} is not a net of {source}")
+    nets = sorted({gate["output"] for gate in assignment})
+    lines = [f"  wire {net};" for net in nets]
+    for gate in assignment:
+        pins = [f".{pin}({verilog_name(net)})" for pin, net in zip(PATCH_TYPES[gate["master"]], gate["inputs"])]
+        pins.append(f".Y({gate['output']})")
+        lines.append(f"  {gate['master']} {gate['spare']} ({', '.join(pins)});")
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
+    with open(path, "w") as handle:
+        handle.write(text)
 
 
 def write_tcl(assignment, edits, spares, path):

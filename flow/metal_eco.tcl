@@ -80,19 +80,25 @@ foreach gate $eco_gates {
   if {[[$inst getMaster] getName] != $master} {
     error "metal eco: $spare is [[$inst getMaster] getName], the plan wants $master"
   }
+  # A spare and its tie net are kept from every repair, so the hold comes off while it is rewired
+  $inst setDoNotTouch 0
   foreach {pin name} $inputs {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old == "NULL" || ![string match spare_* [$old getName]]} {
       error "metal eco: $spare/$pin is not on a spare tie net"
     }
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     move_pin $block $iterm [eco_net $block $name] touched
+    $old setDoNotTouch $kept
   }
   set iterm [$inst findITerm Y]
-  if {[$iterm getNet] != "NULL" && [[[$iterm getNet] getITerms] size] > 1} {
+  if {[$iterm getNet] != "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
     error "metal eco: the output of $spare already drives a load"
   }
   move_pin $block $iterm [eco_net $block $output] touched
+  $inst setDoNotTouch 1
 }
 
 # Move the loads that take the new functions
@@ -117,7 +123,7 @@ foreach name [dict keys $touched] {
   if {$net == "NULL"} {
     continue
   }
-  if {[[$net getITerms] size] + [[$net getBTerms] size] == 0} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     incr removed
     continue

@@ -3,8 +3,12 @@
 include = ["signoff/xdb_slice.limits.toml", "signoff/xdb_slice.common.toml"]
 design = "build/metal/designs/xdb_slice.json"
 
+# The new RTL's netlist is the base's synthesis with the ECO's patch: the new RTL synthesized alone
+# makes other choices in logic that the change leaves alone, and 192 of its registers stayed undecided
+# against the layout. The layout is also compared with the new RTL itself (rtl), and the equivalence
+# checker proves it equal to the new RTL (make equivalence-metal).
 [files]
-synth = "build/xdb_slice/metal_synth/xdb_slice.v"
+synth = "build/xdb_slice/metal_plan/patched_synth.v"
 def = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.def"
 gds = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.gds"
 
@@ -12,7 +16,6 @@ gds = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.gds"
 [frozen]
 start = "build/xdb_slice/results/asap7/xdb_slice/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V0", "V1", "V2", "V3", "V4"]
 except = []
 reason = "the spare cells that the ECO uses keep their places and masters, and only their pins' nets change"
 
