@@ -12,17 +12,21 @@ foreach bterm [$block getBTerms] {
 }
 
 # Leave out the spare cells and their tie nets, which drive nothing
+# The marks that keep the repairs off them come off first, since the database refuses to change them.
+set spare_nets [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] spare_*]
+foreach name $spare_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
 set spares 0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr spares
   }
 }
-foreach net [$block getNets] {
-  if {[string match spare_* [$net getName]]} {
-    odb::dbNet_destroy $net
-  }
+foreach name $spare_nets {
+  odb::dbNet_destroy [$block findNet $name]
 }
 puts "equivalence netlist: $spares spare cells left out"
 
