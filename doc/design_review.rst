@@ -6,7 +6,11 @@ requirements and the plan. Each worked concrete cases through it to find
 faults they could show, and the plan was then fixed. Rows R1 to R19 are their
 findings. Rows C1 to C5 are further failing cases of the detailed design,
 worked through in the same way. Rows D1 to D3 cover later changes to the
-design and a fault found by the testbench, reviewed the same way.
+design and a fault found by the testbench, reviewed the same way. Rows E1 to
+E4 are the review of the change of release 1.2 (unused transmit spares repeat
+logical lane 15) and of its plan as a metal-only ECO on spare cells, by a
+reviewer who had no part in either. Row E5 is a failing case found while the
+ECO was built.
 
 The last column names the test or run that covers each row. Testbench runs
 are named as the testbench takes them (``+test=NAME``), and their results are
@@ -309,3 +313,66 @@ are described in "Alvar-XDB project checks".
        training as an error): 55 of 60 runs over seeds 1 to 6 before the
        fix, 60 of 60 after, and 102 of 102 runs of resets, repair and
        retrain over seeds 7 to 40
+   * - E1
+     - The signed-off layouts of release 1.1 hold no spare cell, so the ECO
+       stage stops on the first spare it looks for, and adding spares means
+       a new placement and new base masks, against the plan's claim that the
+       change needs neither.
+     - high
+     - The base of release 1.2 is release 1.1 with spare islands at both
+       levels, placed, routed and signed off in full as a new layout. The
+       change is then made in the metal layers of that base alone. The
+       integration notes, "Changes after sign-off", say so.
+     - the base's own sign-off and measurements (record "Release 1.2"),
+       then ``make metal`` and sign-off with ``[frozen]`` on that base
+   * - E2
+     - The change's testbench patch and the fault patch named in the ECO's
+       sign-off configuration are missing, so ``make metal-sources`` and
+       every target after it stop. The frozen testbench flags every word once
+       the spares repeat lane 15, and the package test of the reference
+       model reads a constant that only the new RTL has.
+     - high
+     - ``eco/bench.patch`` checks both spares in every word against the map
+       in use, and the partner repeats lane 15 on its own unused spares.
+       ``tests/faults/spare_zero.patch`` and ``spare_zero_default.patch``
+       put the zero back after a map load and after a reset. The package
+       test reads the patched copy's package.
+     - ``make test``: the bench at both levels on the released sources, and
+       sign-off's faults check, in which each fault fails the bench
+   * - E3
+     - ``TX_REPAIR`` names lane 16, the link trains, then ``core_rst_n``
+       alone. Until the next training start loads the map, the failed lane
+       16 carries lane 15's bytes, where the text said a failed lane always
+       carries zero.
+     - low
+     - No change of design. A failed data lane carried its own data in the
+       same window in release 1.1, and the partner ignores the lane. The
+       specification, the register notes and the interface notes now say
+       that a failed lane sends zero from the first map load after a core
+       reset.
+     - resets (the bench returns its expected map to the default at each
+       core reset and checks every spare in every word after it)
+   * - E4
+     - The plan called the changed paths ``ring_clk`` paths with 5 ns. The
+       two ``u_map`` bits and the enable of their bank's clock gate are
+       ``core_clk`` paths, and the bank's data starts at ``u_tx_shadow`` under
+       the 1 ns bound between the clocks.
+     - low
+     - The plan's text is corrected, and the ECO stage now extracts the new
+       wires, times every path through the new nets at SS and FF and stops if
+       one misses its setup or hold.
+     - ``make metal``: the stage's own report of the paths through the new
+       nets; sign-off of the changed partition (record "Release 1.2")
+   * - E5
+     - The new RTL synthesized on its own makes other choices in logic that
+       the change leaves alone. Sign-off's equivalence of the changed layout
+       against it leaves 192 registers of the elastic buffer undecided, and
+       120 with the synthesis built like the base's and three times the
+       time.
+     - medium
+     - Sign-off compares the layout with the base's synthesized netlist
+       carrying the same patch, written by the ECO stage, and the layout
+       with the new RTL itself (``rtl``). The equivalence checker proves the
+       changed layout equal to the new RTL.
+     - sign-off ``equiv`` and ``rtl`` of ``signoff/xdb_slice_metal.toml``;
+       ``make equivalence-metal``
