@@ -593,7 +593,7 @@ def main():
     # The base's synthesized netlist with the same patch, for the equivalence against the layout
     if arguments.synth:
         path = os.path.join(arguments.out, "patched_synth.v")
-        patch_netlist_text(arguments.synth, assignment, edits, path, library)
+        patch_netlist_text(arguments.synth, assignment, edits, path, library, base.netlist)
         patched = Side(path, library, held)
         left = compare_points(patched, new, arguments.ignore_outputs, RANDOM_WIDTH, 31)
         if left:
@@ -726,7 +726,34 @@ def verilog_name(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
 
 
-def patch_netlist_text(source, assignment, edits, path, library):
+def synth_net(net, synth, routed, library, extra):
+    """The synthesized netlist's net for a net of the routed one, through the buffers and inverters that
+    the layout added, with an inverter in the patch where their count is odd."""
+    inverted = False
+    current = net
+    for _ in range(64):
+        if current in synth.driver or current in synth.inputs:
+            break
+        driver = routed.driver.get(current)
+        cell = library.get(routed.instances[driver[0]].master) if driver else None
+        if cell is None or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+            raise SystemExit(f"metal eco: patch input {net} is not a net of the synthesized netlist")
+        function = cell.functions_text[next(iter(cell.outputs))].replace(" ", "")
+        if function.lstrip("(").rstrip(")") not in (cell.inputs[0], f"!{cell.inputs[0]}"):
+            raise SystemExit(f"metal eco: patch input {net} comes through {cell.name}, no buffer or inverter")
+        inverted ^= function.lstrip("(").startswith("!")
+        current = routed.instances[driver[0]].pins[cell.inputs[0]]
+    else:
+        raise SystemExit(f"metal eco: patch input {net} is not a net of the synthesized netlist")
+    if not inverted:
+        return current
+    name = f"eco_synth_net_{len(extra)}"
+    extra.append({"master": "INVx1_ASAP7_75t_R", "inputs": [current], "output": name,
+                  "spare": f"eco_synth_inverter_{len(extra)}"})
+    return name
+
+
+def patch_netlist_text(source, assignment, edits, path, library, routed):
     """The base's synthesized netlist with the moved pins and the patch gates, named as the spares."""
     netlist = eco_logic.read_verilog(source)
     netlist.index(library)
@@ -744,10 +771,13 @@ def patch_netlist_text(source, assignment, edits, path, library):
             raise SystemExit(f"metal eco: cannot find {edit['instance']}/{edit['pin']} in {source}")
         body = pattern.sub(f".{edit['pin']}({verilog_name(edit['to'])})", body)
         text = text[:start] + body + text[end:]
+    extra = []
+    gates = []
     for gate in assignment:
-        for net in gate["inputs"]:
-            if net not in netlist.driver and net not in netlist.inputs and not net.startswith("eco_net_"):
-                raise SystemExit(f"metal eco: patch input {net} is not a net of {source}")
+        inputs = [net if net.startswith("eco_net_") else synth_net(net, netlist, routed, library, extra)
+                  for net in gate["inputs"]]
+        gates.append(dict(gate, inputs=inputs))
+    assignment = gates + extra
     nets = sorted({gate["output"] for gate in assignment})
     lines = [f"  wire {net};" for net in nets]
     for gate in assignment:
