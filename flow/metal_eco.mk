@@ -98,7 +98,8 @@ TOP_METAL_RESULTS := $(TOP)/results/asap7/alvar_xdb/metal
 metal-top-gds: $(TOP)/metal_gds.done
 
 $(TOP)/metal_gds.done: $(SLICE)/metal.done $(TOP)/eco.done
-	@rm -rf $(TOP_METAL_RESULTS) && mkdir -p $(TOP_METAL_RESULTS)
+	@rm -rf $(TOP_METAL_RESULTS) && mkdir -p $(TOP_METAL_RESULTS) $(TOP)/logs/asap7/alvar_xdb/metal \
+	  $(TOP)/reports/asap7/alvar_xdb/metal
 	@for kind in odb def v spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_METAL_RESULTS)/ || exit 1; done
 	$(call run_flow,alvar_xdb,$(TOP_SDC),do-gds,FLOW_VARIANT=metal ADDITIONAL_GDS=$(METAL_RESULTS)/6_final.gds)
 	@test -s $(TOP_METAL_RESULTS)/6_final.gds
