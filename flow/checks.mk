@@ -5,6 +5,10 @@ CHECKS_BUILD = $(XDB_BUILD)/checks
 # The build that the reports read: after the metal ECO, the released block's folder of links
 REPORT_BUILD ?= $(if $(wildcard $(XDB_BUILD)/released.done),$(XDB_BUILD)/released,$(XDB_BUILD))
 
+# The design description whose bench the block simulations run: the metal ECO's patched copy for the
+# released block, whose spares repeat logical lane 15
+export XDB_DESIGN_JSON = $(if $(filter $(XDB_BUILD)/released,$(REPORT_BUILD)),$(METAL_DIR)/design.json,design.json)
+
 # Extracted parasitics for the Gray bus report, as LEVEL=FILE; placed levels use estimates
 GRAY_SPEF ?=
 

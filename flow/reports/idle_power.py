@@ -136,7 +136,9 @@ def write_models(netlists, work):
 
 
 def bench_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    # The released block's description names the bench and package of its RTL: after the metal ECO,
+    # the patched copy's, which make passes as XDB_DESIGN_JSON.
+    with open(os.path.join(ROOT, os.environ.get("XDB_DESIGN_JSON", "design.json"))) as handle:
         design = json.load(handle)
     bench = [os.path.join(ROOT, name) for name in design["bench"]["files"]]
     return design, bench
