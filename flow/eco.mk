@@ -29,6 +29,14 @@ ECO_SETUP_MARGIN_alvar_xdb = 28
 ECO_HOLD_MARGIN_alvar_xdb = 8
 ECO_SHIFT_HOLD_MARGIN_alvar_xdb = 12
 
+# Hold at the top's input ports
+# Sign-off counts an input budget from the register nearest the mean clock arrival, which it picks in
+# its own session, and the stage's timer picks its own. On the first top with spare cells sign-off read
+# the hold of egress_data[410] into its head-word register 10 ps less kindly than the stage (-2.4 ps at
+# FF against +7.8 ps), so an endpoint whose hold path starts at an input port of the top must meet the
+# functional hold margin plus 8 ps.
+ECO_PORT_HOLD_EXTRA_alvar_xdb = 8
+
 # Clock trims of the top on the extracted wires
 # Release 1.0 met every path across the partitions' boundary and the flat timing in both modes. On its
 # layouts the top's register mean sat 267 ps after the mean of the partitions' core_clk pins at SS in
@@ -45,7 +53,8 @@ ECO_CLOCKS_alvar_xdb = 'XDB_ECO_ALIGNS=core_clk:core_clk_delay:core_clk:267:slow
   'XDB_ECO_EARLY_CELLS=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R' \
   'XDB_ECO_EARLY_DRIVERS=BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R'
 eco_margins = XDB_ECO_SETUP_MARGIN=$(or $(XDB_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN_$(1))) \
-  XDB_ECO_HOLD_MARGIN=$(or $(XDB_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN_$(1))) $(ECO_CLOCKS_$(1))
+  XDB_ECO_HOLD_MARGIN=$(or $(XDB_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN_$(1))) $(ECO_CLOCKS_$(1)) \
+  $(if $(ECO_PORT_HOLD_EXTRA_$(1)),XDB_PORT_HOLD_EXTRA=$(ECO_PORT_HOLD_EXTRA_$(1)))
 eco_shift_margins = XDB_ECO_SETUP_MARGIN=0 \
   XDB_ECO_HOLD_MARGIN=$(or $(XDB_ECO_HOLD_MARGIN),$(ECO_SHIFT_HOLD_MARGIN_$(1))) $(ECO_CLOCKS_$(1))
 

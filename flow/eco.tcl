@@ -246,7 +246,8 @@ set hold_margin $::env(XDB_ECO_HOLD_MARGIN)
 extract_wires eco_before
 lassign [report_slack "before the ECO"] setup_before hold_before
 set repair_setup [expr {!$hold_only && $setup_before < $setup_margin}]
-set repair_hold [expr {$hold_before < $hold_margin}]
+# Endpoints of input ports must meet the margin plus the ports' extra, if one is set
+set repair_hold [expr {$hold_before < $hold_margin + [port_hold_extra]}]
 
 # Measure the alignments of the clocks that this mode defines
 set aligns {}
@@ -305,7 +306,7 @@ if {!$repair_setup && !$repair_hold && !$repair_align} {
   # The shift session cannot see the functional mode's setup, so it takes the functional session's
   # setup slack at each endpoint as the most delay that a cell there may add. On one partition the
   # shift session's cells at the Gray pointer outputs took 56 ps from their functional bound.
-  if {[sta::worst_slack -min] < $hold_margin} {
+  if {[sta::worst_slack -min] < $hold_margin + [port_hold_extra]} {
     set functional [dict create]
     set ends_file $::env(REPORTS_DIR)/eco_setup_ends.tsv
     if {$hold_only && [file exists $ends_file]} {

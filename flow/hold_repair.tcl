@@ -1,13 +1,35 @@
 # Hold repair at each endpoint
 
 # Find the endpoints under the hold margin
-# Returns {endpoint slack} of each, its worst over the corners, in ps.
+# Returns {endpoint slack} of each, its worst over the corners, in ps. An endpoint whose worst hold
+# path starts at an input port must meet the margin plus XDB_PORT_HOLD_EXTRA (ps, none if unset).
+proc port_hold_extra {} {
+  expr {[info exists ::env(XDB_PORT_HOLD_EXTRA)] ? $::env(XDB_PORT_HOLD_EXTRA) : 0}
+}
+
 proc hold_misses {margin} {
   set misses [dict create]
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-    dict set misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  set extra [port_hold_extra]
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin + $extra}] -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack >= $margin && ![end_from_port $path]} {
+      continue
+    }
+    dict set misses [get_full_name [get_property $path endpoint]] $slack
   }
   return $misses
+}
+
+# Tell whether a timing path starts at an input port
+proc end_from_port {path} {
+  llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]
+}
+
+# The hold margin of an endpoint, with the extra of an endpoint whose worst hold path starts at a port
+proc end_margin {end margin} {
+  set hold [lindex [find_timing_paths -path_delay min -to $end] 0]
+  expr {$hold ne "" && [end_from_port $hold] ? $margin + [port_hold_extra] : $margin}
 }
 
 # Worst hold and setup slack at an endpoint pin or port, in ps
@@ -56,6 +78,7 @@ proc repair_hold_ends {margin setup_margin prefix {limits {}}} {
       set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
       set setup_before [lindex [end_slacks $end] 1]
+      set end_target [end_margin $end $margin]
       set floor [expr {min($setup_before, $setup_margin)}]
       set limit [expr {[dict exists $limits $name] ? [dict get $limits $name] : 1e6}]
       set cell_name ${prefix}_[incr added]
@@ -76,7 +99,7 @@ proc repair_hold_ends {margin setup_margin prefix {limits {}}} {
           break
         }
         set best $cell
-        if {$hold >= $margin} {
+        if {$hold >= $end_target} {
           break
         }
       }

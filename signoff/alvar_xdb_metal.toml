@@ -3,9 +3,11 @@
 include = ["signoff/alvar_xdb.limits.toml", "signoff/alvar_xdb.common.toml"]
 design = "build/metal/design.json"
 
+# The top's released files are copies of its base's, with the GDS merged again with the changed
+# partition's
 [files]
 synth = "build/alvar_xdb/synth/alvar_xdb.v"
-def = "build/alvar_xdb/results/asap7/alvar_xdb/base/6_final.def"
+def = "build/alvar_xdb/results/asap7/alvar_xdb/metal/6_final.def"
 gds = "build/alvar_xdb/results/asap7/alvar_xdb/metal/6_final.gds"
 
 # The top's own layout does not change with the partition's ECO
