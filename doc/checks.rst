@@ -9,8 +9,9 @@ project's own scripts: every scan chain shifts, no control output is unknown
 after a reset, every Gray write-pointer bus keeps its skew and delay, the
 levels meet timing when read flat, the idle link's standard-cell power stays
 within 20% of full load, the routed block acknowledges a flit within 16
-cycles, the SLVT share stays within 35%, and the clock trees meet their
-limits over both levels. Each script reads a placed or routed layout of a
+cycles, the SLVT share stays within 35%, the clock trees meet their
+limits over both levels, and every logic cell has each type of spare cell
+near it. Each script reads a placed or routed layout of a
 level, prints each check as it runs, and exits with a non-zero code on any
 miss and on any input that it cannot read.
 
@@ -69,6 +70,9 @@ scan and reset checks of each level before its sign-off, and then
      - ``flow/reports/hold_estimate.py`` and ``hold_estimate.tcl``
      - the routed database and parasitics of each level, and at the top the
        partition's timing views
+   * - ``make spare-report``
+     - ``flow/reports/spare_cells.py``
+     - the routed DEF and floorplan of each level
 
 The scan and reset checks read the routed ``6_final.v`` in the results
 folder of each level under ``build/`` and fail when it is missing. The Gray
@@ -1060,7 +1064,7 @@ of each level disables the delay cells with
 
 The stage that placed a cell is found by its name in the tree stage's, the
 shift session's and the global route's databases, and a cell in none of them
-was placed by the timing ECO stage. A cell is spare when every endpoint
+was placed by the timing ECO stage. A cell is unneeded when every endpoint
 behind it meets the level's ECO hold margin (``flow/eco.mk``) at every corner
 and in both modes without it. The clock scripts' delay cells at the root
 (``*clk_delay*``) are left out with the other tree cells.
@@ -1075,6 +1079,93 @@ The tree stage's hold margin in each level's settings is the 5 ps that
 sign-off must keep plus the 95th percentile at FF. The report judges no
 limit and is not part of ``make signoff``. It fails when a session cannot be
 read or a slack line is not understood.
+
+
+Spare cells
+===========
+
+``make spare-report`` reads the routed DEF of each level and reports its
+spare cells (see the integration notes, section "Spare cells"): the grid, the
+islands and which nodes were moved or dropped, the cells of each type and
+their area, and their share of the level's placed cells. For every spare type
+it finds the logic cell furthest from its nearest spare of that type,
+measured in a straight line between cell centres. Taps, fillers, decaps and
+macros are not counted as placed cells. The script checks that:
+
+* every island holds exactly the cells of ``XDB_SPARE_CELLS``, each with its
+  name, and every spare input is on the island's tie-low net, which reaches
+  no other cell,
+* no spare output drives a load,
+* the spares are 1 to 2% of the placed cells (``XDB_SPARE_SHARE``),
+* every logic cell has each spare type within ``XDB_SPARE_REACH`` (20 um).
+
+It exits with 1 on a miss and 2 on an input that it cannot read. The third
+run of the target reads ``tests/cases/spare_cells_far.def``, a small layout
+whose only island lies in one corner of 600 logic cells, and must fail on the
+reach with exit code 1. You can run the script on a placed level as well::
+
+  python3 flow/reports/spare_cells.py xdb_slice --def build/xdb_slice/results/asap7/xdb_slice/base/3_place.def
+
+The other reports count the spares apart. The placement report and the
+floorplan check give the utilization with and without them and count the
+spare flops apart from the scan flops, the clock-tree report and the hold-cell
+report give the hold repair cells as a share of the placed cells with and
+without the spares, and the idle power report gives the spares' power and the
+idle ratio without them. The scan check leaves the spare flops out, since they
+are on no chain.
+
+Spare cell results
+------------------
+
+On the routed levels built with the islands, both levels pass every check of
+the script, and the case fails on the reach as it must (38.1 um against
+20 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - figure
+     - partition ``xdb_slice``
+     - top ``alvar_xdb``
+   * - pitch set, grid, steps
+     - 16 um, 6 x 4, 14.6 x 13.3 um
+     - 28 um, 14 x 6, 27.5 x 26.3 um
+   * - islands
+     - 24, none moved or dropped
+     - 54, 22 moved into the south strip and the SRAM channels, 30 dropped
+   * - spare cells
+     - 288 (48 each of ``inv``, ``nand2``, ``nor2``, 24 of every other type)
+     - 648 (108 each of ``inv``, ``nand2``, ``nor2``, 54 of every other type)
+   * - spare area
+     - 28.7 um2
+     - 64.6 um2
+   * - share of the placed cells
+     - 1.67% (288 of 17,261)
+     - 1.97% (648 of 32,928)
+   * - worst reach (type)
+     - 11.1 um (``inv``)
+     - 18.6 um (``inv``)
+
+.. list-table:: Figures with and without the spares
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - partition, with / without
+     - top, with / without
+   * - utilization after placement
+     - 59.0% / 58.3%
+     - 52.9% / 52.7%
+   * - hold repair cells over the placed cells (``make hold-report``)
+     - 0.83% / 0.85% (144 cells)
+     - 7.38% / 7.52% (2,429 cells)
+
+The idle power report times the whole block. Its 1,800 spare cells draw only
+leakage, 0.2 uW at TT, so the idle ratio is 18.8% (9.630 of 51.198 mW) with
+and without them. The floorplan check counts 24 spare flops in the partition
+and 54 at the top apart from the scan flops, and the placement checks list
+the same number of spare flop pins without a clock.
 
 
 Results on the routed levels

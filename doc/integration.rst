@@ -544,6 +544,163 @@ which overwrites the addressed word. The kit's simulation model ORs each
 write into the old word, so it must not be used in chip simulation.
 
 
+Spare cells
+===========
+
+Both levels carry islands of spare cells, so that a late change of function
+can be made in the metal layers alone. The islands are placed after the power
+grid and before global placement, so the logic is placed around them, and
+they stay where they are through every later step.
+
+Each island holds exactly twelve cells, abutted in one row in this order, with
+the tie-low cell near the middle to keep the tie net short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 10 38
+
+   * - type
+     - cell
+     - count
+     - pins tied to the island's tie-low net
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - ``A``
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - ``A``, ``B``
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - ``A1``, ``A2``, ``B``
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - ``A``
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - drives the tie net
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - drives a net of its own with no load
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - ``A1``, ``A2``, ``B``
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - ``A``, ``B``
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - ``D``, ``SE``, ``SI``, ``CLK``
+
+An island is 4.43 um long and 1.2 um2 in area. The list stands in
+``XDB_SPARE_CELLS`` in ``flow/common.mk``, and ``flow/spare_cells.tcl`` builds
+the islands at both levels.
+
+Grid and placement
+------------------
+
+The islands stand on a grid over the level's core. Each axis of the core is
+cut into equal steps no longer than the level's pitch (``XDB_SPARE_PITCH`` in
+the level's ``config.mk``), and a node sits in the middle of each step. A node
+on free rows gets the free slot nearest to it in its step, clear of taps,
+end caps, macros with their row halo and placement blockages. A node over a
+partition, an SRAM, a halo or a blockage is moved or dropped. The node whose
+step holds most free rows out of reach of the islands placed so far goes
+first and is moved to the free slot nearest the middle of those rows. A node
+whose step is already within reach of its neighbours' islands is dropped, and
+so is a moved island whose whole reach is covered by others.
+
+Every logic cell must have each spare type within 20 um
+(``XDB_SPARE_REACH``), measured in a straight line between cell centres, and
+the spares must make up 1 to 2% of the level's placed cells
+(``XDB_SPARE_SHARE``). The partition's core is open, so its grid is regular.
+The islands change the placement and with it the clock trees. On grids of 20
+and 17.5 um the partition's ``core_clk`` tree came out two levels deeper than
+without spares, and its registers then reached 620 ps at the top, so the
+partition's pitch is 16 um, where the tree stays within 10 ps of the build
+without spares. A change of the RTL or the floorplan can move the tree
+again, so the partition's published ``core_clk`` insertion must be checked
+after every rebuild (``build/xdb_slice/views/xdb_slice_latency.tcl``, about
+270 ps).
+
+At the top the free rows form a strip along the south edge, a band above the
+partitions and channels between the SRAM columns. An island on every node of
+a 22 um grid would make about 2.4% of the top's cells there, so the top's
+pitch is 28 um and most of its islands are moved into the strip and the
+channels. Reaching every free row within 20 um then takes 54 islands, which
+is close to 2% of the top's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - level
+     - pitch set
+     - grid, steps
+     - islands
+   * - partition
+     - 16 um
+     - 6 x 4, 14.6 x 13.3 um
+     - 24, every node on free rows
+   * - top
+     - 28 um
+     - 14 x 6, 27.5 x 26.3 um
+     - 54 of 84: 32 on free nodes, 14 moved into the south strip and 8
+       into the SRAM channels, 30 dropped
+
+Names and ties
+--------------
+
+Every spare instance is named ``spare_<column>_<row>_<type>_<n>``, with the
+grid column counted from the west and the row from the south, for example
+``spare_2_1_nand2_0``. The island's tie nets are ``spare_<column>_<row>_lo``
+and ``spare_<column>_<row>_hi``. No other instance or net of either level
+starts with ``spare_``. Every input of every spare cell, the flop's ``D``,
+``SE``, ``SI`` and ``CLK`` included, is on the island's tie-low net. The
+outputs have no net. The tie-high output drives ``spare_<column>_<row>_hi``
+and nothing else, for a change that needs a constant one.
+
+The spares are placed as fixed and marked dont_touch, and so are their tie
+nets, so the repairs, the hold repair, the register threshold swap, the
+timing ECO stage and detailed placement leave them alone. The scripts that
+walk the cells (scan stitch and order, the threshold swap, the hold repair
+and the ECO stage) also pass by every name that starts with ``spare_``. The
+spare flops stay out of the scan chains and out of the clock trees, since
+their clock is tied low. The placement checks list the pins of the spare
+flops as known unclocked endpoints and fail on any other, and the
+equivalence proof of the placed partition leaves the spares out, since they
+drive nothing. Sign-off's structure, crossing, placement and slack checks
+need no entry for them.
+
+Using a spare
+-------------
+
+A functional ECO that uses spares changes only the metal layers. It follows
+the round of the ECO stage (``flow/eco.tcl``) on the routed database:
+
+1. Pick the island nearest to the logic that changes and a spare of the
+   type needed. A spare flop joins a clock tree at a leaf net near it.
+2. Disconnect the spare's inputs from the tie net and connect them, and its
+   output, to the changed nets. An input that must stay constant keeps the
+   tie net, or moves to the ``_hi`` net for a one.
+3. Remove the dont_touch mark from the spare and its new nets, take the old
+   wires off every touched net, and route them again incrementally.
+4. Leave every placement as it is: a metal-only change moves no cell and adds
+   none.
+
+Each spare used leaves its island with fewer cells of that type, so the
+spare report (``make spare-report``) shows the reach that remains. A spare
+flop put to use stays off the scan chains.
+
+
 Hand-off views
 ==============
 
