@@ -33,9 +33,11 @@ ECO_SHIFT_HOLD_MARGIN_alvar_xdb = 12
 # Sign-off counts an input budget from the register nearest the mean clock arrival, which it picks in
 # its own session, and the stage's timer picks its own. On the first top with spare cells sign-off read
 # the hold of egress_data[410] into its head-word register 10 ps less kindly than the stage (-2.4 ps at
-# FF against +7.8 ps), so an endpoint whose hold path starts at an input port of the top must meet the
-# functional hold margin plus 8 ps.
-ECO_PORT_HOLD_EXTRA_alvar_xdb = 8
+# FF against +7.8 ps). The flat timing reads a ring input into a partition through the partition's
+# register instead of its timing view, and read ring_in_data[2] into u_slice_0 at +4.6 ps at FF where
+# the stage read +14.4 ps. An endpoint whose hold path starts at an input port of the top must therefore
+# meet the functional hold margin plus 14 ps. About 80 of the top's port endpoints lie under that.
+ECO_PORT_HOLD_EXTRA_alvar_xdb = 14
 
 # Clock trims of the top on the extracted wires
 # Release 1.0 met every path across the partitions' boundary and the flat timing in both modes. On its
