@@ -12,7 +12,7 @@ METAL_DIR := $(BUILD)/metal
 METAL_RESULTS := $(XDB_BUILD)/xdb_slice/results/asap7/xdb_slice/metal
 METAL_REPORTS := $(XDB_BUILD)/xdb_slice/reports/asap7/xdb_slice/metal
 METAL_VIEWS := $(SLICE)/views_metal
-METAL_SCRIPTS := flow/metal_eco.py flow/eco_logic.py flow/metal_eco.tcl tools/patch_synth.tcl tools/eco.mk
+METAL_SCRIPTS := flow/metal_eco.py flow/eco_logic.py flow/metal_eco.tcl flow/metal_image.py tools/patch_synth.tcl tools/eco.mk
 
 $(XDB_BUILD)/metal_sources.stamp: FORCE
 	@mkdir -p $(XDB_BUILD)
@@ -69,6 +69,8 @@ $(SLICE)/metal.done: $(SLICE)/metal.stamp
 	@cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	@for kind in odb def v spef gds; do test -s $(METAL_RESULTS)/6_final.$$kind || exit 1; done
 	@cat $(METAL_REPORTS)/metal_summary.txt
+	$(PYTHON) flow/metal_image.py --def $(METAL_RESULTS)/6_final.def --plan $(SLICE)/metal_plan/plan.json \
+	  --settings flow/xdb_slice/config.mk --out doc/images/xdb_slice_metal.png
 	@touch $@
 
 # Partition views of the changed layout, one corner in each session
