@@ -1,6 +1,6 @@
 # Metal-only ECO of the partition
 
-.PHONY: metal-sources synth-metal metal-slice views-metal metal-top-gds released equivalence-metal metal \
+.PHONY: metal-sources synth-metal metal-slice views-metal metal-top-gds released equivalence-metal metal top-unchanged \
   signoff-metal-slice signoff-metal-top
 
 # Sources
@@ -140,7 +140,16 @@ signoff-metal-slice: metal
 	$(MAKE) REPORT_BUILD=$(XDB_BUILD)/released scan-check-slice xcheck-slice
 	signoff run signoff/xdb_slice_metal.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/xdb_slice $(SIGNOFF_ARGS)
 
+# Sign-off refuses a frozen start that is the final layout itself, so the top's placement, base layers
+# and pins are compared here: the released stream's own top cell must hold the base's shapes and
+# instances, and a copy with one partition moved must fail.
+top-unchanged: $(TOP)/metal_gds.done
+	$(PYTHON) flow/top_unchanged.py --base $(TOP_RESULTS)/6_final.gds --released $(TOP_METAL_RESULTS)/6_final.gds
+	! $(PYTHON) flow/top_unchanged.py --base $(TOP_RESULTS)/6_final.gds --released $(TOP_METAL_RESULTS)/6_final.gds \
+	  --move xdb_slice
+
 signoff-metal-top: metal
+	$(MAKE) top-unchanged
 	$(PYTHON) tests/exceptions/shift_inputs.py $(METAL_RESULTS)/6_final.def
 	$(MAKE) REPORT_BUILD=$(XDB_BUILD)/released scan-check-top xcheck-top
 	signoff run signoff/alvar_xdb_metal.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb $(SIGNOFF_ARGS)
