@@ -622,14 +622,18 @@ Every logic cell must have each spare type within 20 um
 (``XDB_SPARE_REACH``), measured in a straight line between cell centres, and
 the spares must make up 1 to 2% of the level's placed cells
 (``XDB_SPARE_SHARE``). The partition's core is open, so its grid is regular.
-The islands change the placement and with it the clock trees. On grids of 20
-and 17.5 um the partition's ``core_clk`` tree came out two levels deeper than
-without spares, and its registers then reached 620 ps at the top, so the
-partition's pitch is 16 um, where the tree stays within 10 ps of the build
-without spares. A change of the RTL or the floorplan can move the tree
-again, so the partition's published ``core_clk`` insertion must be checked
-after every rebuild (``build/xdb_slice/views/xdb_slice_latency.tcl``, about
-270 ps).
+The partition's grid leaves out a 6 um band along its north edge
+(``XDB_SPARE_KEEPOUT``). The read address from the top enters there, and its
+decode into the check banks' clock-gate enables, the partition's latest path,
+sits in that band. With islands across it the path lost 9 ps of setup. The
+rows of the band stay within reach of the islands below it.
+
+The islands change the placement and with it the clock trees. With them the
+partition's ``core_clk`` tree is about 34 ps later than in release 1.1, and
+the top's tree alignment carries it (record "Spare cells in both levels"). A
+change of the RTL or the floorplan can move the tree again, so check the
+partition's published ``core_clk`` insertion after every rebuild
+(``build/xdb_slice/views/xdb_slice_latency.tcl``).
 
 At the top the free rows form a strip along the south edge, a band above the
 partitions and channels between the SRAM columns. An island on every node of
@@ -647,9 +651,9 @@ is close to 2% of the top's cells.
      - grid, steps
      - islands
    * - partition
-     - 16 um
-     - 6 x 4, 14.6 x 13.3 um
-     - 24, every node on free rows
+     - 17.5 um, north band of 6 um left out
+     - 5 x 3, 17.5 x 15.7 um
+     - 15, every node on free rows
    * - top
      - 28 um
      - 14 x 6, 27.5 x 26.3 um
@@ -683,22 +687,13 @@ need no entry for them.
 Using a spare
 -------------
 
-A functional ECO that uses spares changes only the metal layers. It follows
-the round of the ECO stage (``flow/eco.tcl``) on the routed database:
-
-1. Pick the island nearest to the logic that changes and a spare of the
-   type needed. A spare flop joins a clock tree at a leaf net near it.
-2. Disconnect the spare's inputs from the tie net and connect them, and its
-   output, to the changed nets. An input that must stay constant keeps the
-   tie net, or moves to the ``_hi`` net for a one.
-3. Remove the dont_touch mark from the spare and its new nets, take the old
-   wires off every touched net, and route them again incrementally.
-4. Leave every placement as it is: a metal-only change moves no cell and adds
-   none.
-
-Each spare used leaves its island with fewer cells of that type, so the
-spare report (``make spare-report``) shows the reach that remains. A spare
-flop put to use stays off the scan chains.
+A change of function after sign-off uses the spares through the metal ECO
+stage, ``make metal``, described under "Changes after sign-off". The stage
+takes a used spare's inputs off the tie net and its dont_touch mark off for
+the rewiring, puts the mark back, and moves no cell. Each spare used leaves
+its island with fewer cells of that type, so the spare report
+(``make spare-report``) shows the reach that remains. A spare flop put to use
+stays off the scan chains.
 
 
 Hand-off views
@@ -708,7 +703,11 @@ You build the hand-off views with ``make handoff`` once ``make signoff`` has
 routed both levels and signed them off. The target writes every view afresh
 into ``build/handoff`` from the routed databases and the sign-off runs, reads
 each one back in a fresh session, and fails if a view is missing or a
-read-back disagrees. Nothing in the folder is committed.
+read-back disagrees. Nothing in the folder is committed. After the metal ECO
+the views come from the released block, ``build/released``: the partition's
+layout, netlist, parasitics and timing models are the ECO's, and the top's
+layout is its base's, with its GDS merged again with the changed partition.
+The partition's abstract is the same before and after the ECO.
 ``build/handoff/MANIFEST.rst`` lists each file with the step that made it,
 the commit, whether the work tree had local changes, and the layouts that the
 views come from.
@@ -721,7 +720,7 @@ views come from.
      - contents
    * - ``gds/alvar_xdb.gds``
      - the whole block as one stream with top cell ``alvar_xdb``, holding
-       four ``xdb_slice`` and twelve ``fakeram_256x128``
+       four ``xdb_slice`` after the metal ECO and twelve ``fakeram_256x128``
    * - ``gds/alvar_xdb_cells.csv``
      - the cells of that stream
    * - ``lef/alvar_xdb.lef``
@@ -732,7 +731,8 @@ views come from.
    * - ``lib/alvar_xdb_{slow,typical,fast}.lib``
      - timing models of the block in the functional mode, at SS, TT and FF
    * - ``lib/xdb_slice_{slow,typical,fast}.lib``
-     - timing models of the partition
+     - timing models of the partition, written from its layout after the
+       metal ECO
    * - ``lib/xdb_phy_{slow,typical,fast}.lib``
      - the PHY view of "PHY clocking"
    * - ``netlist/alvar_xdb.v``, ``netlist/xdb_slice.v``
@@ -802,17 +802,7 @@ signed off in full like any new layout. Release 1.2 then makes one change of
 function in the partition on that base, in the metal layers alone. The top's
 layout does not change.
 
-Spare cells
------------
-
-Each level carries islands of spare cells on a regular grid over its
-standard-cell area. An island holds two ``INVx1``, one ``BUFx2``, two
-``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``SDFHx1``
-and one tie cell of each kind. Every spare is named
-``spare_COLUMN_ROW_TYPEN``. Its inputs are tied low by its island's
-``TIELOx1`` and its output is left open, and the ``TIEHIx1`` output is kept
-for a change that needs a constant one. Spares are placed before global
-placement and fixed, and no repair, clock tree or scan chain takes them.
+The spare islands are described under "Spare cells".
 
 The change of release 1.2
 -------------------------
@@ -884,10 +874,21 @@ The result is proved equal to the patched RTL by the equivalence checker
 (``make equivalence-metal``) and signed off at both levels with
 ``signoff/xdb_slice_metal.toml`` and ``signoff/alvar_xdb_metal.toml``. The
 partition's configuration holds its base layout under ``[frozen]``, with the
-base layers, pins, pin order, outline and clock tree kept and the used
-spares listed, and compares the netlist with the patched RTL. The top's
-configuration keeps its own netlist, placement, base layers and pins, and
-reads the partition's new views and GDS.
+base layers, pins, pin order, outline and clock tree kept. Its ``except``
+list stays empty, since the used spares keep their places and masters and no
+kept item flags them, and its goals allow no cell to be added, removed,
+resized or moved. Sign-off compares the changed layout with the base's
+synthesized netlist carrying the same patch (``equiv``), which the stage
+writes, and with the patched RTL itself (``rtl``). The new RTL synthesized on
+its own makes other choices in logic that the change leaves alone, and
+sign-off left 192 of its registers undecided against the layout.
+
+The top's configuration reads the partition's new views and GDS. Sign-off
+refuses a ``[frozen]`` start that is the final layout itself, and the top's
+layout is its base's, so its start is the base's netlist, which keeps the
+ports, the netlist, the clock tree and the logic. ``make top-unchanged``
+compares the top cell's own shapes and instances in the released stream with
+the base's, for the placement, base layers and pins.
 
 Keeping the base's sources
 --------------------------
