@@ -78,21 +78,22 @@ clock-report: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	  test $$? -eq 1
 
 # Hold repair cells of each routed level by the endpoints that they delay
+# The report reads each stage's database of the base, since the metal ECO adds no cell.
 # The second run of each level cuts the kit's delay cells out of timing and must fail on the endpoints
 # behind them (exit code 2).
 hold-report: hold-report-slice hold-report-top
 
 hold-report-slice: $(XDB_BUILD)/xdb_slice/eco.done
-	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/holds/xdb_slice \
+	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds/xdb_slice \
 	  --router "$(PNR_EXE)"
-	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/holds_case/xdb_slice \
+	$(PYTHON) flow/reports/hold_cells.py --level xdb_slice --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case/xdb_slice \
 	  --router "$(PNR_EXE)" --case tests/cases/hold_cells_cut.tcl; \
 	  test $$? -eq 2
 
 hold-report-top: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
-	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/holds/alvar_xdb \
+	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds/alvar_xdb \
 	  --router "$(PNR_EXE)"
-	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(REPORT_BUILD) --work $(CHECKS_BUILD)/holds_case/alvar_xdb \
+	$(PYTHON) flow/reports/hold_cells.py --level alvar_xdb --build $(XDB_BUILD) --work $(CHECKS_BUILD)/holds_case/alvar_xdb \
 	  --router "$(PNR_EXE)" --case tests/cases/hold_cells_cut.tcl; \
 	  test $$? -eq 2
 
