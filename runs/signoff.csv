@@ -17,6 +17,24 @@ alvar_xdb,setup_slack_ns,0.025863
 alvar_xdb,synth_cells,19334
 alvar_xdb,timed_endpoints,22032
 alvar_xdb,wire_length_um,349610
+alvar_xdb_metal,bench_ack_latency_cycles,13
+alvar_xdb_metal,bench_idle_end_ns,5613
+alvar_xdb_metal,bench_idle_start_ns,2441
+alvar_xdb_metal,bench_rx_flits_per_1024_cycles,1023
+alvar_xdb_metal,bench_tx_flits_per_1024_cycles,1023
+alvar_xdb_metal,cell_area_um2,4512.93
+alvar_xdb_metal,core_area_um2,60761
+alvar_xdb_metal,die_area_um2,62705.7
+alvar_xdb_metal,excepted_endpoints,6353
+alvar_xdb_metal,exceptions,22
+alvar_xdb_metal,hold_slack_ns,0.011535
+alvar_xdb_metal,max_delays_ns,5.04795
+alvar_xdb_metal,period_ns,1
+alvar_xdb_metal,power_mw,123.859
+alvar_xdb_metal,setup_slack_ns,0.023441
+alvar_xdb_metal,synth_cells,19387
+alvar_xdb_metal,timed_endpoints,22032
+alvar_xdb_metal,wire_length_um,358608
 xdb_slice,bench_ack_latency_cycles,13
 xdb_slice,bench_idle_end_ns,5613
 xdb_slice,bench_idle_start_ns,2441
@@ -35,3 +53,21 @@ xdb_slice,setup_slack_ns,0.009553
 xdb_slice,synth_cells,14835
 xdb_slice,timed_endpoints,12134
 xdb_slice,wire_length_um,107572
+xdb_slice_metal,bench_ack_latency_cycles,13
+xdb_slice_metal,bench_idle_end_ns,5613
+xdb_slice_metal,bench_idle_start_ns,2441
+xdb_slice_metal,bench_rx_flits_per_1024_cycles,1023
+xdb_slice_metal,bench_tx_flits_per_1024_cycles,1023
+xdb_slice_metal,cell_area_um2,2813.95
+xdb_slice_metal,core_area_um2,4653.06
+xdb_slice_metal,die_area_um2,4806.15
+xdb_slice_metal,excepted_endpoints,4842
+xdb_slice_metal,exceptions,24
+xdb_slice_metal,hold_slack_ns,0.007744
+xdb_slice_metal,max_delays_ns,4.61985
+xdb_slice_metal,period_ns,1
+xdb_slice_metal,power_mw,6.67099
+xdb_slice_metal,setup_slack_ns,0.012326
+xdb_slice_metal,synth_cells,14857
+xdb_slice_metal,timed_endpoints,12134
+xdb_slice_metal,wire_length_um,109366
