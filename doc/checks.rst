@@ -1117,9 +1117,11 @@ are on no chain.
 Spare cell results
 ------------------
 
-On the routed levels built with the islands, both levels pass every check of
-the script, and the case fails on the reach as it must (38.1 um against
-20 um).
+On the levels of release 1.2 (run release-1.2) both levels pass every check
+of the script, and the case fails on the reach as it must (38.1 um against
+20 um). The report lays the partition's grid over the whole core and so
+prints the north row, which the band along the north edge leaves out, as
+dropped and the row below it as moved by 6 um.
 
 .. list-table::
    :header-rows: 1
@@ -1128,48 +1130,84 @@ the script, and the case fails on the reach as it must (38.1 um against
    * - figure
      - partition ``xdb_slice``
      - top ``alvar_xdb``
-   * - pitch set, grid, steps
-     - 16 um, 6 x 4, 14.6 x 13.3 um
-     - 28 um, 14 x 6, 27.5 x 26.3 um
+   * - pitch set, grid
+     - 17.5 um, 5 x 3 nodes below a 6 um north band
+     - 28 um, 14 x 6 nodes, 27.5 x 26.3 um
    * - islands
-     - 24, none moved or dropped
+     - 15, none moved or dropped
      - 54, 22 moved into the south strip and the SRAM channels, 30 dropped
    * - spare cells
-     - 288 (48 each of ``inv``, ``nand2``, ``nor2``, 24 of every other type)
+     - 180 (30 each of ``inv``, ``nand2``, ``nor2``, 15 of every other type)
      - 648 (108 each of ``inv``, ``nand2``, ``nor2``, 54 of every other type)
    * - spare area
-     - 28.7 um2
+     - 17.9 um2
      - 64.6 um2
    * - share of the placed cells
-     - 1.67% (288 of 17,261)
-     - 1.97% (648 of 32,928)
+     - 1.03% (180 of 17,439)
+     - 1.92% (648 of 33,756)
    * - worst reach (type)
-     - 11.1 um (``inv``)
-     - 18.6 um (``inv``)
+     - 16.5 um (``inv``)
+     - 18.5 um (``inv``)
 
-.. list-table:: Figures with and without the spares
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - figure
-     - partition, with / without
-     - top, with / without
-   * - utilization after placement
-     - 59.0% / 58.3%
-     - 52.9% / 52.7%
-   * - hold repair cells over the placed cells (``make hold-report``)
-     - 0.83% / 0.85% (144 cells)
-     - 7.38% / 7.52% (2,429 cells)
-
-The idle power report times the whole block. Its 1,800 spare cells draw only
-leakage, 0.2 uW at TT, so the idle ratio is 18.8% (9.630 of 51.198 mW) with
-and without them. The floorplan check counts 24 spare flops in the partition
-and 54 at the top apart from the scan flops, and the placement checks list
-the same number of spare flop pins without a clock.
-
+@SPAREFIGURES@
 
 Results on the routed levels
 ============================
+
+Release 1.2
+-----------
+
+Run release-1.2 was a whole ``make signoff`` from a clean clone of commit
+a9f60be on 2026-12-21, between 16:05 and 17:07 UTC, followed by the base's
+own sign-off and measurements in the same build. The released block is the
+partition after the metal ECO and the top as built.
+
+.. list-table:: Project checks on the released block of release 1.2
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - target
+     - result
+     - figure
+   * - ``make scan-check``
+     - pass
+     - every chain shifts at both levels, and every broken copy fails
+   * - ``make xcheck``
+     - pass
+     - no control output unknown after any reset
+   * - ``make top-unchanged``
+     - pass
+     - the top cell's own shapes and instances are the base's, and the
+       copy with one partition moved fails as it must
+   * - ``make gray-report``
+     - pass
+     - worst bus ``u_slice_0``, 109.7 ps and 26.4 ps of skew flat at SS
+   * - ``make flat-timing``
+     - pass
+     - functional setup +24.7 ps at SS and hold +9.8 ps at FF, shift-mode
+       hold +9.8 ps at FF, and the case without the pointer nets fails as it
+       must
+   * - ``make idle-power``
+     - fail
+     - 20.02% of the workload's standard-cell power (10.487 of 52.387 mW),
+       over 20%: the unused spares repeat lane 15 in idle
+   * - ``make ack-latency``
+     - pass
+     - 13 cycles, 1,023 flits per 1,024 cycles each way
+   * - ``make vt-share``
+     - pass
+     - no SLVT cell at either level
+   * - ``make clock-report``
+     - pass
+     - every item passes (``core_clk`` 497.8 to 594.1 ps at SS, 96.4 ps
+       across the levels), and the late-branch case fails as it must
+   * - ``make hold-report``
+     - fail in the run, pass on the base
+     - the run looked for the tree stage's database under the released
+       block's links; @HOLDLINE@
+   * - ``make spare-report``
+     - pass
+     - see "Spare cell results"
 
 Release 1.1
 -----------

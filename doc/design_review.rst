@@ -9,8 +9,8 @@ worked through in the same way. Rows D1 to D3 cover later changes to the
 design and a fault found by the testbench, reviewed the same way. Rows E1 to
 E4 are the review of the change of release 1.2 (unused transmit spares repeat
 logical lane 15) and of its plan as a metal-only ECO on spare cells, by a
-reviewer who had no part in either. Row E5 is a failing case found while the
-ECO was built.
+reviewer who had no part in either. Rows E5 and E6 are failing cases found
+while the ECO was built and measured.
 
 The last column names the test or run that covers each row. Testbench runs
 are named as the testbench takes them (``+test=NAME``), and their results are
@@ -376,3 +376,16 @@ are described in "Alvar-XDB project checks".
        changed layout equal to the new RTL.
      - sign-off ``equiv`` and ``rtl`` of ``signoff/xdb_slice_metal.toml``;
        ``make equivalence-metal``
+   * - E6
+     - A trained link carrying only IDLE flits. Each unused spare repeats
+       logical lane 15, whose byte carries the CRC and changes in every
+       flit, so the transmit pin registers of lanes 16 and 17 and the
+       capture registers of the same lanes, which the receive map leaves
+       unread, clock in every word. The released block's idle share is
+       20.02% of the workload's power against the 20% of the specification.
+     - medium
+     - None in this release, and the miss is listed as open. The capture
+       registers of lanes that the receive map leaves out could be held
+       still, which is a further change of the RTL.
+     - ``make idle-power`` on the released block (record "Release 1.2")
+

@@ -849,13 +849,21 @@ compare-on-change logic, and moves the loads that lead only to that register
 or to its bank's clock gate onto the new function. It builds the new
 function from existing nets with at most three spare gates where it can, and
 otherwise maps the new netlist's cone onto the spare types alone. On the
-logic of release 1.1 that takes 21 spare cells (eight ``NOR2x1``, six
+base of release 1.2 that takes 21 spare cells in five islands (eight ``NOR2x1``, six
 ``NAND2x1``, five ``INVx1`` and two ``AOI21x1``) and moves 9 pins: six
 cells for the three simple registers, and 15 for the decode of a failed lane
 17, which the base never formed on its own. The stage checks the patched
 netlist against the new one before it touches the layout: exhaustively over
 the inputs of each changed function, and on random inputs at every register
 and output, also with the changed banks holding nearly their next word.
+
+.. image:: images/xdb_slice_metal.png
+   :width: 600
+   :alt: the partition after the metal ECO, with the spare islands, the used spares and the cells whose pins moved
+
+The picture (``flow/metal_image.py``, drawn by ``make metal``) shows the
+partition of release 1.2 with its spare islands in red, the 21 spares that
+the ECO used in yellow and the cells whose pins it moved in blue.
 
 Each patch gate goes on the nearest free spare of its type to the base pins
 that its part of the patch joins. The layout script reconnects those spares'

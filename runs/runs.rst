@@ -512,3 +512,40 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 101,117
      - 15,513
      - clean clone of 08a93c9 beside the lock; SIGNOFF PASS at both levels with the lock check; every project check passes; 2,919 top and 157 partition hold cells; make handoff passes all 12 read-backs
+   * - spare-cells-first
+     - 2026-12-21
+     - both
+     - make gds, sign-off slack and measurements
+     - +0.6 partition, +28.7 top, -34.2 flat
+     - 0
+     - +11.8 partition, +10.2 top, +6.3 flat
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - first spare islands, 17.5 um grid over the partition's whole core; partition core_clk tree two levels deeper; record "Spare cells in both levels"
+   * - release-1.2-candidate
+     - 2026-12-21
+     - both
+     - make gds and metal, sign-off of both released levels
+     - +12.4 partition, +24.7 top, +26.2 flat
+     - 0
+     - +7.8 partition, -2.4 top, +4.0 flat
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - north band free of islands, partition setup margin 6 ps; top hold missed at egress_data[410] and frozen start refused; records "Spare cells in both levels" and "Metal-only ECO of the partition"
+   * - release-1.2
+     - 2026-12-21
+     - both
+     - make signoff from a clean clone, metal ECO, then make handoff
+     - +12.3 partition, +23.4 top, +24.7 flat
+     - 0
+     - +7.7 partition, +11.5 top, +9.8 flat
+     - 0
+     - 0
+     - 103,512
+     - 15,769
+     - clean clone of a9f60be beside the lock; SIGNOFF PASS at both levels on the released block with frozen; idle share 20.02% over 20%; record "Release 1.2"
+
