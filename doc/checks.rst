@@ -1149,7 +1149,25 @@ dropped and the row below it as moved by 6 um.
      - 16.5 um (``inv``)
      - 18.5 um (``inv``)
 
-@SPAREFIGURES@
+.. list-table:: Figures with and without the spares, base of release 1.2
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - partition, with / without
+     - top, with / without
+   * - utilization after placement
+     - 59.1% / 58.7%
+     - 52.9% / 52.7%
+   * - placed cells
+     - 17,439 / 17,259
+     - 33,756 / 33,108
+
+The spares draw only leakage, 0.1 uW at TT in the released block, so the
+idle ratio is the same with and without them. The floorplan check counts 15
+spare flops in the partition and 54 at the top apart from the scan flops, and
+the placement checks list the same number of spare flop pins without a
+clock.
 
 Results on the routed levels
 ============================
@@ -1204,7 +1222,7 @@ partition after the metal ECO and the top as built.
    * - ``make hold-report``
      - fail in the run, pass on the base
      - the run looked for the tree stage's database under the released
-       block's links; @HOLDLINE@
+       block's links; on the base in the same build it counts 2,809 hold repair cells at the top and 309 in each partition, which the metal ECO leaves as they are
    * - ``make spare-report``
      - pass
      - see "Spare cell results"

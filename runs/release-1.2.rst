@@ -173,7 +173,7 @@ Project checks
 Two measurements failed in the run. The idle share is a miss of the released function: 10.487 of
 52.387 mW at TT is 20.02%. The repeat of logical lane 15 on the unused spares, whose byte carries the
 CRC and changes in every IDLE flit, clocks the transmit pin registers of lanes 16 and 17 and the
-capture registers of the same lanes, which receive the partner's repeat, in idle. @BASEIDLELINE@ The
+capture registers of the same lanes, which receive the partner's repeat, in idle. The base in the same build, whose spares still send zero, reads 18.7% (9.671 of 51.676 mW). The
 hold-cell report looked for the tree stage's database under the released block's links, which hold
 only the final files; it now reads the base's stage databases (commit ``012b87f``), since the metal
 ECO adds no cell, and the figures below come from its run on the base in the same build.
@@ -188,7 +188,26 @@ Flat timing (ps), released block:
     shift SS         5376.33        0.00     37.65       0.00
     shift FF         6221.87        0.00      9.84       0.00
 
-@BASESECTION@
+The base's own sign-off
+----------------------
+
+The base layouts, before the metal ECO, were signed off in the same build with the base's
+configurations and frozen RTL and testbench::
+
+  SIGNOFF PASS xdb_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  FAIL  record       18 of 20 items passed, 0 s
+          fail cell_area_um2: 4512.9, recorded as 4417 (within 88.3)
+          fail wire_length_um: 3.5861e+05, recorded as 3.4961e+05 (within 6.99e+03)
+  SIGNOFF FAIL alvar_xdb (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the top's base passed but ``record``, which compared its cell area and wire length with
+release 1.1's figures in ``runs/signoff.csv``; the spares and the new hold cells add 2.2% and 2.6%.
+The base's run was not made with ``--record``. Its two figures were renewed afterwards with
+``signoff run signoff/alvar_xdb.toml --only placement,routing --record``, which this record's commit
+carries. The base's worst slacks: partition setup +12.4 ps, hold +7.8 ps (func) and +9.4 ps (shift);
+top setup +23.7 ps, hold +11.5 ps and +12.2 ps; flat setup +25.0 ps, hold +9.8 ps and +7.8 ps. The
+base's idle share is 18.7% (9.671 of 51.676 mW), and its hold repair cells are 2,809 at the top and
+309 in each partition.
 
 Against release 1.1
 -------------------
@@ -217,7 +236,7 @@ Against release 1.1
      - 103,512 (33,756 + 4 x 17,439), 102,144 without the spares
    * - hold repair cells, top / partition
      - 2,919 / 157
-     - @HOLDS@
+     - 2,809 / 309
    * - idle share
      - 18.9% (9.70 of 51.37 mW)
      - 20.02% (10.487 of 52.387 mW)

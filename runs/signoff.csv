@@ -4,7 +4,7 @@ alvar_xdb,bench_idle_end_ns,5613
 alvar_xdb,bench_idle_start_ns,2441
 alvar_xdb,bench_rx_flits_per_1024_cycles,1023
 alvar_xdb,bench_tx_flits_per_1024_cycles,1023
-alvar_xdb,cell_area_um2,4417.01
+alvar_xdb,cell_area_um2,4512.93
 alvar_xdb,core_area_um2,60761
 alvar_xdb,die_area_um2,62705.7
 alvar_xdb,excepted_endpoints,6353
@@ -16,7 +16,7 @@ alvar_xdb,power_mw,122.818
 alvar_xdb,setup_slack_ns,0.025863
 alvar_xdb,synth_cells,19334
 alvar_xdb,timed_endpoints,22032
-alvar_xdb,wire_length_um,349610
+alvar_xdb,wire_length_um,358608
 alvar_xdb_metal,bench_ack_latency_cycles,13
 alvar_xdb_metal,bench_idle_end_ns,5613
 alvar_xdb_metal,bench_idle_start_ns,2441
