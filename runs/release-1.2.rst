@@ -189,7 +189,7 @@ Flat timing (ps), released block:
     shift FF         6221.87        0.00      9.84       0.00
 
 The base's own sign-off
-----------------------
+-----------------------
 
 The base layouts, before the metal ECO, were signed off in the same build with the base's
 configurations and frozen RTL and testbench::
