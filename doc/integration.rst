@@ -898,6 +898,71 @@ ports, the netlist, the clock tree and the logic. ``make top-unchanged``
 compares the top cell's own shapes and instances in the released stream with
 the base's, for the placement, base layers and pins.
 
+The change of release 1.3
+-------------------------
+
+Release 1.2 raised the block's idle power to 20.02% of its full-load
+power, over the specification's 20%. The spares that repeat logical lane 15
+send a byte that changes in every IDLE flit, so the partition's capture bank
+of physical lanes 16 and 17, which the receive map leaves unread while no
+lane has failed, loads a new word in almost every cycle. Release 1.3 holds
+that bank whenever the receive map does not read it. The transmit side is
+left as it is, because the spares must keep repeating lane 15.
+
+The capture bank of lanes 16 and 17 is a change bank like the other eight
+pairs, and its clock gate opens only when its input differs from the word
+that it holds. Its load condition was always true. It becomes true only in
+the cycles in which the receive map selects lane 16 or 17, and in the cycle
+in which a map is loaded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - spare capture bank
+   * - ``rx_rst_n`` asserted
+     - loads in every cycle, as every capture bank does
+   * - functional mode, map selects neither lane 16 nor 17
+     - held
+   * - functional mode, map selects lane 16 or 17 (logical lane 15 on
+       either, or logical lane 14 on lane 16)
+     - loads on change, like the other pairs
+   * - cycle of a map load at a training start (``rx_cfg_load``)
+     - loads on change, whatever the old and new maps select
+   * - scan shift (``test_mode`` high)
+     - clocked in every cycle through the clock gate's test enable
+   * - ``core_rst_n`` or ``ring_rst_n`` alone
+     - no effect, since the receive map is held in the receive domain
+
+The receive map changes only at a map load, so a bank that the new map
+selects has taken the word of the load cycle by the next cycle, which is
+the first cycle in which the repair muxes read it under that map. The
+repaired word into deskew is therefore the same in every cycle as in
+release 1.2, and no output of the partition changes. A map written over the
+ring while traffic runs waits in the shadow registers until the next
+training start, as before, and does not touch the bank.
+
+The change stays within the metal layers. It changes the enable of one
+existing clock gate, ``u_capture.g_pair[8].u_bank.u_gate.u_icg``, and adds no
+register and no branch to the clock tree. The new enable is the old one
+with the load condition ANDed in, and the load condition is a function of
+three bits of the receive map, the map-load strobe and the receive reset,
+all of which the base already forms near the repair logic. The ECO stage
+compares the release 1.2 partition with the new RTL's netlist, finds the
+clock gate whose enable changes, builds the new enable from the old enable
+net and the few sources that the change adds, maps that function onto free
+spare types, and moves the gate's enable pin onto the result. The spares of
+release 1.2 stay as they are, and no base cell is added, moved, removed or
+resized. The RTL change is the patch ``eco/capture_hold.patch``, applied
+after ``eco/rtl.patch``. The testbench does not change.
+
+The change is checked by the locked testbench, including its repair runs
+with one and two failed lanes and the retraining after a map change, and by
+a deliberate fault that holds the spare bank while the map reads it, which
+the testbench must catch. The partition is signed off with its base layout
+under ``[frozen]``, with the spares of both changes listed as exceptions.
+
 Keeping the base's sources
 --------------------------
 

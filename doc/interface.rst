@@ -107,6 +107,12 @@ repeats in every word the byte that logical lane 15 sends in that word. While
 no lane has failed, both spares repeat it. The specification gives the lanes
 of every map under "Lane repair and deskew".
 
+On ``phy_rx_data_N`` the partition registers lanes 16 and 17 only while its
+receive map selects one of them, and in the cycle in which it loads a map at a
+training start. The other lanes are registered in every cycle. What an
+unused spare carries does not matter to the receiver, and the repaired data
+is the same as if both spares were registered in every cycle.
+
 The PHY samples ``phy_tx_data_N`` on its own ``core_clk`` pin. Chip integration
 must balance that pin with the block's registers at 600 ps of insertion.
 

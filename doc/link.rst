@@ -220,7 +220,10 @@ bit is zero.
 
 Each partition sends the frame words on its 16 logical lanes. Its unused
 transmit spares repeat logical lane 15 and carry the frames as well, while a
-failed lane stays at zero (see "Lane repair and deskew").
+failed lane stays at zero (see "Lane repair and deskew"). The receiving
+partition captures the spares only while its receive map reads one of them,
+and in the cycle of each map load, so the frames on an unused spare are not
+registered.
 
 .. list-table:: TRAIN flit fields
    :header-rows: 1

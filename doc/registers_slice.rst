@@ -143,8 +143,9 @@ fields is the same as naming it once. The transmit map of one end must equal the
 partner, because the partner expects logical lane L on the same physical lane that this end sends
 it on. A failed transmit lane, spare or not, carries zero from the first training start after a
 core reset, when the core domain loads its copy of the map. The receive side ignores the
-physical lanes that its map leaves unused. The specification gives the transmit lanes of every map
-under "Lane repair and deskew".
+physical lanes that its map leaves unused, and holds the capture registers of lanes 16 and 17 while
+its copy of ``RX_REPAIR`` selects neither of them. The specification gives the transmit lanes of
+every map, and when the spares' capture registers are clocked, under "Lane repair and deskew".
 
 A write changes only the ring-side register. The receive domain loads its copy of ``RX_REPAIR`` at
 each of its training starts, when ``eb_train_req`` rises, and the core domain loads its copy of
@@ -316,6 +317,7 @@ Resets
    * - ``rx_rst_n``
      - Returns the receive copies to the default: no lane repaired and every lane searched. The
        next training start loads ``RX_REPAIR`` and the override registers whose ``valid`` is set.
+       Until a loaded copy selects lane 16 or 17, their capture registers are held.
    * - ``core_rst_n``
      - Returns the transmit copy to the default (no lane repaired, both spares repeating logical
        lane 15) and clears both counters. The next training start loads ``TX_REPAIR`` if its

@@ -636,6 +636,30 @@ wire. The receive side ignores every physical lane that its map does not
 select, and the repeated byte changes nothing else. Release 1.2 changed the
 unused spares from zero to this repeat.
 
+On receive, the capture bank of the spares, which registers physical lanes 16
+and 17 beside their pins, is clocked only while the receive domain's map
+selects lane 16 or 17, and in the cycle in which that domain loads a map at a
+training start. It is otherwise held, since the repeat of logical lane 15
+would load it in almost every IDLE word. The other eight capture banks are
+clocked whenever their input changes. A new map that selects a spare finds in
+the bank the word of the load cycle, in the first cycle in which it reads
+it, so the repaired word into deskew is the same in every cycle as with the
+bank always clocked. A held bank keeps the last word that it took, which no
+logic reads.
+
+* While ``rx_rst_n`` is asserted, the bank is clocked like the others. The
+  receive domain's map returns to its default, which selects no spare, so the
+  bank is held from the first cycle after the reset until a training start
+  loads a map that selects a spare.
+* ``core_rst_n`` and ``ring_rst_n`` alone leave the receive domain's map, and
+  with it the bank, as they are.
+* A repair map written on the ring while traffic runs changes nothing until
+  the next training start, at which the bank opens for the load.
+* In scan shift, with ``test_mode`` high, every capture bank is clocked
+  through its clock gate's test enable.
+
+Release 1.3 added this hold, to keep the idle power within its limit.
+
 .. list-table:: Transmit spares by failed lanes
    :header-rows: 1
    :widths: 40 30 30
@@ -709,6 +733,10 @@ idle payloads are zero, so the registers that carry metadata can stand still.
   from the spare entry still compares, because a register precedes it. An
   idle egress port accepts nothing, so both entries stand still while the
   link carries only IDLE and SKIP flits.
+* The capture bank of the receive spares, physical lanes 16 and 17, is
+  clocked only while the receive map reads it (see "Lane repair and
+  deskew"). The unused transmit spares repeat logical lane 15, whose byte
+  changes with every IDLE flit.
 * The receive buffer's capture bank loads the metadata of every DATA flit
   that reaches the receive stage, without a compare, because the partitions'
   outputs arrive too late in the cycle for one. IDLE and SKIP flits never
