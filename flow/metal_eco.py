@@ -25,6 +25,8 @@ PATCH_TYPES = {
 RANDOM_WIDTH = 4096
 EXHAUSTIVE_LIMIT = 16
 CONE_DEPTH = 30
+GATE_SOURCE_LIMIT = 12
+GATE_SEEDS = (41, 42, 43)
 
 
 def say(message):
@@ -50,6 +52,26 @@ def read_spares(def_path):
     if not spares:
         raise ValueError(f"{def_path}: no instance named {SPARE_PREFIX}*")
     return spares
+
+
+def free_spares(spares, base):
+    """The spares that an earlier ECO left unused: every input on a tie cell and no load on the output."""
+    free = {}
+    for name, info in spares.items():
+        instance = base.netlist.instances.get(name)
+        if instance is None:
+            raise ValueError(f"spare {name} of the DEF is not in the netlist")
+        if instance.master not in PATCH_TYPES:
+            continue
+        tied = True
+        for pin in PATCH_TYPES[instance.master]:
+            driver = base.netlist.driver.get(instance.pins.get(pin))
+            if driver is None or base.netlist.instances[driver[0]].master not in eco_logic.TIE_CELLS:
+                tied = False
+        output = instance.pins.get("Y")
+        if tied and (output is None or not base.netlist.loads.get(output)):
+            free[name] = info
+    return free
 
 
 def read_places(def_path):
@@ -139,15 +161,52 @@ def shared_sources(base, new, width, seed):
     return base_values, new_values
 
 
+def clock_gates(side):
+    return {name: instance for name, instance in side.netlist.instances.items()
+            if eco_logic.is_clock_gate(instance.master)}
+
+
+def gate_enable(instance, values):
+    return values.get(instance.pins.get("ENA"), 0) | values.get(instance.pins.get("SE"), 0)
+
+
 def compare_points(base, new, ignored_outputs, width, seed, base_values=None):
-    """Registers and outputs whose next value differs between the netlists on random inputs."""
+    """Clock gates, registers and outputs whose next value differs between the netlists on random inputs.
+
+    A register whose data function is the same on both sides and whose clock gate's enable changes is
+    covered by that gate.
+    """
     base_sources, new_sources = shared_sources(base, new, width, seed)
     if base_values is None:
         base_values = base.logic.evaluate(base_sources, width)
     new_values = new.logic.evaluate(new_sources, width)
     changed = []
-    for name in sorted(set(base.logic.registers) & set(new.logic.registers)):
+    common = sorted(set(base.logic.registers) & set(new.logic.registers))
+    members = {}
+    for name in common:
+        gate = base.logic.clock_gate(base.logic.registers[name].pins.get("CLK"))
+        if gate is not None:
+            members.setdefault(gate.name, []).append(name)
+
+    def same_data(name):
+        return (base_values.get(base.logic.registers[name].pins.get("D"), 0)
+                == new_values.get(new.logic.registers[name].pins.get("D"), 0))
+
+    # A gate counts alone only where every register behind it keeps its data function, since a new
+    # data function also changes the enable of a bank that loads on change
+    base_gates = clock_gates(base)
+    new_gates = clock_gates(new)
+    changed_gates = set()
+    for name in sorted(set(base_gates) & set(new_gates)):
+        if gate_enable(base_gates[name], base_values) != gate_enable(new_gates[name], new_values):
+            if all(same_data(register) for register in members.get(name, [])):
+                changed.append(("gate", name))
+                changed_gates.add(name)
+    for name in common:
         if base.logic.register_next(name, base_values, width) != new.logic.register_next(name, new_values, width):
+            gate = base.logic.clock_gate(base.logic.registers[name].pins.get("CLK"))
+            if gate is not None and gate.name in changed_gates:
+                continue
             changed.append(("register", name))
     for port in new.netlist.outputs:
         if any(re.fullmatch(pattern, port) for pattern in ignored_outputs):
@@ -410,6 +469,7 @@ def main():
     parser.add_argument("--ignore-outputs", nargs="*", default=[r"scan_out\[\d+\]"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--synth", help="the base's synthesized netlist, to write with the same patch")
+    parser.add_argument("--net-prefix", default="eco_net_", help="prefix of the new nets, which an earlier ECO may not use")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -432,12 +492,13 @@ def main():
     say(f"{len(changed)} changed points: {', '.join(name for _, name in changed)}")
     if not changed:
         raise SystemExit("metal eco: the new netlist equals the base; nothing to do")
-    if any(kind != "register" for kind, _ in changed):
-        raise SystemExit("metal eco: only registers' next states can be patched")
+    if any(kind not in ("register", "gate") for kind, _ in changed):
+        raise SystemExit("metal eco: only registers' next states and clock gates' enables can be patched")
+    changed_gates = [name for kind, name in changed if kind == "gate"]
 
     # Group the changed registers by the support of their new data functions
     plans = []
-    for _, register in changed:
+    for register in [name for kind, name in changed if kind == "register"]:
         new_data = new.logic.registers[register].pins["D"]
         base_data = base.logic.registers[register].pins["D"]
         new_sources, _ = new.cone(new_data)
@@ -455,7 +516,11 @@ def main():
     net_count = itertools.count()
 
     def namer():
-        return f"eco_net_{next(net_count)}"
+        return f"{arguments.net_prefix}{next(net_count)}"
+
+    taken = [net for net in base.netlist.driver if net.startswith(arguments.net_prefix)]
+    if taken:
+        raise SystemExit(f"metal eco: the base already has nets named {arguments.net_prefix}*: {taken[:3]}")
 
     synthesized = []
     for plan in plans:
@@ -572,33 +637,161 @@ def main():
                                     "output": plan["inverse"]})
         say(f"  {len(gates)} spare cells from the synthesized patch")
 
+    # Patch each changed clock gate's enable as a function of its old enable and the added sources
+    gate_plans = []
+    for gate_name in changed_gates:
+        gate_plans.append(gate_patch(base, new, gate_name, arguments, namer, patch_gates))
+
     edits = []
+    for plan in gate_plans:
+        edits.append({"instance": plan["gate"], "pin": "ENA", "from": plan["old"], "to": plan["output"]})
     for move in moves:
         plan = next(plan for plan in plans if plan["register"] == move["register"])
         net = plan["inverse"] if move["inverted"] else plan["output"]
         edits.append({"instance": move["load"][0], "pin": move["load"][1], "from": move["from"], "to": net})
 
-    verify(base, new, patch_gates, edits, plans, arguments, library)
+    verify(base, new, patch_gates, edits, plans, gate_plans, arguments, library)
 
     # Put each gate on the nearest free spare of its type
-    spares = read_spares(arguments.base_def)
+    spares = free_spares(read_spares(arguments.base_def), base)
+    say(f"{len(spares)} free spare logic cells in the base")
     places = read_places(arguments.base_def)
     assignment = assign_spares(patch_gates, edits, spares, places, base)
     plan_path = os.path.join(arguments.out, "plan.json")
     with open(plan_path, "w") as handle:
-        json.dump({"changed": [name for _, name in changed], "gates": assignment, "edits": edits}, handle, indent=1)
+        json.dump({"changed": [name for _, name in changed], "gates": assignment, "edits": edits,
+                   "enables": [{key: plan[key] for key in ("gate", "old", "sources", "output")} for plan in gate_plans]},
+                  handle, indent=1)
     write_tcl(assignment, edits, spares, os.path.join(arguments.out, "edits.tcl"))
     say(f"{len(assignment)} spare cells and {len(edits)} moved pins, plan in {plan_path}")
 
     # The base's synthesized netlist with the same patch, for the equivalence against the layout
     if arguments.synth:
         path = os.path.join(arguments.out, "patched_synth.v")
-        patch_netlist_text(arguments.synth, assignment, edits, path, library, base.netlist)
+        patch_netlist_text(arguments.synth, assignment, edits, path, library, base.netlist, arguments.net_prefix)
         patched = Side(path, library, held)
         left = compare_points(patched, new, arguments.ignore_outputs, RANDOM_WIDTH, 31)
         if left:
             raise SystemExit(f"metal eco: the patched synthesized netlist differs from the new one at {left[:5]}")
         say(f"wrote {path}: the base's synthesized netlist with the patch on cells named as its spares")
+
+
+def map_patch(arguments, source, tag):
+    """Gates of a patch module mapped onto the spare types by the synthesis command."""
+    netlist = os.path.join(arguments.out, f"{tag}.v")
+    command = shlex.split(arguments.synthesize) + [f"in={source}", f"out={netlist}", f"cells={' '.join(PATCH_TYPES)}"]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(arguments.out, f"{tag}_synthesis.log"), "w") as handle:
+        handle.write(result.stdout)
+    if result.returncode != 0 or not os.path.exists(netlist):
+        print(result.stdout[-2000:])
+        raise SystemExit(f"metal eco: the patch {source} did not synthesize")
+    return netlist
+
+
+def gate_samples(base, new, keys, seed):
+    """Net values on both sides with the keys walking through all their combinations, the rest random."""
+    base_sources, new_sources = shared_sources(base, new, RANDOM_WIDTH, seed)
+    for index, key in enumerate(keys):
+        pattern = 0
+        for row in range(RANDOM_WIDTH):
+            if (row >> index) & 1:
+                pattern |= 1 << row
+        base_sources[base.source_net(*key)] = pattern
+        new_sources[new.source_net(*key)] = pattern
+    return base.logic.evaluate(base_sources, RANDOM_WIDTH), new.logic.evaluate(new_sources, RANDOM_WIDTH)
+
+
+def enable_table(base, new, keys, old, target):
+    """The new enable by old enable and key values, over every sample; None where a row disagrees.
+
+    Row r of the table holds the old enable in bit 0 and key i in bit i + 1. Returns the table as a
+    dictionary of the rows seen and the count of rows seen with both values.
+    """
+    width = len(keys)
+    rows = {}
+    conflicts = set()
+    for seed in GATE_SEEDS:
+        base_values, new_values = gate_samples(base, new, keys, seed)
+        old_bits = base_values.get(old, 0)
+        new_bits = new_values.get(target, 0)
+        for sample in range(RANDOM_WIDTH):
+            row = (((sample & ((1 << width) - 1)) << 1) | ((old_bits >> sample) & 1))
+            value = (new_bits >> sample) & 1
+            if rows.setdefault(row, value) != value:
+                conflicts.add(row)
+    return rows, len(conflicts)
+
+
+def gate_patch(base, new, gate_name, arguments, namer, patch_gates):
+    """The new enable of a changed clock gate as a function of its old enable and the fewest sources.
+
+    The sources that the new enable reads and the old one does not are taken first, and sources that
+    both read are added one at a time, each time the one that leaves the fewest disagreeing rows, until
+    the new enable is a function of the old one and the sources. Rows that random inputs never reach with
+    the old enable low are set low, so that the new enable implies the old one there.
+    """
+    base_gate = base.netlist.instances[gate_name]
+    new_gate = new.netlist.instances[gate_name]
+    old = base_gate.pins.get("ENA")
+    target = new_gate.pins.get("ENA")
+    new_keys = {new.source_name(net) for net in new.cone(target)[0]}
+    old_keys = {base.source_name(net) for net in base.cone(old)[0]}
+    if any(kind == "cell" for kind, _ in new_keys | old_keys):
+        raise SystemExit(f"metal eco: {gate_name}: an enable starts at a cell that is not a register")
+    held = set(base.logic.held)
+    keys = sorted(key for key in new_keys - old_keys if key[1] not in held)
+    shared = sorted(key for key in new_keys & old_keys if key[1] not in held)
+    say(f"{gate_name}: enable reads {len(new_keys)} sources, {len(keys)} of them new: "
+        f"{', '.join(name for _, name in keys)}")
+    rows, conflicts = enable_table(base, new, keys, old, target)
+    while conflicts:
+        if len(keys) >= GATE_SOURCE_LIMIT:
+            raise SystemExit(f"metal eco: {gate_name}: no function of the old enable and {GATE_SOURCE_LIMIT} sources")
+        trials = []
+        for key in shared:
+            if key in keys:
+                continue
+            trial_rows, trial_conflicts = enable_table(base, new, keys + [key], old, target)
+            trials.append((trial_conflicts, key, trial_rows))
+        if not trials:
+            raise SystemExit(f"metal eco: {gate_name}: the new enable is no function of its sources")
+        conflicts, key, rows = min(trials)
+        keys.append(key)
+        say(f"  adding {key[1]}: {conflicts} disagreeing rows left")
+
+    # Write the table as a patch module and map it onto the spare types
+    size = 1 << (len(keys) + 1)
+    table = []
+    for row in range(size):
+        if row in rows:
+            table.append(rows[row])
+        elif row & 1:
+            raise SystemExit(f"metal eco: {gate_name}: row {row} with the old enable high was never reached")
+        else:
+            table.append(0)
+    inputs = [old] + [base.source_net(*key) for key in keys]
+    source = os.path.join(arguments.out, f"enable_{len(os.listdir(arguments.out))}.sv")
+    ports = [f"input logic in_{index}" for index in range(len(inputs))] + ["output logic out_0"]
+    bits = "".join(str(value) for value in reversed(table))
+    address = ", ".join(f"in_{index}" for index in reversed(range(len(inputs))))
+    with open(source, "w") as handle:
+        handle.write("module patch (\n  " + ",\n  ".join(ports) + "\n);\n")
+        handle.write(f"  localparam logic [{size - 1}:0] TABLE = {size}'b{bits};\n")
+        handle.write(f"  assign out_0 = TABLE[{{{address}}}];\nendmodule\n")
+    say(f"  mapping the enable of {len(inputs)} inputs onto spare types")
+    gates = read_patch(map_patch(arguments, source, os.path.splitext(os.path.basename(source))[0]), base.library)
+    names = {f"in_{index}": net for index, net in enumerate(inputs)}
+    for master, gate_inputs, output in gates:
+        if output not in names:
+            names[output] = namer()
+    for master, gate_inputs, output in gates:
+        patch_gates.append({"master": master, "inputs": [names.get(net, net) for net in gate_inputs],
+                            "output": names[output]})
+    if "out_0" not in names:
+        raise SystemExit(f"metal eco: {gate_name}: the mapped enable has no output gate")
+    say(f"  {len(gates)} spare cells for the enable of {gate_name}")
+    return {"gate": gate_name, "old": old, "sources": [name for _, name in keys], "output": names["out_0"]}
 
 
 def patched_side(base, gates, edits, library, held):
@@ -642,7 +835,7 @@ def bank_vectors(base, new, registers, width, seed):
     return base_sources, new_sources
 
 
-def verify(base, new, gates, edits, plans, arguments, library):
+def verify(base, new, gates, edits, plans, gate_plans, arguments, library):
     """The patched base must equal the new netlist at every register and output."""
     held = base.logic.held
     patched = patched_side(base, gates, edits, library, held)
@@ -657,6 +850,9 @@ def verify(base, new, gates, edits, plans, arguments, library):
         if left:
             raise SystemExit(f"metal eco: patched netlist still differs at {left[:5]}")
     registers = [plan["register"] for plan in plans]
+    for plan in gate_plans:
+        registers.extend(name for name, instance in base.logic.registers.items()
+                         if (base.logic.clock_gate(instance.pins.get("CLK")) or instance).name == plan["gate"])
     for seed in (21, 22, 23, 24):
         base_sources, new_sources = bank_vectors(patched, new, registers, RANDOM_WIDTH, seed)
         base_values = patched.logic.evaluate(base_sources, RANDOM_WIDTH)
@@ -753,7 +949,7 @@ def synth_net(net, synth, routed, library, extra):
     return name
 
 
-def patch_netlist_text(source, assignment, edits, path, library, routed):
+def patch_netlist_text(source, assignment, edits, path, library, routed, prefix):
     """The base's synthesized netlist with the moved pins and the patch gates, named as the spares."""
     netlist = eco_logic.read_verilog(source)
     netlist.index(library)
@@ -761,12 +957,16 @@ def patch_netlist_text(source, assignment, edits, path, library, routed):
         text = handle.read()
     for edit in edits:
         instance = netlist.instances.get(edit["instance"])
-        if instance is None or instance.pins.get(edit["pin"]) != edit["from"]:
+        if instance is None:
+            raise SystemExit(f"metal eco: no {edit['instance']} in {source}")
+        # The layout may have put buffers ahead of the pin, so its net is traced back to the synthesized one
+        held = instance.pins.get(edit["pin"])
+        if held != edit["from"] and held != synth_net(edit["from"], netlist, routed, library, []):
             raise SystemExit(f"metal eco: {edit['instance']}/{edit['pin']} is not on {edit['from']} in {source}")
         start = text.find(verilog_name(instance.name).strip())
         end = text.find(";", start)
         body = text[start:end]
-        pattern = re.compile(rf"\.{edit['pin']}\(\s*{re.escape(verilog_name(edit['from']).strip())}\s*\)")
+        pattern = re.compile(rf"\.{edit['pin']}\(\s*{re.escape(verilog_name(held).strip())}\s*\)")
         if start < 0 or len(pattern.findall(body)) != 1:
             raise SystemExit(f"metal eco: cannot find {edit['instance']}/{edit['pin']} in {source}")
         body = pattern.sub(f".{edit['pin']}({verilog_name(edit['to'])})", body)
@@ -774,7 +974,7 @@ def patch_netlist_text(source, assignment, edits, path, library, routed):
     extra = []
     gates = []
     for gate in assignment:
-        inputs = [net if net.startswith("eco_net_") else synth_net(net, netlist, routed, library, extra)
+        inputs = [net if net.startswith(prefix) else synth_net(net, netlist, routed, library, extra)
                   for net in gate["inputs"]]
         gates.append(dict(gate, inputs=inputs))
     assignment = gates + extra

@@ -171,7 +171,12 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/metal.spef
 }
 # The new nets join every used spare's output and every moved pin
-set pins [get_pins -of_objects [get_nets eco_net_*]]
+# Each ECO names its new nets with a prefix of its own, so that a later one times only its own.
+set prefix eco_net_
+if {[env_var_exists_and_non_empty XDB_METAL_NETS]} {
+  set prefix $::env(XDB_METAL_NETS)
+}
+set pins [get_pins -of_objects [get_nets ${prefix}*]]
 set margin [expr {[info exists ::env(XDB_METAL_SLACK_MARGIN)] ? $::env(XDB_METAL_SLACK_MARGIN) : 0}]
 set channel [open $::env(REPORTS_DIR)/metal_paths.rpt w]
 set worst [dict create max 1e9 min 1e9]
@@ -222,4 +227,17 @@ puts $channel "routing violations: $drc_count"
 puts $channel [format "worst setup slack through the changed pins: %.1f ps" $setup]
 puts $channel [format "worst hold slack through the changed pins: %.1f ps" $hold]
 puts $channel "cells added, removed, resized or moved: 0"
+close $channel
+
+# List the spares used and the nets touched
+set channel [open $::env(REPORTS_DIR)/metal_touched.txt w]
+foreach gate $eco_gates {
+  puts $channel "spare [lindex $gate 0] [lindex $gate 1]"
+}
+foreach move $eco_moves {
+  puts $channel "moved [lindex $move 0]/[lindex $move 1] from [lindex $move 2] to [lindex $move 3]"
+}
+foreach name [lsort [dict keys $touched]] {
+  puts $channel "net $name"
+}
 close $channel

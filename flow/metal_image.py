@@ -18,7 +18,7 @@ WIDTH = 1200
 LOGIC = (150, 150, 150)
 TAPS = (60, 60, 60)
 SPARE = (230, 40, 40)
-USED = (255, 230, 0)
+USED = ((255, 230, 0), (40, 220, 60))
 MOVED = (0, 200, 230)
 
 
@@ -37,17 +37,23 @@ def write_png(image, path):
 def main():
     parser = argparse.ArgumentParser(description="Draw a level with its spare cells and the ones that an ECO used")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--plan", required=True, help="plan.json of the metal ECO")
+    parser.add_argument("--plan", nargs="+", required=True, help="plan.json of each metal ECO, in order")
     parser.add_argument("--settings", required=True, help="the level's config.mk")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     layout = Layout(args.def_file)
     sizes = cell_sizes(read_settings(args.settings), [])
-    with open(args.plan) as handle:
-        plan = json.load(handle)
-    used = {gate["spare"] for gate in plan["gates"]}
-    moved = {edit["instance"] for edit in plan["edits"]}
+    if len(args.plan) > len(USED):
+        raise SystemExit(f"metal image: colours for {len(USED)} ECOs only")
+    used = []
+    moved = set()
+    for path in args.plan:
+        with open(path) as handle:
+            plan = json.load(handle)
+        used.append({gate["spare"] for gate in plan["gates"]})
+        moved.update(edit["instance"] for edit in plan["edits"])
+    every_used = set().union(*used)
     scale = WIDTH / layout.die[2]
     width = int(layout.die[2] * scale) + 1
     height = int(layout.die[3] * scale) + 1
@@ -63,16 +69,18 @@ def main():
             continue
         fill(layout.box(name, sizes), TAPS if component["master"].startswith("TAPCELL") else LOGIC)
     for name, component in layout.components.items():
-        if component["location"] is not None and name.startswith("spare_") and name not in used:
+        if component["location"] is not None and name.startswith("spare_") and name not in every_used:
             fill(layout.box(name, sizes), SPARE, 1)
     for name in sorted(moved):
         key = name if name in layout.components else name.replace("[", "\\[").replace("]", "\\]")
         if key in layout.components:
             fill(layout.box(key, sizes), MOVED, 3)
-    for name in sorted(used):
-        fill(layout.box(name, sizes), USED, 3)
+    for names, colour in zip(used, USED):
+        for name in sorted(names):
+            fill(layout.box(name, sizes), colour, 3)
     write_png(image, args.out)
-    print(f"metal image: {args.out}, {len(used)} used spares, {len(moved)} cells with moved pins")
+    counts = ", ".join(f"{len(names)} used by ECO {index + 1}" for index, names in enumerate(used))
+    print(f"metal image: {args.out}, spares {counts}, {len(moved)} cells with moved pins")
 
 
 if __name__ == "__main__":

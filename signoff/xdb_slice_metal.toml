@@ -1,23 +1,33 @@
-# Link partition sign-off after the metal ECO
+# Link partition sign-off after the metal ECOs
 
 include = ["signoff/xdb_slice.limits.toml", "signoff/xdb_slice.common.toml"]
 design = "build/metal/designs/xdb_slice.json"
 
-# The new RTL's netlist is the base's synthesis with the ECO's patch: the new RTL synthesized alone
-# makes other choices in logic that the change leaves alone, and 192 of its registers stayed undecided
+# The new RTL's netlist is the base's synthesis with both ECOs' patches: the new RTL synthesized alone
+# makes other choices in logic that the changes leave alone, and 192 of its registers stayed undecided
 # against the layout. The layout is also compared with the new RTL itself (rtl), and the equivalence
 # checker proves it equal to the new RTL (make equivalence-metal).
 [files]
-synth = "build/xdb_slice/metal_plan/patched_synth.v"
-def = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.def"
-gds = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.gds"
+synth = "build/xdb_slice/metal2_plan/patched_synth.v"
+def = "build/xdb_slice/results/asap7/xdb_slice/metal2/6_final.def"
+gds = "build/xdb_slice/results/asap7/xdb_slice/metal2/6_final.gds"
 
-# The base layout, which the ECO may change in its wires and vias alone
+# The base layout, which the ECOs may change in their wires and vias alone
+# The exceptions are the spares that the two ECOs use, first the spare lanes' change and then the
+# capture hold; make metal-except compares the list with the ECO plans.
 [frozen]
 start = "build/xdb_slice/results/asap7/xdb_slice/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "the spare cells that the ECO uses keep their places and masters, and only their pins' nets change"
+except = [
+  "spare_2_0_aoi21_0", "spare_2_0_nor2_1", "spare_3_0_aoi21_0", "spare_3_0_inv_0",
+  "spare_3_0_inv_1", "spare_3_0_nand2_0", "spare_3_0_nand2_1", "spare_3_0_nor2_0",
+  "spare_3_0_nor2_1", "spare_3_1_nor2_0", "spare_3_1_nor2_1", "spare_4_0_inv_0", "spare_4_0_inv_1",
+  "spare_4_0_nand2_0", "spare_4_0_nand2_1", "spare_4_0_nor2_0", "spare_4_0_nor2_1",
+  "spare_4_1_inv_0", "spare_4_1_nand2_0", "spare_4_1_nand2_1", "spare_4_1_nor2_0",
+  "spare_3_1_aoi21_0", "spare_3_1_inv_1", "spare_3_1_nand2_1", "spare_3_1_oai21_0",
+  "spare_3_2_nor2_1", "spare_4_0_aoi21_0", "spare_4_1_inv_1", "spare_4_1_nor2_1",
+]
+reason = "the spare cells that the ECOs use keep their places and masters, and only their pins' nets change"
 
 # The ECO's own targets: no base cell added, removed, resized or moved
 [[goal]]
@@ -44,5 +54,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/spare_zero_default.patch"
+build = "make metal-sources"
+fails = "bench"
+
+# A spare capture bank held while the receive map takes logical lane 15 from it must fail the bench
+[[fault]]
+patch = "tests/faults/capture_hold_lane15.patch"
 build = "make metal-sources"
 fails = "bench"
