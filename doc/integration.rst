@@ -930,8 +930,12 @@ in which a map is loaded:
      - loads on change, like the other pairs
    * - cycle of a map load at a training start (``rx_cfg_load``)
      - loads on change, whatever the old and new maps select
+   * - training start whose map is not valid, or whose request times out
+     - no map load, so the bank follows the map that it kept
    * - scan shift (``test_mode`` high)
      - clocked in every cycle through the clock gate's test enable
+   * - back from scan shift without a reset
+     - follows whatever map the shift left in the receive domain
    * - ``core_rst_n`` or ``ring_rst_n`` alone
      - no effect, since the receive map is held in the receive domain
 
@@ -945,10 +949,10 @@ training start, as before, and does not touch the bank.
 
 The change stays within the metal layers. It changes the enable of one
 existing clock gate, ``u_capture.g_pair[8].u_bank.u_gate.u_icg``, and adds no
-register and no branch to the clock tree. The new enable is the old one
-with the load condition ANDed in, and the load condition is a function of
-three bits of the receive map, the map-load strobe and the receive reset,
-all of which the base already forms near the repair logic. The ECO stage
+register and no branch to the clock tree. The new enable still opens in
+reset, and opens on a change only while the load condition holds. The load
+condition is a function of three bits of the receive map and of the map-load
+strobe, which the base already forms near the repair logic. The ECO stage
 compares the release 1.2 partition with the new RTL's netlist, finds the
 clock gate whose enable changes, builds the new enable from the old enable
 net and the few sources that the change adds, maps that function onto free
@@ -960,8 +964,12 @@ after ``eco/rtl.patch``. The testbench does not change.
 The change is checked by the locked testbench, including its repair runs
 with one and two failed lanes and the retraining after a map change, and by
 a deliberate fault that holds the spare bank while the map reads it, which
-the testbench must catch. The partition is signed off with its base layout
-under ``[frozen]``, with the spares of both changes listed as exceptions.
+the testbench must catch. The testbench cannot see the opening in the cycle
+of a map load, because deskew searches again after every load, so a formal
+check compares the repaired word of both releases in every cycle. The
+partition is signed off with its base layout under ``[frozen]``, with its
+netlist kept as well, so that the spares of both changes and the cells whose
+pins the changes moved are listed as exceptions.
 
 Keeping the base's sources
 --------------------------

@@ -9,7 +9,8 @@ import tomllib
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the [frozen] exceptions of a sign-off configuration "
-                                                 "with the spares that the ECO plans use")
+                                                 "with the spares that the ECO plans use and the cells whose pins "
+                                                 "they move")
     parser.add_argument("--config", required=True)
     parser.add_argument("--plan", nargs="+", required=True, help="plan.json of each ECO")
     args = parser.parse_args()
@@ -23,9 +24,11 @@ def main():
     used = set()
     for path in args.plan:
         with open(path) as handle:
-            names = {gate["spare"] for gate in json.load(handle)["gates"]}
-        print(f"metal except: {path} uses {len(names)} spares")
-        used |= names
+            plan = json.load(handle)
+        spares = {gate["spare"] for gate in plan["gates"]}
+        moved = {edit["instance"] for edit in plan["edits"]}
+        print(f"metal except: {path} uses {len(spares)} spares and moves pins of {len(moved)} cells")
+        used |= spares | moved
 
     # Compare them
     missing = sorted(used - set(listed))
@@ -39,7 +42,7 @@ def main():
         print(f"metal except: FAIL {doubled} names listed twice")
     if missing or extra or doubled:
         return 1
-    print(f"metal except: PASS {len(listed)} exceptions, each a spare that an ECO uses")
+    print(f"metal except: PASS {len(listed)} exceptions, each a spare that an ECO uses or a cell whose pin it moves")
     return 0
 
 

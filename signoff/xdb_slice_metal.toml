@@ -13,11 +13,13 @@ def = "build/xdb_slice/results/asap7/xdb_slice/metal2/6_final.def"
 gds = "build/xdb_slice/results/asap7/xdb_slice/metal2/6_final.gds"
 
 # The base layout, which the ECOs may change in their wires and vias alone
-# The exceptions are the spares that the two ECOs use, first the spare lanes' change and then the
-# capture hold; make metal-except compares the list with the ECO plans.
+# The netlist is kept too, so that every changed connection must be listed: the spares that the two
+# ECOs use, then the base cells whose input pins the ECOs moved onto the new logic, first those of the
+# spare lanes' change and then the capture bank's clock gate. make metal-except compares the list with
+# the ECO plans.
 [frozen]
 start = "build/xdb_slice/results/asap7/xdb_slice/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "netlist"]
 except = [
   "spare_2_0_aoi21_0", "spare_2_0_nor2_1", "spare_3_0_aoi21_0", "spare_3_0_inv_0",
   "spare_3_0_inv_1", "spare_3_0_nand2_0", "spare_3_0_nand2_1", "spare_3_0_nor2_0",
@@ -26,8 +28,12 @@ except = [
   "spare_4_1_inv_0", "spare_4_1_nand2_0", "spare_4_1_nand2_1", "spare_4_1_nor2_0",
   "spare_3_1_aoi21_0", "spare_3_1_inv_1", "spare_3_1_nand2_1", "spare_3_1_oai21_0",
   "spare_3_2_nor2_1", "spare_4_0_aoi21_0", "spare_4_1_inv_1", "spare_4_1_nor2_1",
+  "_22015_", "_22020_", "_22136_", "_22140_", "u_regs.u_tx_shadow.q[33]$_DFF_P_",
+  "u_regs.u_tx_shadow.q[34]$_DFF_P_", "u_tx_path.u_map.q[32]$_DFF_P_",
+  "u_tx_path.u_map.q[35]$_DFF_P_",
+  "u_capture.g_pair[8].u_bank.u_gate.u_icg",
 ]
-reason = "the spare cells that the ECOs use keep their places and masters, and only their pins' nets change"
+reason = "the spares that the ECOs use and the cells whose pins they moved keep their places and masters, and only their pins' nets change"
 
 # The ECO's own targets: no base cell added, removed, resized or moved
 [[goal]]
