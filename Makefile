@@ -40,7 +40,8 @@ include flow/metal_eco.mk
 
 .PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
   equivalence-slice synth-top place-top cts-top route-top gds early floorplan-check place-check place-check-slice \
-  place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top shift-input-proof measurements FORCE
+  place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top shift-input-proof measurements \
+  capture-proof FORCE
 
 model:
 	$(MAKE) -C model
@@ -294,6 +295,26 @@ exception-proofs:
 	! $(PYTHON) tests/exceptions/scan_data_pins.py tests/cases/scan_cell_bad.lib
 	! $(PYTHON) tests/exceptions/shift_inputs.py tests/cases/shift_inputs_bad.def
 
+# Proof that the hold of the spare capture bank leaves the repaired word as in release 1.2
+# It compares release 1.2 with release 1.3, then with copies of release 1.3 whose hold condition has a
+# fault from tests/cases, on which the repaired words must differ.
+CAPTURE_PROOF := $(BUILD)/capture_proof
+
+capture-proof: metal-sources
+	tests/capture_hold/run.sh $(METAL1_DIR)/src/rtl $(METAL_DIR)/src/rtl $(CAPTURE_PROOF)/release pass
+	$(call capture_fault,tests/cases/capture_hold_load.patch)
+	$(call capture_fault,tests/faults/capture_hold_lane15.patch)
+
+# Build release 1.3 with a fault applied to a copy of its patch, and run the proof on it
+define capture_fault
+	@rm -rf $(CAPTURE_PROOF)/$(basename $(notdir $(1))) && mkdir -p $(CAPTURE_PROOF)/$(basename $(notdir $(1)))
+	patch --quiet --fuzz=0 -o - eco/capture_hold.patch $(1) > $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/capture_hold.patch
+	$(PYTHON) flow/metal_sources.py --out $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/sources \
+	  --patches eco/rtl.patch $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/capture_hold.patch --designs designs/xdb_slice.json
+	tests/capture_hold/run.sh $(METAL1_DIR)/src/rtl $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/sources/src/rtl \
+	  $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/proof fail
+endef
+
 # The PHY receive inputs of the top's shift mode, proved on the partition's latest layout
 shift-input-proof: $(SLICE)/place.done
 	$(PYTHON) tests/exceptions/shift_inputs.py $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).def
@@ -304,7 +325,7 @@ shift-input-proof: $(SLICE)/place.done
 # and the project's faults. The flow then runs both levels through placement, with the placed checks,
 # the partition's equivalence proof and the early sign-off of each level.
 CI_OUT = $(XDB_BUILD)/signoff
-test: model-test eb-test exception-proofs bench-sim metal-sources
+test: model-test eb-test exception-proofs capture-proof bench-sim metal-sources
 	signoff run signoff/xdb_slice.toml --only lock,design,bench --out $(CI_OUT)/ci_slice_base
 	signoff run signoff/alvar_xdb.toml --only lock,design,bench --out $(CI_OUT)/ci_top_base
 	signoff run signoff/xdb_slice_metal.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/ci_slice_function

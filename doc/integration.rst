@@ -965,9 +965,22 @@ The change is checked by the locked testbench, including its repair runs
 with one and two failed lanes and the retraining after a map change, and by
 a deliberate fault that holds the spare bank while the map reads it, which
 the testbench must catch. The testbench cannot see the opening in the cycle
-of a map load, because deskew searches again after every load, so a formal
-check compares the repaired word of both releases in every cycle. The
-partition is signed off with its base layout under ``[frozen]``, with its
+of a map load, because deskew searches again after every load.
+
+The claim that the repaired word does not change is therefore also proved
+formally by ``make capture-proof``, which ``make test`` runs. The proof feeds
+the lane capture and receive repair of release 1.2 and of release 1.3 with the
+same free inputs (``rst_n``, ``test_mode``, ``map_load``, ``map_valid``,
+``map_select`` and the PHY data) and shows by induction that their repaired
+words are equal in every cycle from the second clock edge after a receive
+reset on. The first cycle after a one-cycle reset is left out, because the
+reset edge loads the repaired word from the power-up state of the capture
+banks in either release. The clock gate cell is modelled as a latch that
+passes the enable while the clock is low. The proof must also fail on two
+faults in the hold condition, one without the map-load term and one without
+logical lane 15's term.
+
+The partition is signed off with its base layout under ``[frozen]``, with its
 netlist kept as well, so that the spares of both changes and the cells whose
 pins the changes moved are listed as exceptions.
 
