@@ -13,12 +13,12 @@ comma := ,
 
 # Synthesize a level
 # Arguments: design description, constraints, output folder, macro libraries, black boxes, the choices
-# of an earlier run to build like.
+# of an earlier run to build like, gate files of held modules.
 define synthesize
 	@mkdir -p $(3)
 	@echo "synth: $(1) into $(3)"
 	@$(SYNTH_EXE) tools/synth.tcl design=$(1) sdc="$(2)" out=$(3) vt="$(ASAP7_USE_VT)" \
-	  threads=$(NUM_CORES) macro_libs="$(4)" boxes="$(5)" like="$(6)" > $(3)/synth.log 2>&1 \
+	  threads=$(NUM_CORES) macro_libs="$(4)" boxes="$(5)" like="$(6)" held="$(7)" > $(3)/synth.log 2>&1 \
 	  || (tail -30 $(3)/synth.log; false)
 	@grep -E "FLOW-040|PROOF-001" $(3)/synth.log
 endef

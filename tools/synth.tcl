@@ -1,7 +1,7 @@
 # Synthesis script
 
 # Read the options, given as key=value words
-set options [dict create vt RVT threads 4 macro_libs {} boxes {} root . sdc {}]
+set options [dict create vt RVT threads 4 macro_libs {} boxes {} root . sdc {} held {}]
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
     error "synth.tcl: expected key=value, got '$word'"
@@ -64,12 +64,43 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count [dict get $options threads]
 
+# Take held modules from their gates
+# A module in a held= file is read as the gates that an earlier synthesis made of it, and its RTL file is
+# left out. Cells that the source places stay as they are.
+set held_modules {}
+foreach file [dict get $options held] {
+  set channel [open $file]
+  foreach {-> name} [regexp -all -line -inline {^\s*module\s+(\w+)} [read $channel]] {
+    lappend held_modules $name
+  }
+  close $channel
+}
+set rtl_sources {}
+foreach source $sources {
+  set channel [open $source]
+  set names [regexp -all -line -inline {^\s*module\s+(\w+)} [read $channel]]
+  close $channel
+  set held_names {}
+  foreach {-> name} $names {
+    if {$name in $held_modules} {
+      lappend held_names $name
+    }
+  }
+  if {$held_names eq {}} {
+    lappend rtl_sources $source
+  } elseif {[llength $held_names] == [llength $names] / 2} {
+    puts "synth: $held_names from held gates in place of $source"
+  } else {
+    error "synth.tcl: $source holds modules that are not held"
+  }
+}
+
 # Read the sources
 set rtl_options {}
 foreach box [dict get $options boxes] {
   lappend rtl_options -blackbox $box
 }
-read_rtl -top $top {*}$rtl_options {*}$sources
+read_rtl -top $top {*}$rtl_options {*}$rtl_sources {*}[dict get $options held]
 
 # Read the constraints
 foreach sdc [dict get $options sdc] {
