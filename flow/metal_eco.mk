@@ -35,35 +35,49 @@ $(XDB_BUILD)/metal_sources.done: $(XDB_BUILD)/metal_sources.stamp
 	@touch $@
 
 # Synthesis of the new RTL of each change
-# Its netlist is the new function that the ECO must reach. It is built like the base's synthesis
-# wherever the RTL is the same. metal_synth holds the first change, metal2_synth the released RTL.
-$(SLICE)/metal_synth.stamp: $(XDB_BUILD)/metal_sources.done $(SLICE)/synth.done FORCE
+# Its netlist is the new function that the ECO must reach, and sign-off's equivalence reference. It is
+# built like the base's synthesis wherever the RTL is the same. metal_synth holds the first change,
+# metal2_synth the released RTL.
+# The receive syndrome is taken from the base's gates, between the deskewed word registers and the
+# elastic buffer entries. Synthesis pairs its parity network by the times that it estimates over the
+# whole partition, so an edit anywhere pairs it anew, and the equivalence check can't prove two
+# pairings equal.
+METAL_HELD := $(SLICE)/metal_held/xdb_rx_syndrome.v
+
+$(SLICE)/metal_held.stamp: $(SLICE)/synth.done FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/held_logic.py flow/eco_logic.py $(SLICE)/synth/xdb_slice.v
+
+$(SLICE)/metal_held.done: $(SLICE)/metal_held.stamp
+	@mkdir -p $(dir $(METAL_HELD))
+	$(PYTHON) flow/held_logic.py --netlist $(SLICE)/synth/xdb_slice.v --module xdb_rx_syndrome \
+	  --input 'slice=u_deskew.g_pair[*].u_deskewed.q' --output 'entry=u_eb_store.g_entry[0].stored' --out $(METAL_HELD)
+	@touch $@
+
+$(SLICE)/metal_synth.stamp: $(XDB_BUILD)/metal_sources.done $(SLICE)/synth.done $(SLICE)/metal_held.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(METAL1_DIR)/designs/xdb_slice.json $(wildcard $(METAL1_DIR)/src/rtl/*.sv) $(SLICE_SDC) \
-	  tools/synth.tcl flow/common.mk $(SLICE)/synth/choices.txt "value:$(ASAP7_USE_VT)"
+	  tools/synth.tcl flow/common.mk $(SLICE)/synth/choices.txt $(METAL_HELD) "value:$(ASAP7_USE_VT)"
 
 synth-metal: $(SLICE)/metal_synth.done
 
 $(SLICE)/metal_synth.done: $(SLICE)/metal_synth.stamp
-	$(call synthesize,$(METAL1_DIR)/designs/xdb_slice.json,$(SLICE_SDC),$(SLICE)/metal_synth,,,$(SLICE)/synth/choices.txt)
+	$(call synthesize,$(METAL1_DIR)/designs/xdb_slice.json,$(SLICE_SDC),$(SLICE)/metal_synth,,,$(SLICE)/synth/choices.txt,$(METAL_HELD))
 	@touch $@
 
-$(SLICE)/metal2_synth.stamp: $(XDB_BUILD)/metal_sources.done $(SLICE)/synth.done FORCE
+$(SLICE)/metal2_synth.stamp: $(XDB_BUILD)/metal_sources.done $(SLICE)/synth.done $(SLICE)/metal_held.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(METAL_DIR)/designs/xdb_slice.json $(wildcard $(METAL_DIR)/src/rtl/*.sv) $(SLICE_SDC) \
-	  tools/synth.tcl flow/common.mk $(SLICE)/synth/choices.txt "value:$(ASAP7_USE_VT)"
+	  tools/synth.tcl flow/common.mk $(SLICE)/synth/choices.txt $(METAL_HELD) "value:$(ASAP7_USE_VT)"
 
 synth-metal2: $(SLICE)/metal2_synth.done
 
 $(SLICE)/metal2_synth.done: $(SLICE)/metal2_synth.stamp
-	$(call synthesize,$(METAL_DIR)/designs/xdb_slice.json,$(SLICE_SDC),$(SLICE)/metal2_synth,,,$(SLICE)/synth/choices.txt)
+	$(call synthesize,$(METAL_DIR)/designs/xdb_slice.json,$(SLICE_SDC),$(SLICE)/metal2_synth,,,$(SLICE)/synth/choices.txt,$(METAL_HELD))
 	@touch $@
 
 # The first ECO on the routed base
 # The plan compares the base's routed netlist with the new RTL's, patches the registers whose next
 # state differs, and puts the patch on the base's spare cells. It also writes the base's synthesized
-# netlist with the same patch, the new RTL's netlist that sign-off proves the layout against, since the
-# new RTL's own synthesis makes other choices in logic that the change leaves alone and does not prove
-# against the base's layout in sign-off's time. The layout script then rewires those
-# spares and the moved pins and routes the touched nets again. Its own check stops on any cell that
+# netlist with the same patch, which the next ECO patches in turn and checks against its own new RTL.
+# The layout script then rewires those spares and the moved pins and routes the touched nets again. Its own check stops on any cell that
 # was added, removed, resized or moved. The base's files stay where they are, since the frozen
 # comparison starts from them.
 $(SLICE)/metal.stamp: $(SLICE)/eco.done $(SLICE)/metal_synth.done FORCE
@@ -92,7 +106,7 @@ $(SLICE)/metal.done: $(SLICE)/metal.stamp
 # The second ECO, on the first one's layout
 # The plan compares the first ECO's routed netlist with the released RTL's and puts the difference on
 # the spares that are still free. Its new nets take their own prefix, since the first ECO's nets keep
-# theirs. The base's synthesized netlist with both patches is sign-off's equivalence reference.
+# theirs.
 $(SLICE)/metal2.stamp: $(SLICE)/metal.done $(SLICE)/metal2_synth.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.v $(SLICE)/metal2_synth/xdb_slice.v \
 	  $(SLICE)/metal_plan/patched_synth.v $(SLICE_SDC) flow/xdb_slice/config.mk $(METAL_SCRIPTS) flow/metal_image.py

@@ -3,12 +3,12 @@
 include = ["signoff/xdb_slice.limits.toml", "signoff/xdb_slice.common.toml"]
 design = "build/metal/designs/xdb_slice.json"
 
-# The new RTL's netlist is the base's synthesis with both ECOs' patches: the new RTL synthesized alone
-# makes other choices in logic that the changes leave alone, and 192 of its registers stayed undecided
-# against the layout. The layout is also compared with the new RTL itself (rtl), and the equivalence
-# checker proves it equal to the new RTL (make equivalence-metal).
+# The new RTL's own synthesis, built like the base's, with the receive syndrome's parity network taken
+# from the base's gates (make synth-metal2). Synthesized on its own, that network is paired anew and
+# 192 registers stayed undecided against the layout. The layout is also compared with the new RTL
+# itself (rtl), and the equivalence checker proves it equal to the new RTL (make equivalence-metal).
 [files]
-synth = "build/xdb_slice/metal2_plan/patched_synth.v"
+synth = "build/xdb_slice/metal2_synth/xdb_slice.v"
 def = "build/xdb_slice/results/asap7/xdb_slice/metal2/6_final.def"
 gds = "build/xdb_slice/results/asap7/xdb_slice/metal2/6_final.gds"
 
