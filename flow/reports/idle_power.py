@@ -371,8 +371,13 @@ class Connectivity:
         return re.sub(r"_\d+$", "", word)
 
     def attribute(self):
-        """Give every cell the unit of the nearest register, clock gate or pin that it feeds."""
+        """Give every cell the instance of the nearest register, clock gate or pin that it feeds.
+
+        Sets the units with generate indices merged, and the instances as they are, where a clock gate
+        counts with the instance that it clocks.
+        """
         units = {}
+        self.exact = {}
         queue = deque()
         for inst in self.module.instances:
             if inst.name.startswith("spare_"):
@@ -381,7 +386,8 @@ class Connectivity:
             if inst.name in self.clock_cells:
                 units[inst.name] = "clock tree"
                 if inst.master.startswith("ICG"):
-                    queue.extend((net, unit_of(inst.name)) for pin, net in inst.pins.items() if pin == "ENA")
+                    self.exact[inst.name] = instance_of(inst.name) + "."
+                    queue.extend((net, instance_of(inst.name)) for pin, net in inst.pins.items() if pin == "ENA")
                 continue
             if port_buffer(inst.name):
                 units[inst.name] = "port buffers"
@@ -390,10 +396,10 @@ class Connectivity:
                 continue
             unit = None
             if is_register(inst.master) or inst.master.startswith("ICG"):
-                unit = unit_of(inst.name)
+                unit = instance_of(inst.name)
                 endpoints = ("D", "ENA")
             elif inst.master == SRAM:
-                unit = "SRAM inputs " + unit_of(inst.name)
+                unit = "SRAM inputs " + instance_of(inst.name)
                 endpoints = ("addr_in", "wd_in", "we_in", "ce_in")
             elif inst.master == "xdb_slice":
                 unit = "partition inputs"
@@ -428,7 +434,12 @@ class Connectivity:
                     queue.append((in_net, unit))
         for inst in self.module.instances:
             units.setdefault(inst.name, "scan and test")
-        return units
+        for name, unit in units.items():
+            if unit == "clock tree":
+                self.exact.setdefault(name, f"clock tree ({self.clock_root(name)})")
+            else:
+                self.exact[name] = unit + "." if unit.startswith("u_") else unit
+        return {name: merged(unit) for name, unit in units.items()}
 
     def boundary(self, net):
         """Whether a net reaches a partition pin (top) or a port (partition)."""
@@ -462,15 +473,42 @@ def port_buffer(name):
     return re.match(r"^(input|output|port_buffer)\d+$", name) is not None
 
 
-def unit_of(name):
-    """A register's RTL unit: its path without the bit, with generate indices merged."""
+def instance_of(name):
+    """A register's RTL instance: its path without the bit."""
     path = name.lstrip("\\").split("$")[0]
     path = re.sub(r"(\.u_gate)?\.u_icg$", ".u_icg", path)
     path = re.sub(r"\[\d+\]$", "", path)
     parts = path.split(".")
     if len(parts) > 1:
         parts = parts[:-1]
-    return re.sub(r"\[\d+\]", "[*]", ".".join(parts))
+    return ".".join(parts)
+
+
+def merged(unit):
+    """A unit with its generate indices merged."""
+    return re.sub(r"\[\d+\]", "[*]", unit)
+
+
+def unit_of(name):
+    """A register's RTL unit: its instance with generate indices merged."""
+    return merged(instance_of(name))
+
+
+# Instance groups of the partition for the idle table
+# The spare pair is pair 8 on both sides: transmit pins of lanes 16 and 17, and their capture bank.
+# A clock gate counts with the bank that it clocks.
+INSTANCE_GROUPS = (
+    ("transmit pin bank, lanes 16 and 17", r"^u_tx_path\.g_pins\[8\]\."),
+    ("transmit pin banks, lanes 0 to 15", r"^u_tx_path\.g_pins\[[0-7]\]\."),
+    ("transmit lane select and CRC", r"^u_tx_path\."),
+    ("capture bank, lanes 16 and 17", r"^u_capture\.g_pair\[8\]\."),
+    ("capture banks, lanes 0 to 15", r"^u_capture\.g_pair\[[0-7]\]\."),
+    ("repair muxes and repaired banks", r"^u_rx_repair\."),
+    ("deskew", r"^u_deskew\."),
+    ("elastic buffer", r"^u_eb_store\."),
+    ("rx_clk tree", r"^clock tree \(rx_clk\)$"),
+    ("core_clk tree", r"^clock tree \(core_clk\)$"),
+)
 
 
 def read_instances(folder):
@@ -516,9 +554,10 @@ def check_gaps(folder, levels):
 
 
 def breakdown(power, levels):
-    """Power by level and kind (clock tree or other), and by unit, in mW."""
+    """Power by level and kind (clock tree or other), by unit, and by the partitions' instance groups, in mW."""
     by_level = defaultdict(lambda: defaultdict(float))
     by_unit = defaultdict(float)
+    by_group = defaultdict(float)
     for name, total in power.items():
         if name in PARTITIONS:
             continue
@@ -535,7 +574,11 @@ def breakdown(power, levels):
         if unit == "clock tree":
             unit = f"clock tree ({connectivity.clock_root(local)})"
         by_unit[(level_name, unit)] += total
-    return by_level, by_unit
+        if where != "top" or not block:
+            exact = connectivity.exact.get(local, unit)
+            group = next((label for label, pattern in INSTANCE_GROUPS if re.search(pattern, exact)), "rest")
+            by_group[group] += total
+    return by_level, by_unit, by_group
 
 
 def main():
@@ -694,6 +737,18 @@ def judge(figures, levels, block, work):
         out.write("level\tunit\tworkload_mW\tidle_mW\n")
         for key in sorted(idle_units, key=idle_units.get, reverse=True):
             out.write(f"{key[0]}\t{key[1]}\t{work_units.get(key, 0.0):.5f}\t{idle_units[key]:.5f}\n")
+
+    # The partitions by instance group
+    groups = [label for label, _ in INSTANCE_GROUPS] + ["rest"]
+    scope = "all four partitions" if block else PARTITIONS[0]
+    print(f"\n  {'instance group, ' + scope:<52}{'workload mW':>13}{'idle mW':>10}{'of idle':>9}", flush=True)
+    with open(os.path.join(work, "groups.tsv"), "w") as out:
+        out.write("group\tworkload_mW\tidle_mW\n")
+        for label in groups:
+            work_value = tables["workload"][2].get(label, 0.0)
+            idle_value = tables["idle"][2].get(label, 0.0)
+            print(f"  {label:<52}{work_value:>13.3f}{idle_value:>10.3f}{percent(idle_value, idle_total):>9}", flush=True)
+            out.write(f"{label}\t{work_value:.5f}\t{idle_value:.5f}\n")
     print("", flush=True)
 
     # Report the bench's figures of the workload run
