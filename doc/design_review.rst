@@ -10,7 +10,10 @@ design and a fault found by the testbench, reviewed the same way. Rows E1 to
 E4 are the review of the change of release 1.2 (unused transmit spares repeat
 logical lane 15) and of its plan as a metal-only ECO on spare cells, by a
 reviewer who had no part in either. Rows E5 and E6 are failing cases found
-while the ECO was built and measured.
+while the ECO was built and measured. Rows F1 to F6 are the review of the
+change of release 1.3 (the capture bank of the receive spares is held while
+the receive map leaves it unread) and of its plan, by another reviewer who
+had no part in it.
 
 The last column names the test or run that covers each row. Testbench runs
 are named as the testbench takes them (``+test=NAME``), and their results are
@@ -370,12 +373,17 @@ are described in "Alvar-XDB project checks".
        120 with the synthesis built like the base's and three times the
        time.
      - medium
-     - Sign-off compares the layout with the base's synthesized netlist
-       carrying the same patch, written by the ECO stage, and the layout
-       with the new RTL itself (``rtl``). The equivalence checker proves the
-       changed layout equal to the new RTL.
-     - sign-off ``equiv`` and ``rtl`` of ``signoff/xdb_slice_metal.toml``;
-       ``make equivalence-metal``
+     - In release 1.2 sign-off compared the layout with the base's
+       synthesized netlist carrying the same patch. The undecided registers
+       are bits 112 to 127 of every entry, the CRC syndrome, a parity network
+       that synthesis pairs by its timing estimate over the whole partition,
+       so that any edit pairs it anew, and the equivalence sweep cannot
+       prove two pairings equal. From release 1.3 the new RTL's synthesis
+       takes the syndrome's gates from the base's synthesis
+       (``flow/held_logic.py``), and sign-off compares the layout with that
+       synthesis of the released RTL.
+     - sign-off ``equiv`` (3,756 of 3,756 registers) and ``rtl`` of
+       ``signoff/xdb_slice_metal.toml``; ``make equivalence-metal``
    * - E6
      - A trained link carrying only IDLE flits. Each unused spare repeats
        logical lane 15, whose byte carries the CRC and changes in every
@@ -384,8 +392,69 @@ are described in "Alvar-XDB project checks".
        unread, clock in every word. The released block's idle share is
        20.02% of the workload's power against the 20% of the specification.
      - medium
-     - None in this release, and the miss is listed as open. The capture
-       registers of lanes that the receive map leaves out could be held
-       still, which is a further change of the RTL.
-     - ``make idle-power`` on the released block (record "Release 1.2")
+     - Release 1.3 holds the capture bank of lanes 16 and 17 while the
+       receive map leaves both unread, through the enable of the bank's
+       existing clock gate, as a second metal-only ECO. The transmit spares
+       keep repeating lane 15.
+     - ``make idle-power`` on the released block (records "Release 1.2" and
+       "Release 1.3")
+   * - F1
+     - The cycle-exact claim rests on the bank opening in the cycle of a map
+       load. With that term removed, the locked testbench still passes, since
+       deskew searches again after every load, but the first word under a
+       map that selects a spare is stale.
+     - medium
+     - ``make capture-proof`` proves the repaired word of release 1.3 equal
+       to release 1.2's in every cycle after a receive reset, by induction
+       with free inputs, and fails on the change without the map-load term.
+       The testbench is locked in this release, so it gets no new check.
+     - ``make capture-proof`` in ``make test`` (proof in 4 s, and both
+       faults fail it)
+   * - F2
+     - The plan named a fault that holds the bank while the map reads it,
+       but no such fault was in the change.
+     - medium
+     - ``tests/faults/capture_hold_lane15.patch`` drops logical lane 15's term
+       from the read condition and is a sign-off ``[[fault]]``. The
+       testbench fails it in the repair, resets and ring runs. Dropping
+       lane 14's term cannot be caught at the ports, because every map that
+       the ring side builds moves lane 15 onto a spare whenever it moves
+       lane 14 onto lane 16.
+     - sign-off ``faults`` of ``signoff/xdb_slice_metal.toml``;
+       ``make capture-proof``
+   * - F3
+     - The plan said that the spares are listed as frozen exceptions while
+       the configuration listed none, and the frozen check had not run on an
+       ECO that moves a clock gate's enable pin.
+     - low
+     - Sign-off refuses exceptions that match no change, and with the base
+       layers, pins, pin order, outline and clock tree kept no item flags a
+       rewired spare. The netlist is now kept as well, and the 29 spares of
+       both ECOs and the 9 cells whose pins they moved are listed.
+       ``make metal-except`` compares the list with the ECO plans and fails
+       on a list short of one.
+     - sign-off ``frozen`` of ``signoff/xdb_slice_metal.toml``;
+       ``make metal-except``
+   * - F4
+     - The plan called the new enable the old one ANDed with the load
+       condition, which would hold the bank in reset.
+     - low
+     - Only the text was wrong: the RTL and the ECO's enable open in reset.
+       The text now says so.
+     - ``make metal``: the stage's check of the patched netlist against the
+       new one; sign-off ``equiv`` and ``rtl``
+   * - F5
+     - The plan left out the return from scan shift without a reset, a map
+       load whose ring-side map is not valid, and a request that times out.
+     - low
+     - The plan's table now has these rows. The RTL comment names only the
+       normal case, and the specification gives the others.
+     - ``make capture-proof`` (free ``test_mode``, reset and map inputs)
+   * - F6
+     - A picture of the base, which the change does not touch, was
+       rewritten by a rebuild in the change.
+     - low
+     - Left out of the change. The pictures that a release carries are the
+       ones that its release run draws.
+     - the release run's pictures (record "Release 1.3")
 

@@ -272,6 +272,82 @@ ring registers. The ring clock is asynchronous to every other clock, and the
 block crosses into and out of it by request and acknowledge, so you may run
 it from any source at up to 200 MHz.
 
+Tree margins for the next revision
+----------------------------------
+
+The partition's ``rx_clk`` tree and the ``core_clk`` trees lost margin
+between release 1.1 and release 1.2, and a metal-only release cannot win it
+back. The latest ``rx_clk`` register moved from 320.3 to 349.3 ps against the
+350 ps limit, and ``core_clk`` across the levels from 74.0 to 96.4 ps
+against 100 ps (clock-tree report of each release run). Both come from the
+partition's tree builder, which made one more level on the placement that
+the spare islands caused. The netlist is the same in both releases, and the
+registers moved by 3.7 um on average. The tree options, the balance aims,
+the clock wire (7,140 and 7,061 um) and every clock cell after the tree stage
+are the same, and a replay of the tree stage on the release 1.2 placement
+with the islands removed builds the same tree.
+
+.. list-table:: Where the time went, latest register at SS
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - tree
+     - release 1.1
+     - release 1.2
+     - change
+   * - ``rx_clk`` root tree levels behind the tree root
+     - 1
+     - 2
+     - +23.3 ps before the gates
+   * - ``rx_clk`` latest register from the partition pin
+     - 320.3 ps
+     - 349.3 ps
+     - +29.0 ps
+   * - partition ``core_clk``, pin to root mux input
+     - 76.8 ps
+     - 94.3 ps
+     - +17.5 ps
+   * - partition ``core_clk``, latest register from its pin
+     - 293.3 ps
+     - 314.3 ps
+     - +21.0 ps
+   * - top ``core_clk`` branch, partition pin
+     - 285.3 ps
+     - 279.8 ps
+     - -5.5 ps
+   * - ``core_clk`` skew across the levels
+     - 74.0 ps
+     - 96.4 ps
+     - +22.4 ps
+
+The top could not absorb the partition's growth. Its branch to the
+partition pins was already at its shortest, and the timing ECO places the
+top's registers at the pins' mean plus a fixed 267 ps, so the partition's
+21 ps went straight into the skew across the levels.
+
+The next all-layer revision must change three things. Replays of the tree
+stage on both placements give the gains below, as placement estimates that
+routing has not confirmed.
+
+* Place the partition's ``core_clk`` root mux beside its pin before the tree
+  is built, as the top does (``XDB_ROOT_CLOCK = core_clk`` for the partition,
+  so that ``flow/clock_prepare.tcl`` moves it). The mux now sits in the south
+  half, 43 um from the north-edge pin, behind a chain of three buffers. The
+  replay puts the partition's latest ``core_clk`` register 60 to 74 ps
+  earlier, and the mux lands in the north band that the spare grid leaves
+  free.
+* Align the top's registers to the partition's published ``core_clk``
+  insertion plus 6.3 ps, the relation that releases 1.0 and 1.1 measured, in
+  place of the fixed 267 ps after the pins. The first change needs this, or
+  the top's latest register would pass 600 ps. Together they are expected to
+  bring back about 26 ps of the skew limit and 22 ps of the insertion limit.
+* Keep clock inverters out of the partition's ``rx_clk`` tree. The replay
+  then builds seven levels on both placements, about 312 to 316 ps at the
+  latest register once routed. The builder's level count flips with small
+  changes of the placement, so the tree stage should also stop the build
+  when its own estimate puts a ``rx_clk`` register past 330 ps. Release 1.2's
+  tree stage already read 354.9 ps and went on.
+
 
 Constraints
 ===========
