@@ -73,6 +73,14 @@ scan and reset checks of each level before its sign-off, and then
    * - ``make spare-report``
      - ``flow/reports/spare_cells.py``
      - the routed DEF and floorplan of each level
+   * - ``make capture-proof``
+     - ``tests/capture_hold/run.sh`` and ``capture_hold.sby``
+     - the lane capture and receive repair RTL of releases 1.2 and 1.3, then
+       copies of release 1.3 with a fault in the spare bank's hold
+   * - ``make metal-except``
+     - ``flow/metal_except.py``
+     - the partition's metal sign-off configuration and both ECO plans, then
+       a list short of one spare
 
 The scan and reset checks read the routed ``6_final.v`` in the results
 folder of each level under ``build/`` and fail when it is missing. The Gray
@@ -706,7 +714,13 @@ the limit counts standard cells only. The script prints:
 * the power of the top's own cells and of each partition, split into clock
   tree and other cells;
 * the fifteen units that take the most idle power. The full list goes to
-  ``build/checks/power/units.tsv``.
+  ``build/checks/power/units.tsv``;
+* the four partitions' power by instance group: the transmit pin bank of
+  the spare lanes and the other pin banks, the transmit lane select and
+  CRC, the capture bank of the spare lanes and the other capture banks, the
+  repair muxes and repaired banks, deskew, the elastic buffer, the
+  ``rx_clk`` and ``core_clk`` trees and the rest. A clock gate counts with
+  the bank that it clocks. The table goes to ``groups.tsv``.
 
 A clock tree cell is one that a clock port reaches through buffers,
 inverters, muxes and clock gates, and the sum of these cells is printed

@@ -723,6 +723,83 @@ def enable_table(base, new, keys, old, target):
     return rows, len(conflicts)
 
 
+def shared_nets(base, keys, condition):
+    """Existing nets that carry a function of the sources with fewer loads on the sources, or None.
+
+    condition is the function as a list over all combinations of the sources. Nets that the base forms
+    from the sources alone replace the sources that they depend on, as long as the function stays a
+    function of the nets read; the replacement that leaves the fewest nets is taken first. A source
+    that is then still read from its register takes a buffered copy where the base has one.
+    """
+    support = [base.source_net(*key) for key in keys]
+    patterns, width = exhaustive_patterns(len(keys))
+    values = truth_tables(base, patterns, support, width, 7)
+    mask = (1 << width) - 1
+    ties = set()
+    for instance in base.netlist.instances.values():
+        if instance.master in eco_logic.TIE_CELLS:
+            ties.update(net for net in instance.pins.values() if net is not None)
+
+    def depends(value):
+        found = set()
+        for index in range(len(keys)):
+            for row in range(width):
+                if not row >> index & 1 and (value >> row & 1) != (value >> (row | 1 << index) & 1):
+                    found.add(index)
+                    break
+        return frozenset(found)
+
+    def is_function(nets):
+        seen = {}
+        for row in range(width):
+            index = tuple((values[net] >> row) & 1 for net in nets)
+            if seen.setdefault(index, condition[row]) != condition[row]:
+                return False
+        return True
+
+    candidates = {}
+    for net in only_from(base, support):
+        value = values.get(net, 0)
+        if net in ties or net in support or value in (0, mask):
+            continue
+        driver = base.netlist.driver.get(net)
+        if driver is None or net in base.netlist.outputs or eco_logic.is_flop(base.netlist.instances[driver[0]].master):
+            continue
+        candidates[net] = depends(value)
+    current = {net: frozenset([index]) for index, net in enumerate(support)}
+
+    # Replace groups of sources by one net
+    while True:
+        best = None
+        for net, covered in sorted(candidates.items()):
+            if len(covered) < 2 or net in current:
+                continue
+            trial = [name for name, dependence in current.items() if not dependence <= covered] + [net]
+            if len(trial) < len(current) and is_function(trial):
+                load = len(base.netlist.loads.get(net, []))
+                if best is None or (len(trial), load) < (len(best[0]), best[1]):
+                    best = (trial, load)
+        if best is None:
+            break
+        current = {name: (current.get(name) or candidates[name]) for name in best[0]}
+
+    # Take a buffered copy of a source that is still read from its register
+    for index, net in enumerate(support):
+        if net not in current:
+            continue
+        copies = sorted((len(base.netlist.loads.get(name, [])), name) for name, covered in candidates.items()
+                        if covered == frozenset([index]) and values[name] == values[net])
+        if copies:
+            del current[net]
+            current[copies[0][1]] = frozenset([index])
+    nets = sorted(current)
+    if nets == sorted(support):
+        return None
+    if not is_function(nets):
+        raise SystemExit("metal eco: the chosen nets do not carry the enable's condition")
+    return nets, [values[net] for net in nets]
+
+
 def gate_patch(base, new, gate_name, arguments, namer, patch_gates):
     """The new enable of a changed clock gate as a function of its old enable and the fewest sources.
 
@@ -760,7 +837,6 @@ def gate_patch(base, new, gate_name, arguments, namer, patch_gates):
         keys.append(key)
         say(f"  adding {key[1]}: {conflicts} disagreeing rows left")
 
-    # Write the table as a patch module and map it onto the spare types
     size = 1 << (len(keys) + 1)
     table = []
     for row in range(size):
@@ -771,6 +847,25 @@ def gate_patch(base, new, gate_name, arguments, namer, patch_gates):
         else:
             table.append(0)
     inputs = [old] + [base.source_net(*key) for key in keys]
+
+    # Read existing nets in place of the sources where they can
+    # Each source that a patch gate reads is one more load, and often wire, on a register's output,
+    # which may drive a tight path of its own. Where the new enable is the old one ANDed with a function
+    # of the sources, a net that the base already forms from several sources, or a buffered copy of
+    # one, serves in their place.
+    if not any(table[row] for row in range(0, size, 2)):
+        condition = [table[(row << 1) | 1] for row in range(1 << len(keys))]
+        chosen = shared_nets(base, keys, condition)
+        if chosen is not None:
+            nets, values = chosen
+            width = 1 << len(keys)
+            size = 1 << (len(nets) + 1)
+            table = [0] * size
+            for row in range(width):
+                index = sum(((values[position] >> row) & 1) << position for position in range(len(nets)))
+                table[(index << 1) | 1] = condition[row]
+            inputs = [old] + nets
+            say(f"  reading {len(nets)} existing nets: {', '.join(nets)}")
     source = os.path.join(arguments.out, f"enable_{len(os.listdir(arguments.out))}.sv")
     ports = [f"input logic in_{index}" for index in range(len(inputs))] + ["output logic out_0"]
     bits = "".join(str(value) for value in reversed(table))

@@ -67,6 +67,53 @@ proc move_pin {block iterm net touched_name} {
   dict set touched [$net getName] 1
 }
 
+# Worst setup and hold through the pins of a set of nets, in ps
+proc worst_through {names} {
+  set pins {}
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      lappend pins {*}[get_pins -quiet -of_objects $net]
+    }
+  }
+  set worst [dict create max 1e9 min 1e9]
+  if {$pins eq ""} {
+    return $worst
+  }
+  foreach delay {max min} {
+    foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      dict set worst $delay [expr {min([dict get $worst $delay], [$path_end slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+# Time the existing nets that the patch reads or leaves, on the base's extracted wires
+# A patch gate adds a load and wire to every existing net that it reads, so paths of the base that
+# only pass these nets can lose slack although no new net lies on them.
+set read_nets {}
+foreach gate $eco_gates {
+  foreach {pin name} [lindex $gate 2] {
+    if {[lsearch -exact $read_nets $name] < 0 && [find_net $block $name] != "NULL"} {
+      lappend read_nets $name
+    }
+  }
+}
+foreach move $eco_moves {
+  if {[lsearch -exact $read_nets [lindex $move 2]] < 0} {
+    lappend read_nets [lindex $move 2]
+  }
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/metal_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/metal_before.spef
+}
+set read_before [worst_through $read_nets]
+puts [format "metal eco: through the %d existing nets that the patch reads, before it: setup %.1f ps, hold %.1f ps" \
+  [llength $read_nets] [dict get $read_before max] [dict get $read_before min]]
+
 global_route -start_incremental
 set touched [dict create]
 
@@ -164,7 +211,6 @@ puts "metal eco: $drc_count routing violations after detailed routing"
 # Every path through a moved pin or a used spare's output must keep its setup and hold, since the ECO
 # has no timing repair but rewiring. XDB_METAL_SLACK_MARGIN (ps) covers the difference between this
 # timer and sign-off's.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/metal.spef
 foreach corner $::env(CORNERS) {
@@ -199,6 +245,22 @@ if {$setup < $margin || $hold < $margin} {
   error "metal eco: a changed path misses the margin of $margin ps"
 }
 
+# The existing nets that the patch reads may lose no more than XDB_METAL_LOSS_LIMIT (ps) of their worst
+# setup or hold, unless they keep XDB_METAL_SAFE_SLACK (ps)
+set read_after [worst_through $read_nets]
+puts [format "metal eco: through the existing nets that the patch reads, after it: setup %.1f ps, hold %.1f ps" \
+  [dict get $read_after max] [dict get $read_after min]]
+set loss_limit [expr {[info exists ::env(XDB_METAL_LOSS_LIMIT)] ? $::env(XDB_METAL_LOSS_LIMIT) : 2}]
+set safe_slack [expr {[info exists ::env(XDB_METAL_SAFE_SLACK)] ? $::env(XDB_METAL_SAFE_SLACK) : 30}]
+foreach delay {max min} {
+  set was [dict get $read_before $delay]
+  set now [dict get $read_after $delay]
+  if {$now < $safe_slack && $now < $was - $loss_limit} {
+    error [format "metal eco: a path through a net that the patch reads lost %.1f ps (%s, %.1f to %.1f ps)" \
+      [expr {$was - $now}] $delay $was $now]
+  }
+}
+
 # Check that no cell was added, removed, resized or moved
 set after [cell_places $block]
 set changed {}
@@ -226,6 +288,10 @@ puts $channel "nets rerouted: $rewired"
 puts $channel "routing violations: $drc_count"
 puts $channel [format "worst setup slack through the changed pins: %.1f ps" $setup]
 puts $channel [format "worst hold slack through the changed pins: %.1f ps" $hold]
+puts $channel [format "worst setup slack through the existing nets that the patch reads: %.1f ps before, %.1f ps after" \
+  [dict get $read_before max] [dict get $read_after max]]
+puts $channel [format "worst hold slack through the existing nets that the patch reads: %.1f ps before, %.1f ps after" \
+  [dict get $read_before min] [dict get $read_after min]]
 puts $channel "cells added, removed, resized or moved: 0"
 close $channel
 

@@ -26,8 +26,7 @@ except = [
   "spare_3_0_nor2_1", "spare_3_1_nor2_0", "spare_3_1_nor2_1", "spare_4_0_inv_0", "spare_4_0_inv_1",
   "spare_4_0_nand2_0", "spare_4_0_nand2_1", "spare_4_0_nor2_0", "spare_4_0_nor2_1",
   "spare_4_1_inv_0", "spare_4_1_nand2_0", "spare_4_1_nand2_1", "spare_4_1_nor2_0",
-  "spare_3_1_aoi21_0", "spare_3_1_inv_1", "spare_3_1_nand2_1", "spare_3_1_oai21_0",
-  "spare_3_2_nor2_1", "spare_4_0_aoi21_0", "spare_4_1_inv_1", "spare_4_1_nor2_1",
+  "spare_2_0_nor2_0", "spare_3_0_oai21_0", "spare_3_1_inv_1", "spare_3_1_nand2_0",
   "_22015_", "_22020_", "_22136_", "_22140_", "u_regs.u_tx_shadow.q[33]$_DFF_P_",
   "u_regs.u_tx_shadow.q[34]$_DFF_P_", "u_tx_path.u_map.q[32]$_DFF_P_",
   "u_tx_path.u_map.q[35]$_DFF_P_",
