@@ -30,8 +30,8 @@ alvar_xdb_metal,exceptions,22
 alvar_xdb_metal,hold_slack_ns,0.011535
 alvar_xdb_metal,max_delays_ns,5.04795
 alvar_xdb_metal,period_ns,1
-alvar_xdb_metal,power_mw,123.859
-alvar_xdb_metal,setup_slack_ns,0.023441
+alvar_xdb_metal,power_mw,123.616
+alvar_xdb_metal,setup_slack_ns,0.023404
 alvar_xdb_metal,synth_cells,19387
 alvar_xdb_metal,timed_endpoints,22032
 alvar_xdb_metal,wire_length_um,358608
@@ -63,11 +63,11 @@ xdb_slice_metal,core_area_um2,4653.06
 xdb_slice_metal,die_area_um2,4806.15
 xdb_slice_metal,excepted_endpoints,4842
 xdb_slice_metal,exceptions,24
-xdb_slice_metal,hold_slack_ns,0.007744
+xdb_slice_metal,hold_slack_ns,0.007613
 xdb_slice_metal,max_delays_ns,4.61985
 xdb_slice_metal,period_ns,1
-xdb_slice_metal,power_mw,6.67099
-xdb_slice_metal,setup_slack_ns,0.012326
-xdb_slice_metal,synth_cells,14857
+xdb_slice_metal,power_mw,6.61029
+xdb_slice_metal,setup_slack_ns,0.012297
+xdb_slice_metal,synth_cells,15203
 xdb_slice_metal,timed_endpoints,12134
-xdb_slice_metal,wire_length_um,109366
+xdb_slice_metal,wire_length_um,109571
