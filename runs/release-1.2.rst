@@ -70,7 +70,9 @@ The metal ECO stage::
   metal eco: 21 spare cells used, 9 pins moved, 30 nets unwired, 0 emptied nets removed
   metal eco: 0 routing violations after detailed routing
   metal eco: through the changed pins, worst setup slack 174.1 ps, worst hold slack 49.6 ps
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The equivalence checker then proved the changed partition equal to the new RTL (``make
+equivalence-metal``, exit 0). Its verdict line is quoted in the tools' notes.
 
 Worst paths
 -----------

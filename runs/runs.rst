@@ -548,4 +548,27 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 103,512
      - 15,769
      - clean clone of a9f60be beside the lock; SIGNOFF PASS at both levels on the released block with frozen; idle share 20.02% over 20%; record "Release 1.2"
-
+   * - release-1.3-candidate
+     - 2026-12-21
+     - both
+     - make signoff from a clean clone, both metal ECOs, then make handoff
+     - +12.3 partition, +23.4 top, +12.1 flat
+     - 0
+     - +7.7 partition, +11.5 top, +9.8 flat
+     - 0
+     - 0
+     - 103,512
+     - 15,769
+     - clean clone of 0f39cd5; SIGNOFF PASS at both levels, idle share 19.6%; the capture hold's patch loaded the receive-configuration synchronizer's output, and flat setup fell to +12.1 ps; record "Release 1.3"
+   * - release-1.3
+     - 2026-12-21
+     - both
+     - make signoff from a clean clone, both metal ECOs, then make handoff
+     - +12.3 partition, +23.4 top, +24.7 flat
+     - 0
+     - +7.6 partition, +11.5 top, +8.5 flat
+     - 0
+     - 0
+     - 103,512
+     - 15,769
+     - clean clone of a7a6ad5 beside the lock; SIGNOFF PASS at both levels with frozen; idle share 19.57%; 25 spares used; record "Release 1.3"
