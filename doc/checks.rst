@@ -1186,6 +1186,66 @@ clock.
 Results on the routed levels
 ============================
 
+Release 1.3
+-----------
+
+Run release-1.3 was a whole ``make signoff`` from a clean clone of commit
+a7a6ad5 on 2026-12-21, between 20:36 and 21:25 UTC, followed by
+``make handoff``. The released block is the partition after both metal ECOs
+and the top as built.
+
+.. list-table:: Project checks on the released block of release 1.3
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - target
+     - result
+     - figure
+   * - ``make metal-except``
+     - pass
+     - 34 frozen exceptions, each a spare that an ECO uses or a cell whose
+       pin it moves, and the list short of one spare fails as it must
+   * - ``make scan-check``
+     - pass
+     - every chain shifts at both levels, and every broken copy fails
+   * - ``make xcheck``
+     - pass
+     - no control output unknown after any reset
+   * - ``make top-unchanged``
+     - pass
+     - the top cell's own shapes and instances are the base's, and the
+       copy with one partition moved fails as it must
+   * - ``make gray-report``
+     - pass
+     - worst bus ``u_slice_0``, 109.7 ps and 26.4 ps of skew flat at SS
+   * - ``make flat-timing``
+     - pass
+     - functional setup +24.7 ps at SS and hold +9.8 ps at FF, shift-mode
+       hold +8.5 ps at FF
+   * - ``make idle-power``
+     - pass
+     - 19.57% of the workload's standard-cell power (10.205 of 52.140 mW)
+   * - ``make ack-latency``
+     - pass
+     - 13 cycles, 1,023 flits per 1,024 cycles each way
+   * - ``make vt-share``
+     - pass
+     - no SLVT cell at either level
+   * - ``make clock-report``
+     - pass
+     - ``core_clk`` 497.8 to 594.1 ps at SS, 96.4 ps across the levels;
+       ``rx_clk`` 349.3 ps at the latest register
+   * - ``make hold-report``
+     - pass
+     - 2,809 hold repair cells at the top and 309 in each partition
+   * - ``make spare-report``
+     - pass
+     - see "Spare cell results"
+   * - ``make capture-proof``
+     - pass
+     - the repaired words of releases 1.2 and 1.3 proved equal, and both
+       faults fail
+
 Release 1.2
 -----------
 

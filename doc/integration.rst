@@ -133,6 +133,14 @@ aims apply at SS.
      - 55.4
      - 42.2
 
+The spare islands of release 1.2 moved these figures, and the metal-only
+releases keep them. At SS the clock-tree report of release 1.3 reads
+``core_clk`` from 497.8 to 594.1 ps over both levels, with the top's mean at
+546.5 ps and the partitions' means at 584.1 to 585.0 ps, and ``rx_clk`` at a
+mean of 341.3 ps and 349.3 ps at the latest register (FF: ``core_clk`` 256.0
+to 332.6 ps, ``rx_clk`` 179.8 and 186.4 ps). "Tree margins for the next
+revision" explains the change.
+
 Core clock
 ----------
 
@@ -705,8 +713,10 @@ sits in that band. With islands across it the path lost 9 ps of setup. The
 rows of the band stay within reach of the islands below it.
 
 The islands change the placement and with it the clock trees. With them the
-partition's ``core_clk`` tree is about 34 ps later than in release 1.1, and
-the top's tree alignment carries it (record "Spare cells in both levels"). A
+partition's published ``core_clk`` insertion is 33.8 ps later than in
+release 1.1, and its latest register 21 ps later from its pin on the
+extracted layout, which the top's tree alignment passes into the skew across
+the levels (see "Tree margins for the next revision"). A
 change of the RTL or the floorplan can move the tree again, so check the
 partition's published ``core_clk`` insertion after every rebuild
 (``build/xdb_slice/views/xdb_slice_latency.tcl``).
@@ -766,10 +776,13 @@ Using a spare
 A change of function after sign-off uses the spares through the metal ECO
 stage, ``make metal``, described under "Changes after sign-off". The stage
 takes a used spare's inputs off the tie net and its dont_touch mark off for
-the rewiring, puts the mark back, and moves no cell. Each spare used leaves
-its island with fewer cells of that type, so the spare report
-(``make spare-report``) shows the reach that remains. A spare flop put to use
-stays off the scan chains.
+the rewiring, puts the mark back, and moves no cell. A later ECO takes only
+the spares that the earlier ones left on their tie nets, and names its new
+nets with a prefix of its own. Each spare used leaves its island with fewer
+cells of that type. The spare report (``make spare-report``) reads the base
+layout, in which every spare is free, and the ECO plan prints how many spare
+logic cells are still free (110 of 135 in the partition after release 1.3).
+A spare flop put to use stays off the scan chains.
 
 
 Hand-off views
@@ -938,8 +951,9 @@ and output, also with the changed banks holding nearly their next word.
    :alt: the partition after the metal ECO, with the spare islands, the used spares and the cells whose pins moved
 
 The picture (``flow/metal_image.py``, drawn by ``make metal``) shows the
-partition of release 1.2 with its spare islands in red, the 21 spares that
-the ECO used in yellow and the cells whose pins it moved in blue.
+released partition with its spare islands in red, the 21 spares that the
+change of release 1.2 used in yellow, the 4 of release 1.3 in green, and the
+cells whose pins the changes moved in blue.
 
 Each patch gate goes on the nearest free spare of its type to the base pins
 that its part of the patch joins. The layout script reconnects those spares'
@@ -1032,9 +1046,16 @@ strobe, which the base already forms near the repair logic. The ECO stage
 compares the release 1.2 partition with the new RTL's netlist, finds the
 clock gate whose enable changes, builds the new enable from the old enable
 net and the few sources that the change adds, maps that function onto free
-spare types, and moves the gate's enable pin onto the result. The spares of
-release 1.2 stay as they are, and no base cell is added, moved, removed or
-resized. The RTL change is the patch ``eco/capture_hold.patch``, applied
+spare types, and moves the gate's enable pin onto the result. Where a group
+of sources is already combined in a net of the base, the patch reads that net,
+so that the registers' own outputs, which drive tight paths of their own,
+take no load. On the layout of release 1.2 the patch reads the map-load
+strobe, a decode of logical lane 15's map bits, lane 14's map bit and a
+buffered copy of the receive reset, and takes 4 spare cells in three islands
+(``NOR2x1``, ``NAND2x1``, ``OAI21x1`` and ``INVx1``). The layout script also
+times the existing nets that the patch reads, before and after it, and stops
+if they lose more than 2 ps below 30 ps of slack. The spares of release 1.2
+stay as they are, and no base cell is added, moved, removed or resized. The RTL change is the patch ``eco/capture_hold.patch``, applied
 after ``eco/rtl.patch``. The testbench does not change.
 
 The change is checked by the locked testbench, including its repair runs
