@@ -140,7 +140,11 @@ in three islands, and it moves the clock gate's enable pin onto its output.
    * - release 1.3, capture hold
      - 4: ``spare_2_0_nor2_0``, ``spare_3_0_oai21_0``, ``spare_3_1_inv_1``, ``spare_3_1_nand2_0``
 
-The partition keeps 110 of its 135 spare logic cells free.
+The partition keeps 110 of its 135 spare logic cells free. The stage's own report of what this change
+touched against release 1.2 (``metal_touched.txt`` beside ``metal_summary.txt`` in the ECO's reports)
+lists the 4 spares, the moved enable pin (from ``_13659_`` to ``eco2_net_3``) and 12 nets: the four
+nets that the patch reads, the old enable net, the four new nets and the tie nets of the three
+islands.
 
 The first run
 -------------
