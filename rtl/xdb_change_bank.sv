@@ -2,7 +2,8 @@
 
 module xdb_change_bank #(
   parameter int WIDTH = 16,
-  parameter bit CLEAR = 1'b1
+  parameter bit CLEAR = 1'b1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,8 +18,8 @@ module xdb_change_bank #(
   logic             enable;
   logic             bank_clk;
 
-  // Clear in reset, or let the input flush through when CLEAR is off
-  assign next = (CLEAR && !rst_n) ? '0 : d;
+  // Load the reset value in reset, or let the input flush through when CLEAR is off
+  assign next = (CLEAR && !rst_n) ? RESET_VALUE : d;
 
   // Compare against exactly the word held
   assign changed = next != q;

@@ -41,6 +41,9 @@ package xdb_pkg;
   localparam logic [1:0] TX_MARKER = 2'd2;
   localparam logic [1:0] TX_ZERO = 2'd3;
 
+  // Transmit map after a core reset: no lane failed, spares 16 and 17 repeat logical lane 15
+  localparam logic [2*PHY_LANES-1:0] TX_SELECT_DEFAULT = {2'd2, 2'd1, {(2*LANES){1'b0}}};
+
   // CRC-16 (polynomial 0x1021, start 0xFFFF), over the slot number then the payload
   localparam logic [15:0] CRC_POLY = 16'h1021;
   localparam logic [15:0] CRC_INIT = 16'hFFFF;

@@ -90,7 +90,8 @@ module xdb_slice_regs
     return select;
   endfunction
 
-  // Physical lane P sends logical lane P minus the failed lanes below it, or zero
+  // Physical lane P sends logical lane P minus the failed lanes below it, or zero if it failed
+  // An unused spare repeats logical lane 15, so that the partner sees it toggle before a repair needs it.
   function automatic logic [2*PHY_LANES-1:0] transmit_select(input logic [PHY_LANES-1:0] mask);
     logic [2*PHY_LANES-1:0] select;
     logic [1:0]             below;
@@ -99,8 +100,10 @@ module xdb_slice_regs
       for (int lower = 0; lower < lane; lower++) begin
         below = below + 2'(mask[lower]);
       end
-      if (mask[lane] || (lane - int'(below)) >= LANES) begin
+      if (mask[lane]) begin
         select[2*lane +: 2] = 2'd3;
+      end else if ((lane - int'(below)) >= LANES) begin
+        select[2*lane +: 2] = 2'(lane - (LANES - 1));
       end else begin
         select[2*lane +: 2] = below;
       end

@@ -69,8 +69,9 @@ module xdb_tx_path
 
   // Keep this domain's copy of the map, loaded only at a training start
   xdb_change_bank #(
-    .WIDTH (2 * PHY_LANES),
-    .CLEAR (1'b1)
+    .WIDTH       (2 * PHY_LANES),
+    .CLEAR       (1'b1),
+    .RESET_VALUE (TX_SELECT_DEFAULT)
   ) u_map (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -80,7 +81,7 @@ module xdb_tx_path
     .q         (select)
   );
 
-  // Send logical lane P, P-1 or P-2 on physical lane P, and zero on unused lanes
+  // Send logical lane P, P-1 or P-2 on physical lane P, and zero on failed lanes
   for (genvar lane = 0; lane < PHY_LANES; lane++) begin : g_lane
     logic [7:0] straight;
     logic [7:0] shift1;
