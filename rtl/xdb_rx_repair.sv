@@ -10,6 +10,7 @@ module xdb_rx_repair
   input  logic                  map_valid,
   input  logic [2*LANES-1:0]    map_select,
   input  logic [PHY_BITS-1:0]   phy_lanes,
+  output logic                  spare_read,
   output logic [SLICE_BITS-1:0] lanes
 );
 
@@ -28,6 +29,11 @@ module xdb_rx_repair
     .d         (map_valid ? map_select : select),
     .q         (select)
   );
+
+  // Read the spare pair while the map selects lane 16 or 17, and at every map load
+  // The capture bank of the spares is held otherwise. Opening it at the load lets a new map that selects
+  // a spare find that lane's word current in the first cycle that it reads it.
+  assign spare_read = map_load || (select[2*(LANES-1) +: 2] != 2'd0) || select[2*(LANES-2) + 1];
 
   // Take logical lane L from physical lane L, L+1 or L+2
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

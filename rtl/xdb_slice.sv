@@ -66,6 +66,7 @@ module xdb_slice
   logic [3:0]                    override_valid;
   logic [6*LANES-1:0]            override;
   logic [PHY_BITS-1:0]           captured;
+  logic                          spare_read;
   logic [SLICE_BITS-1:0]         repaired;
   logic [SLICE_BITS-1:0]         deskewed;
   logic                          marker;
@@ -151,11 +152,12 @@ module xdb_slice
   );
 
   xdb_lane_capture u_capture (
-    .clk       (rx_root),
-    .rst_n     (rx_reset_n),
-    .test_mode (test_mode),
-    .phy_data  (phy_rx_data),
-    .lanes     (captured)
+    .clk        (rx_root),
+    .rst_n      (rx_reset_n),
+    .test_mode  (test_mode),
+    .spare_read (spare_read),
+    .phy_data   (phy_rx_data),
+    .lanes      (captured)
   );
 
   xdb_rx_repair u_rx_repair (
@@ -166,6 +168,7 @@ module xdb_slice
     .map_valid  (rx_map_valid),
     .map_select (rx_map_select),
     .phy_lanes  (captured),
+    .spare_read (spare_read),
     .lanes      (repaired)
   );
 
