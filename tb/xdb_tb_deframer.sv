@@ -20,8 +20,7 @@ module xdb_tb_deframer (
   output logic [9:0]   free,
   output logic [3:0]   crc_ok,
   output logic [3:0]   skip_ok,
-  output logic         good,
-  output logic         stray
+  output logic         good
 );
 
   timeunit 1ns;
@@ -41,7 +40,6 @@ module xdb_tb_deframer (
   logic is_marker;
   logic is_zero;
   logic train_good;
-  logic unused_busy;
   int state;
   int bad_run;
 
@@ -62,7 +60,6 @@ module xdb_tb_deframer (
     crc_ok = '0;
     skip_ok = '0;
     good = 1'b0;
-    stray = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -72,8 +69,6 @@ module xdb_tb_deframer (
     slices[383:256] = tb_repair_rx(phy_2, failed_lanes[53:36]);
     slices[511:384] = tb_repair_rx(phy_3, failed_lanes[71:54]);
     is_marker = &slices;
-    unused_busy = tb_unused_lanes_busy(phy_0, failed_lanes[17:0]) || tb_unused_lanes_busy(phy_1, failed_lanes[35:18]) ||
-                  tb_unused_lanes_busy(phy_2, failed_lanes[53:36]) || tb_unused_lanes_busy(phy_3, failed_lanes[71:54]);
     is_zero = ~|slices;
 
     // Advance the slot and check every slice against it
@@ -126,7 +121,6 @@ module xdb_tb_deframer (
     crc_ok <= crc_good;
     skip_ok <= skip_good;
     good <= (current == 10'h3FF) ? &skip_good : &crc_good;
-    stray <= unused_busy;
   end
 
 endmodule

@@ -106,8 +106,7 @@ module xdb_tb_partner (
     .free         (rx_free),
     .crc_ok       (rx_crc_ok),
     .skip_ok      (rx_skip_ok),
-    .good         (rx_good),
-    .stray        ()
+    .good         (rx_good)
   );
 
   // Hand every decoded slot to the core clock in order

@@ -69,15 +69,58 @@ package xdb_tb_pkg;
     return {p3, p2, p1, p0[111:16]};
   endfunction
 
-  // Lane repair: logical lanes take the good physical lanes in order, unused lanes carry zero
+  // Spare lane states
+  localparam int S_UNUSED = 0;
+  localparam int S_FAILED = 1;
+  localparam int S_CARRYING = 2;
+
+  // Failed lanes named by a repair register
+  function automatic logic [17:0] tb_repair_mask(input logic [31:0] word);
+    logic [17:0] mask;
+    mask = '0;
+    if (word[5] && word[4:0] < 5'd18) begin
+      mask[word[4:0]] = 1'b1;
+    end
+    if (word[13] && word[12:8] < 5'd18) begin
+      mask[word[12:8]] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // Physical lane that carries logical lane 15
+  function automatic int tb_last_lane(input logic [17:0] failed);
+    int lane;
+    int found;
+    lane = 0;
+    found = -1;
+    for (int p = 0; p < 18; p++) begin
+      if (!failed[p]) begin
+        if (lane == 15) begin
+          found = p;
+        end
+        lane++;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic int tb_spare_state(input logic [17:0] failed, input int lane);
+    if (failed[lane]) begin
+      return S_FAILED;
+    end
+    return (lane > tb_last_lane(failed)) ? S_UNUSED : S_CARRYING;
+  endfunction
+
+  // Lane repair: logical lanes take the good physical lanes in order, failed lanes carry zero and the unused
+  // spares repeat logical lane 15
   function automatic logic [143:0] tb_repair_tx(input logic [127:0] logical, input logic [17:0] failed);
     logic [143:0] physical;
     int lane;
     physical = '0;
     lane = 0;
     for (int p = 0; p < 18; p++) begin
-      if (!failed[p] && lane < 16) begin
-        physical[8*p +: 8] = logical[8*lane +: 8];
+      if (!failed[p]) begin
+        physical[8*p +: 8] = (lane < 16) ? logical[8*lane +: 8] : logical[127:120];
         lane++;
       end
     end
@@ -98,20 +141,20 @@ package xdb_tb_pkg;
     return logical;
   endfunction
 
-  // Physical lanes that the map leaves unused, failed or spare, must carry zero
-  function automatic logic tb_unused_lanes_busy(input logic [143:0] physical, input logic [17:0] failed);
-    int lane;
-    logic busy;
-    busy = 1'b0;
-    lane = 0;
+  // A word fits a map when every failed lane is zero and every unused spare repeats logical lane 15
+  function automatic logic tb_spares_fit(input logic [143:0] physical, input logic [17:0] failed);
+    int last;
+    logic fit;
+    last = tb_last_lane(failed);
+    fit = 1'b1;
     for (int p = 0; p < 18; p++) begin
-      if (!failed[p] && lane < 16) begin
-        lane++;
-      end else if (physical[8*p +: 8] != 8'h00) begin
-        busy = 1'b1;
+      if (failed[p]) begin
+        fit = fit && physical[8*p +: 8] == 8'h00;
+      end else if (p > last) begin
+        fit = fit && physical[8*p +: 8] == physical[8*last +: 8];
       end
     end
-    return busy;
+    return fit;
   endfunction
 
   // Four slices of one slot, slice 0 in the low bits
