@@ -136,9 +136,12 @@ $(SLICE)/views.done: $(SLICE)/views.stamp
 	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_fast,$(call view_corner,fast,BC))
 	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_scan,$(call view_corner,slow,WC) \
 	  XDB_VIEW_SCAN_SDC=$(XDB_ROOT)/flow/constraints/xdb_slice_shift.sdc)
+	$(call run_script,xdb_slice,$(XDB_ROOT)/flow/xdb_slice/views.tcl,views_scan_fast,$(call view_corner,fast,BC) \
+	  XDB_VIEW_SCAN_SDC=$(XDB_ROOT)/flow/constraints/xdb_slice_shift.sdc)
 	@test -s $(SLICE)/views/xdb_slice.lef && test -s $(SLICE)/views/xdb_slice_slow.lib \
 	  && test -s $(SLICE)/views/xdb_slice_typical.lib && test -s $(SLICE)/views/xdb_slice_fast.lib \
-	  && grep -q slice_scan_latency $(SLICE)/views/xdb_slice_latency.tcl
+	  && grep -q "slice_scan_latency " $(SLICE)/views/xdb_slice_latency.tcl \
+	  && grep -q slice_scan_latency_fast $(SLICE)/views/xdb_slice_latency.tcl
 	@touch $@
 
 # One corner's libraries in each session, and constraints without driving cells

@@ -4,6 +4,14 @@
 # The platform's estimate is 51 ohm/um, while the tree is routed on the upper layers at about 19.
 set_wire_rc -clock -layer M5
 
+# Keep the level's barred cells out of the trees
+# The partition's rx_clk tree took one more level, about 29 ps, when the builder put clock inverters at
+# its root.
+if {[info exists ::env(XDB_CLOCK_DONT_USE)]} {
+  set_dont_use [get_lib_cells $::env(XDB_CLOCK_DONT_USE)]
+  puts "clock prepare: $::env(XDB_CLOCK_DONT_USE) kept out of the trees"
+}
+
 # Take the SRAM clock pins off their nets
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of their
 # registers. They go back onto the register tree once it is built.

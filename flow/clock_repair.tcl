@@ -409,8 +409,9 @@ if {[llength $partition_names]} {
     lappend summary [format "partition core_clk %s %s: registers at %.1f to %.1f ps, mean %.1f ps" \
       $name $corner $first $last [expr {$arrival + $slice_core_latency}]]
   }
+  set levels_skew [expr {$high - $low}]
   lappend summary [format "core_clk %s over both levels: %.1f to %.1f ps, skew %.1f ps" \
-    $corner $low $high [expr {$high - $low}]]
+    $corner $low $high $levels_skew]
 }
 
 # Report slack, SRAM clocks and counts
@@ -427,3 +428,32 @@ foreach line $summary {
 close $channel
 report_clock_skew > $::env(REPORTS_DIR)/clock_skew.rpt
 report_clock_latency > $::env(REPORTS_DIR)/clock_latency.rpt
+
+# Stop a tree that is past its stop by the stage's own estimate
+# Routing moved the latest register by only a few ps in every release, so such a tree would miss its
+# limit at sign-off. A stop names a clock and the latest register's arrival at the slow corner, or the
+# core_clk skew over both levels.
+set corner [[lindex [sta::scenes] 0] name]
+set stops {}
+foreach stop [expr {[info exists ::env(XDB_CLOCK_LATEST_STOP)] ? $::env(XDB_CLOCK_LATEST_STOP) : {}}] {
+  lassign [split $stop :] clock limit
+  set latest [tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] $corner]]]
+  puts [format "clock repair: %s latest register %.1f ps at %s, stop at %s ps" $clock $latest $corner $limit]
+  if {$latest > $limit} {
+    lappend stops [format "%s reaches a register at %.1f ps, past the stop at %s ps" $clock $latest $limit]
+  }
+}
+if {[info exists ::env(XDB_CLOCK_SKEW_STOP)]} {
+  if {![info exists levels_skew]} {
+    error "clock repair: the core_clk skew over both levels was not measured"
+  }
+  puts [format "clock repair: core_clk skew over both levels %.1f ps at %s, stop at %s ps" $levels_skew $corner \
+    $::env(XDB_CLOCK_SKEW_STOP)]
+  if {$levels_skew > $::env(XDB_CLOCK_SKEW_STOP)} {
+    lappend stops [format "core_clk skew over both levels is %.1f ps, past the stop at %s ps" $levels_skew \
+      $::env(XDB_CLOCK_SKEW_STOP)]
+  }
+}
+if {[llength $stops]} {
+  error "clock repair: stopped, [join $stops { and }]"
+}

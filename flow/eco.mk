@@ -40,16 +40,17 @@ ECO_SHIFT_HOLD_MARGIN_alvar_xdb = 12
 ECO_PORT_HOLD_EXTRA_alvar_xdb = 14
 
 # Clock trims of the top on the extracted wires
-# Release 1.0 met every path across the partitions' boundary and the flat timing in both modes. On its
-# layouts the top's register mean sat 267 ps after the mean of the partitions' core_clk pins at SS in
-# the functional mode, where setup binds, and 195 ps after their scan_clk pins at FF in the shift mode,
-# where hold binds, measured as the ECO measures. The ECO puts the top's tree back there by the root's
-# delay buffers. A delay cell and a buffer scale apart between the corners, so each mode is aligned at
-# its own corner: a build aligned at SS alone sat 7 ps early at FF in the shift mode. The read decision starts
-# at registers clocked ahead of the rest (XDB_EARLY_REGISTERS). The ECO trims their branch for the read
-# decision's setup and keeps them within 50 ps of the top's register mean, since they are the top's
-# earliest registers and its latest sit about 25 ps after them, against the 80 ps skew limit.
-ECO_CLOCKS_alvar_xdb = 'XDB_ECO_ALIGNS=core_clk:core_clk_delay:core_clk:267:slow scan_clk:scan_root_delay:scan_clk:195:fast' \
+# The ECO puts the top's register mean a fixed time after the partitions' own registers, counted from
+# the mean of the partitions' clock pins plus the insertion that the partition's views publish. In the
+# functional mode, where setup binds, the top's registers sit 6.3 ps after the partitions' at SS, as on
+# the layouts of releases 1.0 and 1.1, which met every path across the boundary and the flat timing. In
+# the shift mode, where hold binds, they sit 3 ps after the partitions' at FF, as on release 1.3's
+# layouts, which met flat shift hold. A delay cell and a buffer scale apart between the corners, so
+# each mode is aligned at its own corner. The read decision starts at registers clocked ahead of the
+# rest (XDB_EARLY_REGISTERS). The ECO trims their branch for the read decision's setup and keeps them
+# within 50 ps of the top's register mean, since they are the top's earliest registers and its latest
+# sit about 25 ps after them, against the 80 ps skew limit.
+ECO_CLOCKS_alvar_xdb = 'XDB_ECO_ALIGNS=core_clk:core_clk_delay:core_clk:slice_core_latency+6.3:slow scan_clk:scan_root_delay:scan_clk:slice_scan_latency_fast+3.0:fast' \
   'XDB_ECO_ALIGN_CELLS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R' \
   XDB_ECO_EARLY_LEAD=50 \
   'XDB_ECO_EARLY_CELLS=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R' \

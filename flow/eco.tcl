@@ -257,6 +257,22 @@ foreach entry [expr {[info exists ::env(XDB_ECO_ALIGNS)] ? $::env(XDB_ECO_ALIGNS
   if {![llength [get_clocks -quiet $clock]]} {
     continue
   }
+
+  # Count an offset that names a published figure from the partition's insertion
+  # An offset such as slice_core_latency+6.3 puts the top's registers that far after the partitions'
+  # own registers, whatever tree the partition was built with.
+  if {[regexp {^([a-z_]+)([+-][0-9.]+)$} $offset -> published extra]} {
+    if {![file exists $::env(XDB_SLICE_LATENCY)]} {
+      error "eco: $::env(XDB_SLICE_LATENCY) is missing, so the $clock offset $offset cannot be counted"
+    }
+    source $::env(XDB_SLICE_LATENCY)
+    if {![info exists $published]} {
+      error "eco: the partition's views publish no $published"
+    }
+    set offset [expr {[set $published] + $extra}]
+    puts [format "eco: %s offset %.1f ps, the published %s %.1f ps %s ps" $clock $offset $published \
+      [set $published] $extra]
+  }
   lappend aligns [list $clock $prefix $pin $offset $corner]
   set gap [align_gap $clock $pin $offset $corner]
   lappend summary [format "eco: %s at %s: top registers %.1f ps from their offset to the partitions' %s pins" $clock \

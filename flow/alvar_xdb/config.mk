@@ -88,6 +88,9 @@ export XDB_CLOCK_AIMS = core_clk:569
 # one delay buffer on every branch, so the four partitions' registers stay together near 560 ps once
 # extracted, and their latest, 31 ps after their earliest, near 577 ps.
 export XDB_PARTITION_CLOCK_OFFSET = 3
+# The tree stage stops when its estimate puts the core_clk skew over both levels past 85 ps, the
+# target of the block's clock trees.
+export XDB_CLOCK_SKEW_STOP = 85
 # A delay buffer is a step of about 35 ps, so the last delay buffers of the root, of the read decision's
 # branch and of the scan root take slower cells until the arrival is within 5 ps of its aim. The
 # partition branches take buffers alone, since extraction put a delay cell beside a partition pin 24 ps

@@ -51,6 +51,17 @@ export XDB_SCAN_CHAINS = rx_clk:0 core_clk:1 ring_clk:2
 # stay below the 350 ps at which the PHY data changes. core_clk keeps the tree's own insertion, which
 # the partition's views publish to the top.
 export PRE_CTS_TCL = $(XDB_ROOT)/flow/clock_prepare.tcl
+# The core_clk root mux is placed beside its pin on the north edge before the tree is built. Left to
+# placement it sat 43 um south of the pin behind three buffers, and the tree behind it took two more
+# levels. The partition has no root clock gates.
+export XDB_ROOT_CLOCK = core_clk
+export XDB_ROOT_GATES =
+# The builder gets no clock inverters. On the placement with the spare islands it put inverters at the
+# root of the rx_clk tree, one more level and 29 ps more at the latest register.
+export XDB_CLOCK_DONT_USE = CKINV*
+# The tree stage stops when its estimate puts an rx_clk register past 330 ps. The estimate read 5 ps
+# more than the routed layout in the last release, and the limit is 350 ps.
+export XDB_CLOCK_LATEST_STOP = rx_clk:330
 export POST_CTS_TCL = $(XDB_ROOT)/flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export XDB_SHIFT_SDC = $(XDB_ROOT)/flow/constraints/xdb_slice_shift.sdc

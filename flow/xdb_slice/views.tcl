@@ -12,7 +12,8 @@ set stage $::env(XDB_VIEW_STAGE)
 # Publish the scan_clk insertion over every register from a shift-mode session of its own
 # In flat timing the top's shift budgets count from the mean scan_clk arrival over both levels, so the
 # top delays its own registers' scan_clk to this mean. The functional session cannot give it, because it
-# holds scan_clk still.
+# holds scan_clk still. The slow corner's figure aims the top's tree, and the fast corner's aligns the
+# top's registers to the partitions' in the timing ECO, where shift-mode hold binds.
 # A placed partition has no tree and publishes zero.
 if {[info exists ::env(XDB_VIEW_SCAN_SDC)]} {
   set times {}
@@ -27,11 +28,12 @@ if {[info exists ::env(XDB_VIEW_SCAN_SDC)]} {
     set times [dict values [lindex [::clock_arrival::sinks scan_clk] 1]]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
+  set suffix [expr {$corner == "slow" ? "" : "_$corner"}]
   set channel [open $views/xdb_slice_latency.tcl a]
-  puts $channel "# scan_clk insertion in the shift mode, mean over every register, ps, slow corner"
-  puts $channel [format "set slice_scan_latency %.1f" $mean]
+  puts $channel "# scan_clk insertion in the shift mode, mean over every register, ps, $corner corner"
+  puts $channel [format "set slice_scan_latency%s %.1f" $suffix $mean]
   close $channel
-  puts [format "views: scan_clk reaches %d registers at a mean of %.1f ps" [llength $times] $mean]
+  puts [format "views: scan_clk reaches %d registers at a mean of %.1f ps at the %s corner" [llength $times] $mean $corner]
   exit
 }
 
