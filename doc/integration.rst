@@ -138,8 +138,8 @@ releases keep them. At SS the clock-tree report of release 1.3 reads
 ``core_clk`` from 497.8 to 594.1 ps over both levels, with the top's mean at
 546.5 ps and the partitions' means at 584.1 to 585.0 ps, and ``rx_clk`` at a
 mean of 341.3 ps and 349.3 ps at the latest register (FF: ``core_clk`` 256.0
-to 332.6 ps, ``rx_clk`` 179.8 and 186.4 ps). "Tree margins for the next
-revision" explains the change.
+to 332.6 ps, ``rx_clk`` 179.8 and 186.4 ps). "Clock trees of release 2.0"
+explains the change.
 
 Core clock
 ----------
@@ -280,20 +280,18 @@ ring registers. The ring clock is asynchronous to every other clock, and the
 block crosses into and out of it by request and acknowledge, so you may run
 it from any source at up to 200 MHz.
 
-Tree margins for the next revision
-----------------------------------
+Clock trees of release 2.0
+--------------------------
 
-The partition's ``rx_clk`` tree and the ``core_clk`` trees lost margin
-between release 1.1 and release 1.2, and a metal-only release cannot win it
-back. The latest ``rx_clk`` register moved from 320.3 to 349.3 ps against the
-350 ps limit, and ``core_clk`` across the levels from 74.0 to 96.4 ps
-against 100 ps (clock-tree report of each release run). Both come from the
-partition's tree builder, which made one more level on the placement that
-the spare islands caused. The netlist is the same in both releases, and the
-registers moved by 3.7 um on average. The tree options, the balance aims,
-the clock wire (7,140 and 7,061 um) and every clock cell after the tree stage
-are the same, and a replay of the tree stage on the release 1.2 placement
-with the islands removed builds the same tree.
+Release 2.0 builds both levels again and wins back the tree margins that
+releases 1.2 and 1.3 lost. In release 1.3 the partition's latest ``rx_clk``
+register sat at 349.3 ps against the 350 ps limit, and ``core_clk`` spread
+96.4 ps across the levels against 100 ps (clock-tree report of its release
+run). Both came from the partition's tree builder, which made one more level
+of each partition tree on the placement that the spare islands caused. The
+netlist, the tree options, the balance aims and the clock wire were the same
+as in release 1.1, and a replay of the tree stage on release 1.2's placement
+with the islands removed built the same tree.
 
 .. list-table:: Where the time went, latest register at SS
    :header-rows: 1
@@ -329,33 +327,79 @@ with the islands removed builds the same tree.
      - +22.4 ps
 
 The top could not absorb the partition's growth. Its branch to the
-partition pins was already at its shortest, and the timing ECO places the
-top's registers at the pins' mean plus a fixed 267 ps, so the partition's
-21 ps went straight into the skew across the levels.
+partition pins was already at its shortest, and the timing ECO placed the
+top's registers 267 ps after the pins' mean, a figure measured on release
+1.0, so the partition's 21 ps went straight into the skew across the levels.
 
-The next all-layer revision must change three things. Replays of the tree
-stage on both placements give the gains below, as placement estimates that
-routing has not confirmed.
+Release 2.0 aims at 330 ps for the latest ``rx_clk`` register, 80 ps of
+``rx_clk`` skew, 600 ps at every ``core_clk`` register, 80 ps of ``core_clk``
+skew at the top and 85 ps across the levels, all at SS on the routed block
+from the project's clock-tree report. Replays of the tree stage on the
+placements of releases 1.1 and 1.2 gave the changes below. Their gains are
+placement estimates until routing confirms them.
 
-* Place the partition's ``core_clk`` root mux beside its pin before the tree
-  is built, as the top does (``XDB_ROOT_CLOCK = core_clk`` for the partition,
-  so that ``flow/clock_prepare.tcl`` moves it). The mux now sits in the south
-  half, 43 um from the north-edge pin, behind a chain of three buffers. The
-  replay puts the partition's latest ``core_clk`` register 60 to 74 ps
-  earlier, and the mux lands in the north band that the spare grid leaves
-  free.
-* Align the top's registers to the partition's published ``core_clk``
-  insertion plus 6.3 ps, the relation that releases 1.0 and 1.1 measured, in
-  place of the fixed 267 ps after the pins. The first change needs this, or
-  the top's latest register would pass 600 ps. Together they are expected to
-  bring back about 26 ps of the skew limit and 22 ps of the insertion limit.
-* Keep clock inverters out of the partition's ``rx_clk`` tree. The replay
-  then builds seven levels on both placements, about 312 to 316 ps at the
-  latest register once routed. The builder's level count flips with small
-  changes of the placement, so the tree stage should also stop the build
-  when its own estimate puts a ``rx_clk`` register past 330 ps. Release 1.2's
-  tree stage already read 354.9 ps and went on.
+.. list-table:: Changes to the trees
+   :header-rows: 1
+   :widths: 36 64
 
+   * - change
+     - effect
+   * - The partition's ``core_clk`` root mux is placed beside its pin on the
+       north edge before the tree is built (``XDB_ROOT_CLOCK``), as the top's
+       is.
+     - The mux sat 43 um south of the pin behind three buffers. The replays
+       put the latest ``core_clk`` register 60 to 74 ps earlier. The mux
+       lands in the 6 um band along the north edge that the spare grid
+       leaves free, so the islands do not move.
+   * - The partition's tree builder gets no clock inverters
+       (``XDB_CLOCK_DONT_USE``).
+     - The replays built the ``rx_clk`` tree in seven levels on both
+       placements, 264 to 285 ps at the latest register by the placement
+       estimate before the port buffer, about 300 to 315 ps once routed.
+   * - The partition's tree stage stops when its estimate puts an ``rx_clk``
+       register past 330 ps (``XDB_CLOCK_LATEST_STOP``).
+     - The builder's level count flips with small changes of the placement.
+       Release 1.2's tree stage read 354.9 ps and went on, and routing moved
+       the latest register by 5.6 ps.
+   * - The top's timing ECO places its registers 6.3 ps after the
+       partitions' registers at SS, counted from the partitions'
+       ``core_clk`` pins plus the insertion that the partition's timing view
+       publishes, in place of 267 ps after the pins.
+     - 6.3 ps is the relation of releases 1.0 and 1.1, which met every path
+       across the boundary. The partitions' earlier registers then move the
+       top's registers with them, so the first change does not push the
+       top's latest register past 600 ps or widen the skew across the
+       levels. The tree stage already drives each partition pin earlier than
+       the top's aim by the published insertion.
+   * - The top's tree stage stops when its estimate puts the ``core_clk``
+       skew across the levels past 85 ps (``XDB_CLOCK_SKEW_STOP``).
+     - The estimate read 68.0 ps in release 1.3, and the timing ECO then
+       moves the top's registers against the partitions' by a few ps.
+   * - In the shift mode the top's timing ECO places its registers 3 ps after
+       the partitions' registers at FF, counted from the partitions'
+       ``scan_clk`` path through the ``core_clk`` pins plus the ``scan_clk``
+       insertion that the partition's views now publish for FF as well, in
+       place of 195 ps after the pins.
+     - 3 ps is the relation on release 1.3's layouts (published 192.0 ps at
+       FF), which met flat shift hold at +8.5 ps. A fixed offset would have
+       moved the top's registers against the partitions' by as much as the
+       partition's ``scan_clk`` insertion changes with its new trees.
+
+The rest stays as it was. The partition's ``rx_clk`` mean still aims at
+250 ps and is padded at its port, its shorter trees still take delay on the
+``scan_clk`` inputs of their root muxes until every tree shifts at the
+longest tree's mean, and the top still delays its own ``scan_clk`` until its
+registers shift 30 ps after the partitions' mean by the tree stage's
+estimate. The outline, the pins, the macros and the spare islands are those
+of release 1.2.
+
+The partition's published ``core_clk`` insertion falls by the gain of the
+first change, and each partition pin is driven later by as much, so the
+block's own figures from the ``core_clk`` pin move little. The mean
+``core_clk`` arrival at the top's registers, which the neighbouring
+pipelines must match (see "Core clock"), is given for release 2.0 in the
+table of "Clocks" and in the hand-off constraints, which name the register
+nearest it.
 
 Constraints
 ===========
@@ -716,7 +760,7 @@ The islands change the placement and with it the clock trees. With them the
 partition's published ``core_clk`` insertion is 33.8 ps later than in
 release 1.1, and its latest register 21 ps later from its pin on the
 extracted layout, which the top's tree alignment passes into the skew across
-the levels (see "Tree margins for the next revision"). A
+the levels (see "Clock trees of release 2.0"). A
 change of the RTL or the floorplan can move the tree again, so check the
 partition's published ``core_clk`` insertion after every rebuild
 (``build/xdb_slice/views/xdb_slice_latency.tcl``).
