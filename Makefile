@@ -38,7 +38,7 @@ include flow/eco.mk
 # Metal-only ECO of the routed partition
 include flow/metal_eco.mk
 
-.PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
+.PHONY: test clock-stops exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
   equivalence-slice synth-top place-top cts-top route-top gds early floorplan-check place-check place-check-slice \
   place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top shift-input-proof measurements \
   capture-proof FORCE
@@ -169,7 +169,7 @@ $(TOP)/place.done: $(TOP)/place.stamp
 cts-top: $(TOP)/cts.done
 
 $(TOP)/cts.done: $(TOP)/cts.stamp
-	$(call run_flow,alvar_xdb,$(TOP_SDC),do-cts,$(LATE_STAGES))
+	$(call run_flow,alvar_xdb,$(TOP_SDC),do-cts,$(LATE_STAGES) $(PNR_LATE_alvar_xdb))
 	$(call run_script,alvar_xdb,$(XDB_ROOT)/flow/shift_hold.tcl,4_2_shift_hold,$(LATE_STAGES))
 	@grep -q "^shift:" $(TOP)/reports/asap7/alvar_xdb/base/clock_summary.txt
 	@touch $@
@@ -199,8 +199,8 @@ LATE_STAGES = CORNERS="$(XDB_CORNERS)"
 # when the level's limits on overflow and setup slack are passed.
 define route_level
 	@echo "route: $(1)"
-	$(call run_flow,$(1),$(2),do-5_1_grt,$(LATE_STAGES) XDB_STAGE=route)
-	$(call run_flow,$(1),$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(LATE_STAGES))
+	$(call run_flow,$(1),$(2),do-5_1_grt,$(LATE_STAGES) $(PNR_LATE_$(1)) XDB_STAGE=route)
+	$(call run_flow,$(1),$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(LATE_STAGES) $(PNR_LATE_$(1)))
 	@test -s $(call flow_results,$(1))/6_final.def && test -s $(call flow_results,$(1))/6_final.gds
 	QT_QPA_PLATFORM=offscreen XDB_DEF=$(call flow_results,$(1))/6_final.def \
 	  XDB_IMAGE=$(XDB_ROOT)/doc/images/$(1)_routed.png XDB_LEFS="$(XDB_IMAGE_LEFS)" $(3) \
@@ -316,6 +316,24 @@ define capture_fault
 	  --patches eco/rtl.patch $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/capture_hold.patch --designs designs/xdb_slice.json
 	tests/capture_hold/run.sh $(METAL1_DIR)/src/rtl $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/sources/src/rtl \
 	  $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/proof fail
+endef
+
+# The tree stage's stops, each shown on a tree that breaks it
+# The partition's tree is built as in release 1.3, with the core_clk root mux left where placement put
+# it and clock inverters offered, and the top drives the partitions' clock pins 40 ps late. Each run
+# works on a copy of the level's placement and must end on its stop.
+clock-stops: $(SLICE)/place.done $(TOP)/place.done
+	$(call clock_stop,xdb_slice,$(SLICE_SDC),XDB_ROOT_CLOCK= XDB_CLOCK_DONT_USE=)
+	$(call clock_stop,alvar_xdb,$(TOP_SDC),XDB_PARTITION_CLOCK_OFFSET=40)
+
+define clock_stop
+	@echo "clock stop: $(1) with $(3)"
+	@rm -rf $(XDB_BUILD)/$(1)/results/asap7/$(1)/stop $(XDB_BUILD)/$(1)/logs/asap7/$(1)/stop \
+	  $(XDB_BUILD)/$(1)/reports/asap7/$(1)/stop
+	@mkdir -p $(XDB_BUILD)/$(1)/results/asap7/$(1)/stop
+	@cp $(call flow_results,$(1))/3_place.odb $(call flow_results,$(1))/3_place.sdc $(XDB_BUILD)/$(1)/results/asap7/$(1)/stop/
+	@! $(call run_flow,$(1),$(2),do-4_1_cts,$(LATE_STAGES) FLOW_VARIANT=stop $(3)) > $(XDB_BUILD)/$(1)/clock_stop.log 2>&1
+	@grep "clock repair: stopped" $(XDB_BUILD)/$(1)/logs/asap7/$(1)/stop/4_1_cts.log
 endef
 
 # The PHY receive inputs of the top's shift mode, proved on the partition's latest layout

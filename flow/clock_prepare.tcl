@@ -7,7 +7,7 @@ set_wire_rc -clock -layer M5
 # Keep the level's barred cells out of the trees
 # The partition's rx_clk tree took one more level, about 29 ps, when the builder put clock inverters at
 # its root.
-if {[info exists ::env(XDB_CLOCK_DONT_USE)]} {
+if {[info exists ::env(XDB_CLOCK_DONT_USE)] && $::env(XDB_CLOCK_DONT_USE) ne ""} {
   set_dont_use [get_lib_cells $::env(XDB_CLOCK_DONT_USE)]
   puts "clock prepare: $::env(XDB_CLOCK_DONT_USE) kept out of the trees"
 }
@@ -34,7 +34,7 @@ puts "clock prepare: [dict size $::sram_clock_nets] SRAM clock pins taken off th
 # Left to placement, the gates sat by the logic that they serve and the wire to them set the depth of
 # every gated branch, which moved the top's insertion between 550 and 660 ps from one placement to the
 # next.
-if {[info exists ::env(XDB_ROOT_CLOCK)]} {
+if {[info exists ::env(XDB_ROOT_CLOCK)] && $::env(XDB_ROOT_CLOCK) ne ""} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set bterm [$block findBTerm $::env(XDB_ROOT_CLOCK)]

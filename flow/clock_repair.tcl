@@ -287,6 +287,11 @@ if {[file exists $::env(XDB_SLICE_LATENCY)]} {
 }
 set partition_report {}
 if {[info exists ::partition_clock_pins] && [llength $::partition_clock_pins]} {
+  # Stop on a missing or empty published insertion
+  # A placed partition publishes zero, and its pins would then be driven a whole tree late.
+  if {$slice_core_latency <= 0} {
+    error "clock repair: no core_clk insertion published in $::env(XDB_SLICE_LATENCY)"
+  }
   set clock $::env(XDB_ROOT_CLOCK)
   set corner [[lindex [sta::scenes] 0] name]
   lassign $::root_clock_pin root_name root_pin
@@ -410,6 +415,7 @@ if {[llength $partition_names]} {
       $name $corner $first $last [expr {$arrival + $slice_core_latency}]]
   }
   set levels_skew [expr {$high - $low}]
+  set levels_latest $high
   lappend summary [format "core_clk %s over both levels: %.1f to %.1f ps, skew %.1f ps" \
     $corner $low $high $levels_skew]
 }
@@ -438,6 +444,9 @@ set stops {}
 foreach stop [expr {[info exists ::env(XDB_CLOCK_LATEST_STOP)] ? $::env(XDB_CLOCK_LATEST_STOP) : {}}] {
   lassign [split $stop :] clock limit
   set latest [tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] $corner]]]
+  if {$clock == "core_clk" && [info exists levels_latest]} {
+    set latest [expr {max($latest, $levels_latest)}]
+  }
   puts [format "clock repair: %s latest register %.1f ps at %s, stop at %s ps" $clock $latest $corner $limit]
   if {$latest > $limit} {
     lappend stops [format "%s reaches a register at %.1f ps, past the stop at %s ps" $clock $latest $limit]

@@ -44,13 +44,18 @@ ECO_PORT_HOLD_EXTRA_alvar_xdb = 14
 # the mean of the partitions' clock pins plus the insertion that the partition's views publish. In the
 # functional mode, where setup binds, the top's registers sit 6.3 ps after the partitions' at SS, as on
 # the layouts of releases 1.0 and 1.1, which met every path across the boundary and the flat timing. In
-# the shift mode, where hold binds, they sit 3 ps after the partitions' at FF, as on release 1.3's
-# layouts, which met flat shift hold. A delay cell and a buffer scale apart between the corners, so
+# the shift mode, where hold binds, they sit 15 ps after the partitions' at FF. Flat timing counts the
+# top's shift-mode outputs from the register nearest the mean over both levels, often a partition's,
+# whose clock shares only the scan_clk port buffer with the top's registers, so the top alone gives those
+# outputs up to 40 ps of common-path credit that flat timing does not. On the first build of this
+# release, with the top 1.4 ps after the partitions, 85 outputs held less than 5 ps flat and the worst
+# input 29 ps. Each ps that the top moves later gives its outputs about 0.76 ps and takes as much from
+# the inputs into its registers. A delay cell and a buffer scale apart between the corners, so
 # each mode is aligned at its own corner. The read decision starts at registers clocked ahead of the
 # rest (XDB_EARLY_REGISTERS). The ECO trims their branch for the read decision's setup and keeps them
 # within 50 ps of the top's register mean, since they are the top's earliest registers and its latest
 # sit about 25 ps after them, against the 80 ps skew limit.
-ECO_CLOCKS_alvar_xdb = 'XDB_ECO_ALIGNS=core_clk:core_clk_delay:core_clk:slice_core_latency+6.3:slow scan_clk:scan_root_delay:scan_clk:slice_scan_latency_fast+3.0:fast' \
+ECO_CLOCKS_alvar_xdb = 'XDB_ECO_ALIGNS=core_clk:core_clk_delay:core_clk:slice_core_latency+6.3:slow scan_clk:scan_root_delay:scan_clk:slice_scan_latency_fast+15:fast' \
   'XDB_ECO_ALIGN_CELLS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R' \
   XDB_ECO_EARLY_LEAD=50 \
   'XDB_ECO_EARLY_CELLS=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R' \

@@ -93,7 +93,10 @@ if {[info exists ::env(XDB_BRANCH_CELL)]} {
   if {[file exists $::env(XDB_SLICE_LATENCY)]} {
     source $::env(XDB_SLICE_LATENCY)
   }
-  if {$slice_scan_latency > 0 && [llength $partition_iterms]} {
+  if {[llength $partition_iterms] && $slice_scan_latency <= 0} {
+    error "shift: no scan_clk insertion published in $::env(XDB_SLICE_LATENCY)"
+  }
+  if {[llength $partition_iterms]} {
     set partition_mean 0.0
     foreach iterm $partition_iterms {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

@@ -84,13 +84,15 @@ export XDB_SHIFT_SDC = $(XDB_ROOT)/flow/constraints/alvar_xdb_shift.sdc
 export XDB_SHIFT_TOP_OFFSET = 30
 export XDB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export XDB_CLOCK_AIMS = core_clk:569
-# The partitions' pins aim 3 ps after the top's mean less their published insertion. That is short of
-# one delay buffer on every branch, so the four partitions' registers stay together near 560 ps once
-# extracted, and their latest, 31 ps after their earliest, near 577 ps.
-export XDB_PARTITION_CLOCK_OFFSET = 3
+# The partitions' pins aim 6.3 ps before the top's mean less their published insertion, where the timing
+# ECO puts the top's registers against them on the extracted wires, so that the ECO moves the top little
+# and the stops below judge the tree as it will stay.
+export XDB_PARTITION_CLOCK_OFFSET = -6.3
 # The tree stage stops when its estimate puts the core_clk skew over both levels past 85 ps, the
-# target of the block's clock trees.
+# target of the block's clock trees, or a core_clk register of either level past 600 ps. The estimate
+# read the latest register 15 ps later than the extracted wires in this release's builds.
 export XDB_CLOCK_SKEW_STOP = 85
+export XDB_CLOCK_LATEST_STOP = core_clk:600
 # A delay buffer is a step of about 35 ps, so the last delay buffers of the root, of the read decision's
 # branch and of the scan root take slower cells until the arrival is within 5 ps of its aim. The
 # partition branches take buffers alone, since extraction put a delay cell beside a partition pin 24 ps

@@ -56,8 +56,8 @@ export PRE_CTS_TCL = $(XDB_ROOT)/flow/clock_prepare.tcl
 # levels. The partition has no root clock gates.
 export XDB_ROOT_CLOCK = core_clk
 export XDB_ROOT_GATES =
-# The builder gets no clock inverters. On the placement with the spare islands it put inverters at the
-# root of the rx_clk tree, one more level and 29 ps more at the latest register.
+# The builder gets no clock inverters. With them offered, replays of the tree stage on the placement with
+# the spare islands built the rx_clk tree one level deeper, about 30 ps later at the latest register.
 export XDB_CLOCK_DONT_USE = CKINV*
 # The tree stage stops when its estimate puts an rx_clk register past 330 ps. The estimate read 5 ps
 # more than the routed layout in the last release, and the limit is 350 ps.
