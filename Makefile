@@ -88,6 +88,7 @@ $(TOP)/synth.stamp: $(SLICE)/views.done FORCE
 $(TOP)/place.stamp: $(TOP)/synth.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP)/synth/alvar_xdb.v $(TOP_SDC) flow/alvar_xdb/config.mk \
 	  flow/alvar_xdb/pins.tcl flow/alvar_xdb/macros.tcl flow/alvar_xdb/pdn.tcl \
+	  flow/clock_gates_hold.tcl flow/clock_gates_free.tcl \
 	  $(SLICE)/views/xdb_slice.lef $(SLICE)/views/xdb_slice_slow.lib $(SLICE)/views/xdb_slice_latency.tcl \
 	  $(LAYOUT_SCRIPTS)
 
@@ -169,7 +170,7 @@ $(TOP)/place.done: $(TOP)/place.stamp
 cts-top: $(TOP)/cts.done
 
 $(TOP)/cts.done: $(TOP)/cts.stamp
-	$(call run_flow,alvar_xdb,$(TOP_SDC),do-cts,$(LATE_STAGES) $(PNR_LATE_alvar_xdb))
+	$(call run_flow,alvar_xdb,$(TOP_SDC),do-cts,$(LATE_STAGES))
 	$(call run_script,alvar_xdb,$(XDB_ROOT)/flow/shift_hold.tcl,4_2_shift_hold,$(LATE_STAGES))
 	@grep -q "^shift:" $(TOP)/reports/asap7/alvar_xdb/base/clock_summary.txt
 	@touch $@
@@ -199,8 +200,8 @@ LATE_STAGES = CORNERS="$(XDB_CORNERS)"
 # when the level's limits on overflow and setup slack are passed.
 define route_level
 	@echo "route: $(1)"
-	$(call run_flow,$(1),$(2),do-5_1_grt,$(LATE_STAGES) $(PNR_LATE_$(1)) XDB_STAGE=route)
-	$(call run_flow,$(1),$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(LATE_STAGES) $(PNR_LATE_$(1)))
+	$(call run_flow,$(1),$(2),do-5_1_grt,$(LATE_STAGES) XDB_STAGE=route)
+	$(call run_flow,$(1),$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(LATE_STAGES))
 	@test -s $(call flow_results,$(1))/6_final.def && test -s $(call flow_results,$(1))/6_final.gds
 	QT_QPA_PLATFORM=offscreen XDB_DEF=$(call flow_results,$(1))/6_final.def \
 	  XDB_IMAGE=$(XDB_ROOT)/doc/images/$(1)_routed.png XDB_LEFS="$(XDB_IMAGE_LEFS)" $(3) \

@@ -314,13 +314,6 @@ if {!$repair_setup && !$repair_hold && !$repair_align} {
   if {!$hold_only && [sta::worst_slack -max] < $setup_margin} {
     set registers [get_lib_cells */SDF*]
     unset_dont_use $registers
-
-    # Let the repair spend area where the level asks for it
-    # At the top the repair stopped 17 ps short of the margin on an enable path from egress_valid into
-    # a head-word clock gate, where each further step gained less than the area it cost.
-    if {[env_var_exists_and_non_empty XDB_ECO_OPT_CONFIG]} {
-      set_opt_config {*}$::env(XDB_ECO_OPT_CONFIG)
-    }
     repair_timing -setup -setup_margin $setup_margin {*}$repair_args
     set_dont_use $registers
   }

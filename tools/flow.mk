@@ -33,12 +33,6 @@ flow_results = $(XDB_BUILD)/$(1)/results/asap7/$(1)/base
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -sink_clustering_size $(XDB_CTS_CLUSTER_SIZE)
 
-# Repair effort of the late stages, by level
-# The top's setup repair after the tree and at global routing stopped on the egress enable paths into the
-# head-word clock gates where, by its own report, each further step gained less than the area it cost.
-# The tool's price of speed lets those stages spend more area there.
-PNR_LATE_alvar_xdb = PNR_AREA_PER_PERIOD=20
-
 # Run the stock flow of a level
 # Arguments: level, constraints, make targets, further variables. The router takes the stock flow's
 # commands, and the synthesized files are passed to make as old, so the stock synthesis never runs over

@@ -59,6 +59,10 @@ export XDB_SPARE_SHARE = 1 2
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Clock gates are held at the middle of their registers through global placement, where the tree
+# builder will move them, so that their enable logic is placed beside them.
+export PRE_GLOBAL_PLACE_TCL = $(XDB_ROOT)/flow/clock_gates_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(XDB_ROOT)/flow/clock_gates_free.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XDB_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(XDB_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(XDB_ROOT)/flow/place_report.tcl
@@ -84,10 +88,12 @@ export XDB_SHIFT_SDC = $(XDB_ROOT)/flow/constraints/alvar_xdb_shift.sdc
 export XDB_SHIFT_TOP_OFFSET = 30
 export XDB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export XDB_CLOCK_AIMS = core_clk:569
-# The partitions' pins aim 6.3 ps before the top's mean less their published insertion, where the timing
-# ECO puts the top's registers against them on the extracted wires, so that the ECO moves the top little
-# and the stops below judge the tree as it will stay.
-export XDB_PARTITION_CLOCK_OFFSET = -6.3
+# The partitions' pins aim 3 ps after the top's mean less their published insertion, a little over one
+# delay buffer after the branch's own arrival, so every partition pin takes one and the four partitions'
+# registers stay together. An aim 6.3 ps before the top's mean, where the timing ECO puts the top against
+# them, gave two partition pins a delay buffer and two none, 26 ps apart. The ECO then moves the top's
+# registers about 9 ps later, which the stops below leave room for.
+export XDB_PARTITION_CLOCK_OFFSET = 3
 # The tree stage stops when its estimate puts the core_clk skew over both levels past 85 ps, the
 # target of the block's clock trees, or a core_clk register of either level past 600 ps. The estimate
 # read the latest register 15 ps later than the extracted wires in this release's builds.
