@@ -13,7 +13,9 @@ reviewer who had no part in either. Rows E5 and E6 are failing cases found
 while the ECO was built and measured. Rows F1 to F6 are the review of the
 change of release 1.3 (the capture bank of the receive spares is held while
 the receive map leaves it unread) and of its plan, by another reviewer who
-had no part in it.
+had no part in it. Rows G1 to G12 are the review of release 2.0's plan for
+the clock trees, read against the specification and both modes' constraints
+by a reviewer who had no part in it, with the first build of release 2.0.
 
 The last column names the test or run that covers each row. Testbench runs
 are named as the testbench takes them (``+test=NAME``), and their results are
@@ -457,4 +459,98 @@ are described in "Alvar-XDB project checks".
      - Left out of the change. The pictures that a release carries are the
        ones that its release run draws.
      - the release run's pictures (record "Release 1.3")
-
+   * - G1
+     - Flat shift hold at FF failed at -1.5 ps on the first build, at the
+       top's outputs from ``u_rxbuf.g_slice[2].u_head`` to ``ingress_data``.
+       Flat timing counts an output from the register nearest the mean over
+       both levels, here a partition's, with 2.9 ps of common-path credit.
+       The top alone, which the ECO's shift session sees, gives 41.6 ps and
+       read +35.8 ps.
+     - high
+     - The ECO now places the top's registers 15 ps after the partitions' in
+       the shift mode at FF instead of 3 ps, which gives the outputs about
+       9 ps and the inputs into the top, whose worst held 29 ps flat, as
+       much less.
+     - ``make flat-timing``, shift FF (record "Release 2.0")
+   * - G2
+     - The published insertion is timed without the driving cell that the
+       block's constraints put on the partition's clock pin, so "6.3 ps
+       after the partitions" leaves the top 6 to 9 ps before them on the
+       routed block.
+     - medium
+     - The integration notes now say so. Release 1.1's relation was counted
+       the same way, so the relation that met timing there carries over.
+     - ``make clock-report``, flat core_clk rows
+   * - G3
+     - The tree stage aims the partitions 3 ps after the top and the ECO
+       aims the top 6.3 ps after the partitions, so the stops judge a tree
+       that the ECO then moves by about 9 ps.
+     - medium
+     - An aim at the ECO's relation gave two partition pins a delay buffer
+       and two none, 26 ps apart, so the tree stage keeps its aim. The
+       clock-tree report judges the routed block against the limits and the
+       release's aims after the ECO.
+     - ``make clock-report`` in ``make signoff``
+   * - G4
+     - No stop guarded the 600 ps limit of the latest register.
+     - medium
+     - The top's tree stage also stops at 600 ps for a ``core_clk``
+       register of either level by its estimate, which read 15 to 27 ps
+       later than the extracted wires.
+     - ``make clock-stops``; ``make clock-report``
+   * - G5
+     - The ``rx_clk`` stop judges every register against 330 ps, while the
+       specification asks 330 ps of the capture registers alone, so it can
+       stop a tree that meets the specification.
+     - low
+     - Kept: the release aims at 330 ps for the latest register. A stop
+       ends the build with the figure that passed the stop.
+     - ``make clock-stops``
+   * - G6
+     - A missing or zero published insertion passed the tree stage and its
+       shift session.
+     - medium
+     - Both now stop with a message, as the ECO did.
+     - the tree stage's own check
+   * - G7
+     - The read decision's early registers can lead the top's mean by more
+       than the ECO's 50 ps, since the ECO does not pull their branch back.
+     - low
+     - The top's skew, which the lead is there to bound, is judged by the
+       clock-tree report.
+     - ``make clock-report``, top core_clk skew
+   * - G8
+     - The functional alignment is made at SS alone, and at FF the top sat
+       18 to 19 ps before the partitions.
+     - low
+     - Recorded. Flat hold at FF, which this relation feeds, is judged in
+       every release run.
+     - ``make flat-timing``, func FF
+   * - G9
+     - The integration notes kept the old 267 ps and 195 ps rule, the old
+       lead of the early registers and release 1.1's clock table, and named
+       the wrong pins in the shift row.
+     - medium
+     - The notes now give release 2.0's rule and figures.
+     - reading; the figures of the release run
+   * - G10
+     - The replays behind the plan had no run record.
+     - low
+     - The replays and the first builds are in the record of release 2.0.
+     - record "Release 2.0"
+   * - G11
+     - ``make signoff`` and ``make test`` still read the patches that the
+       release took into ``rtl/`` and ``tb/``.
+     - high
+     - The metal ECO stage now reads ``eco/`` and skips itself with no
+       patch there, and the continuous integration checks ``rtl/`` and
+       ``tb/`` directly.
+     - ``make test``; ``make signoff``
+   * - G12
+     - The top's setup fell to +11.3 ps on the first build, on the enable
+       path from ``egress_valid`` into a head-word clock gate.
+     - high
+     - The tree builder moves each clock gate to the middle of its
+       registers, away from the enable logic that placement put beside it.
+       The top's clock gates are now held there through global placement.
+     - sign-off ``slack`` of the top; ``make flat-timing``

@@ -362,28 +362,50 @@ placement estimates until routing confirms them.
        Release 1.2's tree stage read 354.9 ps and went on, and routing moved
        the latest register by 5.6 ps.
    * - The top's timing ECO places its registers 6.3 ps after the
-       partitions' registers at SS, counted from the partitions'
-       ``core_clk`` pins plus the insertion that the partition's timing view
-       publishes, in place of 267 ps after the pins.
+       partitions' registers at SS by their published insertion, counted
+       from the mean of the partitions' ``core_clk`` pins, in place of
+       267 ps after the pins.
      - 6.3 ps is the relation of releases 1.0 and 1.1, which met every path
        across the boundary. The partitions' earlier registers then move the
        top's registers with them, so the first change does not push the
        top's latest register past 600 ps or widen the skew across the
-       levels. The tree stage already drives each partition pin earlier than
-       the top's aim by the published insertion.
+       levels. The published insertion is timed without the driving cell
+       that the block's constraints put on the partition's clock pin, about
+       12 ps at SS, so on the routed block the top's registers sit 6 to
+       9 ps before the partitions', as they did in release 1.1. The tree
+       stage still aims the partitions' registers 3 ps after the top's aim,
+       so the ECO moves the top's registers about 9 ps later. An aim at the
+       ECO's relation left two partition pins with a delay buffer and two
+       without, 26 ps apart.
    * - The top's tree stage stops when its estimate puts the ``core_clk``
-       skew across the levels past 85 ps (``XDB_CLOCK_SKEW_STOP``).
-     - The estimate read 68.0 ps in release 1.3, and the timing ECO then
-       moves the top's registers against the partitions' by a few ps.
-   * - In the shift mode the top's timing ECO places its registers 3 ps after
-       the partitions' registers at FF, counted from the partitions'
-       ``scan_clk`` path through the ``core_clk`` pins plus the ``scan_clk``
-       insertion that the partition's views now publish for FF as well, in
-       place of 195 ps after the pins.
-     - 3 ps is the relation on release 1.3's layouts (published 192.0 ps at
-       FF), which met flat shift hold at +8.5 ps. A fixed offset would have
-       moved the top's registers against the partitions' by as much as the
-       partition's ``scan_clk`` insertion changes with its new trees.
+       skew across the levels past 85 ps or a ``core_clk`` register of either
+       level past 600 ps (``XDB_CLOCK_SKEW_STOP``, ``XDB_CLOCK_LATEST_STOP``),
+       and it stops when the partition's views publish no insertion.
+     - The estimate read 68.0 ps of skew in release 1.3 and the latest
+       register 15 to 27 ps later than the extracted wires in this release's
+       builds. The clock-tree report judges the routed block against the
+       limits and against these aims after the ECO has moved the top.
+   * - In the shift mode the top's timing ECO places its registers 15 ps
+       after the partitions' registers at FF by their published ``scan_clk``
+       insertion, which the partition's views now give for FF as well,
+       counted from the mean of the partitions' ``scan_clk`` pins, in place
+       of 195 ps after the pins.
+     - Flat timing counts the top's shift-mode outputs from the register
+       nearest the mean over both levels, which is often a partition's and
+       shares only the ``scan_clk`` port buffer with the top's registers.
+       The top alone gives these outputs up to 40 ps of common-path credit
+       that flat timing does not. On the first build, with the top's
+       registers 1.4 ps after the partitions', 85 outputs held under 5 ps
+       flat and the worst input 29 ps. Each ps by which the top moves later
+       gives its outputs about 0.76 ps and takes about as much from its
+       inputs.
+   * - The top's clock gates other than the root gates are held at the
+       middle of their registers through global placement.
+     - The tree builder moves every clock gate there. Placed like any cell,
+       a gate sat beside its enable logic, up to 150 um away, and the move
+       stretched its enable path across the die. On the first build the
+       path from ``egress_valid`` into the head-word gate of slice 0 ran
+       2.3 times the distance and the top's setup fell to +11.3 ps.
 
 The rest stays as it was. The partition's ``rx_clk`` mean still aims at
 250 ps and is padded at its port, its shorter trees still take delay on the

@@ -31,6 +31,10 @@ CORE_INSERTION = 600.0
 CORE_SKEW_TOP = 80.0
 CORE_SKEW_HIERARCHY = 100.0
 
+# Release 2.0's own aims, inside the limits above
+RX_INSERTION_AIM = 330.0
+CORE_SKEW_HIERARCHY_AIM = 85.0
+
 LIMIT_MISS = 1
 UNREADABLE = 2
 
@@ -241,12 +245,12 @@ class Judge:
     def __init__(self):
         self.items = []
 
-    def limit(self, corner, item, value, bound, unit="ps"):
+    def limit(self, corner, item, value, bound, unit="ps", kind="limit"):
         judged = corner == JUDGED_CORNER
         good = value <= bound
         word = ("PASS" if good else "FAIL") if judged else "info"
         self.items.append((corner, item, value, bound, word))
-        show(f"    {word:<5} {item}: {value:.1f} {unit} (limit {bound:.0f}, judged at {JUDGED_CORNER})")
+        show(f"    {word:<5} {item}: {value:.1f} {unit} ({kind} {bound:.0f}, judged at {JUDGED_CORNER})")
 
     def reported(self, corner, item, good, text):
         word = "PASS" if good else "FAIL"
@@ -272,6 +276,8 @@ def judge_session(judge, session, rows):
                 continue
             figures = by_name[row]
             judge.limit(corner, f"{level} {clock} insertion at {where}", figures["latest"], RX_INSERTION)
+            judge.limit(corner, f"{level} {clock} insertion at {where}", figures["latest"], RX_INSERTION_AIM,
+                        kind="aim")
             judge.limit(corner, f"{level} {clock} skew at {where}", figures["skew"], RX_SKEW)
             capture = [time for instance, time in figures["instances"].items()
                        if re.match(r"(u_slice_\d+/)?u_capture\.", instance)]
@@ -298,6 +304,8 @@ def judge_session(judge, session, rows):
             judge.limit(corner, "flat core_clk insertion, both levels", every["latest"], CORE_INSERTION)
             judge.limit(corner, "flat core_clk skew within the top", top["skew"], CORE_SKEW_TOP)
             judge.limit(corner, "flat core_clk skew across the hierarchy", every["skew"], CORE_SKEW_HIERARCHY)
+            judge.limit(corner, "flat core_clk skew across the hierarchy", every["skew"], CORE_SKEW_HIERARCHY_AIM,
+                        kind="aim")
 
     # Trees without a limit must reach every register
     for clock in (("ring_clk",) if mode == "func" else ("scan_clk",)):
