@@ -452,8 +452,11 @@ entry 0, after which the pointer reads ``eb_gray(0)``, so that step changes one
 bit. Slot 1 follows into entry 1, and the write side then holds until the top
 has made its first read. Once it resumes, it writes one entry on every
 ``rx_clk`` edge. The hold and its timing are given below under "Training start
-and buffer start". The whole path from the pointer register to the top's first
-synchronizer stage is one Gray bus, held to 200 ps. The partition's
+and buffer start". A core reset stops the writes again, and the pointer then
+stands still until the first read after the next training start, as the
+specification gives under "Write side". The whole path from the pointer
+register to the top's first synchronizer stage is one Gray bus, held to
+200 ps. The partition's
 constraints allow 120 ps of it from the pointer register to the pin, and the
 top's constraints bound the whole path to 200 ps from the pointer register's
 clock pin, which leaves about 80 ps for the wires and buffers of the top.

@@ -177,7 +177,10 @@ zero words can read as 0xFF followed by fifteen 0x00 words at a wrong slip, and 
 that slip never completes the measurement. Such a restart adds three frames (96 cycles) to the
 training.
 
-``DESKEW_FOUND_n`` shows the values in use, whether searched or forced, in one byte per lane.
+``DESKEW_FOUND_n`` shows the values in use, whether searched or forced, in one byte per lane. A
+receive reset sets every lane to slip 0 and word delay 0. A lane keeps these until the search finds
+its marker or a training start loads an override for it, so a lane that has carried only zero
+bytes since the reset reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -271,11 +274,19 @@ Snapshots
 ---------
 
 ``STATUS``, ``LANE_STATUS``, ``DESKEW_FOUND_n`` and the counters are copies that the ring side
-refreshes without pause. Each refresh is a request and acknowledge through two-flop synchronizers,
-and the source domain takes its snapshot in one cycle, so the fields of one domain are always from
-the same cycle. A value you read is at most about 30 ns old. While the receive domain is held in
-reset, its fields read as zero or as their last values, and ``STATUS.rx_in_reset``, which comes
-from the core domain, shows the reset.
+refreshes without pause, each source domain by its own request and acknowledge. The ring side
+toggles the request, the source domain sees it through a two-flop synchronizer and on its next edge
+takes its snapshot and toggles the acknowledge, and the acknowledge crosses back through two
+``ring_clk`` flops. On the ``ring_clk`` edge that follows, the ring side loads its copies from the
+snapshot and toggles the next request. Each refresh therefore takes exactly three ``ring_clk``
+cycles, and the copies of one domain change at most once in any three consecutive ``ring_clk``
+cycles, and in every third while the source changes in every cycle. The fields of one domain are
+always from the same cycle. A value that you read was taken between three and six ``ring_clk``
+cycles (15 to 30 ns) before the node sampled your read.
+
+While the receive domain is held in reset, its fields read as zero or as their last values, and
+``STATUS.rx_in_reset``, which comes from the core domain, shows the reset. A read that the node
+samples six ``ring_clk`` cycles after the reset has ended shows a snapshot taken after it.
 
 The maps and overrides go the other way. At a training start the using domain sends a request to
 the ring side, which copies its registers into a shadow in one ring cycle and acknowledges, and the

@@ -281,6 +281,17 @@ own write enable. Each entry holds the payload and, in place of the received
 CRC, its syndrome against the payload, so the read side compares the syndrome
 with ``crc16_slice(slot, 0)`` alone.
 
+A core reset clears the partition's note of the first read, and the receive
+domain then holds its writes again in the same way. It writes on until the
+next word in a slot that is 2 modulo 32, holds that word back and keeps the
+pointer on the entry of the word before it, which lies in a slot that is 1
+modulo 32. That word comes at most 35 ``rx_clk`` cycles after the core reset
+takes effect: two cycles for the crossing, one to clear the release count and
+at most 32 for the frame. The pointer rests there through the core reset and
+after it. The writes resume, from a slot that is 2 modulo 32, only after the
+partition sees a first read again, and the top's read control makes none
+before the next training start.
+
 Read control
 ------------
 
@@ -795,7 +806,8 @@ the same reset, takes nothing.
        the partner up. The partner latches that flag from the TRAIN flits
        until its own link-up, so a lost TRAIN frame cannot hide the reset.
        At the next link-up both ends restart the sequence, and the partner
-       counts its unacknowledged flits as lost.
+       counts its unacknowledged flits as lost. Each partition's receive
+       domain stops writing its buffer, as given under "Write side".
      - ``egress_ready`` and ``ingress_valid`` are low. ``ingress_data`` reads
        zero from edge 5, one edge after the other registers, because the reset
        first opens the gate of its metadata branch. ``phy_tx_data`` carries
