@@ -132,7 +132,8 @@
    "+test=repair",
    "+test=resets",
    "+test=retrain",
-   "+test=ring"
+   "+test=ring",
+   "+test=snapshots"
   ]
  },
  "spec": "doc/spec.rst",

@@ -102,7 +102,8 @@
    "+test=repair",
    "+test=resets",
    "+test=retrain",
-   "+test=ring"
+   "+test=ring",
+   "+test=snapshots"
   ],
   "instance": "dut.u_slice_0"
  },

@@ -2724,6 +2724,207 @@ module alvar_xdb_tb;
     check_link_status("after the repairs");
   endtask
 
+  // Reads of one node in consecutive ring cycles, with the time at which the node sampled each of them
+  logic [31:0] burst_value [64];
+  logic [11:0] burst_index [64];
+  real         burst_sampled [64];
+  int          burst_returned;
+
+  task automatic ring_burst(input int node, input int first_index, input int indices, input int count);
+    int waited;
+    real ring_ns;
+    ring_ns = real'(ring_period_fs) * 1.0e-6;
+    while (status_driving) begin
+      @(negedge ring_clk);
+    end
+    burst_returned = 0;
+    fork
+      begin
+        for (int i = 0; i < count; i++) begin
+          @(negedge ring_clk);
+          ring_in_valid = 1'b1;
+          ring_in_write = 1'b0;
+          ring_in_addr = {4'(node), 12'(first_index + i % indices)};
+          ring_in_data = '0;
+          burst_sampled[i] = $realtime + (real'(node) + 0.5) * ring_ns;
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_addr = '0;
+      end
+      begin
+        waited = 0;
+        while (burst_returned < count && waited < count + 16) begin
+          @(posedge ring_clk);
+          waited++;
+          if (ring_out_valid && !ring_out_write && ring_out_addr[15:12] == 4'(node - 5)) begin
+            burst_value[burst_returned] = ring_out_data;
+            burst_index[burst_returned] = ring_out_addr[11:0];
+            burst_returned++;
+          end
+        end
+      end
+    join
+    if (burst_returned != count) begin
+      errors++;
+      $display("%0t ERROR %0d of %0d back-to-back reads of node %0d came back", $realtime, burst_returned, count, node);
+    end
+  endtask
+
+  // Time of the first non-zero byte of each data lane of one module at the pins since the watch began
+  int  zero_module = -1;
+  real lane_nonzero [16];
+
+  for (genvar k = 0; k < 4; k++) begin : g_zero_watch
+    always @(phy_rx_data[k]) begin
+      if (zero_module == k) begin
+        for (int lane = 0; lane < 16; lane++) begin
+          if (phy_rx_data[k][8*lane +: 8] != 8'h00 && lane_nonzero[lane] > $realtime) begin
+            lane_nonzero[lane] = $realtime;
+          end
+        end
+      end
+    end
+  end
+
+  // A receive reset returns the module's offsets to slip 0 and word delay 0. On an idle link the partner's metadata
+  // lanes carry only zeros until its training frames arrive, so the search finds none of them, and every read of
+  // DESKEW_FOUND whose snapshot was taken after the reset must show 0 on those lanes.
+  task automatic found_after_reset(input int k);
+    int ups;
+    int n;
+    int lane;
+    int judged;
+    int lanes_judged;
+    int judged_reads [4];
+    real released;
+    real settled;
+    for (int l = 0; l < 16; l++) begin
+      lane_nonzero[l] = (phy_rx_data[k][8*l +: 8] != 8'h00) ? $realtime : 1.0e15;
+    end
+    zero_module = k;
+    judged_reads = '{default: 0};
+    lanes_judged = 0;
+    ups = u_partner.link_ups;
+    rx_reset_pulse(k, 12);
+    released = $realtime;
+
+    // A snapshot is at most six ring cycles old, and the reset ends three rx_clk edges after its pin
+    settled = released + 6.0 * real'(ring_period_fs) * 1.0e-6 + 4.0 * period_ns;
+    ring_burst(k, DESKEW_FOUND, 4, 28);
+    zero_module = -1;
+    for (int i = 0; i < burst_returned; i++) begin
+      n = int'(burst_index[i]) - DESKEW_FOUND;
+      if (burst_sampled[i] >= settled && n >= 0 && n < 4) begin
+        judged = 0;
+        for (int b = 0; b < 4; b++) begin
+          lane = 4 * n + b;
+          if (lane_nonzero[lane] > burst_sampled[i]) begin
+            judged++;
+            if (burst_value[i][8*b +: 5] != 5'd0) begin
+              errors++;
+              $display("%0t ERROR module %0d lane %0d shows slip %0d and word delay %0d %0.1f ns after its receive reset, with only zeros at its pins",
+                       $realtime, k, lane, burst_value[i][8*b +: 3], burst_value[i][8*b+3 +: 2], burst_sampled[i] - released);
+            end
+          end
+        end
+        if (judged >= 2) begin
+          judged_reads[n]++;
+        end
+        lanes_judged += judged;
+      end
+    end
+    $display("%0t module %0d: %0d lane offsets read as 0 after its receive reset, reads of DESKEW_FOUND_0 to _3 judged %0d %0d %0d %0d times",
+             $realtime, k, lanes_judged, judged_reads[0], judged_reads[1], judged_reads[2], judged_reads[3]);
+    for (int r = 0; r < 4; r++) begin
+      if (judged_reads[r] == 0) begin
+        errors++;
+        $display("%0t ERROR no read of DESKEW_FOUND_%0d of module %0d fell between the first snapshot after its receive reset and the partner's frames",
+                 $realtime, r, k);
+      end
+    end
+    wait_link(6000, $sformatf("receive reset %0d with its offsets read", k), ups);
+    wait_core(500);
+  endtask
+
+  // Flip one bit of every word in the channel to module k while on is high
+  task automatic rx_flip_hold(input int k, input logic on);
+    case (k)
+      0: @(negedge rx_clk_0);
+      1: @(negedge rx_clk_1);
+      2: @(negedge rx_clk_2);
+      default: @(negedge rx_clk_3);
+    endcase
+    rx_flip[k] = on;
+  endtask
+
+  // The ring side refreshes a partition's core copies every third ring cycle. With a CRC error in every core cycle,
+  // reads of CRC_ERRORS in consecutive ring cycles must show a new count in exactly every third read, about 15 up.
+  task automatic refresh_cadence(input int k);
+    int changes;
+    int last_change;
+    int rise;
+    logic [15:0] previous;
+    logic [15:0] value;
+
+    // Start after a SKIP has passed the module, so that no SKIP slot falls in the window
+    wait (u_partner.tx_slot == 10'd4);
+    wait_core(rx_word_delay[k] + 24);
+    rx_flip_mask[k] = 144'(1) << 12;
+    rx_flip_hold(k, 1'b1);
+    wait_core(48);
+    ring_burst(k, SLICE_CRC_ERRORS, 1, 30);
+    rx_flip_hold(k, 1'b0);
+    changes = 0;
+    last_change = -1;
+    previous = burst_value[0][15:0];
+    for (int i = 1; i < burst_returned; i++) begin
+      value = burst_value[i][15:0];
+      if (value != previous) begin
+        rise = int'(value) - int'(previous);
+        if (rise < 12 || rise > 16) begin
+          errors++;
+          $display("%0t ERROR CRC_ERRORS of module %0d went from %0d to %0d in one refresh, with an error in every core cycle",
+                   $realtime, k, previous, value);
+        end
+        if (last_change >= 0 && i - last_change != 3) begin
+          errors++;
+          $display("%0t ERROR CRC_ERRORS of module %0d changed in reads %0d and %0d, not three ring cycles apart",
+                   $realtime, k, last_change, i);
+        end
+        changes++;
+        last_change = i;
+      end
+      previous = value;
+    end
+    $display("%0t module %0d: CRC_ERRORS read %0d times in consecutive ring cycles, from %0d to %0d in %0d refreshes",
+             $realtime, k, burst_returned, burst_value[0][15:0], previous, changes);
+    if (changes < 8) begin
+      errors++;
+      $display("%0t ERROR CRC_ERRORS of module %0d changed only %0d times in %0d ring cycles of errors", $realtime, k,
+               changes, burst_returned);
+    end
+  endtask
+
+  // Snapshots: each receive reset alone on an idle link with the module's offsets read right after it, then the
+  // refresh of a partition's counters under a CRC error in every cycle
+  task automatic run_snapshots();
+    set_clocks(0);
+    set_channel(160, 2, 12);
+    reset_all();
+    release_all();
+    wait_link(6000, "reset", 0);
+    clear_status();
+    wait_core(500);
+    for (int k = 0; k < 4; k++) begin
+      found_after_reset(k);
+    end
+    refresh_cadence(1);
+    wait_core(1500);
+    drain(5000);
+    check_link_status("after the snapshot run");
+  endtask
+
   // Checks for cases that the runs above would otherwise pass silently:
   //   port rules   ingress_data reads zero from edge 5 of a core reset, also when the receive metadata branch had
   //                stopped before it (the core reset that ends the idle run)
@@ -2823,6 +3024,7 @@ module alvar_xdb_tb;
       "resets": run_resets();
       "ring": run_ring();
       "repair": run_repair();
+      "snapshots": run_snapshots();
       default: begin
         errors++;
         $display("ERROR unknown run %s", test_name);
