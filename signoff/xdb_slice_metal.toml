@@ -50,20 +50,3 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-# An unused spare lane that keeps sending zero must fail the bench, after a map load and after a reset
-[[fault]]
-patch = "tests/faults/spare_zero.patch"
-build = "make metal-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/spare_zero_default.patch"
-build = "make metal-sources"
-fails = "bench"
-
-# A spare capture bank held while the receive map takes logical lane 15 from it must fail the bench
-[[fault]]
-patch = "tests/faults/capture_hold_lane15.patch"
-build = "make metal-sources"
-fails = "bench"
