@@ -38,7 +38,7 @@ include flow/eco.mk
 # Metal-only ECO of the routed partition
 include flow/metal_eco.mk
 
-.PHONY: test exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
+.PHONY: test exception-proofs model model-test eb-test bench mutant-tests synth-slice place-slice cts-slice route-slice views-slice \
   equivalence-slice synth-top place-top cts-top route-top gds early floorplan-check place-check place-check-slice \
   place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top shift-input-proof measurements \
   capture-proof FORCE
@@ -57,6 +57,21 @@ eb-test:
 bench:
 	signoff run signoff/xdb_slice.toml --only design,bench
 	signoff run signoff/alvar_xdb.toml --only design,bench
+
+# Tests for the mutants that sign-off's draw left to the testbench
+# Each mutant is a patch of rtl/ with the bench and the run that must fail on it, after every run of the
+# top-level bench and of the partition's own bench has passed on rtl/ as it is.
+MUTANT_TESTS := \
+  tests/cases/mutants/reading_core_reset.patch:slice:core_reset \
+  tests/cases/mutants/skip_count_stop.patch:slice:counters \
+  tests/cases/mutants/skip_count_wrap.patch:slice:counters \
+  tests/cases/mutants/core_snapshot_every_cycle.patch:top:snapshots \
+  tests/cases/mutants/slip_reset_value.patch:top:snapshots \
+  tests/cases/capture_hold_load.patch:slice:spare_load
+
+mutant-tests:
+	SIM_THREADS=$(BENCH_SIM_THREADS) PYTHON=$(PYTHON) $(PYTHON) tests/mutant_tests/run.py --work $(XDB_BUILD)/mutant_tests \
+	  $(MUTANT_TESTS)
 
 # Input stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so a
