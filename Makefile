@@ -311,22 +311,28 @@ exception-proofs:
 	! $(PYTHON) tests/exceptions/shift_inputs.py tests/cases/shift_inputs_bad.def
 
 # Proof that the hold of the spare capture bank leaves the repaired word as in release 1.2
-# It compares release 1.2 with release 1.3, then with copies of release 1.3 whose hold condition has a
-# fault from tests/cases, on which the repaired words must differ.
+# It compares rtl/ with the reference, a copy of rtl/ whose hold is taken out by a patch in tests/cases,
+# which is release 1.2's capture bank. It then compares copies of rtl/ whose hold condition has a fault,
+# on which the repaired words must differ.
 CAPTURE_PROOF := $(BUILD)/capture_proof
 
-capture-proof: metal-sources
-	tests/capture_hold/run.sh $(METAL1_DIR)/src/rtl $(METAL_DIR)/src/rtl $(CAPTURE_PROOF)/release pass
+capture-proof:
+	$(call capture_copy,reference,tests/cases/capture_hold_removed.patch)
+	tests/capture_hold/run.sh $(CAPTURE_PROOF)/reference/rtl rtl $(CAPTURE_PROOF)/design pass
 	$(call capture_fault,tests/cases/capture_hold_load.patch)
 	$(call capture_fault,tests/faults/capture_hold_lane15.patch)
 
-# Build release 1.3 with a fault applied to a copy of its patch, and run the proof on it
+# Copy rtl/ and apply a patch to the copy
+define capture_copy
+	@rm -rf $(CAPTURE_PROOF)/$(1) && mkdir -p $(CAPTURE_PROOF)/$(1)
+	cp -r rtl $(CAPTURE_PROOF)/$(1)/rtl
+	patch --quiet --fuzz=0 -p1 -d $(CAPTURE_PROOF)/$(1) < $(2)
+endef
+
+# Run the proof on a copy of rtl/ with a fault in the hold
 define capture_fault
-	@rm -rf $(CAPTURE_PROOF)/$(basename $(notdir $(1))) && mkdir -p $(CAPTURE_PROOF)/$(basename $(notdir $(1)))
-	patch --quiet --fuzz=0 -o - eco/capture_hold.patch $(1) > $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/capture_hold.patch
-	$(PYTHON) flow/metal_sources.py --out $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/sources \
-	  --patches eco/rtl.patch $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/capture_hold.patch --designs designs/xdb_slice.json
-	tests/capture_hold/run.sh $(METAL1_DIR)/src/rtl $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/sources/src/rtl \
+	$(call capture_copy,$(basename $(notdir $(1))),$(1))
+	tests/capture_hold/run.sh $(CAPTURE_PROOF)/reference/rtl $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/rtl \
 	  $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/proof fail
 endef
 

@@ -75,8 +75,14 @@ scan and reset checks of each level before its sign-off, and then
      - the routed DEF and floorplan of each level
    * - ``make capture-proof``
      - ``tests/capture_hold/run.sh`` and ``capture_hold.sby``
-     - the lane capture and receive repair RTL of releases 1.2 and 1.3, then
-       copies of release 1.3 with a fault in the spare bank's hold
+     - the lane capture and receive repair RTL of ``rtl/`` and of a copy
+       with the spare bank's hold taken out, which is release 1.2's capture
+       bank, then copies of ``rtl/`` with a fault in the hold
+   * - ``make mutant-tests``
+     - ``tests/mutant_tests/run.py`` and ``tools/bench.sh``
+     - ``rtl/``, then copies of it with each mutant of
+       ``tests/cases/mutants`` and the capture bank fault without the map
+       load, each under the bench run named for it
    * - ``make metal-except``
      - ``flow/metal_except.py``
      - the partition's metal sign-off configuration and both ECO plans, then

@@ -15,25 +15,25 @@ smtbmc --keep-going yices
 read_verilog -formal capture_clock.v
 read_slang ICGx2_ASAP7_75t_R.sv
 
-# Read release 1.2 and rename its modules
-read_slang --top xdb_lane_capture --top xdb_rx_repair release12/xdb_pkg.sv release12/xdb_clock_gate.sv release12/xdb_change_bank.sv release12/xdb_lane_capture.sv release12/xdb_rx_repair.sv
-rename xdb_lane_capture release12_capture
-rename xdb_rx_repair release12_repair
-expose release12_repair/select
+# Read the reference, release 1.2's capture bank, and rename its modules
+read_slang --top xdb_lane_capture --top xdb_rx_repair reference/xdb_pkg.sv reference/xdb_clock_gate.sv reference/xdb_change_bank.sv reference/xdb_lane_capture.sv reference/xdb_rx_repair.sv
+rename xdb_lane_capture reference_capture
+rename xdb_rx_repair reference_repair
+expose reference_repair/select
 
-# Read release 1.3 and rename its modules
-read_slang --top xdb_lane_capture --top xdb_rx_repair release13/xdb_pkg.sv release13/xdb_clock_gate.sv release13/xdb_change_bank.sv release13/xdb_lane_capture.sv release13/xdb_rx_repair.sv
-rename xdb_lane_capture release13_capture
-rename xdb_rx_repair release13_repair
-expose release13_repair/select
+# Read the design with the hold and rename its modules
+read_slang --top xdb_lane_capture --top xdb_rx_repair design/xdb_pkg.sv design/xdb_clock_gate.sv design/xdb_change_bank.sv design/xdb_lane_capture.sv design/xdb_rx_repair.sv
+rename xdb_lane_capture design_capture
+rename xdb_rx_repair design_repair
+expose design_repair/select
 
-read_slang release12/xdb_pkg.sv capture_hold.sv
+read_slang reference/xdb_pkg.sv capture_hold.sv
 prep -top capture_hold
 
 # RTL folders from tests/capture_hold/run.sh
 [files]
-release12 $CAPTURE_BEFORE
-release13 $CAPTURE_AFTER
+reference $CAPTURE_REFERENCE
+design $CAPTURE_DESIGN
 tests/capture_hold/ICGx2_ASAP7_75t_R.sv
 tests/capture_hold/capture_hold.sv
 

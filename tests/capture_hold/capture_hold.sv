@@ -17,6 +17,7 @@ module capture_hold
   logic [2*LANES-1:0]    map_after;
   logic [SLICE_BITS-1:0] lanes_before;
   logic [SLICE_BITS-1:0] lanes_after;
+  logic                  spare_read_before;
   logic                  spare_read;
   logic                  clk;
 
@@ -25,17 +26,18 @@ module capture_hold
     .clk (clk)
   );
 
-  // Release 1.2
-  // The proof script renames each release's modules and makes the map register (select) a port.
-  release12_capture u_capture_before (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .phy_data  (phy_data),
-    .lanes     (captured_before)
+  // Release 1.2's capture bank: the RTL with the hold taken out, which ignores spare_read
+  // The proof script renames each copy's modules and makes the map register (select) a port.
+  reference_capture u_capture_before (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .spare_read (spare_read_before),
+    .phy_data   (phy_data),
+    .lanes      (captured_before)
   );
 
-  release12_repair u_repair_before (
+  reference_repair u_repair_before (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
@@ -43,12 +45,13 @@ module capture_hold
     .map_valid  (map_valid),
     .map_select (map_select),
     .phy_lanes  (captured_before),
+    .spare_read (spare_read_before),
     .select     (map_before),
     .lanes      (lanes_before)
   );
 
-  // Release 1.3
-  release13_capture u_capture_after (
+  // The RTL with the hold
+  design_capture u_capture_after (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
@@ -57,7 +60,7 @@ module capture_hold
     .lanes      (captured_after)
   );
 
-  release13_repair u_repair_after (
+  design_repair u_repair_after (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),

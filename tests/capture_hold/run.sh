@@ -3,21 +3,21 @@
 set -euo pipefail
 
 if [ $# -ne 4 ] || { [ "$4" != pass ] && [ "$4" != fail ]; }; then
-  echo "usage: $0 RELEASE_1.2_RTL RELEASE_1.3_RTL WORK_FOLDER pass|fail" >&2
+  echo "usage: $0 REFERENCE_RTL DESIGN_RTL WORK_FOLDER pass|fail" >&2
   exit 1
 fi
-before=$(realpath "$1")
-after=$(realpath "$2")
+reference=$(realpath "$1")
+design=$(realpath "$2")
 work=$(realpath -m "$3")
 expect=$4
 cd "$(dirname "$0")/../.."
 
 # Run the proof on the two RTL folders
-echo "capture proof: $after against $before, expecting $expect"
+echo "capture proof: $design against $reference, expecting $expect"
 mkdir -p "$(dirname "$work")"
 start=$SECONDS
 status=0
-CAPTURE_BEFORE=$before CAPTURE_AFTER=$after sby -f -d "$work" tests/capture_hold/capture_hold.sby \
+CAPTURE_REFERENCE=$reference CAPTURE_DESIGN=$design sby -f -d "$work" tests/capture_hold/capture_hold.sby \
   > "$work.log" 2>&1 || status=$?
 grep -E "summary: +(successful|failed assertion|counterexample)|DONE" "$work.log" | sed 's/^.*\] /capture proof: /' || true
 echo "capture proof: sby returned $status after $((SECONDS - start)) s, log in $work.log"
