@@ -288,6 +288,25 @@ module xdb_slice_tb;
     end
   endtask
 
+  // In a cycle that follows no read the read path holds its data and shows no CRC or SKIP result, while the
+  // writes change the entry at the read address
+  task automatic check_read_path_idle(input string when);
+    logic [111:0] held;
+    int moved;
+    held = rx_slice_data;
+    moved = 0;
+    repeat (36) begin
+      @(negedge core_clk);
+      if (rx_slice_data !== held || rx_slice_crc_ok || rx_slice_skip_ok) begin
+        moved++;
+      end
+    end
+    if (moved != 0) begin
+      errors++;
+      $display("%0t ERROR the read outputs changed in %0d of 36 cycles without a read %s", $realtime, moved, when);
+    end
+  endtask
+
   // After the first read the receive domain writes again from frame position 2, within two frames
   task automatic check_writing(input string when);
     int changes;
@@ -299,6 +318,7 @@ module xdb_slice_tb;
       $display("%0t ERROR the pointer stepped %0d times in 48 rx_clk cycles %s", $realtime, pointer_changes - changes,
                when);
     end
+    check_read_path_idle(when);
   endtask
 
   // Core reset: the receive domain stops writing before the next word in frame position 2, and its pointer rests
