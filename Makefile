@@ -67,6 +67,7 @@ MUTANT_TESTS := \
   tests/cases/mutants/skip_count_wrap.patch:slice:counters \
   tests/cases/mutants/core_snapshot_every_cycle.patch:top:snapshots \
   tests/cases/mutants/slip_reset_value.patch:top:snapshots \
+  tests/cases/mutants/slice_data_load.patch:slice:core_reset \
   tests/cases/capture_hold_load.patch:slice:spare_load
 
 mutant-tests:
