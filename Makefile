@@ -38,7 +38,7 @@ include flow/eco.mk
 # Metal-only ECO of the routed partition
 include flow/metal_eco.mk
 
-.PHONY: test clock-stops exception-proofs model model-test eb-test bench synth-slice place-slice cts-slice route-slice views-slice \
+.PHONY: test clock-stops exception-proofs model model-test eb-test bench mutant-tests synth-slice place-slice cts-slice route-slice views-slice \
   equivalence-slice synth-top place-top cts-top route-top gds early floorplan-check place-check place-check-slice \
   place-check-top floorplan-check-slice floorplan-check-top signoff signoff-slice signoff-top shift-input-proof measurements \
   capture-proof FORCE
@@ -57,6 +57,22 @@ eb-test:
 bench:
 	signoff run signoff/xdb_slice.toml --only design,bench
 	signoff run signoff/alvar_xdb.toml --only design,bench
+
+# Tests for the mutants that sign-off's draw left to the testbench
+# Each mutant is a patch of rtl/ with the bench and the run that must fail on it, after every run of the
+# top-level bench and of the partition's own bench has passed on rtl/ as it is.
+MUTANT_TESTS := \
+  tests/cases/mutants/reading_core_reset.patch:slice:core_reset \
+  tests/cases/mutants/skip_count_stop.patch:slice:counters \
+  tests/cases/mutants/skip_count_wrap.patch:slice:counters \
+  tests/cases/mutants/core_snapshot_every_cycle.patch:top:snapshots \
+  tests/cases/mutants/slip_reset_value.patch:top:snapshots \
+  tests/cases/mutants/slice_data_load.patch:slice:core_reset \
+  tests/cases/capture_hold_load.patch:slice:spare_load
+
+mutant-tests:
+	SIM_THREADS=$(BENCH_SIM_THREADS) PYTHON=$(PYTHON) $(PYTHON) tests/mutant_tests/run.py --work $(XDB_BUILD)/mutant_tests \
+	  $(MUTANT_TESTS)
 
 # Input stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so a
@@ -300,22 +316,28 @@ exception-proofs:
 	! $(PYTHON) tests/exceptions/shift_inputs.py tests/cases/shift_inputs_bad.def
 
 # Proof that the hold of the spare capture bank leaves the repaired word as in release 1.2
-# It compares release 1.2 with release 1.3, then with copies of release 1.3 whose hold condition has a
-# fault from tests/cases, on which the repaired words must differ.
+# It compares rtl/ with the reference, a copy of rtl/ whose hold is taken out by a patch in tests/cases,
+# which is release 1.2's capture bank. It then compares copies of rtl/ whose hold condition has a fault,
+# on which the repaired words must differ.
 CAPTURE_PROOF := $(BUILD)/capture_proof
 
-capture-proof: metal-sources
-	tests/capture_hold/run.sh $(METAL1_DIR)/src/rtl $(METAL_DIR)/src/rtl $(CAPTURE_PROOF)/release pass
+capture-proof:
+	$(call capture_copy,reference,tests/cases/capture_hold_removed.patch)
+	tests/capture_hold/run.sh $(CAPTURE_PROOF)/reference/rtl rtl $(CAPTURE_PROOF)/design pass
 	$(call capture_fault,tests/cases/capture_hold_load.patch)
 	$(call capture_fault,tests/faults/capture_hold_lane15.patch)
 
-# Build release 1.3 with a fault applied to a copy of its patch, and run the proof on it
+# Copy rtl/ and apply a patch to the copy
+define capture_copy
+	@rm -rf $(CAPTURE_PROOF)/$(1) && mkdir -p $(CAPTURE_PROOF)/$(1)
+	cp -r rtl $(CAPTURE_PROOF)/$(1)/rtl
+	patch --quiet --fuzz=0 -p1 -d $(CAPTURE_PROOF)/$(1) < $(2)
+endef
+
+# Run the proof on a copy of rtl/ with a fault in the hold
 define capture_fault
-	@rm -rf $(CAPTURE_PROOF)/$(basename $(notdir $(1))) && mkdir -p $(CAPTURE_PROOF)/$(basename $(notdir $(1)))
-	patch --quiet --fuzz=0 -o - eco/capture_hold.patch $(1) > $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/capture_hold.patch
-	$(PYTHON) flow/metal_sources.py --out $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/sources \
-	  --patches eco/rtl.patch $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/capture_hold.patch --designs designs/xdb_slice.json
-	tests/capture_hold/run.sh $(METAL1_DIR)/src/rtl $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/sources/src/rtl \
+	$(call capture_copy,$(basename $(notdir $(1))),$(1))
+	tests/capture_hold/run.sh $(CAPTURE_PROOF)/reference/rtl $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/rtl \
 	  $(CAPTURE_PROOF)/$(basename $(notdir $(1)))/proof fail
 endef
 
