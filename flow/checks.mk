@@ -14,7 +14,7 @@ GRAY_SPEF ?=
 
 .PHONY: scan-check scan-check-slice scan-check-top xcheck xcheck-slice xcheck-top gray-report
 .PHONY: flat-timing idle-power idle-power-slice ack-latency vt-share clock-report hold-report
-.PHONY: hold-report-slice hold-report-top hold-estimate spare-report
+.PHONY: hold-report-slice hold-report-top hold-estimate spare-report clock-cells
 
 # Scan shift on the routed netlists
 # The second run of each level breaks a copy of the netlist and must see the check fail.
@@ -115,3 +115,16 @@ spare-report: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
 	  --plan $(XDB_BUILD)/alvar_xdb/floorplan.json --partition-lef $(XDB_BUILD)/xdb_slice/views/xdb_slice.lef \
 	  --out $(CHECKS_BUILD)/spares/alvar_xdb.txt
 	$(PYTHON) flow/reports/spare_cells.py xdb_slice --def tests/cases/spare_cells_far.def; test $$? -eq 1
+
+# Clock cells and wire of each tree of the routed levels, by the tree's own walk from its port
+clock-cells: $(XDB_BUILD)/xdb_slice/eco.done $(XDB_BUILD)/alvar_xdb/eco.done
+	@mkdir -p $(CHECKS_BUILD)/clock_cells
+	XDB_TREE_DB=$(REPORT_BUILD)/xdb_slice/results/asap7/xdb_slice/base/6_final.odb \
+	  XDB_TREE_TABLE=$(CHECKS_BUILD)/clock_cells/xdb_slice.tsv XDB_TREE_PORTS="rx_clk core_clk ring_clk" \
+	  $(PNR_EXE) -no_init -no_splash -exit flow/reports/clock_cells.tcl > $(CHECKS_BUILD)/clock_cells/xdb_slice.log 2>&1 \
+	  || (tail -20 $(CHECKS_BUILD)/clock_cells/xdb_slice.log; false)
+	XDB_TREE_DB=$(REPORT_BUILD)/alvar_xdb/results/asap7/alvar_xdb/base/6_final.odb \
+	  XDB_TREE_TABLE=$(CHECKS_BUILD)/clock_cells/alvar_xdb.tsv XDB_TREE_PORTS="core_clk ring_clk" \
+	  $(PNR_EXE) -no_init -no_splash -exit flow/reports/clock_cells.tcl > $(CHECKS_BUILD)/clock_cells/alvar_xdb.log 2>&1 \
+	  || (tail -20 $(CHECKS_BUILD)/clock_cells/alvar_xdb.log; false)
+	@cat $(CHECKS_BUILD)/clock_cells/xdb_slice.tsv $(CHECKS_BUILD)/clock_cells/alvar_xdb.tsv
