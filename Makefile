@@ -46,9 +46,10 @@ include flow/metal_eco.mk
 model:
 	$(MAKE) -C model
 
-# The package's functions are compared from the released RTL, the metal ECO's patched copy
-model-test: metal-sources
-	XDB_PACKAGE=$(METAL_DIR)/src/rtl/xdb_pkg.sv $(PYTHON) -m pytest -q tests/model
+# The package's functions are compared from the released RTL, the metal ECO's patched copy while eco/
+# holds a patch
+model-test: $(if $(METAL_PATCHES),metal-sources)
+	XDB_PACKAGE=$(RELEASED_RTL)/xdb_pkg.sv $(PYTHON) -m pytest -q tests/model
 
 eb-test:
 	SIMULATOR="$(SIMULATOR)" tests/eb/run.sh
@@ -260,13 +261,20 @@ early: place-slice synth-top
 # Sign-off of both levels, the partition first
 # The base layouts are built and the metal ECO applied to the partition, then each level is signed off
 # as released, with the project's placement, scan and reset checks, and the project's measurements run
-# on the released block. Each sign-off run keeps its own folder under build/signoff, and the project's
-# checks keep theirs under build/checks. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+# on the released block. While eco/ holds no patch the ECO says so and the base levels are the released
+# block. Each sign-off run keeps its own folder under build/signoff, and the project's checks keep
+# theirs under build/checks. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 signoff: gds
 	$(MAKE) metal
+ifeq ($(strip $(METAL_PATCHES)),)
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) -k REPORT_BUILD=$(XDB_BUILD) measurements
+else
 	$(MAKE) signoff-metal-slice
 	$(MAKE) signoff-metal-top
 	$(MAKE) -k measurements
+endif
 
 # Sign-off of the base layouts before the metal ECO, with the measurements on them
 signoff-base: gds
@@ -320,16 +328,23 @@ shift-input-proof: $(SLICE)/place.done
 	$(PYTHON) tests/exceptions/shift_inputs.py $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).def
 
 # Continuous integration
-# The function checks need only the sources. The base's frozen RTL and bench get the design and bench
-# checks, and the released RTL and bench, the metal ECO's patched copy, get them with coverage, mutants
-# and the project's faults. The flow then runs both levels through placement, with the placed checks,
-# the partition's equivalence proof and the early sign-off of each level.
+# The function checks need only the sources. The released RTL and bench get the design and bench
+# checks with coverage and mutants, and the partition's also the project's faults. While eco/ holds no
+# patch they are the base's own. Otherwise the base's get the design and bench checks and the faults,
+# and the metal ECO's patched copy gets all of them. The flow then runs both levels
+# through placement, with the placed checks, the partition's equivalence proof and the early sign-off
+# of each level.
 CI_OUT = $(XDB_BUILD)/signoff
-test: model-test eb-test exception-proofs capture-proof bench-sim metal-sources
-	signoff run signoff/xdb_slice.toml --only lock,design,bench --out $(CI_OUT)/ci_slice_base
+test: model-test eb-test exception-proofs capture-proof bench-sim $(if $(METAL_PATCHES),metal-sources)
+ifeq ($(strip $(METAL_PATCHES)),)
+	signoff run signoff/xdb_slice.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/ci_slice_function
+	signoff run signoff/alvar_xdb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
+else
+	signoff run signoff/xdb_slice.toml --only lock,design,bench,faults --out $(CI_OUT)/ci_slice_base
 	signoff run signoff/alvar_xdb.toml --only lock,design,bench --out $(CI_OUT)/ci_top_base
 	signoff run signoff/xdb_slice_metal.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/ci_slice_function
 	signoff run signoff/alvar_xdb_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
+endif
 	$(MAKE) place-slice shift-input-proof equivalence-slice floorplan-check-slice place-check-slice views-slice
 	signoff run signoff/xdb_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/ci_slice_early
 	$(MAKE) place-top floorplan-check-top place-check-top

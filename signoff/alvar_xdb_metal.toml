@@ -1,4 +1,4 @@
-# Alvar-XDB top level sign-off after the partition's metal ECOs
+# Alvar-XDB top level sign-off after the partition's metal ECO
 
 include = ["signoff/alvar_xdb.limits.toml", "signoff/alvar_xdb.common.toml"]
 design = "build/metal/design.json"
@@ -39,5 +39,5 @@ model = ["tb/fakeram_256x128.sv"]
 [[macro]]
 name = "xdb_slice"
 lef = "build/xdb_slice/views_metal/xdb_slice.lef"
-gds = "build/xdb_slice/results/asap7/xdb_slice/metal2/6_final.gds"
+gds = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.gds"
 lib = { slow = "build/xdb_slice/views_metal/xdb_slice_slow.lib", typical = "build/xdb_slice/views_metal/xdb_slice_typical.lib", fast = "build/xdb_slice/views_metal/xdb_slice_fast.lib" }

@@ -1,38 +1,27 @@
-# Link partition sign-off after the metal ECOs
+# Link partition sign-off after the metal ECO
 
 include = ["signoff/xdb_slice.limits.toml", "signoff/xdb_slice.common.toml"]
 design = "build/metal/designs/xdb_slice.json"
 
 # The new RTL's own synthesis, built like the base's, with the receive syndrome's parity network taken
-# from the base's gates (make synth-metal2). Synthesized on its own, that network is paired anew and
-# 192 registers stayed undecided against the layout. The layout is also compared with the new RTL
-# itself (rtl), and the equivalence checker proves it equal to the new RTL (make equivalence-metal).
+# from the base's gates (make synth-metal). Synthesized on its own, that network is paired anew and its
+# registers stay undecided against the layout. The layout is also compared with the new RTL itself
+# (rtl), and the equivalence checker proves it equal to the new RTL (make equivalence-metal).
 [files]
-synth = "build/xdb_slice/metal2_synth/xdb_slice.v"
-def = "build/xdb_slice/results/asap7/xdb_slice/metal2/6_final.def"
-gds = "build/xdb_slice/results/asap7/xdb_slice/metal2/6_final.gds"
+synth = "build/xdb_slice/metal_synth/xdb_slice.v"
+def = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.def"
+gds = "build/xdb_slice/results/asap7/xdb_slice/metal/6_final.gds"
 
-# The base layout, which the ECOs may change in their wires and vias alone
-# The netlist is kept too, so that every changed connection must be listed: the spares that the two
-# ECOs use, then the base cells whose input pins the ECOs moved onto the new logic, first those of the
-# spare lanes' change and then the capture bank's clock gate. make metal-except compares the list with
-# the ECO plans.
+# The base layout, which the ECO may change in its wires and vias alone
+# The netlist is kept too, so that every changed connection must be listed: the spares that the ECO
+# uses, then the base cells whose input pins it moves onto the new logic. The list is empty while eco/
+# holds no patch. make metal-except-list writes it from the ECO's plan, and make metal-except compares
+# it with the plan.
 [frozen]
 start = "build/xdb_slice/results/asap7/xdb_slice/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "netlist"]
-except = [
-  "spare_2_0_aoi21_0", "spare_2_0_nor2_1", "spare_3_0_aoi21_0", "spare_3_0_inv_0",
-  "spare_3_0_inv_1", "spare_3_0_nand2_0", "spare_3_0_nand2_1", "spare_3_0_nor2_0",
-  "spare_3_0_nor2_1", "spare_3_1_nor2_0", "spare_3_1_nor2_1", "spare_4_0_inv_0", "spare_4_0_inv_1",
-  "spare_4_0_nand2_0", "spare_4_0_nand2_1", "spare_4_0_nor2_0", "spare_4_0_nor2_1",
-  "spare_4_1_inv_0", "spare_4_1_nand2_0", "spare_4_1_nand2_1", "spare_4_1_nor2_0",
-  "spare_2_0_nor2_0", "spare_3_0_oai21_0", "spare_3_1_inv_1", "spare_3_1_nand2_0",
-  "_22015_", "_22020_", "_22136_", "_22140_", "u_regs.u_tx_shadow.q[33]$_DFF_P_",
-  "u_regs.u_tx_shadow.q[34]$_DFF_P_", "u_tx_path.u_map.q[32]$_DFF_P_",
-  "u_tx_path.u_map.q[35]$_DFF_P_",
-  "u_capture.g_pair[8].u_bank.u_gate.u_icg",
-]
-reason = "the spares that the ECOs use and the cells whose pins they moved keep their places and masters, and only their pins' nets change"
+except = []
+reason = "the spares that the ECO uses and the cells whose pins it moves keep their places and masters, and only their pins' nets change"
 
 # The ECO's own targets: no base cell added, removed, resized or moved
 [[goal]]
@@ -50,20 +39,3 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-# An unused spare lane that keeps sending zero must fail the bench, after a map load and after a reset
-[[fault]]
-patch = "tests/faults/spare_zero.patch"
-build = "make metal-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/spare_zero_default.patch"
-build = "make metal-sources"
-fails = "bench"
-
-# A spare capture bank held while the receive map takes logical lane 15 from it must fail the bench
-[[fault]]
-patch = "tests/faults/capture_hold_lane15.patch"
-build = "make metal-sources"
-fails = "bench"
