@@ -1,7 +1,8 @@
 # Metal-only ECO of the partition
 
 .PHONY: metal-sources synth-metal metal-slice views-metal metal-top-gds released equivalence-metal metal \
-  metal-except metal-except-list top-unchanged signoff-metal-slice signoff-metal-top
+  metal-except metal-except-list top-unchanged signoff-metal-slice signoff-metal-top metal-trial \
+  metal-trial-except-list
 
 # Sources
 # The RTL and testbench of the base stay as they are, so that make rebuilds the base layout from them.
@@ -211,3 +212,22 @@ signoff-metal-top: metal
 	$(PYTHON) tests/exceptions/shift_inputs.py $(METAL_RESULTS)/6_final.def
 	$(MAKE) REPORT_BUILD=$(XDB_BUILD)/released scan-check-top xcheck-top
 	signoff run signoff/alvar_xdb_metal.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb $(SIGNOFF_ARGS)
+
+# Trial change
+# A one-gate change of tests/cases takes the place of eco/'s patches and runs through the stage onto the
+# routed base, with files of its own. The partition is then signed off with its base layout under
+# [frozen], from a copy of the ECO's configuration whose exceptions name the trial's spares and moved
+# pins. The change is no function of the block and is never released. The exceptions follow the base
+# layout, so after a new base run metal-trial-except-list and then metal-trial.
+METAL_TRIAL = METAL_NAME=metal_trial METAL_PATCHES=tests/cases/metal_trial.patch \
+  METAL_SLICE_CONFIG=tests/cases/xdb_slice_metal_trial.toml METAL_IMAGE=$(SLICE)/metal_trial.png
+
+metal-trial:
+	$(MAKE) $(METAL_TRIAL) metal-slice
+	$(MAKE) $(METAL_TRIAL) metal-except
+	$(MAKE) $(METAL_TRIAL) equivalence-metal
+	signoff run tests/cases/xdb_slice_metal_trial.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/xdb_slice_metal_trial \
+	  $(SIGNOFF_ARGS)
+
+metal-trial-except-list:
+	$(MAKE) $(METAL_TRIAL) metal-except-list
