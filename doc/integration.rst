@@ -1086,19 +1086,31 @@ Keeping the base's sources
 
 The RTL, testbench and layout scripts of the base stay as they were signed
 off, so that ``make gds`` rebuilds the base layout exactly, and the ECO
-always starts from that layout. The change lives only as patches in
-``eco/``, which ``make metal-sources`` applies to a copy in ``build/metal``.
-``make signoff`` builds the base, applies the ECO and signs off the result.
-``make signoff-base`` signs off the base layouts as they stand before the
-ECO.
+always starts from that layout. A change lives only as patches in ``eco/``,
+which ``make metal`` applies in name order to a copy in ``build/metal`` and
+maps as one change onto the base's spares. ``make signoff`` builds the base,
+applies the ECO and signs off the result. ``make signoff-base`` signs off
+the base layouts as they stand before the ECO.
+
+From release 2.0 on, the changes of releases 1.2 and 1.3 are part of
+``rtl/`` and ``tb/``, and ``eco/`` holds no patch. ``make metal`` then says
+so in one line and does nothing, and ``make signoff`` signs off the base
+levels as the released block. ``eco/README.rst`` says how a change goes in.
 
 Asking for the next fix
 -----------------------
 
-To request another change after sign-off, give the RTL change as a further
-patch against the frozen sources, with its testbench change and the
-specification's new text. The ECO stage reports the registers that the
+To request another change after sign-off, give the RTL change and its
+testbench change as patches against ``rtl/`` and ``tb/`` for ``eco/``, with
+the specification's new text. The ECO stage reports the registers that the
 change touches and the spares that it would use. A change fits the metal
 layers when its new logic maps onto the free spares within reach of the
 registers that it changes, and when it adds no register beyond the spare
 flip-flops and no clock-tree branch. Anything larger needs a new placement.
+
+``make metal-trial`` runs the stage on the current base with a one-gate
+trial change from ``tests/cases``, which is no function of the block, and
+signs off the partition after it. Run it on each new base, so that the stage
+is known to work there before a real change needs it. Its ``[frozen]``
+exceptions name the spares of that base, and ``make metal-trial-except-list``
+writes them again.
