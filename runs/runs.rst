@@ -572,3 +572,15 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 103,512
      - 15,769
      - clean clone of a7a6ad5 beside the lock; SIGNOFF PASS at both levels with frozen; idle share 19.57%; 25 spares used; record "Release 1.3"
+   * - metal-trial
+     - 2026-12-21
+     - partition
+     - sign-off after the trial metal ECO on the first release 2.0 base
+     - +9.3
+     - 0
+     - +9.8
+     - 2 (the base's)
+     - 0
+     - 17,067
+     - 2,770
+     - one-gate trial change on one spare NOR2, 1 pin moved, 5 nets rerouted; SIGNOFF PASS with frozen; not released; record "Metal ECO trial on the release 2.0 base"

@@ -71,3 +71,21 @@ xdb_slice_metal,setup_slack_ns,0.012297
 xdb_slice_metal,synth_cells,15203
 xdb_slice_metal,timed_endpoints,12134
 xdb_slice_metal,wire_length_um,109571
+xdb_slice_metal_trial,bench_ack_latency_cycles,13
+xdb_slice_metal_trial,bench_idle_end_ns,5613
+xdb_slice_metal_trial,bench_idle_start_ns,2441
+xdb_slice_metal_trial,bench_rx_flits_per_1024_cycles,1023
+xdb_slice_metal_trial,bench_tx_flits_per_1024_cycles,1023
+xdb_slice_metal_trial,cell_area_um2,2769.91
+xdb_slice_metal_trial,core_area_um2,4653.06
+xdb_slice_metal_trial,die_area_um2,4806.15
+xdb_slice_metal_trial,excepted_endpoints,4842
+xdb_slice_metal_trial,exceptions,24
+xdb_slice_metal_trial,hold_slack_ns,0.009772
+xdb_slice_metal_trial,max_delays_ns,4.61985
+xdb_slice_metal_trial,period_ns,1
+xdb_slice_metal_trial,power_mw,6.47315
+xdb_slice_metal_trial,setup_slack_ns,0.009253
+xdb_slice_metal_trial,synth_cells,15122
+xdb_slice_metal_trial,timed_endpoints,12134
+xdb_slice_metal_trial,wire_length_um,108274
