@@ -902,8 +902,9 @@ offers logical lane 15 to both spares, as a shift of one on physical lane 16
 and of two on lane 17. The change therefore lies in the transmit map alone.
 The ring side now computes those two codes for an unused spare in place of
 the zero code, and the core domain's copy of the map starts from them after
-``core_rst_n``. The RTL change is the patch ``eco/rtl.patch``, and the
-testbench change is ``eco/bench.patch``.
+``core_rst_n``. The RTL change was the patch ``eco/rtl.patch``, and the
+testbench change ``eco/bench.patch``. Both are part of ``rtl/`` and ``tb/``
+from release 2.0 on.
 
 The ECO stage (``make metal``) synthesizes the patched RTL and compares its
 netlist with the base's routed netlist register by register, on random
@@ -1055,8 +1056,8 @@ buffered copy of the receive reset, and takes 4 spare cells in three islands
 (``NOR2x1``, ``NAND2x1``, ``OAI21x1`` and ``INVx1``). The layout script also
 times the existing nets that the patch reads, before and after it, and stops
 if they lose more than 2 ps below 30 ps of slack. The spares of release 1.2
-stay as they are, and no base cell is added, moved, removed or resized. The RTL change is the patch ``eco/capture_hold.patch``, applied
-after ``eco/rtl.patch``. The testbench does not change.
+stay as they are, and no base cell is added, moved, removed or resized. The RTL change was the patch ``eco/capture_hold.patch``, applied
+after ``eco/rtl.patch``, and is part of ``rtl/`` from release 2.0 on. The testbench does not change.
 
 The change is checked by the locked testbench, including its repair runs
 with one and two failed lanes and the retraining after a map change, and by
