@@ -313,7 +313,7 @@ signoff-top:
 	signoff run signoff/alvar_xdb.toml -j $(NUM_CORES) --out $(XDB_BUILD)/signoff/alvar_xdb $(SIGNOFF_ARGS)
 
 # The project's own measurements of the routed block, each of which fails on a miss
-measurements: gray-report flat-timing clock-report idle-power ack-latency vt-share hold-report spare-report
+measurements: gray-report flat-timing clock-report clock-cells idle-power ack-latency vt-share hold-report spare-report
 
 FORCE:
 
@@ -381,7 +381,7 @@ shift-input-proof: $(SLICE)/place.done
 # through placement, with the placed checks, the partition's equivalence proof and the early sign-off
 # of each level.
 CI_OUT = $(XDB_BUILD)/signoff
-test: model-test eb-test exception-proofs capture-proof bench-sim $(if $(METAL_PATCHES),metal-sources)
+test: model-test eb-test exception-proofs capture-proof bench-sim mutant-tests $(if $(METAL_PATCHES),metal-sources)
 ifeq ($(strip $(METAL_PATCHES)),)
 	signoff run signoff/xdb_slice.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/ci_slice_function
 	signoff run signoff/alvar_xdb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
