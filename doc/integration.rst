@@ -74,8 +74,8 @@ clocks and ``ring_clk``, and in the shift mode on ``scan_clk`` alone. Their
 periods and sources are given in "Alvar-XDB specification", section "Levels,
 modes and clocks". The figures below come from the clock-tree report of
 "Alvar-XDB project checks", section "Clock trees", on the routed layouts of
-release 1.1, with
-each register taken midway between its early and late arrival. The limits and
+release 2.0, with each register taken midway between its early and late
+arrival. The limits and
 aims apply at SS.
 
 .. list-table:: Clock insertion, in ps
@@ -89,57 +89,56 @@ aims apply at SS.
      - FF
    * - ``core_clk`` from the block pin, mean of the top's registers
      - near 600 (aim)
-     - 551.8
-     - 389.4
-     - 297.1
+     - 556.9
+     - 390.4
+     - 295.5
    * - ``core_clk`` from the block pin, mean of each partition's registers
      -
-     - 560.8 to 562.5
-     - 399.5 to 400.7
-     - 307.9 to 308.9
+     - 563.5 to 567.2
+     - 401.6 to 403.7
+     - 309.8 to 311.3
    * - ``core_clk`` from the block pin, earliest register of both levels
      -
-     - 504.6
-     - 350.4
-     - 263.6
+     - 506.1
+     - 355.2
+     - 269.5
    * - ``core_clk`` from the block pin, latest register of both levels
      - 600
-     - 578.6
-     - 409.9
-     - 314.6
+     - 574.2
+     - 407.2
+     - 314.4
    * - ``rx_clk`` from the partition pin, mean
      - about 250 (aim)
-     - 311.5
-     - 220.8
-     - 169.6
+     - 297.9
+     - 210.3
+     - 160.9
    * - ``rx_clk`` from the partition pin, latest register
-     - 350
-     - 320.3
-     - 227.9
-     - 176.1
+     - 350 (330 aim)
+     - 305.8
+     - 216.4
+     - 166.0
    * - ``ring_clk`` from the block pin, mean of the top's registers
      -
-     - 700.1
-     - 504.1
-     - 390.9
+     - 697.5
+     - 504.6
+     - 392.5
    * - ``scan_clk`` in shift from the block pin, mean of all registers
      -
-     - 653.5
-     - 462.1
-     - 353.9
+     - 658.9
+     - 463.5
+     - 353.4
    * - ``scan_clk`` in shift, latest less earliest register
      -
-     - 86.8
-     - 55.4
-     - 42.2
+     - 94.7
+     - 55.8
+     - 49.3
 
-The spare islands of release 1.2 moved these figures, and the metal-only
-releases keep them. At SS the clock-tree report of release 1.3 reads
-``core_clk`` from 497.8 to 594.1 ps over both levels, with the top's mean at
-546.5 ps and the partitions' means at 584.1 to 585.0 ps, and ``rx_clk`` at a
-mean of 341.3 ps and 349.3 ps at the latest register (FF: ``core_clk`` 256.0
-to 332.6 ps, ``rx_clk`` 179.8 and 186.4 ps). "Clock trees of release 2.0"
-explains the change.
+Release 1.3, whose trees the spare islands of release 1.2 had moved, read
+``core_clk`` from 497.8 to 594.1 ps over both levels at SS, with the top's
+mean at 546.5 ps and the partitions' means at 584.1 to 585.0 ps, and
+``rx_clk`` at a mean of 341.3 ps and 349.3 ps at the latest register (FF:
+``core_clk`` 256.0 to 332.6 ps, ``rx_clk`` 179.8 and 186.4 ps). "Clock trees
+of release 2.0" explains the change.
 
 Core clock
 ----------
@@ -151,9 +150,12 @@ of their own from the root mux. Each pin is driven earlier by the insertion
 that the partition's timing view publishes, so the registers of both levels
 meet at one mean. The tree stage aims both by the placement estimate, and the
 timing ECO stage then trims the root's delay buffers on the extracted wires,
-so that the top's registers keep the place against the partitions' clock pins
-that release 1.0 measured (267 ps after the pins' mean at SS, and in the shift
-mode 195 ps after the partitions' ``scan_clk`` pins at FF).
+so that the top's registers sit 6.3 ps after the partitions' at SS by the
+insertion that the partition's views publish, and in the shift mode 15 ps
+after them at FF (see "Clock trees of release 2.0"). Since the published
+insertion leaves out the driving cell on the partition's clock pin, the
+top's registers sit 7 to 10 ps before the partitions' at SS on the routed
+block, and 14 ps after them at FF in the shift mode.
 
 The specification allows at most 600 ps from the block pin at every register
 and holds the mean near 600 ps to match the neighbouring pipelines. The
@@ -166,16 +168,16 @@ hold margin on the block's outputs, and one clocked earlier loses it the
 other way round. The hand-off constraints name the register nearest that
 mean at each corner (see "Hand-off views").
 
-The mean at SS stays about 48 ps short of 600 ps. Three things set it. The
-latest register must stay under 600 ps, the read decision's registers sit
-about 46 ps ahead of the top's mean (see below), which with the top's own
-spread takes 61 ps of the 80 ps that the top's skew may take, and each
-partition's registers span 31 ps. The partitions' registers must sit after the
-read decision's registers, which launch into them, so the latest register is a
-partition's. A partition's clock pin moves in steps of a delay buffer, about
-25 ps beside the pin. A trial build with one more delay buffer on each branch
-had its latest register at 604.9 ps (record "Clock closure of the second
-release", section "Builds").
+The mean at SS stays 43 ps short of 600 ps, at 556.9 ps over the top's
+registers. The latest register, one of the top's, sits 17 ps after it at
+574.2 ps, and the tree stage aims the mean where its own estimate, which reads
+the latest register 15 to 27 ps later than the extracted wires, keeps that
+register under its stop at 600 ps. The read decision's registers sit about
+50 ps ahead of the top's mean (see below), which with the top's own spread
+takes 68 of the 80 ps that the top's skew may take. Release 2.0's mean is 10.4 ps later than release 1.3's 546.5 ps, so you must clock the
+neighbouring pipelines' registers and the PHY's ``core_clk`` pin that much
+later, at 556.9, 390.4 and 295.5 ps at SS, TT and FF, or give up as much
+setup budget into the block and hold margin on its outputs.
 If the neighbouring pipelines must be clocked at 600 ps, delay the block's
 ``core_clk`` ahead of its pin by the difference at each corner. The block's
 own figures from the pin are then unchanged.
@@ -184,7 +186,7 @@ Two groups of ``core_clk`` sinks are clocked ahead of the tree on purpose.
 The read decision's launching registers, which are the second stages of the
 write-pointer synchronizers and the code registers beside them in
 ``u_align``, hang on a net higher up the tree and are clocked
-about 46 ps at SS ahead of the top's mean, where the timing ECO stage trims
+about 50 ps at SS ahead of the top's mean, where the timing ECO stage trims
 their branch on the extracted wires. The read decision crosses the block
 into the partitions in one cycle, while these registers' own inputs leave most
 of the cycle unused. Each SRAM's clock pin is aimed 20 ps ahead of the mean of
@@ -858,11 +860,16 @@ You build the hand-off views with ``make handoff`` once ``make signoff`` has
 routed both levels and signed them off. The target writes every view afresh
 into ``build/handoff`` from the routed databases and the sign-off runs, reads
 each one back in a fresh session, and fails if a view is missing or a
-read-back disagrees. Nothing in the folder is committed. After the metal ECO
-the views come from the released block, ``build/released``: the partition's
-layout, netlist, parasitics and timing models are the ECO's, and the top's
-layout is its base's, with its GDS merged again with the changed partition.
-The partition's abstract is the same before and after the ECO.
+read-back disagrees. Nothing in the folder is committed. Release 2.0 has no
+metal ECO, so the views come from the routed base of both levels. After a
+metal ECO they come from the released block, ``build/released``: the
+partition's layout, netlist, parasitics and timing models are the ECO's, and
+the top's layout is its base's, with its GDS merged again with the changed
+partition. The partition's abstract is the same before and after an ECO.
+The partition's timing models are written one corner in each session, with
+its ``core_clk`` and ``scan_clk`` insertions published beside them in
+``xdb_slice_latency.tcl`` (``core_clk`` at SS, ``scan_clk`` at SS and FF),
+the figures to which the top's registers were aligned.
 ``build/handoff/MANIFEST.rst`` lists each file with the step that made it,
 the commit, whether the work tree had local changes, and the layouts that the
 views come from.
@@ -875,7 +882,7 @@ views come from.
      - contents
    * - ``gds/alvar_xdb.gds``
      - the whole block as one stream with top cell ``alvar_xdb``, holding
-       four ``xdb_slice`` after the metal ECO and twelve ``fakeram_256x128``
+       four ``xdb_slice`` and twelve ``fakeram_256x128``
    * - ``gds/alvar_xdb_cells.csv``
      - the cells of that stream
    * - ``lef/alvar_xdb.lef``
@@ -886,8 +893,7 @@ views come from.
    * - ``lib/alvar_xdb_{slow,typical,fast}.lib``
      - timing models of the block in the functional mode, at SS, TT and FF
    * - ``lib/xdb_slice_{slow,typical,fast}.lib``
-     - timing models of the partition, written from its layout after the
-       metal ECO
+     - timing models of the partition, written from its routed layout
    * - ``lib/xdb_phy_{slow,typical,fast}.lib``
      - the PHY view of "PHY clocking"
    * - ``netlist/alvar_xdb.v``, ``netlist/xdb_slice.v``

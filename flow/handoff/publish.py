@@ -67,6 +67,11 @@ def main():
                   f"# {which}, so that the timer credits the clock path that a port's register shares with it:"]
         for clock, pin, _, _ in chosen[first]:
             header.append(f"#   {clock}: {pin}")
+        header.append("# Clock the registers that meet these ports outside the level at each reference register's")
+        header.append("# arrival from the level's clock port, in ps, midway between its early and late arrival:")
+        for corner in corners:
+            for clock, pin, early, late in chosen[corner]:
+                header.append(f"#   {clock} at {corner}: {(early + late) / 2:.1f}")
         header.append("# A clock that reaches no register of this level has its budgets counted from its port.")
         if len(corners) == 1:
             header.append("# Sign-off chose other registers at the other corners, which have files of their own.")
