@@ -947,7 +947,12 @@ at SS, and TT and FF are printed for information:
    ``core_clk`` skew within the top                            80 ps              top, flat
    ``core_clk`` skew across the hierarchy                      100 ps             flat
    ``ring_clk`` and ``scan_clk`` arrival, rising               at every register  every session
+   ``rx_clk`` insertion, latest register                       330 ps (aim)       partition, flat for each ``u_slice_k``
+   ``core_clk`` skew across the hierarchy                      85 ps (aim)        flat
    ==========================================================  =================  ======================================
+
+The two aims are release 2.0's, inside the limits, and a miss of either
+fails the report like a missed limit.
 
 The report also lists the top's arrival at each partition clock pin with
 the insertion that the view gives behind it, each SRAM clock pin against
@@ -963,6 +968,22 @@ sources a Tcl file after the constraints of each session. After the full
 report, ``make clock-report`` runs ``tests/cases/clock_late_partition_pin.tcl``
 on the flat hierarchy at SS. It sets the first cell behind
 ``u_slice_1/core_clk`` to 150 ps, and the run must exit with code 1.
+
+``make clock-cells`` walks each tree of the routed levels from its port on
+the database and writes ``build/checks/clock_cells/LEVEL.tsv``: the levels
+(buffers, inverters and delay cells on the longest way to a register), the
+registers and the clock pins of SRAMs and partitions it reaches, the
+buffers, inverters, delay cells, clock gates and muxes, and the wire. It
+has no limit, and it fails when a port has no net or the database is
+missing.
+
+The tree stage of each level stops the build when its own estimate at the
+slow corner passes a stop: at the partition when an ``rx_clk`` register lies
+past 330 ps, at the top when the ``core_clk`` skew across the levels lies
+past 85 ps or a ``core_clk`` register of either level past 600 ps, and at
+the top when the partition's views publish no insertion. ``make
+clock-stops`` builds the tree again on a copy of each level's placement with
+an input that breaks a stop, and fails unless each run ends on its stop.
 
 Clock tree results
 ------------------
