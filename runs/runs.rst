@@ -584,3 +584,39 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 17,067
      - 2,770
      - one-gate trial change on one spare NOR2, 1 pin moved, 5 nets rerouted; SIGNOFF PASS with frozen; not released; record "Metal ECO trial on the release 2.0 base"
+   * - release-2.0-build-1
+     - 2026-12-21
+     - both
+     - make gds of the new base with the tree plan, sign-off slack at both levels, flat timing and clock report
+     - +12.7 partition, +11.3 top, +6.1 flat
+     - 0
+     - +12.5 partition, -1.5 flat shift
+     - 2 partition, 0 top
+     - 0
+     - not counted
+     - not counted
+     - rx_clk 305.8 ps, core_clk 72.0 ps across the levels; flat shift hold missed at the top's outputs; the top's enable path from egress_valid stretched by the tree builder's move of its clock gate; record "Release 2.0"
+   * - release-2.0-build-2
+     - 2026-12-21
+     - both
+     - make gds with the review's fixes, twice, with and without a higher area price at the top's late stages
+     - +12.8 top (the ECO's timer)
+     - 0
+     - +2.6 top (the ECO's timer)
+     - 2 partition, 1 top
+     - 0
+     - not counted
+     - not counted
+     - both builds alike to the last digit, so the area price changed nothing; two partition pins without their delay buffer, 26 ps apart; record "Release 2.0"
+   * - release-2.0-build-3
+     - 2026-12-21
+     - both
+     - make gds with the top's clock gates held at their registers, then sign-off slack, flat timing and every measurement
+     - +12.7 partition, +27.7 top, +23.4 flat
+     - 0
+     - +12.5 partition, +14.0 top, +8.7 flat
+     - 2 partition, 1 top
+     - 0
+     - 101,999
+     - not counted
+     - every clock aim met and every measurement passed; the release run's layout came out the same; record "Release 2.0"
