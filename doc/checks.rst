@@ -1213,6 +1213,72 @@ clock.
 Results on the routed levels
 ============================
 
+Release 2.0
+-----------
+
+Run release-2.0 was a whole ``make signoff`` from a clean clone of commit
+4c43e87 on 2026-12-22, between 00:14 and 00:56 UTC, followed by
+``make handoff``, ``make clock-cells``, ``make capture-proof``,
+``make mutant-tests`` and ``make clock-stops``. No patch stood in ``eco/``,
+so the metal ECO stage skipped itself and the released block is the routed
+base of both levels.
+
+.. list-table:: Project checks on the released block of release 2.0
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - target
+     - result
+     - figure
+   * - ``make scan-check``
+     - pass
+     - every chain shifts at both levels, and every broken copy fails
+   * - ``make xcheck``
+     - pass
+     - no control output unknown after any reset
+   * - ``make gray-report``
+     - pass
+     - worst delay 140.0 ps (``u_slice_0``) and skew 52.0 ps
+       (``u_slice_2``) flat at SS
+   * - ``make flat-timing``
+     - pass
+     - functional setup +23.4 ps at SS and hold +12.6 ps at FF, shift-mode
+       hold +8.7 ps at FF
+   * - ``make clock-report``
+     - pass
+     - ``rx_clk`` 305.8 ps at the latest register (aim 330 ps); ``core_clk``
+       506.1 to 574.2 ps at SS, 68.2 ps in the top and across the levels
+       (aim 85 ps)
+   * - ``make clock-cells``
+     - written
+     - partition ``rx_clk`` 6 levels and 157 buffers, ``core_clk`` 5 and 48;
+       top ``core_clk`` 12 and 473
+   * - ``make idle-power``
+     - pass
+     - 19.92% of the workload's standard-cell power (10.285 of 51.637 mW)
+   * - ``make ack-latency``
+     - pass
+     - 13 cycles, 1,023 flits per 1,024 cycles each way
+   * - ``make vt-share``
+     - pass
+     - no SLVT cell at either level
+   * - ``make hold-report``
+     - pass
+     - 2,475 hold repair cells at the top and 152 in each partition
+   * - ``make spare-report``
+     - pass
+     - partition 1.05% and 16.6 um, top 1.94% and 18.5 um
+   * - ``make capture-proof``
+     - pass
+     - the repaired word of ``rtl/`` proved equal to release 1.2's, and both
+       faults fail
+   * - ``make mutant-tests``
+     - pass
+     - every run of both benches passes, and each mutant fails its run
+   * - ``make clock-stops``
+     - pass
+     - each level's tree stage ends on its stop
+
 Release 1.3
 -----------
 
