@@ -1023,8 +1023,8 @@ and output, also with the changed banks holding nearly their next word.
    :width: 600
    :alt: the partition after the metal ECO, with the spare islands, the used spares and the cells whose pins moved
 
-The picture (``flow/metal_image.py``, drawn by ``make metal``) shows the
-released partition with its spare islands in red, the 21 spares that the
+The picture (``flow/metal_image.py``, drawn by ``make metal`` in release 1.3)
+shows release 1.3's partition with its spare islands in red, the 21 spares that the
 change of release 1.2 used in yellow, the 4 of release 1.3 in green, and the
 cells whose pins the changes moved in blue.
 

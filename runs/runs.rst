@@ -620,3 +620,15 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 101,999
      - not counted
      - every clock aim met and every measurement passed; the release run's layout came out the same; record "Release 2.0"
+   * - release-2.0
+     - 2026-12-22
+     - both
+     - make signoff from a clean clone of the new base, then make handoff, the clock-cell table, the capture proof, the mutant tests and the tree stops
+     - +12.7 partition, +27.7 top, +23.4 flat
+     - 0
+     - +12.5 partition, +14.0 top, +8.7 flat
+     - 2 partition, 1 top
+     - 0
+     - 101,999
+     - 15,590
+     - clean clone of 4c43e87 beside the lock; SIGNOFF PASS at both levels with no frozen; rx_clk 305.8 ps, core_clk 68.2 ps across the levels; idle share 19.92%; no metal ECO; record "Release 2.0"
