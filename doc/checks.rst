@@ -947,7 +947,12 @@ at SS, and TT and FF are printed for information:
    ``core_clk`` skew within the top                            80 ps              top, flat
    ``core_clk`` skew across the hierarchy                      100 ps             flat
    ``ring_clk`` and ``scan_clk`` arrival, rising               at every register  every session
+   ``rx_clk`` insertion, latest register                       330 ps (aim)       partition, flat for each ``u_slice_k``
+   ``core_clk`` skew across the hierarchy                      85 ps (aim)        flat
    ==========================================================  =================  ======================================
+
+The two aims are release 2.0's, inside the limits, and a miss of either
+fails the report like a missed limit.
 
 The report also lists the top's arrival at each partition clock pin with
 the insertion that the view gives behind it, each SRAM clock pin against
@@ -963,6 +968,22 @@ sources a Tcl file after the constraints of each session. After the full
 report, ``make clock-report`` runs ``tests/cases/clock_late_partition_pin.tcl``
 on the flat hierarchy at SS. It sets the first cell behind
 ``u_slice_1/core_clk`` to 150 ps, and the run must exit with code 1.
+
+``make clock-cells`` walks each tree of the routed levels from its port on
+the database and writes ``build/checks/clock_cells/LEVEL.tsv``: the levels
+(buffers, inverters and delay cells on the longest way to a register), the
+registers and the clock pins of SRAMs and partitions it reaches, the
+buffers, inverters, delay cells, clock gates and muxes, and the wire. It
+has no limit, and it fails when a port has no net or the database is
+missing.
+
+The tree stage of each level stops the build when its own estimate at the
+slow corner passes a stop: at the partition when an ``rx_clk`` register lies
+past 330 ps, at the top when the ``core_clk`` skew across the levels lies
+past 85 ps or a ``core_clk`` register of either level past 600 ps, and at
+the top when the partition's views publish no insertion. ``make
+clock-stops`` builds the tree again on a copy of each level's placement with
+an input that breaks a stop, and fails unless each run ends on its stop.
 
 Clock tree results
 ------------------
@@ -1191,6 +1212,72 @@ clock.
 
 Results on the routed levels
 ============================
+
+Release 2.0
+-----------
+
+Run release-2.0 was a whole ``make signoff`` from a clean clone of commit
+4c43e87 on 2026-12-22, between 00:14 and 00:56 UTC, followed by
+``make handoff``, ``make clock-cells``, ``make capture-proof``,
+``make mutant-tests`` and ``make clock-stops``. No patch stood in ``eco/``,
+so the metal ECO stage skipped itself and the released block is the routed
+base of both levels.
+
+.. list-table:: Project checks on the released block of release 2.0
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - target
+     - result
+     - figure
+   * - ``make scan-check``
+     - pass
+     - every chain shifts at both levels, and every broken copy fails
+   * - ``make xcheck``
+     - pass
+     - no control output unknown after any reset
+   * - ``make gray-report``
+     - pass
+     - worst delay 140.0 ps (``u_slice_0``) and skew 52.0 ps
+       (``u_slice_2``) flat at SS
+   * - ``make flat-timing``
+     - pass
+     - functional setup +23.4 ps at SS and hold +12.6 ps at FF, shift-mode
+       hold +8.7 ps at FF
+   * - ``make clock-report``
+     - pass
+     - ``rx_clk`` 305.8 ps at the latest register (aim 330 ps); ``core_clk``
+       506.1 to 574.2 ps at SS, 68.2 ps in the top and across the levels
+       (aim 85 ps)
+   * - ``make clock-cells``
+     - written
+     - partition ``rx_clk`` 6 levels and 157 buffers, ``core_clk`` 5 and 48;
+       top ``core_clk`` 12 and 473
+   * - ``make idle-power``
+     - pass
+     - 19.92% of the workload's standard-cell power (10.285 of 51.637 mW)
+   * - ``make ack-latency``
+     - pass
+     - 13 cycles, 1,023 flits per 1,024 cycles each way
+   * - ``make vt-share``
+     - pass
+     - no SLVT cell at either level
+   * - ``make hold-report``
+     - pass
+     - 2,475 hold repair cells at the top and 152 in each partition
+   * - ``make spare-report``
+     - pass
+     - partition 1.05% and 16.6 um, top 1.94% and 18.5 um
+   * - ``make capture-proof``
+     - pass
+     - the repaired word of ``rtl/`` proved equal to release 1.2's, and both
+       faults fail
+   * - ``make mutant-tests``
+     - pass
+     - every run of both benches passes, and each mutant fails its run
+   * - ``make clock-stops``
+     - pass
+     - each level's tree stage ends on its stop
 
 Release 1.3
 -----------
