@@ -427,7 +427,12 @@ release 1.3 comes from the new base's placement.
 Hand-off and metal ECO trial
 ----------------------------
 
-``make handoff`` on the release build wrote every view and passed all twelve constraint read-backs.
+``make handoff`` on the release build wrote every view and passed all twelve constraint read-backs, on
+``715dcaa``. The hand-off constraints were then given the arrival of each reference register at each
+corner, where the neighbouring registers must be clocked, and ``make handoff`` ran again on the same
+build at ``22bd467``, the release run's commits merged with the documents: every view written, all
+twelve read-backs within 0.01 ps of sign-off, and the manifest names the clean commit ``22bd467``. The
+top's functional constraints give ``core_clk`` at 556.3, 390.4 and 295.8 ps at SS, TT and FF.
 The partition's views publish a ``core_clk`` insertion of 247.2 ps at SS and a ``scan_clk`` insertion
 of 323.6 ps at SS and 173.3 ps at FF.
 
