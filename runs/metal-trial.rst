@@ -99,34 +99,47 @@ again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - base of ``d624252``
      - base of ``904fdf4``
+     - release base
    * - slack through the new nets, setup and hold
      - +83.3 ps, +55.5 ps
      - +159.2 ps, +58.5 ps
+     - +159.2 ps, +58.5 ps
    * - nets rerouted (sign-off), router violations
+     - 5, 0
      - 5, 0
      - 5, 0
    * - partition setup at SS, hold at FF
      - +9.3 ps, +9.8 ps
      - +12.7 ps, +12.5 ps
+     - +12.7 ps, +12.5 ps
    * - cell area, wire length, power
      - 2,769.9 um2, 108,274 um, 6.473 mW
      - 2,784.9 um2, 107,978 um, 6.552 mW
+     - as on ``904fdf4``
    * - verdict
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
 
 Every recorded figure of the second run lies within the record check's 2% of the first, so the
 committed row would stand for it too.
 
+The third run was ``make metal-trial`` on the release run's own build, after its sign-off and
+hand-off (clone of ``22bd467``, 8 threads, 01:09 to 01:18 UTC on 2026-12-22). The plan found 135 free
+spare logic cells and took the same spare and the same pin, and the partition's sign-off with
+``[frozen]`` on the release base's DEF passed 29 checks: frozen 7 of 7 (``frozen.except allows 2
+changes``, no base layer, pin, pin order, outline, clock-tree or netlist change beyond them), and
+record 20 of 20 against the committed row. The trial is not released, and the released block is the
+base.
+
 What stays open
 ---------------
 
 The except list of ``tests/cases/xdb_slice_metal_trial.toml`` and the trial's row in
-``runs/signoff.csv`` hold for the two bases above. If the clock trees change again before release 2.0,
-run ``make metal-trial-except-list`` and then ``make metal-trial SIGNOFF_ARGS=--record`` on the final
-base.
+``runs/signoff.csv`` hold for the release base. After a new base, run ``make metal-trial-except-list``
+and then ``make metal-trial SIGNOFF_ARGS=--record``.
