@@ -438,7 +438,9 @@ of 323.6 ps at SS and 173.3 ps at FF.
 
 The metal ECO stage skipped itself in the release run with one line, ``metal eco: no patch in eco/, so
 the stage is skipped and the base layouts are the released block``. Its one-gate trial, not released,
-is in record ``runs/metal-trial.rst``.
+ran afterwards on the release build: one spare NOR2 of the 135 free spare logic cells, one moved pin,
+no router violation, +159.2 ps setup and +58.5 ps hold through the new nets, and SIGNOFF PASS of the
+partition with ``[frozen]`` on the release base's DEF (record ``runs/metal-trial.rst``).
 
 What was not run or stays open
 ------------------------------
