@@ -246,6 +246,25 @@ clock tree. The Gray buses run longer because the new base placed the pointer sy
 ``u_slice_0`` and ``u_slice_2`` further from their partitions, well inside the limits of 150 and 800 ps.
 The spare islands are those of release 1.2, and every spare is free on the new base.
 
+Testbench additions
+-------------------
+
+``tb/`` differs from release 1.3's testbench (``tb/`` with ``eco/bench.patch`` applied, commit
+``d624252``) by additions alone: 202 lines in ``tb/alvar_xdb_tb.sv`` and the new partition bench
+``tb/xdb_slice_tb.sv`` of 534 lines, with no line removed (``git diff --stat d624252 -- tb``). The
+additions are the top-level bench's run ``snapshots``, in sign-off's bench at both levels, and the
+partition bench's runs ``core_reset``, ``counters`` and ``spare_load``, an extra bench of
+``signoff/xdb_slice.toml``. ``spare_load`` sees the spare capture bank open at a map load, which the
+capture proof also covers (record ``runs/bench-2.0.rst``).
+
+Floorplan kept
+--------------
+
+The routed DEFs of release 1.3's base and of release 2.0 hold the same pins, each at the same place on
+the same layer and in the same order (655 at the partition, 2,169 at the top), the same 16 macros at
+the same places, and the same spare cells at the same places (180 a partition, 648 at the top). The
+die areas are those of sign-off's goals, 4,806.2 and 62,706 um2.
+
 Mutants
 -------
 
