@@ -849,7 +849,8 @@ the spares that the earlier ones left on their tie nets, and names its new
 nets with a prefix of its own. Each spare used leaves its island with fewer
 cells of that type. The spare report (``make spare-report``) reads the base
 layout, in which every spare is free, and the ECO plan prints how many spare
-logic cells are still free (110 of 135 in the partition after release 1.3).
+logic cells are still free (all 135 of the partition on the base of release
+2.0, and 110 after release 1.3's two changes).
 A spare flop put to use stays off the scan chains.
 
 
