@@ -246,11 +246,16 @@ registered.
        non-TRAIN flit
    * - [20:19]
      - session
-     - this end's training number, incremented at every START
+     - this end's training number, 0 in the first training after a core
+       reset and incremented at every later START
    * - [22:21]
      - echo
      - the session of the last good TRAIN flit received from the partner,
        valid with aligned
+   * - [23]
+     - fresh echo
+     - this end has latched the partner's fresh flag (``partner_fresh``)
+       since its own last link-up
    * - [33:24]
      - free entries
      - the free receive-buffer count latched at training start (0 to 512)
@@ -302,13 +307,24 @@ In START, ALIGN, READY and GOING_UP the receiver uses only good TRAIN flits
 and ignores every other flit. From every good TRAIN flit it keeps the
 partner's session, and from every one with the aligned flag the partner's
 free entries. It latches the partner's fresh flag until its own link-up, so
-that a lost TRAIN frame cannot hide a core reset of the partner.
+that a lost TRAIN frame cannot hide a core reset of the partner, and sends it
+back as the fresh echo.
 
 The aligned and up flags count only when the echo equals this end's own
 session. The echo ties the partner's report to the current training: without
 it, an end that retrains can come up on an up flag that the partner sent for
 the training before, while the partner is already up and accepting flits of
 the old sequence (see `Model results`_).
+
+A core reset sets the session to 0, so the training after a core reset can
+have the same session as the training that the reset cut short. The
+partner's last frames of that training still arrive for up to a round trip
+(160 cycles) after the reset, which is longer than the end takes to align
+again, and their echo matches. While its own fresh flag is set, an end
+therefore counts the aligned and up flags only from TRAIN flits with the
+fresh echo set as well. Such a flit shows that the partner has latched this
+end's fresh flag, so the partner's next link-up is fresh too, and no flag
+sent before a core reset counts after it.
 
 .. list-table:: Training transitions
    :header-rows: 1
@@ -329,10 +345,12 @@ the old sequence (see `Model results`_).
      - ``rx_aligned``, from the 16th cycle
      - READY
    * - READY
-     - good TRAIN flit with aligned 1 and echo equal to the own session
+     - good TRAIN flit with aligned 1 and echo equal to the own session,
+       and with fresh echo 1 while ``fresh`` is set
      - GOING_UP
    * - GOING_UP
-     - good TRAIN flit with up 1 and echo equal to the own session
+     - good TRAIN flit with up 1 and echo equal to the own session, and
+       with fresh echo 1 while ``fresh`` is set
      - GOING_UP, ready to switch
    * - GOING_UP
      - good non-TRAIN flit
@@ -355,9 +373,19 @@ Link-up
 
 At the switch to UP the end decides how to resume. The restart is fresh when
 its own ``fresh`` flag or the latched ``partner_fresh`` is set. Both ends
-reach the same decision, because every path to GOING_UP passes through a good
-TRAIN flit from the partner's current training, and a fresh end keeps its
-fresh flag set until it has seen the partner up.
+reach the same decision. A fresh end reaches GOING_UP only through a TRAIN
+flit with the fresh echo, so the partner has latched its fresh flag and
+decides fresh at its own next link-up, and a fresh end keeps its fresh flag
+set until it has seen the partner up.
+
+An end that is not fresh can still come up on the aligned and up flags that
+the partner sent just before a core reset, and resume. No link-up of the
+partner pairs with that one. The partner, now fresh, does not come up until this end echoes its
+fresh flag, and its words after the reset carry a new slot count. This end
+retrains at the first good TRAIN flit with the up flag clear or at the first
+SKIP slot that it reads (see `Retraining`_), latches the fresh flag and then
+makes a fresh restart like the partner. Egress words that it accepted in
+between are lost, and none is repeated or reordered.
 
 .. list-table:: State at link-up
    :header-rows: 1
@@ -742,6 +770,8 @@ These rules were not fixed by the architecture and are decided here:
 * the up flag means "switch at the next frame boundary once the partner is
   seen up", and the session and echo fields tie both flags to the current
   training
+* a fresh end takes the flags only with the fresh echo, because the session
+  restarts at 0 after a core reset
 * the free entries are taken only from TRAIN flits with the aligned flag
 * the NAK guard lasts 256 cycles and restarts with every replay, whatever
   started it
@@ -804,6 +834,13 @@ Cases for the testbench
    Reset one end's core in mid-traffic and fail the first TRAIN frame it
    sends with the fresh flag. Both ends must still make a fresh restart, and
    ``partner_fresh`` must stay set until the partner's link-up.
+
+``core_reset_after_up_flag``
+   Reset one end's core 0 to 50 cycles after its first up flag, in a
+   training of session 0, with a round trip of 160 cycles and the other end
+   reading the reset end's words against its own slot count. Both ends must
+   make a fresh restart, and no flit may be delivered twice or out of order.
+   Run it with either end reset.
 
 ``initial_credit_after_stall``
    Stall ingress at one end until its buffer holds 300 entries, reset the
