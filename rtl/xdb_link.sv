@@ -68,6 +68,7 @@ module xdb_link
   logic [9:0]              freed_since_latch;
   logic                    flag_aligned;
   logic                    flag_up;
+  logic                    flag_fresh_echo;
   logic [1:0]              session;
   logic [1:0]              partner_session;
   logic [9:0]              advertised_free;
@@ -84,6 +85,7 @@ module xdb_link
   logic                    train_up;
   logic [1:0]              train_session;
   logic [1:0]              train_echo;
+  logic                    train_fresh_echo;
   logic [9:0]              train_free;
   logic                    other_seen;
   logic                    retrain_seen;
@@ -123,6 +125,7 @@ module xdb_link
     .train_up          (train_up),
     .train_session     (train_session),
     .train_echo        (train_echo),
+    .train_fresh_echo  (train_fresh_echo),
     .train_free        (train_free),
     .other_seen        (other_seen),
     .partner_up        (partner_up),
@@ -140,6 +143,7 @@ module xdb_link
     .train_active      (train_active),
     .flag_aligned      (flag_aligned),
     .flag_up           (flag_up),
+    .flag_fresh_echo   (flag_fresh_echo),
     .session           (session),
     .partner_session   (partner_session),
     .advertised_free   (advertised_free)
@@ -172,6 +176,7 @@ module xdb_link
     .train_up       (train_up),
     .train_session  (train_session),
     .train_echo     (train_echo),
+    .train_fresh_echo (train_fresh_echo),
     .train_free     (train_free),
     .other_seen     (other_seen),
     .retrain_seen   (retrain_seen),
@@ -220,6 +225,7 @@ module xdb_link
     .flag_aligned         (flag_aligned),
     .flag_up              (flag_up),
     .fresh                (fresh),
+    .flag_fresh_echo      (flag_fresh_echo),
     .session              (session),
     .partner_session      (partner_session),
     .advertised_free      (advertised_free),

@@ -37,6 +37,7 @@ module xdb_link_rx
   output logic                    train_up,
   output logic [1:0]              train_session,
   output logic [1:0]              train_echo,
+  output logic                    train_fresh_echo,
   output logic [9:0]              train_free,
   output logic                    other_seen,
   output logic                    retrain_seen,
@@ -211,6 +212,7 @@ module xdb_link_rx
     train_up <= rx_slice_data0[18];
     train_session <= rx_slice_data0[20:19];
     train_echo <= rx_slice_data0[22:21];
+    train_fresh_echo <= rx_slice_data0[23];
     train_free <= rx_slice_data0[33:24];
   end
 

@@ -20,6 +20,7 @@ module xdb_link_train
   input  logic        train_up,
   input  logic [1:0]  train_session,
   input  logic [1:0]  train_echo,
+  input  logic        train_fresh_echo,
   input  logic [9:0]  train_free,
   input  logic        other_seen,
   input  logic        partner_up,
@@ -39,6 +40,7 @@ module xdb_link_train
 
   output logic        flag_aligned,
   output logic        flag_up,
+  output logic        flag_fresh_echo,
   output logic [1:0]  session,
   output logic [1:0]  partner_session,
   output logic [9:0]  advertised_free
@@ -61,10 +63,18 @@ module xdb_link_train
   logic        restart;
   logic        any_rx_reset;
   logic        echo_match;
+  logic        flags_count;
+  logic        fresh_echo_kept;
   logic        settled;
 
   assign any_rx_reset = |eb_rx_in_reset;
   assign echo_match = (train_echo == session);
+
+  // Take the partner's flags only from its current training
+  // The session restarts at 0 after a core reset, so frames of the training that the reset cut short
+  // can still match the echo. A fresh end also needs the fresh echo, which shows that the partner has
+  // latched its fresh flag and will restart fresh as well.
+  assign flags_count = echo_match && (train_fresh_echo || !fresh);
 
   // Let receive align restart before its status counts again
   assign settled = (train_count >= 13'(ALIGN_SETTLE));
@@ -128,13 +138,13 @@ module xdb_link_train
           end
 
           STATE_READY: begin
-            if (train_seen && train_aligned && echo_match) begin
+            if (train_seen && train_aligned && flags_count) begin
               state <= STATE_GOING_UP;
             end
           end
 
           STATE_GOING_UP: begin
-            if (train_seen && train_up && echo_match) begin
+            if (train_seen && train_up && flags_count) begin
               switch_ready <= 1'b1;
             end else if (train_seen && !train_up) begin
               switch_ready <= 1'b0;
@@ -180,6 +190,15 @@ module xdb_link_train
     end
   end
 
+  // Keep the fresh echo of the last frame for the TRAIN flit built after the switch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_echo_kept <= 1'b0;
+    end else if (state == STATE_GOING_UP && switch_ready && frame_position == 5'd31 && !restart) begin
+      fresh_echo_kept <= partner_fresh;
+    end
+  end
+
   // Keep fresh until the partner is seen up
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,5 +238,6 @@ module xdb_link_train
   // Keep the flags set in UP, because the last TRAIN flit selected before the switch is built after it
   assign flag_aligned = (state == STATE_READY || state == STATE_GOING_UP || state == STATE_UP);
   assign flag_up = (state == STATE_GOING_UP || state == STATE_UP);
+  assign flag_fresh_echo = (state == STATE_UP) ? fresh_echo_kept : partner_fresh;
 
 endmodule

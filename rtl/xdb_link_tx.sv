@@ -14,6 +14,7 @@ module xdb_link_tx
   input  logic                    flag_aligned,
   input  logic                    flag_up,
   input  logic                    fresh,
+  input  logic                    flag_fresh_echo,
   input  logic [1:0]              session,
   input  logic [1:0]              partner_session,
   input  logic [9:0]              advertised_free,
@@ -250,7 +251,7 @@ module xdb_link_tx
 
   always_comb begin
     if (stage_kind == KIND_TRAIN) begin
-      fields_next = {advertised_free, 1'b0, partner_session, session, flag_up, fresh, flag_aligned};
+      fields_next = {advertised_free, flag_fresh_echo, partner_session, session, flag_up, fresh, flag_aligned};
     end else begin
       fields_next = meta_next[CONTROL_BITS-17:0];
     end
