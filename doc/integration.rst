@@ -680,7 +680,8 @@ The twelve SRAMs are the kit's ``fakeram_256x128`` (single port, 256 x 128,
 16.72 x 84 um, all pins on one long edge on M4). The kit provides it as an
 abstract and a Liberty view at the typical corner only (clock to output
 218 ps, setup and hold 50 ps). Every corner uses that view with 10% of derate
-each way, so every figure on an SRAM path is an estimate. This covers the
+on its delays each way and 10% more on its setup and hold times (55 ps), so
+every figure on an SRAM path is an estimate. This covers the
 slack into and out of the SRAMs, the hold cells at their inputs and the
 SRAMs' clock lead.
 

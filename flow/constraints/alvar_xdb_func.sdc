@@ -35,9 +35,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has a typical view only, so it takes 10% each way at every corner.
+# The SRAM has a typical view only, so at every corner its delays take 10% each way and its setup and
+# hold times 10% more. On a timing check the early factor scales the hold time, so it is 1.10 there.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # Drivers and loads
 if {!$timing_view} {
