@@ -392,14 +392,15 @@ module xdb_tb_partner (
   task automatic receive_training(input arrival_t flit);
     logic current;
     if (flit.kind == K_FLIT && flit.good && flit.flit_type == T_TRAIN) begin
-      if (flit.meta[431:18] != '0 || flit.flags[7] != 1'b0 || flit.credit != '0) begin
+      if (flit.meta[431:18] != '0 || flit.credit != '0) begin
         errors++;
         $display("%0t ERROR partner: TRAIN flit with stray payload bits", $realtime);
       end
 
-      // The aligned and up flags count only when the partner echoes this training's session
+      // The aligned and up flags count only when the partner echoes this training's session and,
+      // while this end is fresh, its fresh flag
       peer_session = flit.flags[4:3];
-      current = flit.flags[F_ALIGNED] && flit.flags[6:5] == session;
+      current = flit.flags[F_ALIGNED] && flit.flags[6:5] == session && (flit.flags[7] || !fresh);
       if (flit.flags[F_ALIGNED]) begin
         partner_free = flit.free;
       end
@@ -631,6 +632,7 @@ module xdb_tb_partner (
           out_flags[F_UP] = state == GOING_UP;
           out_flags[4:3] = session;
           out_flags[6:5] = out_flags[F_ALIGNED] ? peer_session : 2'd0;
+          out_flags[7] = partner_fresh;
         end
       end else if (!partner_up) begin
         out_header = tb_header(T_IDLE, 3'd0, held_ack);
