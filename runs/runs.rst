@@ -632,3 +632,15 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 101,999
      - 15,590
      - clean clone of 4c43e87 beside the lock; SIGNOFF PASS at both levels with no frozen; rx_clk 305.8 ps, core_clk 68.2 ps across the levels; idle share 19.92%; no metal ECO; record "Release 2.0"
+   * - fresh-echo-layout-1
+     - 2026-12-22
+     - both
+     - partition routed with its timing ECO and views; top stopped at the clock tree stage
+     - +16.4 top at placement, +0.5 top after the tree
+     - 0.0 top at placement
+     - +16.6 top after the tree
+     - not run
+     - not run
+     - 28,163 top at placement
+     - 3,989.3 top at placement
+     - RTL with the fresh echo and the SRAM's check derate (228bfab); the tree stage stopped on a core_clk register at 600.5 ps against 600 ps, skew 65.2 ps across the levels; 2,897 hold buffers after the tree; record "Layout of the fresh echo"
