@@ -280,7 +280,7 @@ Ring clock
 of ``ring_in_*`` and ``ring_out_*`` count from the mean arrival at the top's
 ring registers. The ring clock is asynchronous to every other clock, and the
 block crosses into and out of it by request and acknowledge, so you may run
-it from any source at up to 200 MHz.
+it from any source between 25 and 200 MHz.
 
 Clock trees of release 2.0
 --------------------------

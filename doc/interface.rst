@@ -11,9 +11,10 @@ outcome wherever two requests can meet on one address or resource. The
 behaviour behind the ports is given in the specification.
 
 Every budget in the tables is an external delay. It counts from the clock edge
-at the registers on the far side of the port, which for ``core_clk`` have the
-same 600 ps insertion as the block's own registers. An input budget is the time
-the outside takes after that edge, and an output budget is the time the
+at the registers on the far side of the port, which for ``core_clk`` are clocked
+at the mean arrival of the block's own registers. "Alvar-XDB chip integration"
+gives that arrival for each corner under "Core clock". An input budget is the
+time the outside takes after that edge, and an output budget is the time the
 outside needs before the next edge. All ports are active high unless the name
 ends in ``_n``.
 
@@ -94,7 +95,7 @@ PHY
      - 144
      - out
      - ``core_clk``
-     - output 350 ps, from the mean register insertion of 600 ps
+     - output 350 ps, from the mean arrival of the block's registers
      - One 8-bit word of each of the 18 physical lanes of module N, driven by
        the pin register in ``u_slice_N``.
 
@@ -114,7 +115,8 @@ unused spare carries does not matter to the receiver, and the repaired data
 is the same as if both spares were registered in every cycle.
 
 The PHY samples ``phy_tx_data_N`` on its own ``core_clk`` pin. Chip integration
-must balance that pin with the block's registers at 600 ps of insertion.
+must clock that pin at the mean arrival of the block's registers, which
+"Alvar-XDB chip integration" gives for each corner under "Core clock".
 
 Egress and ingress
 ------------------

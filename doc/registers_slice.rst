@@ -290,8 +290,9 @@ samples six ``ring_clk`` cycles after the reset has ended shows a snapshot taken
 
 The maps and overrides go the other way. At a training start the using domain sends a request to
 the ring side, which copies its registers into a shadow in one ring cycle and acknowledges, and the
-domain loads its copy from the stable shadow. If the ring side does not answer within 128 cycles,
-for example because ``ring_rst_n`` is held, training goes on with the copies that the domain has.
+domain loads its copy from the stable shadow. If the ring side does not answer within 128 cycles
+of the requesting domain's clock, for example because ``ring_rst_n`` is held, training goes on with
+the copies that the domain has.
 
 Writes that meet hardware updates
 ---------------------------------

@@ -103,7 +103,7 @@ Bits that the tables do not list read 0.
      - Training and link state as the link chapter of the specification numbers it.
    * - 4
      - ``fresh``
-     - This end's core domain has left reset since the last link-up.
+     - This end's core domain has left reset and has not yet seen the partner up since.
    * - 5
      - ``partner_fresh``
      - The partner reported a fresh core domain.

@@ -809,7 +809,7 @@ the same reset, takes nothing.
        counts its unacknowledged flits as lost. Each partition's receive
        domain stops writing its buffer, as given under "Write side".
      - ``egress_ready`` and ``ingress_valid`` are low. ``ingress_data`` reads
-       zero from edge 5, one edge after the other registers, because the reset
+       zero from edge 4, one edge after the other registers, because the reset
        first opens the gate of its metadata branch. ``phy_tx_data`` carries
        zeros until training frames start.
      - ``egress_ready`` and ``ingress_valid`` are still low. Training starts,

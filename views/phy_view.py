@@ -33,8 +33,9 @@ HEADER = """/*
  *
  * The PHY samples phy_tx_data_N on its core_clk pin, which needs the data {setup:g} ps before the
  * edge and holds it {hold:g} ps after. Chip integration must balance the clock latency at this
- * core_clk pin with the block's core_clk registers, at the same 600 ps insertion, because the
- * block meets its 350 ps transmit budget from the mean arrival at those registers.
+ * core_clk pin with the mean arrival of the block's core_clk registers, which "Alvar-XDB chip
+ * integration" gives for each corner under "Core clock", because the block meets its 350 ps
+ * transmit budget from that arrival.
  *
  * The outputs switch as {driver} does in the kit's library
  * {kit}, and every input loads {load:g} fF.

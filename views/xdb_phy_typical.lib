@@ -9,8 +9,9 @@
  *
  * The PHY samples phy_tx_data_N on its core_clk pin, which needs the data 350 ps before the
  * edge and holds it 0 ps after. Chip integration must balance the clock latency at this
- * core_clk pin with the block's core_clk registers, at the same 600 ps insertion, because the
- * block meets its 350 ps transmit budget from the mean arrival at those registers.
+ * core_clk pin with the mean arrival of the block's core_clk registers, which "Alvar-XDB chip
+ * integration" gives for each corner under "Core clock", because the block meets its 350 ps
+ * transmit budget from that arrival.
  *
  * The outputs switch as BUFx4_ASAP7_75t_R does in the kit's library
  * asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz, and every input loads 5 fF.
