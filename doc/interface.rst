@@ -586,6 +586,10 @@ Where requests meet
        ignored. A NAK for another number, or one that comes after the guard
        has expired, restarts the replay from its number with its own REPLAY
        flit. The guard time is given in "Link protocol".
+   * - NAK timer expiry and a good REPLAY in the same cycle
+     - The NAK is still sent, with ``rx_expected`` as it then stands. The
+       sender serves it like any other NAK, by the row above, so it costs at
+       most one replay and no flit is lost.
    * - SKIP drop due at the slot where the read control realigns
      - Alignment wins. While it realigns, the read control issues no read and
        drops nothing, and it restarts at entry 0 with the marker. A marker is

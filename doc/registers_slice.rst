@@ -68,9 +68,9 @@ Register map
      - 0
      - Bit slip and word delay in use for lanes 4n to 4n+3
 
-All reset values are those after ``ring_rst_n``. The read-only registers show snapshots, so after a
-ring reset they return to their live values within one refresh (see `Snapshots`_). The depth
-field of ``STATUS`` is a constant.
+Bits that the tables do not list read 0. All reset values are those after ``ring_rst_n``. The
+read-only registers show snapshots, so after a ring reset they return to their live values within
+one refresh (see `Snapshots`_). The depth field of ``STATUS`` is a constant.
 
 STATUS
 ~~~~~~
@@ -262,7 +262,9 @@ The core domain checks every slice that the top reads from the elastic buffer. `
 counts reads at slots that are not SKIP slots whose CRC fails against the slot number.
 ``SKIP_FAULTS`` counts reads at SKIP slots whose slice is not a SKIP slice (zero payload and the
 inverted CRC). Neither counts while ``eb_train_req`` is high, because training frames hold marker
-and zero words without a CRC. Both counters are 16 bits wide in ``[15:0]`` and stop at 0xFFFF.
+and zero words without a CRC. Frame words read while ``eb_train_req`` is low, in START and in the
+frame after a link-up, do count in ``CRC_ERRORS``, though not in the top's ``CRC_ERROR_COUNT``.
+Both counters are 16 bits wide in ``[15:0]`` and stop at 0xFFFF.
 
 A write of any value to a counter clears it. The ring side reads 0 from the cycle after the write,
 and the clear travels to the core domain with the next snapshot request. The counter then restarts

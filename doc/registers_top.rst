@@ -207,8 +207,8 @@ ring in the first cycle after the reset already returns current status. Until th
 counters read 0.
 
 A core reset (``core_rst_n``) clears the counters and the link state, and the next snapshot
-shows them as cleared. ``ERROR_STATUS`` keeps its bits, so you can still see what happened
-before the reset.
+shows them as cleared. ``ERROR_STATUS`` keeps its bits and sets none, not even ``link_down``, so
+you can still see what happened before the reset.
 
 Receive buffer bank conflicts
 -----------------------------

@@ -471,10 +471,11 @@ Latency and throughput
 Ack latency by cycle
 --------------------
 
-The ack latency runs from the ``rx_clk`` edge after which the PHY presents the
-last slice of a flit on ``phy_rx_data_N`` to the ``core_clk`` edge after which
-``phy_tx_data_0`` carries the first header whose number field acknowledges that
-flit. It must not exceed 16 cycles. The worst case follows the latest module.
+The ack latency runs from the ``rx_clk`` edge after which the last bit of the
+flit is on ``phy_rx_data_N``, on the latest lane of the latest module, to the
+``core_clk`` edge after which ``phy_tx_data_0`` carries the first header whose
+number field acknowledges that flit. It must not exceed 16 cycles. The worst
+case follows the latest module.
 
 .. list-table::
    :header-rows: 1
@@ -713,9 +714,10 @@ using domain holds its own copy, which the data path uses. At each training
 start the using domain reloads its copy from the ring-side register if the
 valid bit is set, and keeps its copy otherwise. The receive domain's training
 start is the rising edge of ``eb_train_req`` in ``rx_clk``, and the core
-domain's is the start of each training of the link. A domain's own reset
-returns its copy to the default, in which no lane is repaired, deskew comes
-from the search and both transmit spares repeat logical lane 15.
+domain's is the same rising edge of ``eb_train_req``, at the end of START. A
+domain's own reset returns its copy to the default, in which no lane is
+repaired, deskew comes from the search and both transmit spares repeat logical
+lane 15.
 Because the next training start reloads a valid ring-side value, a reset of
 one domain never leaves the link without its repair, and a write never changes
 the lanes in the middle of traffic.
@@ -805,9 +807,13 @@ the same reset, takes nothing.
        keeps its fresh flag until, after link-up, a good non-TRAIN flit shows
        the partner up. The partner latches that flag from the TRAIN flits
        until its own link-up, so a lost TRAIN frame cannot hide the reset.
-       At the next link-up both ends restart the sequence, and the partner
-       counts its unacknowledged flits as lost. Each partition's receive
-       domain stops writing its buffer, as given under "Write side".
+       A partner that is up notices the reset at the latest at the third
+       SKIP slot that its read control reaches after the first word sent in
+       the reset, within 3,100 cycles of that word reaching its pins, and
+       takes egress words until then. At the next link-up both ends restart
+       the sequence, and the partner counts its unacknowledged flits as lost,
+       those words included. Each partition's receive domain stops writing
+       its buffer, as given under "Write side".
      - ``egress_ready`` and ``ingress_valid`` are low. ``ingress_data`` reads
        zero from edge 4, one edge after the other registers, because the reset
        first opens the gate of its metadata branch. ``phy_tx_data`` carries
