@@ -103,7 +103,7 @@ Bits that the tables do not list read 0.
      - Training and link state as the link chapter of the specification numbers it.
    * - 4
      - ``fresh``
-     - This end's core domain has left reset since the last link-up.
+     - This end's core domain has left reset and has not yet seen the partner up since.
    * - 5
      - ``partner_fresh``
      - The partner reported a fresh core domain.
@@ -207,8 +207,8 @@ ring in the first cycle after the reset already returns current status. Until th
 counters read 0.
 
 A core reset (``core_rst_n``) clears the counters and the link state, and the next snapshot
-shows them as cleared. ``ERROR_STATUS`` keeps its bits, so you can still see what happened
-before the reset.
+shows them as cleared. ``ERROR_STATUS`` keeps its bits and sets none, not even ``link_down``, so
+you can still see what happened before the reset.
 
 Receive buffer bank conflicts
 -----------------------------
