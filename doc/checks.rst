@@ -856,8 +856,9 @@ change.
 Ack latency
 ===========
 
-"Alvar-XDB specification" limits the time from a flit's last slice at the
-PHY pins to its ack on the transmit pins to 16 core cycles. The testbench
+"Alvar-XDB specification" limits the time from the last bit of a flit at the
+PHY pins, on the latest lane of the latest module, to its ack on the
+transmit pins to 16 core cycles. The testbench
 measures it at the pins in every run with traffic. ``make ack-latency``
 runs ``block_ack_latency.py``, which compiles the same bench on the routed
 block as the idle-power check, runs ``+test=workload`` and reads its

@@ -132,9 +132,9 @@ are described in "Alvar-XDB project checks".
        registers at 600 ps of insertion would miss the 350 ps budget by about
        130 ps.
      - medium
-     - No change to the budget. Chip integration balances the PHY's clock pin
-       with the block's registers at 600 ps, as the PHY timing view and the
-       integration notes state.
+     - No change to the budget. Chip integration clocks the PHY's clock pin
+       at the mean arrival of the block's registers, as the PHY timing view
+       and the integration notes state.
      - PHY timing view in ``views/``; sign-off port budgets from the mean
        clock arrival, which pass at both levels
    * - R10
