@@ -9,6 +9,9 @@ const
   SESSIONS: 4;
   CORRUPTIONS: 2;
   DISRUPTIONS: 0;
+  RETRAINS: 0;
+  RETRAINING_START: 0;
+  FRESH_ECHO: 1;
 
 type
   end_t: 0..1;
@@ -33,6 +36,7 @@ type
     adv: buf_t;
     session: session_t;
     echo: session_t;
+    fresh_echo: boolean;
   end;
 
   stored_t: record
@@ -66,10 +70,12 @@ type
     waiting: boolean;
     nak_pending: boolean;
     occupied: buf_t;
+    out_of_step: boolean;
   end;
 
   chan_t: record
     count: count_t;
+    older: count_t;
     queue: array[0..CH-1] of msg_t;
   end;
 
@@ -78,6 +84,7 @@ var
   chan: array[end_t] of chan_t;
   corruptions: 0..CORRUPTIONS;
   disruptions: 0..DISRUPTIONS;
+  retrains: 0..RETRAINS;
 
 -- Modular arithmetic
 
@@ -122,6 +129,22 @@ begin
   end;
   undefine c.queue[c.count-1];
   c.count := c.count - 1;
+  if c.older > 0 then
+    c.older := c.older - 1;
+  end;
+end;
+
+-- Count the words sent before the sender's last START or core reset
+procedure mark_older(var c: chan_t);
+begin
+  c.older := c.count;
+end;
+
+procedure drop_older(var c: chan_t);
+begin
+  while c.older > 0 do
+    pop(c);
+  end;
 end;
 
 -- Sender rules
@@ -196,8 +219,9 @@ begin
   n.link := UP;
 end;
 
-procedure enter_start(var n: end_rec);
+procedure enter_start(var n: end_rec; var c: chan_t);
 begin
+  mark_older(c);
   n.link := START;
   n.session := (n.session + 1) % SESSIONS;
   undefine n.partner_session;
@@ -207,8 +231,9 @@ begin
   undefine n.partner_adv;
 end;
 
-procedure reset_end(var n: end_rec);
+procedure reset_end(var n: end_rec; var c: chan_t);
 begin
+  mark_older(c);
   n.link := START;
   n.session := 0;
   undefine n.partner_session;
@@ -232,6 +257,7 @@ begin
   n.waiting := false;
   n.nak_pending := false;
   n.occupied := 0;
+  n.out_of_step := false;
 end;
 
 -- Message builders
@@ -253,6 +279,16 @@ begin
   return m;
 end;
 
+-- A word sent while the partner reads against another slot count fails
+procedure send(i: end_t; m: msg_t);
+begin
+  if node[1-i].out_of_step then
+    push(chan[i], bare(RAW));
+  else
+    push(chan[i], m);
+  end;
+end;
+
 -- Priority of the transmit side in UP
 
 function nothing_above_data(n: end_rec): boolean;
@@ -265,15 +301,41 @@ begin
   return dist(n.tx_seq, n.ack_base) < WIN;
 end;
 
-startstate "both ends from reset"
+-- Quiet link after earlier trainings
+procedure settle_up(var n: end_rec; s: session_t; sent: seq_t; taken: seq_t);
+begin
+  n.link := UP;
+  n.session := s;
+  n.fresh := false;
+  n.partner_up := true;
+  n.credits := BUF;
+  n.tx_seq := sent;
+  n.ack_base := sent;
+  n.rx_expected := taken;
+  n.rx_incoming := taken;
+end;
+
+-- Start with both ends from reset, or with end 0 just retrained from a quiet
+-- link in the last session. Its training is then session 0 again without
+-- either end being fresh, which takes four retrains from reset.
+ruleset first: 0..(SEQ-1)*RETRAINING_START; second: 0..(SEQ-1)*RETRAINING_START do
+startstate "both ends from reset, or a retraining of session 0"
 begin
   for i: end_t do
-    reset_end(node[i]);
     chan[i].count := 0;
+    chan[i].older := 0;
     undefine chan[i].queue;
+    reset_end(node[i], chan[i]);
+  end;
+  if RETRAINING_START = 1 then
+    settle_up(node[0], SESSIONS-1, first, second);
+    settle_up(node[1], SESSIONS-1, second, first);
+    enter_start(node[0], chan[0]);
   end;
   corruptions := 0;
   disruptions := 0;
+  retrains := 0;
+end;
 end;
 
 ruleset i: end_t do
@@ -281,24 +343,31 @@ ruleset i: end_t do
 
   -- Resets and retraining
 
-  -- A core reset restarts the slot count, so the partner loses alignment
+  -- A core reset restarts the slot count, so the partner reads every later
+  -- word of this end against its own count and fails it until it aligns again
   rule "core reset"
     disruptions < DISRUPTIONS
     & (me.link != START | !me.fresh | me.occupied != 0)
   ==>
     disruptions := disruptions + 1;
-    reset_end(me);
-    if other.link = READY | other.link = GOING_UP then
-      enter_start(other);
-    end;
+    reset_end(me, out);
+    other.out_of_step := true;
   end;
 
   -- A retrain request, a receive reset, a fill fault or a training timeout
   rule "retrain"
-    disruptions < DISRUPTIONS & me.link != START
+    disruptions < DISRUPTIONS & retrains < RETRAINS & me.link != START
   ==>
     disruptions := disruptions + 1;
-    enter_start(me);
+    retrains := retrains + 1;
+    enter_start(me, out);
+  end;
+
+  -- Retrain on a SKIP fault in UP or on the training timeout
+  rule "slot count fault"
+    me.out_of_step & (me.link = READY | me.link = GOING_UP | me.link = UP)
+  ==>
+    enter_start(me, out);
   end;
 
   rule "training start ends"
@@ -309,14 +378,15 @@ ruleset i: end_t do
     me.link := ALIGN;
   end;
 
-  -- Alignment takes a marker of the partner's current training, so every
-  -- older word in the pipe is gone
+  -- Alignment takes a marker of the partner's current training, so the
+  -- partner's words from before its last START are gone. Its frames sent
+  -- before this end's own core reset can still arrive.
   rule "receiver aligned"
     me.link = ALIGN & other.link != UP
   ==>
     me.link := READY;
-    chan[1-i].count := 0;
-    undefine chan[1-i].queue;
+    me.out_of_step := false;
+    drop_older(chan[1-i]);
   end;
 
   rule "switch to normal flits"
@@ -371,8 +441,9 @@ ruleset i: end_t do
     end;
     if m.aligned then
       m.adv := me.adv;
+      m.fresh_echo := me.partner_fresh;
     end;
-    push(out, m);
+    send(i, m);
   end;
 
   -- Transmit in UP
@@ -383,13 +454,13 @@ ruleset i: end_t do
        | (!me.nak_pending & !me.replay_pending & !me.replay_on
           & !(me.owed > 0 & window_open(me))))
   ==>
-    push(out, control(IDLE, me.rx_expected));
+    send(i, control(IDLE, me.rx_expected));
   end;
 
   rule "send NAK"
     me.link = UP & me.partner_up & me.nak_pending & out.count < CH
   ==>
-    push(out, control(NAK, me.rx_expected));
+    send(i, control(NAK, me.rx_expected));
     me.nak_pending := false;
   end;
 
@@ -397,7 +468,7 @@ ruleset i: end_t do
     me.link = UP & me.partner_up & !me.nak_pending & me.replay_pending
     & out.count < CH
   ==>
-    push(out, control(REPLAY, me.replay_ptr));
+    send(i, control(REPLAY, me.replay_ptr));
     me.replay_pending := false;
     if me.replay_ptr = me.tx_seq then
       me.replay_on := false;
@@ -415,7 +486,7 @@ ruleset i: end_t do
     m := control(me.store[me.replay_ptr % WIN].kind, me.rx_expected);
     m.credit := me.store[me.replay_ptr % WIN].credit;
     m.sent_seq := me.replay_ptr;
-    push(out, m);
+    send(i, m);
     me.replay_ptr := inc(me.replay_ptr);
     if me.replay_ptr = me.tx_seq then
       me.replay_on := false;
@@ -438,7 +509,7 @@ ruleset i: end_t do
     m := control(DATA, me.rx_expected);
     m.credit := c;
     m.sent_seq := me.tx_seq;
-    push(out, m);
+    send(i, m);
     me.owed := me.owed - c;
     me.credits := me.credits - 1;
     me.tx_seq := inc(me.tx_seq);
@@ -458,7 +529,7 @@ ruleset i: end_t do
     m := control(CREDIT, me.rx_expected);
     m.credit := c;
     m.sent_seq := me.tx_seq;
-    push(out, m);
+    send(i, m);
     me.owed := me.owed - c;
     me.tx_seq := inc(me.tx_seq);
   end;
@@ -471,6 +542,7 @@ ruleset i: end_t do
   ==>
     var m: msg_t;
     var failed: boolean;
+    var counts: boolean;
     var d: seq_t;
   begin
     m := chan[1-i].queue[0];
@@ -490,10 +562,14 @@ ruleset i: end_t do
           end;
           me.partner_session := m.session;
           if !isundefined(m.echo) then
-            if m.aligned & m.echo = me.session & me.link = READY then
+            counts := m.echo = me.session;
+            if FRESH_ECHO = 1 & me.fresh & !m.fresh_echo then
+              counts := false;
+            end;
+            if m.aligned & counts & me.link = READY then
               me.link := GOING_UP;
             end;
-            if m.up & m.echo = me.session & me.link = GOING_UP then
+            if m.up & counts & me.link = GOING_UP then
               me.switch_ready := true;
             end;
           end;
@@ -510,7 +586,7 @@ ruleset i: end_t do
       if !failed then
         if m.kind = TRAIN then
           if !m.up then
-            enter_start(me);
+            enter_start(me, out);
           end;
         else
           me.partner_up := true;
@@ -530,7 +606,7 @@ ruleset i: end_t do
       else
         switch m.kind
         case TRAIN:
-          enter_start(me);
+          enter_start(me, out);
 
         case IDLE:
           take_ack(me, m.num);
