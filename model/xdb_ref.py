@@ -55,6 +55,10 @@ SELECT_ZERO = 3
 TRAIN_ALIGNED = 1 << 0
 TRAIN_FRESH = 1 << 1
 TRAIN_UP = 1 << 2
+TRAIN_SESSION_SHIFT = 3
+TRAIN_ECHO_SHIFT = 5
+TRAIN_FRESH_ECHO = 1 << 7
+SESSIONS = 4
 
 CRC_POLY = 0x1021
 CRC_INIT = 0xFFFF
@@ -236,18 +240,33 @@ def frame_word_kind(slot):
     return "TRAIN"
 
 
-def train_flit(slot, aligned=False, fresh=False, up=False, free_entries=RXBUF_ENTRIES):
-    flags = 0
+def train_flags(aligned=False, fresh=False, up=False, session=0, echo=0, fresh_echo=False):
+    flags = (session % SESSIONS) << TRAIN_SESSION_SHIFT | (echo % SESSIONS) << TRAIN_ECHO_SHIFT
     if aligned:
         flags |= TRAIN_ALIGNED
     if fresh:
         flags |= TRAIN_FRESH
     if up:
         flags |= TRAIN_UP
+    if fresh_echo:
+        flags |= TRAIN_FRESH_ECHO
+    return flags
+
+
+def train_session(flags):
+    return (flags >> TRAIN_SESSION_SHIFT) % SESSIONS
+
+
+def train_echo(flags):
+    return (flags >> TRAIN_ECHO_SHIFT) % SESSIONS
+
+
+def train_flit(slot, aligned=False, fresh=False, up=False, free_entries=RXBUF_ENTRIES, **fields):
+    flags = train_flags(aligned, fresh, up, **fields)
     return Flit(TYPE_TRAIN, 0, slot % SLOT_MODULUS, 0, flags, free_entries)
 
 
-def training_slices(slot, aligned=False, fresh=False, up=False, free_entries=RXBUF_ENTRIES):
+def training_slices(slot, aligned=False, fresh=False, up=False, free_entries=RXBUF_ENTRIES, **fields):
     kind = frame_word_kind(slot)
     if kind == "SKIP":
         return [skip_slice(slot)] * SLICES
@@ -255,7 +274,7 @@ def training_slices(slot, aligned=False, fresh=False, up=False, free_entries=RXB
         return [MARKER_SLICE] * SLICES
     if kind == "ZERO":
         return [ZERO_SLICE] * SLICES
-    return encode_flit(slot, train_flit(slot, aligned, fresh, up, free_entries))
+    return encode_flit(slot, train_flit(slot, aligned, fresh, up, free_entries, **fields))
 
 
 # PHY lane view
@@ -467,13 +486,15 @@ class LinkEvents:
 class LinkEnd:
     """One end of the link at flit level, one slot per core cycle.
 
-    Each cycle takes receive(word), then pop_ingress() for an entry that the
-    ingress port takes, then transmit(), then tick(). A word is a Flit (good),
-    FAILED, MARKER, ZERO, or None for a SKIP slot.
+    Each cycle takes receive_sent(slot, word) with the partner's slot, or
+    receive(word) without the slot check, then pop_ingress() for an entry that
+    the ingress port takes, then transmit(), then tick(). A word is a Flit
+    (good), FAILED, MARKER, ZERO, or None for a SKIP slot.
     """
 
-    def __init__(self, name="end"):
+    def __init__(self, name="end", fresh_echo_rule=True):
         self.name = name
+        self.fresh_echo_rule = fresh_echo_rule
         self.core_reset()
 
     def core_reset(self):
@@ -485,6 +506,9 @@ class LinkEnd:
         self.state = START
         self.state_cycles = 0
         self.train_cycles = 0
+        self.session = 0
+        self.partner_session = 0
+        self.rx_slot = None
         self.fresh = True
         self.partner_fresh = False
         self.partner_free = RXBUF_ENTRIES
@@ -531,10 +555,13 @@ class LinkEnd:
     # Training states
 
     def start_training(self):
+        if self.state != START:
+            self.session = (self.session + 1) % SESSIONS
         self.state = START
         self.state_cycles = 0
         self.train_cycles = 0
         self.rx_aligned = False
+        self.rx_slot = None
         self.ready_to_switch = False
         self.latched = False
 
@@ -572,15 +599,22 @@ class LinkEnd:
         self.state = UP
 
     def train_word(self):
-        return Flit(
-            TYPE_TRAIN,
-            0,
-            self.slot,
-            train_flags=(TRAIN_ALIGNED if self.state in (READY, GOING_UP) else 0)
-            | (TRAIN_FRESH if self.fresh else 0)
-            | (TRAIN_UP if self.state == GOING_UP else 0),
-            train_free=self.advertised_free,
+        flags = train_flags(
+            aligned=self.state in (READY, GOING_UP),
+            fresh=self.fresh,
+            up=self.state == GOING_UP,
+            session=self.session,
+            echo=self.partner_session,
+            fresh_echo=self.partner_fresh,
         )
+        return Flit(TYPE_TRAIN, 0, self.slot, train_flags=flags, train_free=self.advertised_free)
+
+    def flags_count(self, flags):
+        """The partner's aligned and up flags count only for this end's current training."""
+        if train_echo(flags) != self.session:
+            return False
+        # The session is 0 again after a core reset, so a fresh end also needs the fresh echo
+        return not (self.fresh_echo_rule and self.fresh and not flags & TRAIN_FRESH_ECHO)
 
     def receive_training(self, word):
         if word == MARKER and self.state in (ALIGN, READY, GOING_UP):
@@ -592,16 +626,42 @@ class LinkEnd:
                 self.ready_to_switch = True
             return
 
-        self.partner_free = word.train_free
-        if word.train_flags & TRAIN_FRESH:
+        flags = word.train_flags
+        if flags & TRAIN_ALIGNED:
+            self.partner_free = word.train_free
+        if flags & TRAIN_FRESH:
             self.partner_fresh = True
-        if self.state == READY and word.train_flags & TRAIN_ALIGNED:
+        self.partner_session = train_session(flags)
+        if self.state not in (READY, GOING_UP):
+            return
+        counts = self.flags_count(flags)
+        if self.state == READY and flags & TRAIN_ALIGNED and counts:
             self.state = GOING_UP
-        if self.state in (READY, GOING_UP) and word.train_flags & TRAIN_UP:
-            self.state = GOING_UP
+        if self.state == GOING_UP and flags & TRAIN_UP and counts:
             self.ready_to_switch = True
+        elif not flags & TRAIN_UP:
+            self.ready_to_switch = False
 
     # Receive one slot
+
+    def receive_sent(self, sent_slot, word):
+        """Receive a word that the partner sent in its slot sent_slot, read against the own slot count."""
+        if self.rx_slot is None:
+            # Take the count from the marker that aligns the receiver
+            if word == MARKER and self.state == ALIGN:
+                self.rx_slot = sent_slot
+        elif is_skip_slot(self.rx_slot):
+            if word is not None and self.state == UP:
+                self.receive_fault()
+            word = None
+        elif word is None or isinstance(word, Flit):
+            # The CRCs cover the low four slot bits, so a word sent under another slot count fails
+            if sent_slot is None or (sent_slot - self.rx_slot) % 16:
+                word = FAILED
+
+        if self.rx_slot is not None:
+            self.rx_slot = (self.rx_slot + 1) % SLOT_MODULUS
+        self.receive(word)
 
     def receive(self, word):
         if word is None:
@@ -806,24 +866,27 @@ class LinkRun:
 
 
 def run_link_pair(cycles, one_way_delay=80, error_rate=0.0, ingress_rate=1.0, egress_rate=1.0,
-                  egress_stop=None, seed=1, drop_types=(), actions=None):
+                  egress_stop=None, seed=1, drop_types=(), actions=None, monitor=None, fresh_echo_rule=True):
     """Run two link ends from core reset and return both ends and what each sent, delivered and lost.
 
+    one_way_delay is one delay for both directions, or the pair (from A to B, from B to A).
     error_rate fails a random share of flits. drop_types fails the first flit of each
     listed type once the link is up, to force the NAK and REPLAY timers. ingress_rate
     can be a function of the cycle. actions maps a cycle to a list of (action, end)
-    pairs with the actions "reset", "retrain" and "fault".
+    pairs with the actions "reset", "retrain" and "fault". monitor(cycle, ends, words)
+    runs after every cycle's transmit and returns (cycle, action, end) triples to add.
     """
     import random
     from collections import deque
 
     rng = random.Random(seed)
-    ends = [LinkEnd("A"), LinkEnd("B")]
-    lines = [deque([None] * one_way_delay) for _ in ends]
+    ends = [LinkEnd("A", fresh_echo_rule), LinkEnd("B", fresh_echo_rule)]
+    delays = one_way_delay if isinstance(one_way_delay, tuple) else (one_way_delay, one_way_delay)
+    lines = [deque([(None, None)] * delay) for delay in delays]
     runs = [LinkRun(), LinkRun()]
     counters = [0, 0]
     forced = set(drop_types)
-    actions = actions or {}
+    actions = {cycle: list(pairs) for cycle, pairs in (actions or {}).items()}
 
     for cycle in range(cycles):
         for action, index in actions.get(cycle, ()):
@@ -838,8 +901,9 @@ def run_link_pair(cycles, one_way_delay=80, error_rate=0.0, ingress_rate=1.0, eg
             elif action == "fault":
                 ends[index].receive_fault()
 
+        words = []
         for index, end in enumerate(ends):
-            end.receive(lines[1 - index].popleft())
+            end.receive_sent(*lines[1 - index].popleft())
 
             # Drain ingress
             rate = ingress_rate(cycle) if callable(ingress_rate) else ingress_rate
@@ -863,8 +927,13 @@ def run_link_pair(cycles, one_way_delay=80, error_rate=0.0, ingress_rate=1.0, eg
                 word = FAILED
             elif word is not None and rng.random() < error_rate:
                 word = FAILED
-            lines[index].append(word)
+            lines[index].append((end.slot, word))
+            words.append(word)
             end.tick()
+
+        if monitor:
+            for at, action, index in monitor(cycle, ends, words):
+                actions.setdefault(at, []).append((action, index))
 
     for run, end in zip(runs, ends):
         run.lost.extend(flit.meta for flit in end.lost if flit.flit_type == TYPE_DATA)

@@ -143,6 +143,13 @@ def test_training_frame():
     decoded = ref.decode_flit(0x2F5, slices).flit
     assert decoded.train_free == 300 and decoded.train_flags == ref.TRAIN_ALIGNED | ref.TRAIN_UP
 
+    # Session in bits [20:19], echo in [22:21], fresh echo in [23]
+    slices = ref.training_slices(0x2F5, aligned=True, session=2, echo=1, fresh_echo=True)
+    payload = ref.slice_payload(slices[0])
+    assert (payload >> 19) & 0x3 == 2 and (payload >> 21) & 0x3 == 1 and (payload >> 23) & 1 == 1
+    flags = ref.decode_flit(0x2F5, slices).flit.train_flags
+    assert ref.train_session(flags) == 2 and ref.train_echo(flags) == 1 and flags & ref.TRAIN_FRESH_ECHO
+
 
 # PHY lanes
 
@@ -384,6 +391,68 @@ def test_link_one_sided_core_reset(reset_end, stall):
         assert set(runs[index].sent[-1000:]) <= set(runs[1 - index].delivered), "traffic after the restart lost"
     report(f"core reset of end {reset_end}: lost {[len(run.lost) for run in runs]}, "
            f"dropped {[len(run.dropped) for run in runs]}")
+
+
+def core_reset_after_up_flag(reset_end, delay, fresh_echo_rule):
+    """Retrain one end into session 0 and reset its core a few cycles after its first up flag there."""
+    retrain_cycle = 3000
+    partner = 1 - reset_end
+    record = {}
+
+    # Four retrains bring the session back to 0, with neither end fresh
+    actions = {retrain_cycle + 100 * step: [("retrain", reset_end)] for step in range(ref.SESSIONS)}
+
+    def monitor(cycle, ends, words):
+        word = words[reset_end]
+        up_flag = isinstance(word, ref.Flit) and word.flit_type == ref.TYPE_TRAIN and word.train_flags & ref.TRAIN_UP
+        if "reset" in record or cycle < retrain_cycle + 100 * ref.SESSIONS or not up_flag:
+            return []
+        assert ends[reset_end].session == 0 and not ends[reset_end].fresh and not ends[partner].fresh
+        record["reset"] = cycle + delay
+        record["partner_link_ups"] = ends[partner].events.link_ups
+        record["partner_fresh_restarts"] = ends[partner].events.fresh_restarts
+        return [(cycle + delay, "reset", reset_end)]
+
+    # 84 cycles from A to B and 73 back make a round trip of 157 cycles
+    ends, runs = ref.run_link_pair(12000, one_way_delay=(84, 73), ingress_rate=0.9, actions=actions, monitor=monitor,
+                                   egress_stop=10000, seed=2, fresh_echo_rule=fresh_echo_rule)
+    assert "reset" in record, "no up flag in the session 0 training"
+    partner_events = ends[partner].events
+    record["partner_link_ups"] = partner_events.link_ups - record["partner_link_ups"]
+    record["partner_fresh_restarts"] = partner_events.fresh_restarts - record["partner_fresh_restarts"]
+    return ends, runs, record
+
+
+def check_link_back(ends, runs):
+    check_losses_accounted(runs)
+    assert all(end.state == ref.UP for end in ends)
+    for index in range(2):
+        assert set(runs[index].sent[-1000:]) <= set(runs[1 - index].delivered), "traffic after the restart lost"
+
+
+@pytest.mark.parametrize("reset_end, delay", [(0, 4), (1, 4), (0, 40), (1, 40)])
+def test_core_reset_after_up_flag(reset_end, delay):
+    ends, runs, record = core_reset_after_up_flag(reset_end, delay, fresh_echo_rule=True)
+    check_link_back(ends, runs)
+
+    # The partner may first resume on the flags sent before the reset, but then restarts fresh
+    reset_events = ends[reset_end].events
+    assert reset_events.link_ups == reset_events.fresh_restarts == 1
+    assert record["partner_fresh_restarts"] == 1
+    report(f"core reset of end {reset_end} {delay} cycles after its up flag: the partner came up "
+           f"{record['partner_link_ups']} times, the last one fresh, and both ends carry traffic again")
+
+
+@pytest.mark.parametrize("reset_end", [0, 1])
+def test_core_reset_after_up_flag_fails_without_fresh_echo(reset_end):
+    ends, runs, record = core_reset_after_up_flag(reset_end, 4, fresh_echo_rule=False)
+
+    # The reset end restarts fresh on the partner's frames from before its reset, the partner resumes
+    assert ends[reset_end].events.fresh_restarts == 1 and record["partner_fresh_restarts"] == 0
+    with pytest.raises(AssertionError):
+        check_link_back(ends, runs)
+    report(f"without the fresh echo rule, the core reset of end {reset_end} leaves the partner resumed "
+           f"and the link without traffic")
 
 
 def test_resume_replays_acknowledged_flits():
