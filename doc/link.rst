@@ -685,7 +685,8 @@ Model checking
 
 Two Murphi models checked these rules before the RTL was written. ``make
 model`` builds and runs both with 4 threads. Each run stops with an error
-trace at the first failed check.
+trace at the first failed check, except the run without the fresh echo rule,
+which must find an error.
 
 .. list-table:: Models and results
    :header-rows: 1
@@ -699,22 +700,36 @@ trace at the first failed check.
      - sequence modulo 4, window 1, buffer 1, credit field 0 to 1, one-flit
        channels, at most 2 failed flits, no retraining
      - numbering, overrun, window, replay entries, liveness
-     - 4,760,334
-     - 81 s
+     - 4,760,409
+     - 71 s
    * - messages, retraining and core reset
      - as above, no failed flit, one retrain or core reset
      - numbering, overrun, window, replay entries
-     - 22,349,161
-     - 85 s
+     - 26,886,538
+     - 84 s
+   * - messages, core reset in session 0
+     - as above, starting on a quiet link with end 0 just retrained from
+       session 3, every pair of sequence counts, one core reset
+     - numbering, overrun, window, replay entries
+     - 5,858,570
+     - 18 s
+   * - messages, core reset in session 0, without the fresh echo rule
+     - as above
+     - must fail
+     - 186,000 to 190,000 to the error, by thread timing
+     - 1 s
    * - pipeline
      - sequence modulo 8, window 2, buffer 2, one register of link delay each
        way, at most 2 failed flits and 1 early timer expiry
      - numbering, overrun, replay entries, liveness
      - 2,032,303
-     - 72 s
+     - 60 s
 
-No check fails with the rules as written here. The whole ``make model`` takes
-about four minutes.
+No check fails with the rules as written here, and the run without the fresh
+echo rule fails as it must (see `Model results`_). The whole ``make model``
+takes about four and a quarter minutes. You can run the failing variant alone
+with ``make -C model messages-before-fresh-echo``, which passes only when the
+checker prints an error trace.
 
 The message model has two ends, each with the training states, the fresh and
 partner flags, sessions, sequence and ack counters, credits, owed credits,
@@ -729,6 +744,16 @@ plus the partner's held entries within the buffer, no replay of a freed entry,
 no write over a live entry, and no ack, NAK or REPLAY outside the window. The
 liveness check requires that from every state both ends can reach UP with
 nothing unacknowledged and every credit back.
+
+The session is 0 after a core reset and steps at every later START. A core
+reset restarts the end's slot count, so the partner fails every later word of
+that end until it has aligned again, and it retrains by itself (a SKIP fault
+in UP or the training timeout). Alignment drops the partner's words from its
+earlier trainings, but its frames of the current training still arrive, also
+those sent before this end's own core reset. From reset, an end needs four
+retrains to reach session 0 again, which is too deep for the checker, so the
+third run starts just after the fourth. Both ends were up, quiet and not
+fresh in session 3, and end 0 has just entered START of session 0. The sequence counts of the two directions take every value.
 
 The pipeline model steps one direction cycle by cycle with the stages of
 `Pipeline`_: select two cycles ahead with the permit, replay RAM access,
@@ -746,6 +771,12 @@ What the models leave out
 * Failures are bounded: at most two failed flits, and either failures or one
   retrain or core reset, never both in one run. The retraining run has no
   liveness check, because that pass alone took over five minutes.
+* The session 0 run starts only from a quiet link with both sessions at 3.
+  A core reset in a retraining that began with flits unacknowledged or a
+  replay under way is not checked. The run has no liveness check, which
+  would add about a minute. The reference model runs the same case with a
+  partner round trip of 157 cycles and shows that both ends come up fresh
+  and carry traffic again.
 * The replay guard is left out of the message model, which therefore lets
   every NAK start a replay. This only adds behaviour.
 * Timers fire as free events, but only while no flit is on its way toward the
@@ -753,9 +784,11 @@ What the models leave out
   the NAK timer fires freely once the REPLAY has been lost. With two early
   expiries the run took five and a half minutes.
 * IDLE flits go only while the channel is empty, SKIP slots are left out (a
-  SKIP fault is one more retrain event) and the receive slot count, lane
-  alignment and elastic buffers are abstracted: alignment takes a marker of
-  the partner's current training, so every older word is gone.
+  SKIP fault is one more retrain event, and after a core reset of the partner
+  a free one) and the receive slot count, lane alignment and elastic buffers
+  are abstracted. Alignment keeps the partner's frames of its current
+  training, but with one-flit channels at most one frame from before a core
+  reset arrives after it, where the link has up to a round trip of them.
 * Frame boundaries are not modelled. An end in GOING_UP may switch at any
   time once it is ready.
 
@@ -781,7 +814,7 @@ These rules were not fixed by the architecture and are decided here:
 Model results
 ~~~~~~~~~~~~~
 
-The message model found three faults in the first version of these rules.
+The message model found the faults below in earlier versions of these rules.
 Each is fixed above and is a testbench case.
 
 #. A receiver ignored failed flits until it saw the partner up. When the
@@ -798,12 +831,25 @@ Each is fixed above and is a testbench case.
    up, accepted a DATA flit of the old sequence after it had advertised its
    free entries, and the retrained end then held one credit more than the
    partner's buffer had room for. Fix: the session and echo fields.
+#. A core reset soon after an end's up flag, in a training of session 0 with
+   neither end fresh, let the two ends decide differently at link-up. The
+   session 0 run without the fresh echo rule finds it after 21 steps. End 0 is
+   retrained, end 1 follows, and both align in session 0. End 1 sends its up
+   flag and is reset, which puts it in session 0 again. End 0 takes the up
+   flag sent before the reset and resumes, and its own last frame, with echo 0,
+   lets end 1 come up fresh. End 0's next ack then lies outside end 1's window
+   ("ack outside the window"). On the link the ends go on with different
+   sequence state, and the link does not recover. Fix: the fresh echo. The
+   reference model shows the same with a 157-cycle round trip and a reset of
+   either end 4 cycles after its first up flag, and with the rule its link
+   recovers.
+   The testbench case is ``core_reset_after_up_flag``.
 
 Two more traces were faults of the models, not of the rules: a TRAIN flit from
 before a retraining delivered after the receiver had aligned again (fixed by
-discarding older words at alignment), and a pipeline run that used up its
-timer budget before a REPLAY was lost (fixed by letting the NAK timer fire
-once no REPLAY can come).
+discarding the partner's words from its earlier trainings at alignment), and
+a pipeline run that used up its timer budget before a REPLAY was lost (fixed
+by letting the NAK timer fire once no REPLAY can come).
 
 The link's own testbench found one fault of the RTL. The TRAIN flit selected
 last before the switch to UP was built after it, with the up flag clear, and
