@@ -390,26 +390,27 @@ module xdb_tb_partner (
   endtask
 
   task automatic receive_training(input arrival_t flit);
-    logic current;
+    logic counted;
     if (flit.kind == K_FLIT && flit.good && flit.flit_type == T_TRAIN) begin
-      if (flit.meta[431:18] != '0 || flit.flags[7] != 1'b0 || flit.credit != '0) begin
+      if (flit.meta[431:18] != '0 || flit.credit != '0) begin
         errors++;
         $display("%0t ERROR partner: TRAIN flit with stray payload bits", $realtime);
       end
 
-      // The aligned and up flags count only when the partner echoes this training's session
+      // The aligned and up flags count only when the partner echoes this training's session, and while this end
+      // is fresh only when the partner also echoes the fresh flag
       peer_session = flit.flags[4:3];
-      current = flit.flags[F_ALIGNED] && flit.flags[6:5] == session;
+      counted = flit.flags[6:5] == session && (flit.flags[F_FRESH_ECHO] || !fresh);
       if (flit.flags[F_ALIGNED]) begin
         partner_free = flit.free;
       end
       if (flit.flags[F_FRESH]) begin
         partner_fresh = 1'b1;
       end
-      if (state == READY && current) begin
+      if (state == READY && flit.flags[F_ALIGNED] && counted) begin
         state = GOING_UP;
       end
-      if (state == GOING_UP && flit.flags[F_UP] && current) begin
+      if (state == GOING_UP && flit.flags[F_UP] && counted) begin
         switch_ready = 1'b1;
       end
       if ((state == READY || state == GOING_UP) && !flit.flags[F_UP]) begin
@@ -631,6 +632,7 @@ module xdb_tb_partner (
           out_flags[F_UP] = state == GOING_UP;
           out_flags[4:3] = session;
           out_flags[6:5] = out_flags[F_ALIGNED] ? peer_session : 2'd0;
+          out_flags[F_FRESH_ECHO] = partner_fresh;
         end
       end else if (!partner_up) begin
         out_header = tb_header(T_IDLE, 3'd0, held_ack);

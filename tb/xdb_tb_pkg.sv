@@ -26,6 +26,7 @@ package xdb_tb_pkg;
   localparam int F_ALIGNED = 0;
   localparam int F_FRESH = 1;
   localparam int F_UP = 2;
+  localparam int F_FRESH_ECHO = 7;
 
   // CRC-16, polynomial 0x1021, start 0xFFFF, slot nibble first, then payload bytes from the top
   function automatic logic [15:0] tb_crc(input logic [3:0] slot, input logic [111:0] payload);
