@@ -1,6 +1,8 @@
 // Flit receiver of the testbench: lane repair, slot lock and CRC check
 
-module xdb_tb_deframer (
+module xdb_tb_deframer #(
+  parameter bit KEEP_COUNT = 1'b0
+) (
   input  logic         clk,
   input  logic         restart,
   input  logic [143:0] phy_0,
@@ -73,7 +75,9 @@ module xdb_tb_deframer (
 
     // Advance the slot and check every slice against it
     current = (state == SEARCH) ? 10'd0 : current + 10'd1;
-    if (is_marker && !restart && (state == SEARCH || current[4:0] != 5'd0)) begin
+    // A receiver that keeps its count follows a marker in another place only until it has locked, as the
+    // design's receive align does until the next training start
+    if (is_marker && !restart && (state == SEARCH || (current[4:0] != 5'd0 && (state == FRAMED || !KEEP_COUNT)))) begin
       current = 10'd0;
       state = FRAMED;
     end
@@ -91,12 +95,12 @@ module xdb_tb_deframer (
       current = payload[0][9:0];
       state = LOCKED;
       bad_run = 0;
-    end else if (state == LOCKED && train_good && payload[0][9:0] != current) begin
+    end else if (state == LOCKED && !KEEP_COUNT && train_good && payload[0][9:0] != current) begin
       current = payload[0][9:0];
     end
 
     // Drop the lock after a long run of failed slots
-    if (state == LOCKED) begin
+    if (state == LOCKED && !KEEP_COUNT) begin
       if (!is_marker && !is_zero && !(&crc_good) && !(&skip_good)) begin
         bad_run++;
       end else begin
@@ -111,7 +115,12 @@ module xdb_tb_deframer (
     locked <= state == LOCKED;
     valid <= state == LOCKED && !restart;
     slot <= current;
-    kind <= is_marker ? K_MARKER : is_zero ? K_ZERO : (current == 10'h3FF) ? K_SKIP : K_FLIT;
+    // Judge slot 1023 as a SKIP slot whatever it holds, as the design does once it knows its count
+    if (KEEP_COUNT && current == 10'h3FF) begin
+      kind <= K_SKIP;
+    end else begin
+      kind <= is_marker ? K_MARKER : is_zero ? K_ZERO : (current == 10'h3FF) ? K_SKIP : K_FLIT;
+    end
     flit_type <= payload[0][15:13];
     credit <= payload[0][12:10];
     number <= payload[0][9:0];

@@ -86,7 +86,7 @@ module xdb_tb_partner (
   arrival_t arrivals [$];
   arrival_t arrival;
 
-  xdb_tb_deframer u_deframer (
+  xdb_tb_deframer #(.KEEP_COUNT(1'b1)) u_deframer (
     .clk          (rx_clk),
     .restart      (rx_restart),
     .phy_0        (rx_phy_0),
