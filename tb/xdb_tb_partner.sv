@@ -169,6 +169,7 @@ module xdb_tb_partner (
   // REPLAY soon after every NAK that reached it
   logic         design_training_seen;
   int           up_sent_slot;
+  int           left_up_slot;
   int           nak_watch;
   logic [9:0]   last_replay_number;
   int           last_replay_slot;
@@ -230,6 +231,7 @@ module xdb_tb_partner (
   task automatic enter_training();
     if (state == UP) begin
       retrains++;
+      left_up_slot = slots_sent;
     end
     trainings_since_up++;
     state = START;
@@ -240,7 +242,6 @@ module xdb_tb_partner (
     replaying = 1'b0;
     replay_flit_due = 1'b0;
     nak_pending = 1'b0;
-    up_sent_slot = -1;
     nak_watch = 0;
   endtask
 
@@ -284,7 +285,8 @@ module xdb_tb_partner (
   endtask
 
   // The design may send NAK, REPLAY, DATA and CREDIT only once a non-TRAIN flit of this end has reached it, so none
-  // can arrive here sooner than a channel round trip after this end came up
+  // can arrive here sooner than a channel round trip after this end came up. Flits sent just before this end left UP,
+  // by a retrain or a core reset, can still bring the design up, but only within a round trip of leaving.
   task automatic check_design_order(input arrival_t flit);
     if (flit.kind != K_FLIT || !flit.good) begin
       return;
@@ -293,10 +295,12 @@ module xdb_tb_partner (
       design_training_seen = 1'b1;
     end else if (design_training_seen && (flit.flit_type == T_DATA || flit.flit_type == T_CREDIT ||
                                           flit.flit_type == T_NAK || flit.flit_type == T_REPLAY)) begin
-      if (up_sent_slot < 0 || slots_sent - up_sent_slot < round_trip_min) begin
+      if (up_sent_slot < 0 || slots_sent - up_sent_slot < round_trip_min ||
+          (state != UP && slots_sent - left_up_slot > nak_answer_limit)) begin
         errors++;
-        $display("%0t ERROR partner: design sent %s before it could have seen this end up (%0d slots after the switch)",
-                 $realtime, tb_type_name(flit.flit_type), (up_sent_slot < 0) ? -1 : slots_sent - up_sent_slot);
+        $display("%0t ERROR partner: design sent %s before it could have seen this end up (%0d slots after the switch, %0d after leaving UP)",
+                 $realtime, tb_type_name(flit.flit_type), (up_sent_slot < 0) ? -1 : slots_sent - up_sent_slot,
+                 slots_sent - left_up_slot);
       end
       design_training_seen = 1'b0;
     end
@@ -458,6 +462,7 @@ module xdb_tb_partner (
     injection_module = '0;
     design_training_seen = 1'b0;
     up_sent_slot = -1;
+    left_up_slot = 0;
     nak_watch = 0;
     last_replay_number = '0;
     last_replay_slot = -1000;
@@ -466,6 +471,9 @@ module xdb_tb_partner (
   always @(posedge clk) begin
     if (!rst_n) begin
       // Core reset: drop everything and start training fresh
+      if (state == UP) begin
+        left_up_slot = slots_sent;
+      end
       state = START;
       state_cycles = 0;
       trainings_since_up = 1;
@@ -498,7 +506,6 @@ module xdb_tb_partner (
       nak_pending = 1'b0;
       nak_timer = 0;
       design_training_seen = 1'b0;
-      up_sent_slot = -1;
       nak_watch = 0;
       last_replay_slot = -1000;
       receive_buffer.delete();
