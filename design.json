@@ -133,7 +133,8 @@
    "+test=resets",
    "+test=retrain",
    "+test=ring",
-   "+test=snapshots"
+   "+test=snapshots",
+   "+test=core_reset_after_up_flag"
   ]
  },
  "spec": "doc/spec.rst",

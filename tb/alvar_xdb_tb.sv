@@ -447,6 +447,17 @@ module alvar_xdb_tb;
   logic [9:0] last_ack = '0;
   logic sequence_open = 1'b0;
 
+  // Trainings and link-ups of the design as its pins show them
+  int   design_trainings = 0;
+  int   design_link_ups = 0;
+  int   design_fresh_restarts = 0;
+  logic design_training = 1'b0;
+  logic design_up_fresh = 1'b0;
+  logic design_train_fresh = 1'b0;
+  logic design_fresh_echo = 1'b0;
+  logic [7:0] design_train_flags = '0;
+  logic opening_replay_due = 1'b0;
+
   // Judge the decoded flits only where the monitor knew the transmit map of the word
   assign monitor_judge = monitor_checks && monitor_exact;
 
@@ -456,6 +467,8 @@ module alvar_xdb_tb;
     if (!core_rst_n) begin
       skip_seen = 0;
       sequence_open = 1'b0;
+      design_training = 1'b0;
+      opening_replay_due = 1'b0;
     end
     if (monitor_valid && core_rst_n && (monitor_kind == K_MARKER || monitor_kind == K_ZERO ||
                                         (monitor_kind == K_FLIT && monitor_good && monitor_type == T_TRAIN))) begin
@@ -488,6 +501,39 @@ module alvar_xdb_tb;
           end
           default: ;
         endcase
+
+        // Take the design's decision at each link-up from the TRAIN flits of its last training. Its fresh flag and
+        // its fresh echo, which is the latched partner_fresh, both hold until the switch.
+        if (monitor_type == T_TRAIN) begin
+          if (!design_training) begin
+            design_trainings++;
+            design_train_fresh = 1'b0;
+            design_fresh_echo = 1'b0;
+          end
+          design_training = 1'b1;
+          design_train_flags = monitor_flags;
+          design_train_fresh = design_train_fresh || monitor_flags[F_FRESH];
+          design_fresh_echo = design_fresh_echo || monitor_flags[F_FRESH_ECHO];
+        end else if (design_training) begin
+          design_training = 1'b0;
+          design_link_ups++;
+          design_up_fresh = design_train_fresh || design_fresh_echo;
+          opening_replay_due = design_up_fresh;
+          if (design_up_fresh) begin
+            design_fresh_restarts++;
+            if (monitor_judge && monitor_type == T_IDLE && monitor_number != 10'd0) begin
+              monitor_errors++;
+              $display("%0t ERROR fresh restart of the design, but its first IDLE acks %0d", now, monitor_number);
+            end
+          end
+        end
+        if (monitor_type == T_REPLAY && opening_replay_due) begin
+          opening_replay_due = 1'b0;
+          if (monitor_judge && monitor_number != 10'd0) begin
+            monitor_errors++;
+            $display("%0t ERROR fresh restart of the design, but it opens with REPLAY(%0d)", now, monitor_number);
+          end
+        end
 
         // Every link-up opens the sequenced stream with a REPLAY
         if (monitor_type == T_TRAIN) begin
@@ -1642,6 +1688,8 @@ module alvar_xdb_tb;
     $display("design sent: %0d DATA, %0d CREDIT, %0d IDLE, %0d NAK, %0d REPLAY, %0d TRAIN, %0d SKIP, %0d failed",
              tx_data_flits, tx_credit_flits, tx_idle_flits, tx_nak_flits, tx_replay_flits, tx_train_flits, skip_seen,
              tx_failed_slots);
+    $display("design link-ups at the pins: %0d trainings, %0d link-ups (%0d fresh)", design_trainings, design_link_ups,
+             design_fresh_restarts);
     $display("partner: %0d DATA sent, %0d received, %0d NAKs, %0d REPLAYs, %0d CRC errors, %0d copies dropped, %0d SKIP faults, %0d retrains, %0d link-ups (%0d fresh)",
              u_partner.data_sent, u_partner.data_received, u_partner.naks_sent, u_partner.replays_sent,
              u_partner.crc_errors, u_partner.seq_drops, u_partner.skip_faults, u_partner.retrains, u_partner.link_ups,
@@ -2925,6 +2973,248 @@ module alvar_xdb_tb;
     check_link_status("after the snapshot run");
   endtask
 
+  // Core reset of one end 0 to 50 cycles after its first up flag in a training of session 0, the session that every
+  // training takes after a core reset. The other end may still come up on the flags that were on the wire and resume,
+  // but it must then retrain and restart fresh like the reset end, which must not come up before it has done so.
+  int resumed_cases [2] = '{default: 0};
+  int stale_cases [2] = '{default: 0};
+
+  // Retrain one end and take the session of its new training, at the design from its TRAIN flits
+  task automatic next_session(input logic design_end, inout int session);
+    int waited;
+    if (design_end) begin
+      design_retrain();
+      waited = 0;
+      while (int'(design_train_flags[4:3]) == session && waited < 1000) begin
+        wait_core(1);
+        waited++;
+      end
+      if (waited >= 1000) begin
+        errors++;
+        $display("%0t ERROR no TRAIN flit of a new session at the design's pins within 1000 cycles of its retrain",
+                 $realtime);
+        finish_run();
+      end
+      session = int'(design_train_flags[4:3]);
+    end else begin
+      partner_retrain_request();
+      session = int'(u_partner.session);
+    end
+  endtask
+
+  task automatic reset_after_up_flag(input logic design_end, input int offset);
+    string who;
+    int session;
+    int ups;
+    int trainings;
+    int up_flags;
+    int other_state;
+    int partner_ups;
+    int partner_fresh;
+    int design_ups;
+    int design_fresh;
+    int own_ups;
+    int other_ups;
+    int other_fresh;
+    int waited;
+    int outbound_before;
+    int inbound_before;
+    int other_trainings;
+    logic stale;
+    logic paired;
+    who = design_end ? "design" : "partner";
+
+    // Bring the end to session 3, with the later retrains while it trains, then retrain it from UP into session 0
+    session = design_end ? int'(design_train_flags[4:3]) : int'(u_partner.session);
+    if (session != 3) begin
+      ups = u_partner.link_ups;
+      while (session != 3) begin
+        next_session(design_end, session);
+      end
+      wait_link(6000, $sformatf("retrains of the %s into session 3", who), ups, 4);
+    end
+    next_session(design_end, session);
+    if (session != 0) begin
+      errors++;
+      $display("%0t ERROR the %s trains in session %0d after a retrain from session 3", $realtime, who, session);
+      finish_run();
+    end
+
+    // Wait for the end's first up flag of this training, then reset its core for 3 cycles
+    up_flags = design_end ? tx_train_up_flits : u_partner.train_up_sent;
+    waited = 0;
+    while ((design_end ? tx_train_up_flits : u_partner.train_up_sent) == up_flags && waited < 6000) begin
+      wait_core(1);
+      waited++;
+    end
+    if (waited >= 6000) begin
+      errors++;
+      $display("%0t ERROR no up flag from the %s within 6000 cycles of its training start", $realtime, who);
+      finish_run();
+    end
+    session = design_end ? int'(design_train_flags[4:3]) : int'(u_partner.session);
+    if (session != 0 || u_partner.fresh || design_train_flags[F_FRESH]) begin
+      errors++;
+      $display("%0t ERROR first up flag of the %s in session %0d, fresh flags %0d at the partner and %0d at the design",
+               $realtime, who, session, u_partner.fresh, design_train_flags[F_FRESH]);
+    end
+    wait_core(offset);
+    other_state = design_end ? u_partner.state : design_train_flags[F_UP] ? 3 : design_train_flags[F_ALIGNED] ? 2 : 1;
+    partner_ups = u_partner.link_ups;
+    partner_fresh = u_partner.fresh_restarts;
+    design_ups = design_link_ups;
+    design_fresh = design_fresh_restarts;
+    trainings = design_trainings;
+    other_trainings = design_end ? u_partner.trainings : design_trainings;
+    if (design_end) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (3) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      outbound_loss_mark = outbound_pushed;
+    end else begin
+      @(negedge partner_clk);
+      partner_rst_n = 1'b0;
+      repeat (3) @(negedge partner_clk);
+      partner_rst_n = 1'b1;
+      inbound_loss_mark = inbound_pushed;
+    end
+    $display("%0t %s core reset %0d cycles after its first up flag in session 0, the other end in state %0d", $realtime,
+             who, offset, other_state);
+
+    // Wait until both ends have come up with a fresh restart and the partner has seen the design up. The reset end
+    // aligned on stale frames when it shows its aligned flag before the other end has started a training since the
+    // reset, because those frames come from the training that the reset cut short.
+    waited = 0;
+    stale = 1'b0;
+    paired = 1'b0;
+    while (!(u_partner.fresh_restarts > partner_fresh && u_partner.last_up_fresh && design_fresh_restarts > design_fresh &&
+             design_up_fresh && u_partner.state == 4 && u_partner.partner_up) && waited < 6000) begin
+      wait_core(1);
+      waited++;
+      if (design_end && design_trainings != trainings && design_train_flags[F_ALIGNED] &&
+          u_partner.trainings == other_trainings) begin
+        stale = 1'b1;
+      end
+      if (!design_end && (u_partner.state == 2 || u_partner.state == 3) && design_trainings == other_trainings) begin
+        stale = 1'b1;
+      end
+
+      // At the reset end's link-up the other end must have latched the fresh flag, which the design shows by its
+      // fresh echo, or restarted fresh already
+      if (design_end && design_link_ups == design_ups + 1 && !paired) begin
+        paired = 1'b1;
+        if (!u_partner.partner_fresh && u_partner.fresh_restarts == partner_fresh) begin
+          errors++;
+          $display("%0t ERROR the design came up %0d cycles after its core reset, but the partner has not latched its fresh flag and came up %0d times without it",
+                   $realtime, waited, u_partner.link_ups - partner_ups);
+          finish_run();
+        end
+      end
+      if (!design_end && u_partner.link_ups == partner_ups + 1 && !paired) begin
+        paired = 1'b1;
+        if (!design_fresh_echo && design_fresh_restarts == design_fresh) begin
+          errors++;
+          $display("%0t ERROR the partner came up %0d cycles after its core reset, but the design does not echo its fresh flag and came up %0d times without it",
+                   $realtime, waited, design_link_ups - design_ups);
+          finish_run();
+        end
+      end
+    end
+    if (waited >= 6000) begin
+      errors++;
+      $display("%0t ERROR no fresh restart at both ends within 6000 cycles of the %s's core reset: the partner came up %0d times (%0d fresh), the design %0d times (%0d fresh), partner state %0d",
+               $realtime, who, u_partner.link_ups - partner_ups, u_partner.fresh_restarts - partner_fresh,
+               design_link_ups - design_ups, design_fresh_restarts - design_fresh, u_partner.state);
+      finish_run();
+    end
+    own_ups = design_end ? design_link_ups - design_ups : u_partner.link_ups - partner_ups;
+    other_ups = design_end ? u_partner.link_ups - partner_ups : design_link_ups - design_ups;
+    other_fresh = design_end ? u_partner.fresh_restarts - partner_fresh : design_fresh_restarts - design_fresh;
+    $display("%0t link up with a fresh restart at both ends, %0d cycles after the %s's core reset: the %s came up %0d times%s, the other end %0d times (%0d fresh)",
+             $realtime, waited, who, who, own_ups, stale ? " after aligning on stale frames" : "", other_ups, other_fresh);
+    if (own_ups != 1) begin
+      errors++;
+      $display("%0t ERROR the %s came up %0d times after its own core reset, once expected", $realtime, who, own_ups);
+    end
+    if (other_ups > other_fresh) begin
+      resumed_cases[design_end]++;
+    end
+    if (stale) begin
+      stale_cases[design_end]++;
+    end
+
+    // Words that the other end sent before the fresh restart may be lost, and the link must now carry traffic both ways
+    if (design_end) begin
+      inbound_loss_mark = inbound_pushed;
+    end else begin
+      outbound_loss_mark = outbound_pushed;
+    end
+    ups = u_partner.link_ups;
+    design_ups = design_link_ups;
+    outbound_before = outbound_delivered;
+    inbound_before = inbound_delivered;
+    wait_core(600);
+    if (u_partner.link_ups != ups || design_link_ups != design_ups || u_partner.state != 4) begin
+      errors++;
+      $display("%0t ERROR the link trained again after its recovery from the %s's core reset (partner state %0d)",
+               $realtime, who, u_partner.state);
+    end
+    if (outbound_delivered == outbound_before || inbound_delivered == inbound_before) begin
+      errors++;
+      $display("%0t ERROR %0d outbound and %0d inbound words delivered after the recovery", $realtime,
+               outbound_delivered - outbound_before, inbound_delivered - inbound_before);
+    end
+  endtask
+
+  task automatic run_core_reset_after_up_flag();
+    int design_offsets [21] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 17, 25, 33, 42, 50};
+    int partner_offsets [7] = '{0, 4, 9, 17, 26, 38, 50};
+    watchdog_cycles = 150000;
+    set_clocks(0);
+    set_channel(158, 2, 8);
+
+    // Make the design's words take longer to the partner than the partner's take back
+    tx_word_delay += 6;
+    for (int k = 0; k < 4; k++) begin
+      rx_word_delay[k] -= 6;
+    end
+    $display("channel: %0d words to the partner, %0d %0d %0d %0d words back", tx_word_delay, rx_word_delay[0],
+             rx_word_delay[1], rx_word_delay[2], rx_word_delay[3]);
+    reset_all();
+    release_all();
+    wait_link(6000, "reset", 0);
+    if (errors != 0) begin
+      finish_run();
+    end
+    traffic(90, 90);
+    ingress_mode = 1;
+    ingress_rate = 85;
+    partner_ingress_mode = 1;
+    partner_ingress_rate = 85;
+    wait_core(1000);
+
+    foreach (design_offsets[i]) begin
+      reset_after_up_flag(1'b1, design_offsets[i]);
+    end
+    foreach (partner_offsets[i]) begin
+      reset_after_up_flag(1'b0, partner_offsets[i]);
+    end
+
+    // Each direction must meet both halves of the case at least once: the other end resumes on flags sent before the
+    // reset, and the reset end aligns on frames sent before it
+    $display("design resets: the partner resumed first in %0d of %0d, the design aligned on stale frames in %0d",
+             resumed_cases[1], $size(design_offsets), stale_cases[1]);
+    $display("partner resets: the design resumed first in %0d of %0d, the partner aligned on stale frames in %0d",
+             resumed_cases[0], $size(partner_offsets), stale_cases[0]);
+    if (resumed_cases[1] == 0 || resumed_cases[0] == 0 || stale_cases[1] == 0 || stale_cases[0] == 0) begin
+      errors++;
+      $display("ERROR the run missed its case: no other end resumed, or no reset end aligned on stale frames, in a direction");
+    end
+    drain(5000);
+    check_link_status("after the core resets");
+  endtask
+
   // Checks for cases that the runs above would otherwise pass silently:
   //   port rules   ingress_data reads zero from edge 5 of a core reset, also when the receive metadata branch had
   //                stopped before it (the core reset that ends the idle run)
@@ -3025,6 +3315,7 @@ module alvar_xdb_tb;
       "ring": run_ring();
       "repair": run_repair();
       "snapshots": run_snapshots();
+      "core_reset_after_up_flag": run_core_reset_after_up_flag();
       default: begin
         errors++;
         $display("ERROR unknown run %s", test_name);

@@ -184,8 +184,11 @@ module xdb_tb_partner (
   int           skip_faults;
   int           retrains;
   int           trainings_since_up;
+  int           trainings;
   int           last_up_trainings;
   int           link_ups;
+  logic         last_up_fresh;
+  int           train_up_sent;
   int           fresh_restarts;
   int           data_sent;
   int           data_received;
@@ -234,6 +237,7 @@ module xdb_tb_partner (
       left_up_slot = slots_sent;
     end
     trainings_since_up++;
+    trainings++;
     state = START;
     state_cycles = 0;
     session++;
@@ -250,6 +254,7 @@ module xdb_tb_partner (
     up_sent_slot = slots_sent;
     last_up_trainings = trainings_since_up;
     trainings_since_up = 0;
+    last_up_fresh = fresh || partner_fresh;
     if (fresh || partner_fresh) begin
       fresh_restarts++;
       lost_unacked += tb_seq_diff(tx_seq, ack_base);
@@ -449,8 +454,11 @@ module xdb_tb_partner (
     skip_faults = 0;
     retrains = 0;
     trainings_since_up = 0;
+    trainings = 0;
     last_up_trainings = 0;
     link_ups = 0;
+    last_up_fresh = 1'b0;
+    train_up_sent = 0;
     fresh_restarts = 0;
     data_sent = 0;
     data_received = 0;
@@ -640,6 +648,9 @@ module xdb_tb_partner (
           out_flags[4:3] = session;
           out_flags[6:5] = out_flags[F_ALIGNED] ? peer_session : 2'd0;
           out_flags[F_FRESH_ECHO] = partner_fresh;
+          if (out_flags[F_UP]) begin
+            train_up_sent++;
+          end
         end
       end else if (!partner_up) begin
         out_header = tb_header(T_IDLE, 3'd0, held_ack);
