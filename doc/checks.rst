@@ -114,6 +114,87 @@ for the top, and 7 s and 22 s with ``--broken``. The reset check takes 2 s
 and 7 s a run.
 
 
+Testbench runs
+==============
+
+The top-level testbench puts the design against a behavioural partner die
+that follows the link chapter of the specification. Its receiver keeps the
+slot count that it found at its last training start, as the design's does,
+so it reads the design's words after a core reset of the design against
+the old count. A pin monitor decodes the design's transmit words, and a
+scoreboard in each direction fails any word that is repeated or reordered
+and allows losses only across the core resets that the run names. You select
+a run with ``+test=NAME``. ``make bench-sim`` runs all of them in the
+simulator, and sign-off runs them in Verilator. Each run ends with ``BENCH
+PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what it does
+   * - ``workload``
+     - sustained traffic both ways over a 160-cycle round trip and 7.75 words
+       of module skew. It requires 1,023 flits per 1,024 cycles each way,
+       measures the ack latency and then adds egress backpressure.
+   * - ``idle``
+     - a burst each way, then three SKIP periods of an idle link with the
+       design's ingress held, in which the design may send only IDLE and
+       SKIP. A core reset ends the run.
+   * - ``ppm_fast``, ``ppm_slow``
+     - traffic with all four receive clocks 300 ppm fast or slow, so the
+       read control must drop SKIP slots or insert bubbles
+   * - ``errors``
+     - failed flits of every type both ways, a lost NAK and a lost REPLAY,
+       acks held back until the no-progress timer replays, corrupted SKIP
+       slices and random bit errors
+   * - ``credits``
+     - both ingress ports stalled until both ends have no credit, then
+       released
+   * - ``repair``
+     - failed lanes both ways, lanes at 0 and 16 UI, maps written in
+       mid-traffic and a lane beyond the deskew's reach
+   * - ``resets``
+     - each receive reset, the core reset and the ring reset alone in
+       mid-traffic, with repaired lanes
+   * - ``retrain``
+     - retrains from either end, also while the other end comes up, and
+       partner core resets with a lost TRAIN frame or held over a retrain
+   * - ``ring``
+     - the register ring's five nodes, its timing, the sticky bits and the
+       counters
+   * - ``snapshots``
+     - a receive reset of each partition with its offsets read right after
+       it, and the refresh of a partition's counters
+   * - ``core_reset_after_up_flag``
+     - a core reset of one end 0 to 50 cycles after its first up flag in a
+       training of session 0, with traffic both ways (see below)
+
+The run ``core_reset_after_up_flag`` covers the case of that name in the
+link chapter. The round trip is 158 cycles, with 81 words of delay to the
+partner and 66 to 68 back. Before each reset the end is brought to session
+3 and then retrained from UP, so that neither end is fresh. The design is
+reset at 21 offsets (0 to 15, 17, 25, 33, 42 and 50 cycles) and the partner
+at 7 (0, 4, 9, 17, 26, 38 and 50 cycles). Each case must end in a fresh
+restart of both ends within 6,000 cycles, in which the reset end comes up
+once and only after the other end has latched its fresh flag, and the link
+must then stay up and carry words both ways for 600 cycles. The monitor
+takes the design's decision from the fresh flag and fresh echo of its last
+training. A fresh restart must open with an ack of 0 and REPLAY(0).
+
+A reset end can only come up wrongly when it aligns again on frames of the
+training that the reset cut short. This depends on the phase between the two
+ends' frames, and with the design it happens only at offsets up to about
+17 cycles. The run therefore fails when no design reset shows the design
+aligned before the partner has started a new training, or when in either
+direction the other end never resumed first. In the current run the design
+aligns on such frames in 4 of its 21 resets, both in the simulator and in
+sign-off's bench, and the partner in all 7 of its resets. The run takes
+73,000 core cycles, about 5 s in the simulator and 6.7 s in sign-off's
+bench.
+
+
 Scan shift
 ==========
 

@@ -837,10 +837,13 @@ Cases for the testbench
 
 ``core_reset_after_up_flag``
    Reset one end's core 0 to 50 cycles after its first up flag, in a
-   training of session 0, with a round trip of 160 cycles and the other end
-   reading the reset end's words against its own slot count. Both ends must
-   make a fresh restart, and no flit may be delivered twice or out of order.
-   Run it with either end reset.
+   training of session 0 that it started from UP, with a round trip of 158
+   cycles and the other end reading the reset end's words against its own
+   slot count. The other end may resume on the flags sent before the reset,
+   but both ends must then make a fresh restart, the reset end must come up
+   only once, and no flit may be delivered twice or out of order. Run it
+   with either end reset, at offsets that include some at which the reset
+   end aligns again on frames of the training that the reset cut short.
 
 ``initial_credit_after_stall``
    Stall ingress at one end until its buffer holds 300 entries, reset the
