@@ -86,7 +86,7 @@ module xdb_tb_partner (
   arrival_t arrivals [$];
   arrival_t arrival;
 
-  xdb_tb_deframer u_deframer (
+  xdb_tb_deframer #(.KEEP_COUNT(1'b1)) u_deframer (
     .clk          (rx_clk),
     .restart      (rx_restart),
     .phy_0        (rx_phy_0),
@@ -169,6 +169,7 @@ module xdb_tb_partner (
   // REPLAY soon after every NAK that reached it
   logic         design_training_seen;
   int           up_sent_slot;
+  int           left_up_slot;
   int           nak_watch;
   logic [9:0]   last_replay_number;
   int           last_replay_slot;
@@ -183,8 +184,11 @@ module xdb_tb_partner (
   int           skip_faults;
   int           retrains;
   int           trainings_since_up;
+  int           trainings;
   int           last_up_trainings;
   int           link_ups;
+  logic         last_up_fresh;
+  int           train_up_sent;
   int           fresh_restarts;
   int           data_sent;
   int           data_received;
@@ -230,8 +234,10 @@ module xdb_tb_partner (
   task automatic enter_training();
     if (state == UP) begin
       retrains++;
+      left_up_slot = slots_sent;
     end
     trainings_since_up++;
+    trainings++;
     state = START;
     state_cycles = 0;
     session++;
@@ -240,7 +246,6 @@ module xdb_tb_partner (
     replaying = 1'b0;
     replay_flit_due = 1'b0;
     nak_pending = 1'b0;
-    up_sent_slot = -1;
     nak_watch = 0;
   endtask
 
@@ -249,6 +254,7 @@ module xdb_tb_partner (
     up_sent_slot = slots_sent;
     last_up_trainings = trainings_since_up;
     trainings_since_up = 0;
+    last_up_fresh = fresh || partner_fresh;
     if (fresh || partner_fresh) begin
       fresh_restarts++;
       lost_unacked += tb_seq_diff(tx_seq, ack_base);
@@ -284,7 +290,8 @@ module xdb_tb_partner (
   endtask
 
   // The design may send NAK, REPLAY, DATA and CREDIT only once a non-TRAIN flit of this end has reached it, so none
-  // can arrive here sooner than a channel round trip after this end came up
+  // can arrive here sooner than a channel round trip after this end came up. Flits sent just before this end left UP,
+  // by a retrain or a core reset, can still bring the design up, but only within a round trip of leaving.
   task automatic check_design_order(input arrival_t flit);
     if (flit.kind != K_FLIT || !flit.good) begin
       return;
@@ -293,10 +300,12 @@ module xdb_tb_partner (
       design_training_seen = 1'b1;
     end else if (design_training_seen && (flit.flit_type == T_DATA || flit.flit_type == T_CREDIT ||
                                           flit.flit_type == T_NAK || flit.flit_type == T_REPLAY)) begin
-      if (up_sent_slot < 0 || slots_sent - up_sent_slot < round_trip_min) begin
+      if (up_sent_slot < 0 || slots_sent - up_sent_slot < round_trip_min ||
+          (state != UP && slots_sent - left_up_slot > nak_answer_limit)) begin
         errors++;
-        $display("%0t ERROR partner: design sent %s before it could have seen this end up (%0d slots after the switch)",
-                 $realtime, tb_type_name(flit.flit_type), (up_sent_slot < 0) ? -1 : slots_sent - up_sent_slot);
+        $display("%0t ERROR partner: design sent %s before it could have seen this end up (%0d slots after the switch, %0d after leaving UP)",
+                 $realtime, tb_type_name(flit.flit_type), (up_sent_slot < 0) ? -1 : slots_sent - up_sent_slot,
+                 slots_sent - left_up_slot);
       end
       design_training_seen = 1'b0;
     end
@@ -390,27 +399,27 @@ module xdb_tb_partner (
   endtask
 
   task automatic receive_training(input arrival_t flit);
-    logic current;
+    logic counted;
     if (flit.kind == K_FLIT && flit.good && flit.flit_type == T_TRAIN) begin
       if (flit.meta[431:18] != '0 || flit.credit != '0) begin
         errors++;
         $display("%0t ERROR partner: TRAIN flit with stray payload bits", $realtime);
       end
 
-      // The aligned and up flags count only when the partner echoes this training's session and,
-      // while this end is fresh, its fresh flag
+      // The aligned and up flags count only when the partner echoes this training's session, and while this end
+      // is fresh only when the partner also echoes the fresh flag
       peer_session = flit.flags[4:3];
-      current = flit.flags[F_ALIGNED] && flit.flags[6:5] == session && (flit.flags[7] || !fresh);
+      counted = flit.flags[6:5] == session && (flit.flags[F_FRESH_ECHO] || !fresh);
       if (flit.flags[F_ALIGNED]) begin
         partner_free = flit.free;
       end
       if (flit.flags[F_FRESH]) begin
         partner_fresh = 1'b1;
       end
-      if (state == READY && current) begin
+      if (state == READY && flit.flags[F_ALIGNED] && counted) begin
         state = GOING_UP;
       end
-      if (state == GOING_UP && flit.flags[F_UP] && current) begin
+      if (state == GOING_UP && flit.flags[F_UP] && counted) begin
         switch_ready = 1'b1;
       end
       if ((state == READY || state == GOING_UP) && !flit.flags[F_UP]) begin
@@ -445,8 +454,11 @@ module xdb_tb_partner (
     skip_faults = 0;
     retrains = 0;
     trainings_since_up = 0;
+    trainings = 0;
     last_up_trainings = 0;
     link_ups = 0;
+    last_up_fresh = 1'b0;
+    train_up_sent = 0;
     fresh_restarts = 0;
     data_sent = 0;
     data_received = 0;
@@ -458,6 +470,7 @@ module xdb_tb_partner (
     injection_module = '0;
     design_training_seen = 1'b0;
     up_sent_slot = -1;
+    left_up_slot = 0;
     nak_watch = 0;
     last_replay_number = '0;
     last_replay_slot = -1000;
@@ -466,6 +479,9 @@ module xdb_tb_partner (
   always @(posedge clk) begin
     if (!rst_n) begin
       // Core reset: drop everything and start training fresh
+      if (state == UP) begin
+        left_up_slot = slots_sent;
+      end
       state = START;
       state_cycles = 0;
       trainings_since_up = 1;
@@ -498,7 +514,6 @@ module xdb_tb_partner (
       nak_pending = 1'b0;
       nak_timer = 0;
       design_training_seen = 1'b0;
-      up_sent_slot = -1;
       nak_watch = 0;
       last_replay_slot = -1000;
       receive_buffer.delete();
@@ -632,7 +647,10 @@ module xdb_tb_partner (
           out_flags[F_UP] = state == GOING_UP;
           out_flags[4:3] = session;
           out_flags[6:5] = out_flags[F_ALIGNED] ? peer_session : 2'd0;
-          out_flags[7] = partner_fresh;
+          out_flags[F_FRESH_ECHO] = partner_fresh;
+          if (out_flags[F_UP]) begin
+            train_up_sent++;
+          end
         end
       end else if (!partner_up) begin
         out_header = tb_header(T_IDLE, 3'd0, held_ack);
