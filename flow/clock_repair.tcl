@@ -438,12 +438,23 @@ report_clock_latency > $::env(REPORTS_DIR)/clock_latency.rpt
 # Stop a tree that is past its stop by the stage's own estimate
 # Routing moved the latest register by only a few ps in every release, so such a tree would miss its
 # limit at sign-off. A stop names a clock and the latest register's arrival at the slow corner, or the
-# core_clk skew over both levels.
+# core_clk skew over both levels. The SRAMs' clock pins are left out, as in the summary above and in
+# the clock report, since the insertion limit is set for registers. An SRAM's clock is aimed at its own
+# registers, and its paths are timed with the rest.
 set corner [[lindex [sta::scenes] 0] name]
 set stops {}
 foreach stop [expr {[info exists ::env(XDB_CLOCK_LATEST_STOP)] ? $::env(XDB_CLOCK_LATEST_STOP) : {}}] {
   lassign [split $stop :] clock limit
-  set latest [tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] $corner]]]
+  set values {}
+  dict for {pin time} [dict get [::clock_arrival::sinks $clock] $corner] {
+    if {![string match fakeram* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+      lappend values $time
+    }
+  }
+  if {![llength $values]} {
+    error "clock repair: no register of $clock found for its stop"
+  }
+  set latest [tcl::mathfunc::max {*}$values]
   if {$clock == "core_clk" && [info exists levels_latest]} {
     set latest [expr {max($latest, $levels_latest)}]
   }
