@@ -69,6 +69,8 @@ MUTANT_TESTS := \
   tests/cases/mutants/core_snapshot_every_cycle.patch:top:snapshots \
   tests/cases/mutants/slip_reset_value.patch:top:snapshots \
   tests/cases/mutants/slice_data_load.patch:slice:core_reset \
+  tests/cases/mutants/fresh_echo_kept_zero.patch:top:retrain \
+  tests/cases/mutants/fresh_echo_in_up.patch:top:retrain \
   tests/cases/capture_hold_load.patch:slice:spare_load
 
 mutant-tests:

@@ -194,6 +194,20 @@ sign-off's bench, and the partner in all 7 of its resets. The run takes
 73,000 core cycles, about 5 s in the simulator and 6.7 s in sign-off's
 bench.
 
+The partner also checks the fresh echo of the design's TRAIN flits. The
+design latches the partner's fresh flag until its link-up and sends it back
+in every TRAIN flit, so once a TRAIN flit of a training carries the fresh
+echo, every later one must carry it too, up to the design's first normal
+flit. That includes the flit in slot 31 of the last frame, which the design
+builds after its switch to UP. The partner applies the rule only over an
+unbroken run of frame words at consecutive slots of its own count: a MARKER
+in slot 0 of each frame, ZERO words in slots 1 to 15 and good TRAIN flits
+numbered with their slot in slots 16 to 31. A core reset of the design, a
+failed word or a restart of the partner's receiver therefore ends the run.
+Every run meets the rule at the first link-up after reset, where the design
+has latched the fresh flag of the partner, and the runs with a partner core
+reset meet it again later.
+
 
 Scan shift
 ==========

@@ -1694,6 +1694,7 @@ module alvar_xdb_tb;
              u_partner.data_sent, u_partner.data_received, u_partner.naks_sent, u_partner.replays_sent,
              u_partner.crc_errors, u_partner.seq_drops, u_partner.skip_faults, u_partner.retrains, u_partner.link_ups,
              u_partner.fresh_restarts);
+    $display("partner's fresh echo check: %0d design TRAIN flits after its fresh echo", u_partner.fresh_echo_checks);
     $display("scoreboards: outbound %0d delivered, %0d lost, %0d errors; inbound %0d delivered, %0d lost, %0d errors",
              outbound_delivered, outbound_lost, outbound_errors, inbound_delivered, inbound_lost, inbound_errors);
     $display("spare lanes: %0d unused, %0d failed and %0d carrying words checked, %0d words of failed data lanes, %0d map changes, %0d errors",

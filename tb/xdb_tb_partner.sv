@@ -73,6 +73,8 @@ module xdb_tb_partner (
   logic [71:0]  tx_failed;
 
   typedef struct {
+    int           cycle;
+    logic [9:0]   slot;
     logic [1:0]   kind;
     logic         good;
     logic [2:0]   flit_type;
@@ -85,6 +87,7 @@ module xdb_tb_partner (
 
   arrival_t arrivals [$];
   arrival_t arrival;
+  int       receive_cycle = 0;
 
   xdb_tb_deframer #(.KEEP_COUNT(1'b1)) u_deframer (
     .clk          (rx_clk),
@@ -111,7 +114,10 @@ module xdb_tb_partner (
 
   // Hand every decoded slot to the core clock in order
   always @(posedge rx_clk) begin
+    receive_cycle++;
     if (rx_valid) begin
+      arrival.cycle = receive_cycle;
+      arrival.slot = rx_slot;
       arrival.kind = rx_kind;
       arrival.good = rx_good && (rx_kind == K_SKIP || (rx_type != T_SKIP && rx_type != 3'd7));
       arrival.flit_type = rx_type;
@@ -173,6 +179,12 @@ module xdb_tb_partner (
   int           nak_watch;
   logic [9:0]   last_replay_number;
   int           last_replay_slot;
+
+  // Check of the design's fresh echo, which holds from the first TRAIN flit that carries it until the design's link-up
+  int           framed_cycle;
+  logic [9:0]   framed_slot;
+  logic         echo_held;
+  int           fresh_echo_checks;
 
   // Event counts
   int           naks_sent;
@@ -308,6 +320,39 @@ module xdb_tb_partner (
                  slots_sent - left_up_slot);
       end
       design_training_seen = 1'b0;
+    end
+  endtask
+
+  // The design latches this end's fresh flag until its link-up and sends it back in every TRAIN flit until then,
+  // also in the flit that it builds after the switch. Only an unbroken run of the design's frame words, read against
+  // this end's slot count, is known to come from one training without a core reset in between.
+  task automatic check_fresh_echo(input arrival_t flit);
+    logic framed;
+    framed = flit.cycle == framed_cycle + 1 && flit.slot == framed_slot + 10'd1;
+    if (flit.kind == K_SKIP) begin
+      framed = framed && flit.slot == 10'h3FF;
+    end else if (flit.slot[4:0] == 5'd0) begin
+      framed = framed && flit.kind == K_MARKER;
+    end else if (flit.slot[4:0] < 5'd16) begin
+      framed = framed && flit.kind == K_ZERO;
+    end else begin
+      framed = framed && flit.kind == K_FLIT && flit.good && flit.flit_type == T_TRAIN && flit.number == flit.slot;
+    end
+    framed_cycle = flit.cycle;
+    framed_slot = flit.slot;
+    if (!framed) begin
+      echo_held = 1'b0;
+    end
+    if (flit.kind == K_FLIT && flit.good && flit.flit_type == T_TRAIN && framed) begin
+      if (echo_held) begin
+        fresh_echo_checks++;
+        if (!flit.flags[F_FRESH_ECHO]) begin
+          errors++;
+          $display("%0t ERROR partner: design TRAIN flit in slot %0d drops the fresh echo that its training has sent",
+                   $realtime, flit.slot);
+        end
+      end
+      echo_held = echo_held || flit.flags[F_FRESH_ECHO];
     end
   endtask
 
@@ -474,6 +519,10 @@ module xdb_tb_partner (
     nak_watch = 0;
     last_replay_number = '0;
     last_replay_slot = -1000;
+    framed_cycle = -2;
+    framed_slot = '0;
+    echo_held = 1'b0;
+    fresh_echo_checks = 0;
   end
 
   always @(posedge clk) begin
@@ -561,6 +610,7 @@ module xdb_tb_partner (
       while (arrivals.size() > 0) begin
         arrival = arrivals.pop_front();
         check_design_order(arrival);
+        check_fresh_echo(arrival);
         if (state == UP) begin
           receive_up(arrival);
         end else begin
