@@ -71,6 +71,7 @@ MUTANT_TESTS := \
   tests/cases/mutants/slice_data_load.patch:slice:core_reset \
   tests/cases/mutants/fresh_echo_kept_zero.patch:top:retrain \
   tests/cases/mutants/fresh_echo_in_up.patch:top:retrain \
+  tests/cases/mutants/flags_without_session_echo.patch:top:retrain \
   tests/cases/capture_hold_load.patch:slice:spare_load
 
 mutant-tests:

@@ -159,8 +159,9 @@ PASS`` or ``BENCH FAIL``.
      - each receive reset, the core reset and the ring reset alone in
        mid-traffic, with repaired lanes
    * - ``retrain``
-     - retrains from either end, also while the other end comes up, and
-       partner core resets with a lost TRAIN frame or held over a retrain
+     - retrains from either end, also while the other end comes up or
+       still echoes the previous session (see below), and partner core
+       resets with a lost TRAIN frame or held over a retrain
    * - ``ring``
      - the register ring's five nodes, its timing, the sticky bits and the
        counters
@@ -207,6 +208,29 @@ failed word or a restart of the partner's receiver therefore ends the run.
 Every run meets the rule at the first link-up after reset, where the design
 has latched the fresh flag of the partner, and the runs with a partner core
 reset meet it again later.
+
+The partner also checks how the design enters GOING_UP. The design may take
+the partner's aligned flag only when it echoes the design's current session,
+and while the design is fresh only with the fresh echo as well. The partner
+notes the first slot in which it sent its aligned flag with each echo, with
+and without the fresh echo, and drops the note when it sees the design train
+in another session. The design's first up flag of a training must then
+arrive at least the shortest channel round trip after that slot, which is
+the word delay of both directions without either end's pipeline. Over all
+runs of the unchanged RTL the smallest margin is 16 slots, in
+``core_reset_after_up_flag``.
+
+The run ``retrain`` meets that check where a stale echo could matter. It
+retrains the partner from UP, and as soon as the partner has aligned again
+it fails the design's words to the partner on module 1 and retrains the
+design through ``LINK_CONTROL``. The partner then sees no good flit of the
+design's new training and goes on sending its aligned flag with the echo of
+the previous session, for longer than the design takes to align again. The
+run fails when the design has not aligned again while the partner still
+echoes the old session, or when it sends its up flag in its new session
+within the 200 cycles that follow. Then the words get through, and the link
+must come up after one training of the partner and lose no word. The case
+adds about 2,000 core cycles to the run, 18,900 in all.
 
 
 Scan shift

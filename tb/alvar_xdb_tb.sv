@@ -1694,7 +1694,8 @@ module alvar_xdb_tb;
              u_partner.data_sent, u_partner.data_received, u_partner.naks_sent, u_partner.replays_sent,
              u_partner.crc_errors, u_partner.seq_drops, u_partner.skip_faults, u_partner.retrains, u_partner.link_ups,
              u_partner.fresh_restarts);
-    $display("partner's fresh echo check: %0d design TRAIN flits after its fresh echo", u_partner.fresh_echo_checks);
+    $display("partner's flag checks: %0d design TRAIN flits after its fresh echo, %0d first up flags of a training",
+             u_partner.fresh_echo_checks, u_partner.up_flag_checks);
     $display("scoreboards: outbound %0d delivered, %0d lost, %0d errors; inbound %0d delivered, %0d lost, %0d errors",
              outbound_delivered, outbound_lost, outbound_errors, inbound_delivered, inbound_lost, inbound_errors);
     $display("spare lanes: %0d unused, %0d failed and %0d carrying words checked, %0d words of failed data lanes, %0d map changes, %0d errors",
@@ -2067,8 +2068,72 @@ module alvar_xdb_tb;
     report_latency();
   endtask
 
-  // Retraining in mid-traffic from either end, a partner core reset whose first TRAIN frame is lost, and a partner
-  // core reset held over a retrain with lane 15 moved
+  // Retrain of the design while the partner, aligned, still echoes the design's previous training. The design's words
+  // fail on one module on their way to the partner meanwhile, so the partner keeps its aligned flag with the old echo
+  // for longer than the design takes to align again, and the design must wait in READY for the new echo.
+  task automatic retrain_under_old_echo(input int k);
+    int ups;
+    int old_session;
+    int waited;
+    logic held;
+    ups = u_partner.link_ups;
+    old_session = int'(design_train_flags[4:3]);
+    partner_retrain_request();
+    waited = 0;
+    while (!(u_partner.state == 2 && int'(design_train_flags[4:3]) != old_session) && waited < 3000) begin
+      wait_core(1);
+      waited++;
+    end
+    if (waited >= 3000) begin
+      errors++;
+      $display("%0t ERROR the partner did not align within 3000 cycles of its retrain (state %0d)", $realtime,
+               u_partner.state);
+      finish_run();
+    end
+    old_session = int'(design_train_flags[4:3]);
+
+    // Fail the design's words on module k from the partner's alignment on, then retrain the design
+    @(negedge core_clk);
+    tx_flip_tag[k] = 32'd0;
+    tx_flip[k] = 1'b1;
+    $display("%0t partner aligned, echoing session %0d; design words on module %0d fail from now on", $realtime,
+             u_partner.peer_session, k);
+    design_retrain();
+
+    // Wait for the design's aligned flag in its new training, sent while the partner still echoes the old session
+    waited = 0;
+    while (!(design_train_flags[F_ALIGNED] && int'(design_train_flags[4:3]) != old_session) && waited < 2000) begin
+      wait_core(1);
+      waited++;
+    end
+    held = u_partner.state == 2 && int'(u_partner.peer_session) == old_session;
+    $display("%0t design aligned in session %0d, the partner in state %0d echoing session %0d", $realtime,
+             design_train_flags[4:3], u_partner.state, u_partner.peer_session);
+    if (waited >= 2000 || !held) begin
+      errors++;
+      $display("%0t ERROR the run missed its case: the design did not align again while the partner echoed its old session",
+               $realtime);
+    end
+
+    // Keep the partner on the old echo for 200 more cycles, in which the design must not send its up flag, then let the
+    // design's words through
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      wait_core(1);
+      if (design_train_flags[F_UP] && int'(design_train_flags[4:3]) != old_session && held) begin
+        held = 1'b0;
+        errors++;
+        $display("%0t ERROR the design sent its up flag in session %0d while the partner still echoed session %0d",
+                 $realtime, design_train_flags[4:3], old_session);
+      end
+    end
+    @(negedge core_clk);
+    tx_flip[k] = 1'b0;
+    wait_link(6000, $sformatf("a design retrain under the old echo, module %0d", k), ups);
+    wait_core(1000);
+  endtask
+
+  // Retraining in mid-traffic from either end, also while the other end comes up or still echoes an old session, a
+  // partner core reset whose first TRAIN frame is lost, and a partner core reset held over a retrain with lane 15 moved
   task automatic run_retrain();
     int ups;
     int fresh;
@@ -2137,6 +2202,7 @@ module alvar_xdb_tb;
     ring_write(TOP_NODE, LINK_CONTROL, 32'd1);
     wait_link(6000, "a design retrain while the partner came up", ups, 2);
     wait_core(1500);
+    retrain_under_old_echo(1);
     if (u_partner.fresh_restarts != fresh) begin
       errors++;
       $display("ERROR a retrain without a reset restarted the sequence");

@@ -180,11 +180,18 @@ module xdb_tb_partner (
   logic [9:0]   last_replay_number;
   int           last_replay_slot;
 
-  // Check of the design's fresh echo, which holds from the first TRAIN flit that carries it until the design's link-up
+  // Checks on the design's TRAIN flags: the fresh echo holds from the first TRAIN flit that carries it until the
+  // design's link-up, and the up flag of a training follows this end's aligned flag with that training's echo
   int           framed_cycle;
   logic [9:0]   framed_slot;
   logic         echo_held;
+  logic         design_session_known;
+  logic [1:0]   design_session;
+  logic         design_up_shown;
+  int           aligned_echo_slot [4];
+  int           fresh_aligned_echo_slot [4];
   int           fresh_echo_checks;
+  int           up_flag_checks;
 
   // Event counts
   int           naks_sent;
@@ -356,6 +363,40 @@ module xdb_tb_partner (
     end
   endtask
 
+  // The design enters GOING_UP only on an aligned flag that echoes its current session, and while it is fresh with
+  // the fresh echo too. This end sends such a flag only once it has seen the design's session, so the design's
+  // first up flag of a training can reach it no sooner than a channel round trip after it first sent that flag.
+  task automatic check_design_up(input arrival_t flit);
+    logic [1:0] design_flit_session;
+    int sent;
+    if (flit.kind != K_FLIT || !flit.good || flit.flit_type != T_TRAIN) begin
+      return;
+    end
+    design_flit_session = flit.flags[4:3];
+    if (!design_session_known || design_flit_session != design_session) begin
+      aligned_echo_slot[design_flit_session] = -1;
+      fresh_aligned_echo_slot[design_flit_session] = -1;
+      design_up_shown = 1'b0;
+    end
+    design_session_known = 1'b1;
+    design_session = design_flit_session;
+    if (flit.flags[F_UP] && !design_up_shown) begin
+      up_flag_checks++;
+      sent = flit.flags[F_FRESH] ? fresh_aligned_echo_slot[design_flit_session] : aligned_echo_slot[design_flit_session];
+      if (sent < 0 || slots_sent - sent < round_trip_min) begin
+        errors++;
+        if (sent < 0) begin
+          $display("%0t ERROR partner: design sent its up flag in session %0d (fresh %0d) before this end sent its aligned flag with that echo",
+                   $realtime, design_flit_session, flit.flags[F_FRESH]);
+        end else begin
+          $display("%0t ERROR partner: design sent its up flag in session %0d (fresh %0d) %0d slots after this end first sent its aligned flag with that echo, within the %0d-slot round trip",
+                   $realtime, design_flit_session, flit.flags[F_FRESH], slots_sent - sent, round_trip_min);
+        end
+      end
+    end
+    design_up_shown = flit.flags[F_UP];
+  endtask
+
   task automatic receive_up(input arrival_t flit);
     logic sequenced;
     int distance;
@@ -522,7 +563,15 @@ module xdb_tb_partner (
     framed_cycle = -2;
     framed_slot = '0;
     echo_held = 1'b0;
+    design_session_known = 1'b0;
+    design_session = '0;
+    design_up_shown = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      aligned_echo_slot[i] = -1;
+      fresh_aligned_echo_slot[i] = -1;
+    end
     fresh_echo_checks = 0;
+    up_flag_checks = 0;
   end
 
   always @(posedge clk) begin
@@ -611,6 +660,7 @@ module xdb_tb_partner (
         arrival = arrivals.pop_front();
         check_design_order(arrival);
         check_fresh_echo(arrival);
+        check_design_up(arrival);
         if (state == UP) begin
           receive_up(arrival);
         end else begin
@@ -700,6 +750,14 @@ module xdb_tb_partner (
           out_flags[F_FRESH_ECHO] = partner_fresh;
           if (out_flags[F_UP]) begin
             train_up_sent++;
+          end
+
+          // Note when the aligned flag first echoes the design's session, with and without the fresh echo
+          if (out_flags[F_ALIGNED] && aligned_echo_slot[peer_session] < 0) begin
+            aligned_echo_slot[peer_session] = slots_sent;
+          end
+          if (out_flags[F_ALIGNED] && partner_fresh && fresh_aligned_echo_slot[peer_session] < 0) begin
+            fresh_aligned_echo_slot[peer_session] = slots_sent;
           end
         end
       end else if (!partner_up) begin
