@@ -209,16 +209,16 @@ Every run meets the rule at the first link-up after reset, where the design
 has latched the fresh flag of the partner, and the runs with a partner core
 reset meet it again later.
 
-The partner also checks how the design enters GOING_UP. The design may take
-the partner's aligned flag only when it echoes the design's current session,
-and while the design is fresh only with the fresh echo as well. The partner
-notes the first slot in which it sent its aligned flag with each echo, with
-and without the fresh echo, and drops the note when it sees the design train
-in another session. The design's first up flag of a training must then
-arrive at least the shortest channel round trip after that slot, which is
-the word delay of both directions without either end's pipeline. Over all
-runs of the unchanged RTL the smallest margin is 16 slots, in
-``core_reset_after_up_flag``.
+A second check of the partner covers the design's way into GOING_UP. The
+design may take the partner's aligned flag only when it echoes the design's
+current session, and while the design is fresh only with the fresh echo as
+well. The partner notes the first slot in which it sent its aligned flag
+with each echo, with and without the fresh echo, and drops the note when it
+sees the design train in another session. The design's first up flag of a
+training must then arrive at least the shortest channel round trip after
+that slot, which is the word delay of both directions without either end's
+pipeline. Over all runs of the unchanged RTL the smallest margin is 16
+slots, in ``core_reset_after_up_flag``.
 
 The run ``retrain`` meets that check where a stale echo could matter. It
 retrains the partner from UP, and as soon as the partner has aligned again
