@@ -3293,6 +3293,10 @@ module alvar_xdb_tb;
   //   errors run   the SKIP counts hold between faults, because their saturation at 0xFFFF is out of reach
   //   spare check  a transmit map written in mid-traffic changes no lane before the next training (repair run), and
   //                a ring answer after the 128-cycle wait changes none (ring run)
+  //   partner      the fresh echo stays in every TRAIN flit of a training once sent, the flit built after the switch
+  //                included, and the design's first up flag of a training comes a round trip after the partner's
+  //                aligned flag with that training's echo
+  //   retrain run  the design waits in READY while the partner still echoes its previous session
 
   // Run selection
   initial begin
