@@ -644,3 +644,27 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 28,163 top at placement
      - 3,989.3 top at placement
      - RTL with the fresh echo and the SRAM's check derate (228bfab); the tree stage stopped on a core_clk register at 600.5 ps against 600 ps, skew 65.2 ps across the levels; 2,897 hold buffers after the tree; record "Layout of the fresh echo"
+   * - fresh-echo-layout-2
+     - 2026-12-22
+     - both
+     - GDS of both levels with the timing ECO; make signoff on that build
+     - +12.7 partition, +7.7 top, +16.1 flat
+     - 0
+     - +12.5 partition, +7.7 top, +11.0 flat
+     - 2 partition, 1 top
+     - 0
+     - 102,572
+     - 15,671
+     - the tree stage's insertion stop on registers alone (d2322bf); the top's registers 592.6 ps by the stage's estimate, SRAM clock pins left out; SIGNOFF PASS at both levels, lock not compared from that checkout; record "Layout of the fresh echo"
+   * - release-2.1
+     - 2026-12-22
+     - both
+     - make signoff from a clean clone, then make handoff, the capture proof, the mutant tests and the tree stops
+     - +12.7 partition, +7.7 top, +16.1 flat
+     - 0
+     - +12.5 partition, +7.7 top, +11.0 flat
+     - 2 partition, 1 top
+     - 0
+     - 102,572
+     - 15,671
+     - clean clone of cd48c09 beside the lock; SIGNOFF PASS at both levels with no frozen; core_clk 513.6 to 576.2 ps, 62.6 ps across the levels; 3,149 hold cells at the top; idle share 19.73%; no metal ECO; record "Release 2.1"

@@ -4,19 +4,19 @@ alvar_xdb,bench_idle_end_ns,5613
 alvar_xdb,bench_idle_start_ns,2441
 alvar_xdb,bench_rx_flits_per_1024_cycles,1023
 alvar_xdb,bench_tx_flits_per_1024_cycles,1023
-alvar_xdb,cell_area_um2,4450.37
+alvar_xdb,cell_area_um2,4531.38
 alvar_xdb,core_area_um2,60761
 alvar_xdb,die_area_um2,62705.7
-alvar_xdb,excepted_endpoints,6353
+alvar_xdb,excepted_endpoints,6355
 alvar_xdb,exceptions,22
-alvar_xdb,hold_slack_ns,0.013965
+alvar_xdb,hold_slack_ns,0.007705
 alvar_xdb,max_delays_ns,5.00415
 alvar_xdb,period_ns,1
-alvar_xdb,power_mw,123.228
-alvar_xdb,setup_slack_ns,0.027749
-alvar_xdb,synth_cells,19341
-alvar_xdb,timed_endpoints,22032
-alvar_xdb,wire_length_um,353932
+alvar_xdb,power_mw,123.398
+alvar_xdb,setup_slack_ns,0.007703
+alvar_xdb,synth_cells,19312
+alvar_xdb,timed_endpoints,22038
+alvar_xdb,wire_length_um,355016
 alvar_xdb_metal,bench_ack_latency_cycles,13
 alvar_xdb_metal,bench_idle_end_ns,5613
 alvar_xdb_metal,bench_idle_start_ns,2441
@@ -48,7 +48,7 @@ xdb_slice,exceptions,24
 xdb_slice,hold_slack_ns,0.012538
 xdb_slice,max_delays_ns,4.61985
 xdb_slice,period_ns,1
-xdb_slice,power_mw,6.55151
+xdb_slice,power_mw,6.55157
 xdb_slice,setup_slack_ns,0.012671
 xdb_slice,synth_cells,14795
 xdb_slice,timed_endpoints,12134
