@@ -1333,6 +1333,75 @@ clock.
 Results on the routed levels
 ============================
 
+Release 2.1
+-----------
+
+Run release-2.1 was a whole ``make signoff`` from a clean clone of commit
+cd48c09 on 2026-12-22, between 21:19 and 22:05 UTC, followed by
+``make handoff``, ``make capture-proof``, ``make mutant-tests`` and
+``make clock-stops``. No patch stood in ``eco/``, so the metal ECO stage
+skipped itself and the released block is the routed base of both levels.
+The partition's layout came out as release 2.0's, with the same DEF, netlist
+and parasitics.
+
+.. list-table:: Project checks on the released block of release 2.1
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - target
+     - result
+     - figure
+   * - ``make scan-check``
+     - pass
+     - every chain shifts at both levels, and every broken copy fails
+   * - ``make xcheck``
+     - pass
+     - no control output unknown after any reset
+   * - ``make gray-report``
+     - pass
+     - worst delay 140.3 ps and skew 46.9 ps (both ``u_slice_0``) flat at SS
+   * - ``make flat-timing``
+     - pass
+     - functional setup +16.1 ps at SS and hold +11.0 ps at FF, shift-mode
+       hold +11.0 ps at FF
+   * - ``make clock-report``
+     - pass
+     - ``rx_clk`` 305.8 ps at the latest register (aim 330 ps); ``core_clk``
+       513.6 to 576.2 ps at SS, 60.1 ps in the top and 62.6 ps across the
+       levels (aim 85 ps)
+   * - ``make clock-cells``
+     - written
+     - partition ``rx_clk`` 6 levels and 157 buffers, ``core_clk`` 5 and 48;
+       top ``core_clk`` 13 and 356
+   * - ``make idle-power``
+     - pass
+     - 19.73% of the workload's standard-cell power (10.223 of 51.814 mW)
+   * - ``make ack-latency``
+     - pass
+     - 13 cycles, 1,023 flits per 1,024 cycles each way
+   * - ``make vt-share``
+     - pass
+     - no SLVT cell at either level
+   * - ``make hold-report``
+     - pass
+     - 3,149 hold repair cells at the top and 152 in each partition
+   * - ``make spare-report``
+     - pass
+     - partition 1.05% and 16.6 um, top 1.91% and 18.5 um
+   * - ``make capture-proof``
+     - pass
+     - the repaired word of ``rtl/`` proved equal to release 1.2's, and both
+       faults fail
+   * - ``make mutant-tests``
+     - pass
+     - every run of both benches passes, and each of the 10 mutants fails its
+       run
+   * - ``make clock-stops``
+     - pass
+     - each level's tree stage ends on its stop: the partition's ``rx_clk``
+       at 307.2 ps against a stop of 300 ps, the top's ``core_clk`` at
+       638.7 ps and 111.7 ps of skew with its partition pins 60 ps late
+
 Release 2.0
 -----------
 

@@ -74,7 +74,7 @@ clocks and ``ring_clk``, and in the shift mode on ``scan_clk`` alone. Their
 periods and sources are given in "Alvar-XDB specification", section "Levels,
 modes and clocks". The figures below come from the clock-tree report of
 "Alvar-XDB project checks", section "Clock trees", on the routed layouts of
-release 2.0, with each register taken midway between its early and late
+release 2.1, with each register taken midway between its early and late
 arrival. The limits and
 aims apply at SS.
 
@@ -89,24 +89,24 @@ aims apply at SS.
      - FF
    * - ``core_clk`` from the block pin, mean of the top's registers
      - near 600 (aim)
-     - 556.9
-     - 390.4
-     - 295.5
+     - 561.9
+     - 395.2
+     - 301.0
    * - ``core_clk`` from the block pin, mean of each partition's registers
      -
-     - 563.5 to 567.2
-     - 401.6 to 403.7
-     - 309.8 to 311.3
+     - 564.9 to 569.4
+     - 402.4 to 405.4
+     - 310.2 to 313.0
    * - ``core_clk`` from the block pin, earliest register of both levels
      -
-     - 506.1
-     - 355.2
-     - 269.5
+     - 513.6
+     - 359.7
+     - 272.4
    * - ``core_clk`` from the block pin, latest register of both levels
      - 600
-     - 574.2
-     - 407.2
-     - 314.4
+     - 576.2
+     - 408.9
+     - 316.1
    * - ``rx_clk`` from the partition pin, mean
      - about 250 (aim)
      - 297.9
@@ -119,20 +119,26 @@ aims apply at SS.
      - 166.0
    * - ``ring_clk`` from the block pin, mean of the top's registers
      -
-     - 697.5
-     - 504.6
-     - 392.5
+     - 618.2
+     - 437.6
+     - 333.8
    * - ``scan_clk`` in shift from the block pin, mean of all registers
      -
-     - 658.9
-     - 463.5
-     - 353.4
+     - 655.5
+     - 461.1
+     - 351.7
    * - ``scan_clk`` in shift, latest less earliest register
      -
-     - 94.7
-     - 55.8
-     - 49.3
+     - 132.5
+     - 80.9
+     - 56.2
 
+Release 2.0 read ``core_clk`` from 506.1 to 574.2 ps over both levels at SS,
+with the top's mean at 556.9 ps, and ``scan_clk`` in shift spread over
+94.7 ps. In release 2.1 the top's ``ring_clk`` registers shift 112 ps
+before its ``core_clk`` registers at SS (means of 576.3 and 688.5 ps), which
+makes most of the 132.5 ps, and the shift mode's hold is signed off with them
+there.
 Release 1.3, whose trees the spare islands of release 1.2 had moved, read
 ``core_clk`` from 497.8 to 594.1 ps over both levels at SS, with the top's
 mean at 546.5 ps and the partitions' means at 584.1 to 585.0 ps, and
@@ -154,8 +160,8 @@ so that the top's registers sit 6.3 ps after the partitions' at SS by the
 insertion that the partition's views publish, and in the shift mode 15 ps
 after them at FF (see "Clock trees of release 2.0"). Since the published
 insertion leaves out the driving cell on the partition's clock pin, the
-top's registers sit 7 to 10 ps before the partitions' at SS on the routed
-block, and 14 ps after them at FF in the shift mode.
+top's registers sit 3 to 8 ps before the partitions' at SS on the routed
+block, and 15 ps after them at FF in the shift mode.
 
 The specification allows at most 600 ps from the block pin at every register
 and holds the mean near 600 ps to match the neighbouring pipelines. The
@@ -168,15 +174,16 @@ hold margin on the block's outputs, and one clocked earlier loses it the
 other way round. The hand-off constraints name the register nearest that
 mean at each corner (see "Hand-off views").
 
-The mean at SS stays 43 ps short of 600 ps, at 556.9 ps over the top's
-registers. The latest register, one of the top's, sits 17 ps after it at
-574.2 ps, and the tree stage aims the mean where its own estimate, which reads
-the latest register 15 to 27 ps later than the extracted wires, keeps that
+The mean at SS stays 38 ps short of 600 ps, at 561.9 ps over the top's
+registers. The latest register, one of ``u_slice_3``'s, sits 14 ps after it
+at 576.2 ps, and the top's own latest at 573.7 ps. The tree stage aims the
+mean where its own estimate, which reads the latest register 15 to 27 ps later than the extracted wires, keeps that
 register under its stop at 600 ps. The read decision's registers sit about
 50 ps ahead of the top's mean (see below), which with the top's own spread
-takes 68 of the 80 ps that the top's skew may take. Release 2.0's mean is 10.4 ps later than release 1.3's 546.5 ps, so you must clock the
+takes 60 of the 80 ps that the top's skew may take. Release 2.1's mean is
+5.0 ps later than release 2.0's 556.9 ps, so you must clock the
 neighbouring pipelines' registers and the PHY's ``core_clk`` pin that much
-later, at 556.9, 390.4 and 295.5 ps at SS, TT and FF, or give up as much
+later, at 561.9, 395.2 and 301.0 ps at SS, TT and FF, or give up as much
 setup budget into the block and hold margin on its outputs.
 If the neighbouring pipelines must be clocked at 600 ps, delay the block's
 ``core_clk`` ahead of its pin by the difference at each corner. The block's
@@ -190,8 +197,11 @@ about 50 ps at SS ahead of the top's mean, where the timing ECO stage trims
 their branch on the extracted wires. The read decision crosses the block
 into the partitions in one cycle, while these registers' own inputs leave most
 of the cycle unused. Each SRAM's clock pin is aimed 20 ps ahead of the mean of
-the registers that it reads from and writes to, so that the SRAM's 50 ps input
-hold takes fewer delay cells. Neither group drives a port.
+the registers that it reads from and writes to, so that the SRAM's 55 ps input
+hold takes fewer delay cells. Where no branch net of the tree is early enough
+near an SRAM, its clock comes later: on the routed top the pins sit from
+14.5 ps ahead of that mean to 18.6 ps after it at SS. Neither group drives a
+port.
 
 PHY clocking
 ------------
@@ -421,7 +431,7 @@ The partition's published ``core_clk`` insertion falls by the gain of the
 first change, and each partition pin is driven later by as much, so the
 block's own figures from the ``core_clk`` pin move little. The mean
 ``core_clk`` arrival at the top's registers, which the neighbouring
-pipelines must match (see "Core clock"), is given for release 2.0 in the
+pipelines must match (see "Core clock"), is given for release 2.1 in the
 table of "Clocks" and in the hand-off constraints, which name the register
 nearest it.
 
