@@ -110,4 +110,10 @@ The top's setup slack now binds on the read decision, from ``u_align``'s pointer
 went from 26.4 to 52.0 ps (hold-cell report): 5 ps of it is the margin on the SRAM's hold time, and
 13 ps is the SRAM clocks' place, 6.9 ps ahead of their launching registers against 20.1 ps in release
 2.0. The count stays under the limit of 4,000 but exceeds release 2.0's own aim of 3,090
-(release 1.3's 2,809 plus 10%). No layout tried to hang the SRAMs earlier.
+(release 1.3's 2,809 plus 10%).
+
+One replay of the tree stage on the same placement also offered the root clock gates' own output nets
+to the SRAMs, which the stage passes by (the gates stand beside the ``core_clk`` pin). It hung every
+SRAM on the same net as before and gave the same figures, so no gate net scored better under the
+stage's wire estimate of 1.5 ps a micron; the scores were not printed. A trunk of its own from a gate
+to each SRAM pair was not tried.

@@ -668,3 +668,15 @@ number of tracks over capacity after the last global route. Cells and area leave
      - 102,572
      - 15,671
      - clean clone of cd48c09 beside the lock; SIGNOFF PASS at both levels with no frozen; core_clk 513.6 to 576.2 ps, 62.6 ps across the levels; 3,149 hold cells at the top; idle share 19.73%; no metal ECO; record "Release 2.1"
+   * - fresh-echo-sram-gates
+     - 2026-12-22
+     - top
+     - clock tree stage on release 2.1's placement
+     - +0.5 after the tree
+     - 0
+     - +16.6 after the tree
+     - not run
+     - not run
+     - 37,136 after the tree
+     - not recorded
+     - the root gates' own nets offered to the SRAMs as well; every SRAM hung on the same net as before, 2,897 hold buffers again; not kept; record "Layout of the fresh echo"
