@@ -3126,6 +3126,13 @@ module alvar_xdb_tb;
                $realtime, who, session, u_partner.fresh, design_train_flags[F_FRESH]);
     end
     wait_core(offset);
+
+    // Take the counts at the edge that asserts the reset, because the partner's clock can bring it up in between
+    if (design_end) begin
+      @(negedge core_clk);
+    end else begin
+      @(negedge partner_clk);
+    end
     other_state = design_end ? u_partner.state : design_train_flags[F_UP] ? 3 : design_train_flags[F_ALIGNED] ? 2 : 1;
     partner_ups = u_partner.link_ups;
     partner_fresh = u_partner.fresh_restarts;
@@ -3134,13 +3141,11 @@ module alvar_xdb_tb;
     trainings = design_trainings;
     other_trainings = design_end ? u_partner.trainings : design_trainings;
     if (design_end) begin
-      @(negedge core_clk);
       core_rst_n = 1'b0;
       repeat (3) @(negedge core_clk);
       core_rst_n = 1'b1;
       outbound_loss_mark = outbound_pushed;
     end else begin
-      @(negedge partner_clk);
       partner_rst_n = 1'b0;
       repeat (3) @(negedge partner_clk);
       partner_rst_n = 1'b1;
