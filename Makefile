@@ -72,6 +72,13 @@ MUTANT_TESTS := \
   tests/cases/mutants/fresh_echo_kept_zero.patch:top:retrain \
   tests/cases/mutants/fresh_echo_in_up.patch:top:retrain \
   tests/cases/mutants/flags_without_session_echo.patch:top:retrain \
+  tests/cases/mutants/partner_fresh_only_while_fresh.patch:top:core_reset_after_up_flag \
+  tests/cases/mutants/flags_without_fresh_echo.patch:top:core_reset_after_up_flag \
+  tests/cases/mutants/fresh_credits_zero.patch:top:core_reset_after_up_flag \
+  tests/cases/mutants/retrain_on_up_flag.patch:top:core_reset_after_up_flag \
+  tests/cases/mutants/fresh_ack_kept.patch:top:core_reset_after_up_flag \
+  tests/cases/mutants/fresh_replay_from_ack_base.patch:top:core_reset_after_up_flag \
+  tests/cases/mutants/start_40_cycles.patch:top:core_reset_after_up_flag \
   tests/cases/capture_hold_load.patch:slice:spare_load
 
 mutant-tests:
