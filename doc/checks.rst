@@ -195,6 +195,64 @@ sign-off's bench, and the partner in all 7 of its resets. The run takes
 73,000 core cycles, about 5 s in the simulator and 6.7 s in sign-off's
 bench.
 
+Each check of the run is seen to fail on a mutant of the RTL in
+``tests/cases/mutants``, which ``make mutant-tests`` runs. Every mutant
+below fails the run with the message shown as its first error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - check
+     - mutant
+     - first failure
+   * - fresh restart of both ends within 6,000 cycles
+     - ``partner_fresh_only_while_fresh``
+     - no fresh restart at both ends within 6000 cycles of the partner's
+       core reset
+   * - the reset end comes up only after the other end latched its fresh
+       flag (design reset)
+     - ``flags_without_fresh_echo``
+     - the design came up 201 cycles after its core reset, but the partner
+       has not latched its fresh flag
+   * - the link stays up and carries words both ways for 600 cycles
+     - ``fresh_credits_zero``, ``retrain_on_up_flag``
+     - 0 outbound and 444 inbound words delivered after the recovery, and
+       the link trained again after its recovery
+   * - a fresh restart opens with an ack of 0 and REPLAY(0)
+     - ``fresh_ack_kept``, ``fresh_replay_from_ack_base``
+     - fresh restart of the design, but its first IDLE acks 591, and but it
+       opens with REPLAY(567)
+   * - the run meets both halves of its case
+     - ``start_40_cycles``
+     - the run missed its case (no design reset aligned on stale frames)
+
+The mutant ``flags_without_fresh_echo`` is the rule of the RTL before the
+fresh echo, and it fails at the design's reset 9 cycles after its up flag,
+as that RTL did. ``start_40_cycles`` is a legal design, because START may
+last longer than 8 cycles, so only the run's own coverage check fails.
+
+Two checks have not been seen to fail, because no fault of the RTL that
+was tried reaches them first:
+
+* The reset end coming up more than once. A design that comes up before
+  the partner has latched its fresh flag fails the check above at that
+  link-up and ends the run. Later, once the partner has latched the flag,
+  a second link-up needs a retrain, and the faults that cause one
+  (``retrain_on_up_flag``, an up flag dropped in UP, a switch on the
+  aligned flag) fail the run before its first reset or at the 600-cycle
+  check instead. The partner's own link-ups are those of the testbench's model.
+* The partner coming up before the design echoes its fresh flag (partner
+  reset). The partner counts the design's flags only with the fresh echo
+  while it is fresh, so no fault of the design can bring it up without that
+  echo. Only a partner without that rule reaches the check.
+
+Both would need a fault planted in the partner model, which the mutant
+tests do not do. The counts of each case are taken at the clock edge that
+asserts the reset. Before that was so, a partner that switched to UP in the
+half cycle between the count and its reset was taken to have come up after
+it, and the second check failed on the legal ``start_40_cycles``.
+
 The partner also checks the fresh echo of the design's TRAIN flits. The
 design latches the partner's fresh flag until its link-up and sends it back
 in every TRAIN flit, so once a TRAIN flit of a training carries the fresh
