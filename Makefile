@@ -60,8 +60,9 @@ bench:
 	signoff run signoff/alvar_xdb.toml --only design,bench
 
 # Tests for the mutants that sign-off's draw left to the testbench
-# Each mutant is a patch of rtl/ with the bench and the run that must fail on it, after every run of the
-# top-level bench and of the partition's own bench has passed on rtl/ as it is.
+# Each mutant is a patch of rtl/ or of the bench's files, with the bench and the run that must fail on it,
+# after every run of the top-level bench and of the partition's own bench has passed on the sources as they are.
+# The partner_ patches are faults of the partner model, for checks that no fault of the RTL reaches first.
 MUTANT_TESTS := \
   tests/cases/mutants/reading_core_reset.patch:slice:core_reset \
   tests/cases/mutants/skip_count_stop.patch:slice:counters \
@@ -79,6 +80,8 @@ MUTANT_TESTS := \
   tests/cases/mutants/fresh_ack_kept.patch:top:core_reset_after_up_flag \
   tests/cases/mutants/fresh_replay_from_ack_base.patch:top:core_reset_after_up_flag \
   tests/cases/mutants/start_40_cycles.patch:top:core_reset_after_up_flag \
+  tests/cases/mutants/partner_flags_without_fresh_echo.patch:top:core_reset_after_up_flag \
+  tests/cases/mutants/partner_retrain_on_session_0_up.patch:top:core_reset_after_up_flag \
   tests/cases/capture_hold_load.patch:slice:spare_load
 
 mutant-tests:
