@@ -195,9 +195,10 @@ sign-off's bench, and the partner in all 7 of its resets. The run takes
 73,000 core cycles, about 5 s in the simulator and 6.7 s in sign-off's
 bench.
 
-Each check of the run is seen to fail on a mutant of the RTL in
+Each check of the run is seen to fail on a mutant in
 ``tests/cases/mutants``, which ``make mutant-tests`` runs. Every mutant
-below fails the run with the message shown as its first error.
+below fails the run with the message shown as its first error. The last
+two are faults of the partner model (see below).
 
 .. list-table::
    :header-rows: 1
@@ -226,14 +227,24 @@ below fails the run with the message shown as its first error.
    * - the run meets both halves of its case
      - ``start_40_cycles``
      - the run missed its case (no design reset aligned on stale frames)
+   * - the reset end comes up once (partner reset)
+     - ``partner_retrain_on_session_0_up`` (partner model)
+     - the partner came up 2 times after its own core reset, once expected
+   * - the reset end comes up only after the other end latched its fresh
+       flag (partner reset)
+     - ``partner_flags_without_fresh_echo`` (partner model)
+     - the partner came up 66 cycles after its core reset, but the design
+       does not echo its fresh flag
 
 The mutant ``flags_without_fresh_echo`` is the rule of the RTL before the
 fresh echo, and it fails at the design's reset 9 cycles after its up flag,
 as that RTL did. ``start_40_cycles`` is a legal design, because START may
 last longer than 8 cycles, so only the run's own coverage check fails.
 
-Two checks have not been seen to fail, because no fault of the RTL that
-was tried reaches them first:
+Two checks are not reached first by any fault of the RTL that was tried,
+so each is shown failing on a fault planted in the partner model. The
+mutant tests apply these patches to a copy of the bench file, as they do
+the RTL mutants to a copy of ``rtl/``.
 
 * The reset end coming up more than once. A design that comes up before
   the partner has latched its fresh flag fails the check above at that
@@ -241,17 +252,27 @@ was tried reaches them first:
   a second link-up needs a retrain, and the faults that cause one
   (``retrain_on_up_flag``, an up flag dropped in UP, a switch on the
   aligned flag) fail the run before its first reset or at the 600-cycle
-  check instead. The partner's own link-ups are those of the testbench's model.
+  check instead. The partner fault ``partner_retrain_on_session_0_up``
+  reaches it. A fresh partner in UP, before it has seen the design up,
+  retrains on the design's TRAIN flits with the up flag that echo session
+  0. After its core reset at offset 0 it therefore comes up, retrains once
+  into session 1 while still fresh and comes up again, and the run fails
+  with "the partner came up 2 times after its own core reset, once
+  expected". The same check after a design reset, where the design would
+  have to come up twice, is reached by no fault that was tried.
 * The partner coming up before the design echoes its fresh flag (partner
   reset). The partner counts the design's flags only with the fresh echo
   while it is fresh, so no fault of the design can bring it up without that
-  echo. Only a partner without that rule reaches the check.
+  echo. The partner fault ``partner_flags_without_fresh_echo`` drops that
+  rule. At its core reset at offset 0 the partner comes up on frames of the
+  training that the reset cut short, and the run fails with "the partner
+  came up 66 cycles after its core reset, but the design does not echo its
+  fresh flag".
 
-Both would need a fault planted in the partner model, which the mutant
-tests do not do. The counts of each case are taken at the clock edge that
-asserts the reset. Before that was so, a partner that switched to UP in the
-half cycle between the count and its reset was taken to have come up after
-it, and the second check failed on the legal ``start_40_cycles``.
+The counts of each case are taken at the clock edge that asserts the
+reset. Before that was so, a partner that switched to UP in the half cycle
+between the count and its reset was taken to have come up after it, and
+the second check failed on the legal ``start_40_cycles``.
 
 The partner also checks the fresh echo of the design's TRAIN flits. The
 design latches the partner's fresh flag until its link-up and sends it back
